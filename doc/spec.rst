@@ -1,0 +1,377 @@
+==========================================
+Woodlark-MSR reply processor specification
+==========================================
+
+The reply processor ``msr_top`` takes one eight-element snapshot of 8-bit I/Q samples at a time, forms
+``NUM_BEAMS`` beams from it, looks for Mode S preambles in every beam, and decodes each preamble's reply
+from a history of beam magnitudes. Replies that pass the CRC rules of their downlink format, after at most
+two bit corrections, and that are not duplicates of a copy from a neighbouring beam, leave on a 64-bit
+AXI4-Stream. An APB4 port on its own clock sets the weights and thresholds and reads the counters.
+
+The block is hardened flat in IHP SG13G2 and closes at 100 MHz at the slow corner (1.08 V, 125 C), with full
+scan and clock gating. Ports, registers and what software sees are in the Woodlark-MSR interface
+specification. This document gives the function exactly enough for the reference model and the testbench,
+then the memories, the budgets, the floorplan and the clocking.
+
+Sizes
+=====
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Value
+   * - Beams (``NUM_BEAMS``)
+     - 6; 5 is also legal, any other value stops elaboration
+   * - Elements per snapshot
+     - 8, each 8-bit signed I and Q
+   * - Snapshot rate
+     - 8 MS/s on average, never closer than 12 core cycles
+   * - History
+     - 1024 snapshots (128 us), three 1024x32 macros
+   * - Candidate slots
+     - 128, eight 64-bit words each, in two 512x64 macros
+   * - Merge table
+     - 256 entries of 64 bits, one 256x64 macro
+   * - Slicers
+     - 3, one per history macro, each serving two beams
+   * - Load bound
+     - 8 open candidates per slicer
+   * - Merge deadline
+     - 72 snapshots after the last chip (``DEADLINE`` register)
+
+Time is counted in snapshots wherever the function depends on it. The snapshot number is the count of
+accepted snapshots since the core reset, modulo 2\ :sup:`16`. The history address of a snapshot is its
+number modulo 1024.
+
+Capture and beam forming
+========================
+
+Capture
+-------
+
+``smp_capture`` registers ``smp_data`` when ``smp_valid`` is high. A snapshot that arrives fewer than 12
+cycles after the last accepted one is lost: it is not registered and the ``LOST_SNAPSHOTS`` counter counts
+it. Element e sits in ``smp_data[16e+15:16e]``, with I in the low byte. Every accepted snapshot gets the
+next snapshot number and a time base value.
+
+The time base is a 32-bit count of accepted snapshots that only stamps replies. A cycle with ``smp_tsync``
+high clears it, so that the next accepted snapshot is stamped 0 (this includes a snapshot accepted in the
+same cycle as the pulse). The time base plays no part in windows or deadlines.
+
+Beam forming
+------------
+
+Each lane b holds an active table of eight complex weights ``w[b][e]`` (8-bit signed I and Q). For a
+snapshot x the lane computes
+
+.. code-block:: text
+
+   acc_i = sum over e of ( x_i[e] * w_i[b][e] - x_q[e] * w_q[b][e] )     (20-bit signed, exact)
+   acc_q = sum over e of ( x_i[e] * w_q[b][e] + x_q[e] * w_i[b][e] )
+   s_i   = saturate_12( acc_i >>> 4 )                                     (floor, then clamp to -2048..2047)
+   s_q   = saturate_12( acc_q >>> 4 )
+   hi    = max(|s_i|, |s_q|),  lo = min(|s_i|, |s_q|)
+   mag   = hi + ((3 * lo) >> 3)                                           (0 to 2816, 12 bits)
+
+The elements reach the lanes one per cycle (``bcast_seq``), and each lane accumulates one product per cycle
+in a single-cycle loop. A weight commit never splits a snapshot between two tables.
+
+Weights
+-------
+
+``weight_bank`` keeps two tables per lane. APB writes go to the inactive table. A commit flips the active
+table at the first cycle with no broadcast in progress, and the commit's APB write completes only after the
+flip. The inactive table is not copied at a flip, so every commit needs a full table. After a core reset
+both tables are zero and table 0 is active, so nothing is detected until weights are written and committed.
+
+Preamble detection
+==================
+
+Each beam has a ``preamble_corr``. For every magnitude it forms ``m8 = min(255, (mag + 8) >> 4)`` and
+shifts it into a 64-entry delay line ``D[0..63]``, where ``D[63]`` is the newest and ``D[0]`` the oldest. For
+the line after snapshot n (an alignment whose first sample is snapshot n - 63):
+
+.. code-block:: text
+
+   P(n) = sum of D[i] for i in 0..3, 8..11, 28..31, 36..39     (the four 0.5 us pulses)
+   N(n) = sum of D[i] for i in 12..27                          (the quiet gap between pulses 2 and 3)
+   S(n) = P(n) - N(n)                                          (signed)
+   C(n) = S(n) >= THRESH[b]                                    (THRESH is 12-bit unsigned)
+
+An alignment is valid once 64 magnitudes have entered the line since the core reset. When the magnitude of
+snapshot n arrives, the correlator reports a detection of alignment n - 1 if alignments n - 2, n - 1 and n
+are valid, ``CTRL.DET_EN`` is set, and
+
+* C(n - 1) holds,
+* S(n - 1) > S(n - 2) and S(n - 1) >= S(n) (a peak, the first of a flat top), and
+* no detection was reported for the magnitudes of snapshots n - 7 to n - 1 (a hold-off of 8 alignments).
+
+The detection gives the snapshot number of its first sample, ``first = n - 64``, and the preamble level
+``level = P(n - 1) >> 4`` (8 bits, at most 176). The candidate's time tag is the time base of snapshot n.
+The delay line and the peak state run whether or not ``DET_EN`` is set.
+
+History
+=======
+
+``hist_writer`` packs beams 2m and 2m + 1 into one 32-bit word of history macro m, beam 2m in bits 15:0 and
+beam 2m + 1 in bits 31:16, each magnitude zero-extended to 16 bits. With five beams the upper half of macro
+2 is zero. All three macros are written at the snapshot's history address on the edge that ends cycle 13
+after the capture. Writes win over slicer reads in the same cycle. The writer publishes the number of the
+last snapshot written, which sets when a chunk is ready.
+
+Candidates
+==========
+
+Admission
+---------
+
+Detections from all beams in one snapshot are taken in beam order, one per cycle. A detection in beam b
+belongs to slicer m = b / 2. It is dropped and counted in ``DROPPED_LOAD`` when slicer m already has 8 open
+candidates (admitted and not yet through their last chunk), and dropped and counted in ``DROPPED_NO_SLOT``
+when no slot is free. Otherwise it takes the lowest free slot, and its header goes to record word 7.
+
+Record layout
+-------------
+
+Slot s owns words ``8s`` to ``8s + 7`` of the candidate memory. Words 0 to 3 of every slot are in
+``u_cand0`` and words 4 to 7 in ``u_cand1``, at macro address ``4s + (word mod 4)``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Word
+     - Bits
+     - Contents
+   * - 0 to 6
+     - 31:0 and 63:32
+     - chunk 2w and chunk 2w + 1; in each half, bits 7:0 hold the hard bits (reply bit 8c + j in bit j) and
+       bits 31:8 the confidences (bit 8c + j in bits 8 + 3j + 2 to 8 + 3j)
+   * - 7
+     - 63:32
+     - time tag
+   * - 7
+     - 31:16
+     - snapshot number of the first preamble sample
+   * - 7
+     - 15:8
+     - preamble level
+   * - 7
+     - 7:5
+     - beam
+   * - 7
+     - 4:0
+     - zero
+
+Reply bit 0 is the first bit on the air, the most significant bit of the downlink format.
+
+Chunks
+------
+
+A reply is sliced in chunks of 8 bits (64 snapshots). For a candidate whose first preamble sample is f,
+bit k has chip A on snapshots ``f + 64 + 8k`` to ``f + 64 + 8k + 3`` and chip B on the next four. Chunk c
+covers snapshots ``f + 64 + 64c`` to ``f + 127 + 64c`` and is ready once the writer has written snapshot
+``f + 127 + 64c``. Chunks of one candidate are sliced in order.
+
+Slicer passes
+-------------
+
+A pass of slicer m reads 72 consecutive history words and serves up to four ready candidates of beams 2m
+and 2m + 1. The candidate manager picks the ready chunk whose first snapshot ``g`` is oldest (earliest
+deadline first), then adds other ready chunks whose first snapshot lies in ``g`` to ``g + 8``, oldest first
+and then by slot, and issues a pass that reads history from snapshot g on. Copies of one reply in the two
+beams of a slicer so cost one pass. A chunk whose first snapshot is more than 1000 snapshots older than the
+last written one is overwritten: its candidate is dropped, counted in ``OVERWRITTEN``, and never decoded.
+The slicer writes each member's chunk into its record with a bit mask.
+
+Bit decision and confidence
+---------------------------
+
+For bit k, the slicer sums the four magnitudes of each chip from the candidate's beam: ``EA`` and ``EB``
+(14 bits). The bit is 1 when ``EA > EB``. With ``d = |EA - EB|`` and the candidate's preamble level L, the
+confidence is the number of j in 1..7 for which ``d >= 8 * j * L`` (so 7 when L is 0). A clean chip pair
+is about ``64 * L`` apart and reads 7.
+
+Short and long replies
+----------------------
+
+After chunk 6, a candidate whose bit 0 is 0 sends a 56-bit job to ``crc_fix``. A candidate whose bit 0 is 1
+goes on to bit 111 and sends a 112-bit job. A candidate whose bit 0 is 0 with a confidence of 1 or less
+also goes on to bit 111, in case bit 0 is wrong: if its 56-bit job is accepted it stops there, and
+otherwise it sends an extended 112-bit job at bit 111. An extended job is accepted only as DF 17 or 18.
+
+A candidate's slot is free again once its last job is rejected, once its reply is sent, or once its copy
+loses to another in the merge.
+
+CRC check and correction
+========================
+
+``crc_fix`` takes one job at a time, at least one every 64 cycles. It reads the record, computes the
+syndrome and applies the rules below. The syndrome of an n-bit reply is the remainder of
+``sum of bit[i] * x^(n-1-i)`` divided by the generator 0x1FFF409 (x^24 + x^23 + ... + x^12 + x^10 + x^3 + 1). An
+undamaged DF 17 reply has a syndrome of zero. For the address/parity formats the syndrome is the aircraft
+address.
+
+.. list-table::
+   :header-rows: 1
+
+   * - DF
+     - Length
+     - Accepted when
+     - Address
+   * - 0, 4, 5
+     - 56
+     - always
+     - syndrome
+   * - 11
+     - 56
+     - syndrome bits 23:7 are zero (bits 6:0 may hold an interrogator code)
+     - bits 8 to 31
+   * - 16, 20, 21
+     - 112
+     - always, unless a correction to DF 17 or 18 exists
+     - syndrome
+   * - 17, 18
+     - 112
+     - syndrome zero, after at most two flips
+     - bits 8 to 31
+   * - any other
+     - 
+     - never
+     - 
+
+A 112-bit job (long or extended) is judged in this order:
+
+#. DF 17 or 18 with a zero syndrome is accepted as it is.
+#. Otherwise the five least confident bits are taken (ordered by confidence, then by bit number), and every
+   single and every pair of them is tried, singles first and then pairs in order. A trial that gives a zero
+   syndrome and DF 17 or 18 is a solution. The solution with the lowest summed confidence of its flipped
+   bits wins, and the first tried among equals. The reply is accepted with those flips.
+#. Otherwise a long job of DF 16, 20 or 21 is accepted as it is, with the syndrome as address.
+#. Otherwise the job is rejected and counted in ``CRC_FAILED``.
+
+A 56-bit job is judged by the table alone, with no correction. The syndrome of one flipped bit comes from a
+constant table. ``crc_fix`` writes corrected hard bits back into the record.
+
+An accepted reply goes to the merge with its address, a content hash, its score, the number of flips and
+the snapshot number of its last chip (``f + 64 + 8n - 1`` for n bits). The score is the sum of the
+confidences of all n bits. The content hash is the XOR of the seven 16-bit groups of the corrected reply
+padded with zeros to 112 bits, each group with its first bit as the most significant.
+
+Merge and output
+================
+
+Signatures
+----------
+
+Two copies are the same reply when their addresses and hashes are equal and their last chips are at most 4
+snapshots apart. The merge table has 256 entries. A reply's index is ``address[7:0] ^ hash[7:0] ^
+hash[15:8]``, and it may sit at that index or at the index with bit 0 inverted.
+
+.. list-table:: Merge table entry
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - 63
+     - valid
+   * - 62
+     - sent
+   * - 61:38
+     - address
+   * - 37:22
+     - hash
+   * - 21:10
+     - last chip, snapshot number bits 11:0
+   * - 9:0
+     - zero
+
+The table is cleared after the core reset, before the first reply is taken.
+
+Rules
+-----
+
+A copy that arrives from ``crc_fix``:
+
+* matches a pending entry: the copy with the higher score is kept, and the lower beam among equal scores.
+  The other copy's slot is freed and ``MERGED`` counts it.
+* matches a sent entry: the copy is late. ``LATE_COPIES`` counts it and its slot is freed.
+* matches nothing: it takes the first of its two entries that is invalid, else the first that is sent, and
+  becomes pending. If both entries hold pending replies, it becomes pending without an entry, and
+  ``UNMERGED`` counts it.
+
+A pending reply is sent when 72 snapshots (the ``DEADLINE`` register) have passed since its last chip, or
+when it has been pending for 1,024 cycles, which covers a stopped sample stream. A first copy that arrives
+after its deadline is therefore sent at once, and its entry still catches the copies that follow. At most 16
+replies are pending. When all 16 are taken the merge takes no new copy until one is sent. Due replies are
+sent lowest pending position first.
+
+Reply format
+------------
+
+Each reply is three beats on ``rpl_tdata``, with ``rpl_tlast`` on the third.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Beat
+     - Bits
+     - Contents
+   * - 0
+     - 63:0
+     - reply bits 0 to 63, bit 0 in bit 63
+   * - 1
+     - 63:16
+     - reply bits 64 to 111, bit 64 in bit 63; zero for a 56-bit reply
+   * - 1
+     - 15
+     - 1 for a 112-bit reply
+   * - 1
+     - 14:12
+     - beam of the copy sent
+   * - 1
+     - 11:10
+     - bits flipped by correction
+   * - 1
+     - 9:0
+     - score
+   * - 2
+     - 63:32
+     - time tag
+   * - 2
+     - 31:8
+     - address
+   * - 2
+     - 7
+     - 1 when sent without a merge entry
+   * - 2
+     - 6:5
+     - zero
+   * - 2
+     - 4:0
+     - downlink format after correction
+
+Budgets
+=======
+
+Broadcast timing
+----------------
+
+The capture register loads in cycle 0. Elements 0 to 7 are in the lane operand registers in cycles 1 to 8
+and in the product registers in cycles 2 to 9. The accumulator holds the full sum in cycle 10 and the
+magnitude register in cycle 11. The history wrapper's input register holds the word in cycle 12, and the
+macro writes on the edge that ends cycle 13, within the 14 cycles that the requirements allow. Snapshots
+come at least 12 cycles apart, so one broadcast never overlaps the next.
+
+Load bound and deadline
+-----------------------
+
+A pass costs 72 reads, the writer's cycle in every 12, and the record writes, about 84 cycles. One chunk
+period is 64 snapshots, at least 768 cycles, so a slicer with 8 open candidates at different alignments
+spends at most 8 x 84 = 672 cycles of every 768 and never falls behind the history. The load bound is 8.
+
+For an isolated reply, the last chunk's pass starts within one pass of its last chip being written. With
+``crc_fix`` taking each copy within 64 cycles, two replies seen in all six beams and ending together reach
+the merge within about 84 + 12 x 64 = 852 cycles. The deadline of 72 snapshots is 900 cycles at the mean
+rate of 12.5 cycles a snapshot, so a reply leaves about 900 cycles after its last chip, within the 1,200
+that the requirements allow. While the stream stops, the 1,024-cycle pending limit bounds the wait.
