@@ -1,0 +1,137 @@
+=============
+Design review
+=============
+
+The architecture plan was reviewed against the requirements alone by reviewers who had no part in it. They
+worked concrete cases through the plan and reported only faults they could show. A second review of the plan
+added the cases R2-1 to R2-4. Each row gives the failing case, its severity, the fix now in the specification,
+and the test or run that covers it. Tests are runs of the testbench ``msr_tb`` (``+test=NAME``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 38 8 30 18
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-1
+     - An APB access started during a long core reset waits for an acknowledge that never comes, and a core
+       reset shorter than an APB cycle can slip past a plain synchroniser.
+     - serious
+     - Each domain sees the other's reset through its own reset synchroniser. While the core is in reset the
+       bridge drops its request and ends every access with ``apb_pslverr``.
+     - ``reset``: core reset before, during and after each phase of an access, and an access in the first cycle
+       after the release
+   * - DR-2
+     - A one-sided reset clears the crossing's held fields while the other side samples them, so a read
+       returns 0 with no error or a write lands half cleared.
+     - serious
+     - The held address, data, strobe and direction registers and the core's read data register have no reset.
+       A request that reached the core completes once, as written.
+     - ``apb_reset``: APB reset swept across the acknowledge window and the capture edge, register contents
+       checked afterwards
+   * - DR-3
+     - A core reset in mid-reply leaves a reply without ``rpl_tlast``, and the sink joins it to the next one.
+     - serious
+     - ``core_rst_n`` is the stream's ARESETn; the sink resets with it and discards the cut reply (integration
+       notes).
+     - ``backpressure``: core reset in mid-reply under backpressure, then a whole reply
+   * - DR-4
+     - With 7 beams, beam 6 has no history macro; with 4, one macro and slicer serve nothing.
+     - serious
+     - The memory plan serves 5 or 6 beams, and elaboration stops on any other ``NUM_BEAMS``.
+     - elaboration with ``NUM_BEAMS = 7`` fails; first synthesis cell count (run records)
+   * - DR-5
+     - Under sustained load a slicer reads chunks after the history has overwritten them, and replies are lost
+       without a count.
+     - serious
+     - Shared passes of up to four candidates, earliest deadline first, a load bound of 8 per slicer, ages in
+       16-bit snapshot numbers, and an overwritten chunk counted and never decoded.
+     - ``load``: candidates beyond the bound dropped and counted, every admitted reply decoded
+   * - DR-6
+     - Six copies of one reply through one serial CRC unit reach the merge after the deadline, so a sidelobe copy
+       can be sent.
+     - serious
+     - ``crc_fix`` takes a job at least every 64 cycles; the deadline (72 snapshots, about 900 cycles) covers two
+       replies' twelve copies; late copies are counted.
+     - ``merge``: two replies in every beam ending together; ``workload``: ``late_copies`` figure
+   * - DR-7
+     - A DF17 reply with its weakest bit among the DF bits reads as another format and is dropped; a weak bit 0
+       makes a long reply look short.
+     - serious
+     - Correction trials run on every 112-bit candidate and accept only DF 17 or 18; a weak bit 0 continues
+       to bit 111.
+     - ``correct``: an error in each DF bit, alone and paired
+   * - DR-8
+     - A weight write just after a commit lands in the table about to go live.
+     - serious
+     - The flip happens at the first cycle with no broadcast, the commit's write completes only after it, and
+       every commit needs a full table.
+     - ``registers`` and ``commit``: commit then an immediate weight write, stream running and paused
+   * - DR-9
+     - The west region holds lanes, weights, correlators, the APB block and the history logic at well over 60%.
+     - serious
+     - A 120 um band under the history for its wrappers and slicers, and the lane region widened.
+     - density per region at the first placement (run records)
+   * - DR-10
+     - Port registers may sit 0.5 ns apart on the tree, and functional budgets on the test ports make every flop
+       a port register.
+     - serious
+     - ``scan_en`` and ``scan_mode`` held by case analysis, ``scan_out`` gated by ``scan_mode``, port registers
+       ungated, and our clock script holds them within 0.2 ns of their mean.
+     - clock script on the first tree; sign-off clocks check
+   * - DR-11
+     - The plan's cell area was 0.77 mm2 for 0.81 counted, and scan flops were not defined in the utilization.
+     - minor
+     - Corrected figures; starting utilization counts cells after the scan swap plus macros.
+     - floorplan utilization line (run records)
+   * - DR-12
+     - Chain 7 holds only the bridge's flops and cannot be balanced with the others.
+     - minor
+     - Chains 0 to 6 are balanced within 5%; chain 7 sits on the south edge.
+     - floorplan and scan check in CI
+   * - DR-13
+     - With I and Q saturated at -2048 the magnitude is 2816, not 2815.
+     - minor
+     - Corrected.
+     - reference model self-test at full saturation
+   * - DR-14
+     - Two pending replies whose hashes collide in a direct-mapped table let duplicates out.
+     - minor
+     - Two-way probing; a reply that finds both entries pending is sent unmerged and counted.
+     - ``merge``: two replies forced onto one index
+   * - DR-15
+     - ``smp_tsync`` clears the time base used for windows, so copies that straddle it both go out.
+     - minor
+     - Windows and deadlines use snapshot numbers; the time base only stamps replies.
+     - ``merge``: ``smp_tsync`` during a reply
+   * - DR-16
+     - Inferred clock gates had no test enable, so their registers would not shift.
+     - minor
+     - Inferred gates use sg13g2_slgcp_1 with ``scan_en`` on its test enable.
+     - scan shift simulation through every chain
+   * - R2-1
+     - The other domain's reset, asserted at once by its synchroniser, reaches handshake flops inside their
+       setup window, so a request can drop without its error completion.
+     - serious
+     - Each cross-domain reset synchroniser feeds a two-stage synchroniser on the receiving clock, and only
+       that registered level reaches the handshake logic.
+     - ``reset`` and ``apb_reset``; crossing check at sign-off
+   * - R2-2
+     - The plan accepts only a zero syndrome, so an error-free DF4 reply from 0x4840D6 is dropped.
+     - serious
+     - A table per downlink format gives length, accepted syndrome and address source.
+     - ``formats``: DF4 from 0x4840D6 leaves with that address
+   * - R2-3
+     - A DF11 reply with a weak bit 0 is read to bit 111 and misses the 1,200-cycle limit by thousands of cycles.
+     - serious
+     - A reply whose bit 0 is 0 is checked as 56 bits at bit 55; a weak bit 0 also continues to bit 111, used
+       only if it corrects to DF 17 or 18.
+     - ``formats``: DF11 with a weak bit 0
+   * - R2-4
+     - A reply whose first copy reaches the merge after its deadline is discarded.
+     - serious
+     - A copy is discarded only if its reply was already sent; a first copy after its deadline is sent at once.
+     - ``merge`` with a short deadline
