@@ -231,6 +231,7 @@ module msr_top
   sram_hist u_hist0 (
     .clk      (core_clk),
     .rst_n    (core_rst_sync_n),
+    .scan_en  (scan_en),
     .wr_en    (hist_wr_en[0]),
     .wr_addr  (hist_wr_addr),
     .wr_data  (hist_wr_data[0]),
@@ -244,6 +245,7 @@ module msr_top
   sram_hist u_hist1 (
     .clk      (core_clk),
     .rst_n    (core_rst_sync_n),
+    .scan_en  (scan_en),
     .wr_en    (hist_wr_en[1]),
     .wr_addr  (hist_wr_addr),
     .wr_data  (hist_wr_data[1]),
@@ -257,6 +259,7 @@ module msr_top
   sram_hist u_hist2 (
     .clk      (core_clk),
     .rst_n    (core_rst_sync_n),
+    .scan_en  (scan_en),
     .wr_en    (hist_wr_en[2]),
     .wr_addr  (hist_wr_addr),
     .wr_data  (hist_wr_data[2]),
@@ -440,6 +443,7 @@ module msr_top
 
   sram_merge u_merge (
     .clk   (core_clk),
+    .scan_en (scan_en),
     .en    (mg_en),
     .we    (mg_we),
     .addr  (mg_addr),
@@ -478,6 +482,7 @@ module msr_top
 
   sram_cand u_cand0 (
     .clk   (core_clk),
+    .scan_en (scan_en),
     .en    (cand_en[0]),
     .we    (cand_we[0]),
     .addr  (cand_addr[0]),
@@ -488,6 +493,7 @@ module msr_top
 
   sram_cand u_cand1 (
     .clk   (core_clk),
+    .scan_en (scan_en),
     .en    (cand_en[1]),
     .we    (cand_we[1]),
     .addr  (cand_addr[1]),

@@ -1,0 +1,16 @@
+// Clock gate wrapper around the kit's latch-based gate with scan enable
+module clock_gate (
+  input  logic clk,
+  input  logic enable,
+  input  logic scan_en,
+  output logic gclk
+);
+
+  sg13g2_slgcp_1 u_cell (
+    .GATE (enable),
+    .SCE  (scan_en),
+    .CLK  (clk),
+    .GCLK (gclk)
+  );
+
+endmodule
