@@ -119,6 +119,7 @@ module msr_top
   ) u_bcast (
     .clk        (core_clk),
     .rst_n      (core_rst_sync_n),
+    .scan_en    (scan_en),
     .cap_valid  (cap_valid),
     .cap_data   (cap_data),
     .cap_snap   (cap_snap),
