@@ -1,0 +1,21 @@
+# Commands of the synthesis, layout, simulation and equivalence tools
+
+THREADS ?= 6
+
+SYNTH := gatesyn
+PNR   := laypnr
+SIM   := poppy
+EQUIV := eqcheck
+
+# synth_run: netlist folder, log
+synth_run = DESIGN=$(DESIGN) SYNTH_DIR=$(1) THREADS=$(THREADS) RTL_FILES=$(RTL_FILES) SYNTH_SDC=$(FUNC_SDC) \
+	$(SYNTH) --run-record $(1)/run.json tools/synth.tcl > $(2) 2>&1
+
+# pnr_run: stage script, log
+pnr_run = $(PNR) -exit -no_init -no_splash -threads $(THREADS) -log $(2) $(1) > /dev/null 2>&1
+
+# sim_run: file list, top, seed
+sim_run = $(SIM) sim -f $(1) --top $(2) --seed $(3)
+
+# equiv_run: job file
+equiv_run = $(EQUIV) --config $(1)
