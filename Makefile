@@ -1,0 +1,6 @@
+# msr_top: synthesis, layout and the project's own checks
+
+include tools/tools.mk
+include flow/flow.mk
+
+.DEFAULT_GOAL := place

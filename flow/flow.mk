@@ -1,0 +1,74 @@
+# Layout flow of one block, stage by stage. A stage is redone when the content of its inputs
+# changes: its stamp holds the digest of its scripts, constraints and the previous stage's stamp.
+
+DESIGN    ?= msr_top
+BLOCK_DIR ?= build/$(DESIGN)
+RTL_FILES ?= rtl/files.f
+FUNC_SDC  := constraints/$(DESIGN).func.sdc
+SHIFT_SDC := constraints/$(DESIGN).shift.sdc
+SYNTH_DIR := $(BLOCK_DIR)/synth
+NETLIST   := $(SYNTH_DIR)/$(DESIGN).synth.v
+STAGE_DIR := flow/$(DESIGN)
+PORT_TIMING := /opt/signoff/sdc.tcl
+
+export DESIGN BLOCK_DIR NETLIST
+
+RTL_SOURCES = $(shell sed -e 's/\#.*//' -e 's,//.*,,' $(RTL_FILES) 2>/dev/null)
+FLOW_COMMON := flow/lib.tcl $(STAGE_DIR)/setup.tcl $(FUNC_SDC) $(SHIFT_SDC) $(PORT_TIMING)
+
+inputs_synth     = tools/synth.tcl tools/tools.mk $(RTL_FILES) $(RTL_SOURCES) $(FUNC_SDC) $(PORT_TIMING)
+inputs_floorplan = $(FLOW_COMMON) $(STAGE_DIR)/floorplan.tcl $(BLOCK_DIR)/synth.stamp
+inputs_scan      = $(FLOW_COMMON) $(STAGE_DIR)/scan.tcl $(BLOCK_DIR)/floorplan.stamp
+inputs_power     = $(FLOW_COMMON) $(STAGE_DIR)/power.tcl $(BLOCK_DIR)/scan.stamp
+inputs_global    = $(FLOW_COMMON) $(STAGE_DIR)/global.tcl $(BLOCK_DIR)/power.stamp
+inputs_stitch    = $(FLOW_COMMON) $(STAGE_DIR)/stitch.tcl $(BLOCK_DIR)/global.stamp
+inputs_place     = $(FLOW_COMMON) $(STAGE_DIR)/place.tcl $(BLOCK_DIR)/stitch.stamp
+inputs_report    = $(FLOW_COMMON) $(STAGE_DIR)/report.tcl $(BLOCK_DIR)/place.stamp
+inputs_verify    = $(FLOW_COMMON) $(STAGE_DIR)/verify.tcl $(BLOCK_DIR)/global.stamp
+
+LAYOUT_STAGES := floorplan scan power global stitch place report verify
+
+# Messages that mean a constraint or command matched nothing
+UNMATCHED := \[WARNING STA-[0-9]*\].*(not found|does nothing)
+
+.PHONY: synth floorplan place report layout-ci FORCE
+FORCE:
+
+synth: $(BLOCK_DIR)/synth.stamp
+floorplan: $(BLOCK_DIR)/floorplan.stamp
+place: $(BLOCK_DIR)/report.stamp
+layout-ci: $(BLOCK_DIR)/verify.stamp
+
+$(BLOCK_DIR)/synth.inputs: FORCE
+	@test -f $(NETLIST) || rm -f $(BLOCK_DIR)/synth.stamp
+	@test -f $(RTL_FILES) || { echo "$(RTL_FILES) is missing"; exit 1; }
+	@sh flow/stage_hash.sh $@ $(inputs_synth)
+
+$(BLOCK_DIR)/synth.stamp: $(BLOCK_DIR)/synth.inputs
+	@mkdir -p $(SYNTH_DIR)
+	@echo "synthesis of $(DESIGN), log in $(SYNTH_DIR)/synth.log"
+	$(call synth_run,$(SYNTH_DIR),$(SYNTH_DIR)/synth.log) || { tail -20 $(SYNTH_DIR)/synth.log; exit 1; }
+	@cp $< $@
+
+$(addprefix $(BLOCK_DIR)/,$(addsuffix .inputs,$(LAYOUT_STAGES))): $(BLOCK_DIR)/%.inputs: FORCE
+	@test -f $(BLOCK_DIR)/$*/$*.done || rm -f $(BLOCK_DIR)/$*.stamp
+	@sh flow/stage_hash.sh $@ $(inputs_$*)
+
+$(BLOCK_DIR)/%.stamp: $(BLOCK_DIR)/%.inputs
+	@rm -rf $(BLOCK_DIR)/$*
+	@mkdir -p $(BLOCK_DIR)/$*
+	@echo "stage $* of $(DESIGN), log in $(BLOCK_DIR)/$*/$*.log"
+	@$(call pnr_run,$(STAGE_DIR)/$*.tcl,$(BLOCK_DIR)/$*/$*.log); \
+	    test -f $(BLOCK_DIR)/$*/$*.done || { tail -30 $(BLOCK_DIR)/$*/$*.log; echo "stage $* failed"; exit 1; }
+	@if grep -E '$(UNMATCHED)' $(BLOCK_DIR)/$*/$*.log; then echo "stage $*: a constraint or command matched nothing"; exit 1; fi
+	@cp $< $@
+
+# The stamps carry the chain, so no stage waits on another's files by date
+$(BLOCK_DIR)/floorplan.inputs: $(BLOCK_DIR)/synth.stamp
+$(BLOCK_DIR)/scan.inputs: $(BLOCK_DIR)/floorplan.stamp
+$(BLOCK_DIR)/power.inputs: $(BLOCK_DIR)/scan.stamp
+$(BLOCK_DIR)/global.inputs: $(BLOCK_DIR)/power.stamp
+$(BLOCK_DIR)/stitch.inputs: $(BLOCK_DIR)/global.stamp
+$(BLOCK_DIR)/place.inputs: $(BLOCK_DIR)/stitch.stamp
+$(BLOCK_DIR)/report.inputs: $(BLOCK_DIR)/place.stamp
+$(BLOCK_DIR)/verify.inputs: $(BLOCK_DIR)/global.stamp

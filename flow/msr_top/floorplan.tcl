@@ -1,0 +1,202 @@
+# msr_top floorplan: outline, macros, keep-outs, regions and pins
+
+source flow/msr_top/setup.tcl
+source flow/lib.tcl
+
+read_lef $tech_lef
+read_lef $cell_lef
+foreach lef $macro_lefs { read_lef $lef }
+read_timing_views
+read_verilog $netlist
+link_design $design
+read_constraints func
+
+# Outline
+# Flops count at the size of their scan twins, since the swap follows at once.
+set db [ord::get_db]
+set scan_area [expr {[[$db findMaster $scan_flop] getArea] / double([dbu] * [dbu])}]
+set cell_area 0.0
+set macro_area 0.0
+foreach inst [[block] getInsts] {
+    set master [$inst getMaster]
+    set area [expr {[$master getArea] / double([dbu] * [dbu])}]
+    if {[$master isBlock]} {
+        set macro_area [expr {$macro_area + $area}]
+    } elseif {[$master getName] eq $plain_flop} {
+        set cell_area [expr {$cell_area + $scan_area}]
+    } else {
+        set cell_area [expr {$cell_area + $area}]
+    }
+}
+set site_width 0.48
+set row_height 3.78
+if {[llength $core_size]} {
+    lassign $core_size core_width core_height
+} else {
+    set core_area [expr {($cell_area + $macro_area) / $start_utilization}]
+    set core_width [expr {ceil(sqrt($core_area * $aspect_ratio) / $site_width) * $site_width}]
+    set core_height [expr {ceil($core_area / $core_width / $row_height) * $row_height}]
+}
+set utilization [expr {($cell_area + $macro_area) / ($core_width * $core_height)}]
+puts [format "floorplan: cells %.0f um2 after the scan swap, macros %.0f um2, core %.2f x %.2f um, starting utilization %.1f%%" \
+    $cell_area $macro_area $core_width $core_height [expr {100 * $utilization}]]
+
+set die_width [expr {$core_width + 2 * $core_margin_x}]
+set die_height [expr {$core_height + 2 * $core_margin_y}]
+initialize_floorplan -site $site \
+    -die_area [list 0 0 $die_width $die_height] \
+    -core_area [list $core_margin_x $core_margin_y [expr {$core_margin_x + $core_width}] [expr {$core_margin_y + $core_height}]]
+
+# Tracks on the cells' grid
+make_tracks Metal1 -x_offset 0 -x_pitch 0.48 -y_offset 0 -y_pitch 0.42
+make_tracks Metal2 -x_offset 0 -x_pitch 0.48 -y_offset 0 -y_pitch 0.42
+make_tracks Metal3 -x_offset 0 -x_pitch 0.48 -y_offset 0 -y_pitch 0.42
+make_tracks Metal4 -x_offset 0 -x_pitch 0.48 -y_offset 0 -y_pitch 0.42
+make_tracks Metal5 -x_offset 0 -x_pitch 0.48 -y_offset 0 -y_pitch 0.42
+make_tracks TopMetal1 -x_offset 1.64 -x_pitch 3.28 -y_offset 1.64 -y_pitch 3.28
+make_tracks TopMetal2 -x_offset 2.0 -x_pitch 4.0 -y_offset 2.0 -y_pitch 4.0
+
+# Macros, found by master and placed on the row grid
+set core_left $core_margin_x
+set core_bottom $core_margin_y
+set core_right [expr {$core_margin_x + $core_width}]
+set core_top [expr {$core_margin_y + $core_height}]
+proc on_grid {x y} {
+    list [expr {$::core_margin_x + round(floor(($x - $::core_margin_x) / 0.48 + 1e-6) * 48) / 100.0}] \
+         [expr {$::core_margin_y + round(floor(($y - $::core_margin_y) / 3.78 + 1e-6) * 378) / 100.0}]
+}
+
+# History along the north edge from the north-west corner, pins facing south
+set x $core_left
+foreach inst [instances_of $hist_master] {
+    set height [to_um [[$inst getMaster] getHeight]]
+    set width [to_um [[$inst getMaster] getWidth]]
+    place_macro -macro_name [$inst getName] -location [on_grid $x [expr {$core_top - $height}]] -orientation R0 -exact
+    set x [expr {$x + $width + $macro_gap}]
+}
+set history_right [expr {$x - $macro_gap}]
+set history_bottom [to_um [[[lindex [instances_of $hist_master] 0] getBBox] yMin]]
+
+# Candidates on the south edge flush east, pins facing north. The last one by name is the most easterly.
+set x $core_right
+foreach inst [lreverse [instances_of $cand_master]] {
+    set width [to_um [[$inst getMaster] getWidth]]
+    set x [expr {$x - $width}]
+    place_macro -macro_name [$inst getName] -location [on_grid $x $core_bottom] -orientation MX -exact
+    set x [expr {$x - $macro_gap}]
+}
+set candidates_left [expr {$x + $macro_gap}]
+set candidates_top [to_um [[[lindex [instances_of $cand_master] 0] getBBox] yMax]]
+
+# Merge table on the east edge at mid-height, pins facing south
+set merge [lindex [instances_of $merge_master] 0]
+set merge_width [to_um [[$merge getMaster] getWidth]]
+set merge_height [to_um [[$merge getMaster] getHeight]]
+place_macro -macro_name [$merge getName] \
+    -location [on_grid [expr {$core_right - $merge_width}] [expr {$core_bottom + ($core_height - $merge_height) / 2}]] \
+    -orientation R0 -exact
+set merge_box [$merge getBBox]
+set merge_left [to_um [$merge_box xMin]]
+set merge_bottom [to_um [$merge_box yMin]]
+set merge_top [to_um [$merge_box yMax]]
+
+foreach inst [macros] { $inst setPlacementStatus FIRM }
+
+# Keep-outs
+# Rows go within the shallow keep-out, and a hard blockage covers the rest of the deep one in front of each pin face.
+cut_rows -halo_width_x $side_keepout -halo_width_y $side_keepout
+foreach inst [macros] {
+    lassign [keepout_box $inst] x1 y1 x2 y2
+    set box [$inst getBBox]
+    if {[$inst getOrient] eq "R0"} {
+        set region [list [to_um $x1] [to_um $y1] [to_um $x2] [to_um [$box yMin]]]
+    } else {
+        set region [list [to_um $x1] [to_um [$box yMax]] [to_um $x2] [to_um $y2]]
+    }
+    lassign $region x1 y1 x2 y2
+    create_blockage -region [list [expr {max($x1, $core_left)}] [expr {max($y1, $core_bottom)}] \
+                                  [expr {min($x2, $core_right)}] [expr {min($y2, $core_top)}]]
+}
+
+# Regions
+# Each unit group is held to its boxes, which other cells may share. The lane group's width
+# follows its cell area at the planned density.
+proc group_area {patterns} {
+    set area 0.0
+    set members {}
+    foreach inst [[block] getInsts] {
+        if {[[$inst getMaster] isBlock]} continue
+        set name [plain_name $inst]
+        foreach pattern $patterns {
+            if {[string match $pattern $name]} {
+                set master [$inst getMaster]
+                set cell [expr {[$master getName] eq $::plain_flop ? $::scan_area : [$master getArea] / double([dbu] * [dbu])}]
+                set area [expr {$area + $cell}]
+                lappend members $inst
+                break
+            }
+        }
+    }
+    list $area $members
+}
+
+proc guide_region {name boxes} {
+    lassign [group_area $::region_members($name)] area members
+    if {![llength $members]} { error "region $name: no instance matches $::region_members($name)" }
+    set region [odb::dbRegion_create [block] $name]
+    $region setRegionType INCLUSIVE
+    set room 0.0
+    foreach box $boxes {
+        lassign $box x1 y1 x2 y2
+        odb::dbBox_create $region [um $x1] [um $y1] [um $x2] [um $y2]
+        set room [expr {$room + ($x2 - $x1) * ($y2 - $y1)}]
+    }
+    set group [odb::dbGroup_create $region $name]
+    foreach inst $members { $group addInst $inst }
+    set density [expr {$area / $room}]
+    puts [format "region %-10s %6d cells %9.0f um2 in %9.0f um2, density %.1f%%" $name [llength $members] $area $room [expr {100 * $density}]]
+    if {$density > 0.75} { error "region $name is over 75% full" }
+    return $density
+}
+
+set cand_clear [expr {$candidates_top + $pin_face_keepout}]
+set band_top [expr {$history_bottom - $pin_face_keepout}]
+set band_bottom [expr {$band_top - $history_band_height}]
+set merge_clear_left [expr {$merge_left - $side_keepout}]
+
+guide_region history [list [list $core_left $band_bottom $history_right $band_top]]
+guide_region apb [list [list $core_left $core_bottom [expr {$candidates_left - $side_keepout}] $cand_clear]]
+lassign [group_area $region_members(lanes)] lane_area
+set lane_right [expr {$core_left + max(0.4 * $core_width, $lane_area / $region_density / ($band_bottom - $cand_clear))}]
+guide_region lanes [list [list $core_left $cand_clear $lane_right $band_bottom]]
+guide_region candidates [list [list $lane_right $cand_clear $merge_clear_left $band_bottom]]
+guide_region output [list \
+    [list $merge_clear_left $cand_clear $core_right [expr {$merge_bottom - $pin_face_keepout}]] \
+    [list $merge_clear_left [expr {$merge_top + $side_keepout}] $core_right [expr {$band_bottom}]]]
+
+# Pins
+# core_clk comes down from the payload clock generator at the north-east corner. The test pins sit
+# east of the history row, away from the clock pin.
+place_pin -pin_name core_clk -layer $pin_layer_vertical -location [list [expr {$die_width - $clock_pin_from_corner}] $die_height] -force_to_die_boundary
+
+set north_pins {core_rst_n scan_en scan_mode}
+set south_pins {apb_clk apb_rst_n apb_psel apb_penable apb_pwrite}
+set west_pins {smp_valid smp_tsync}
+set east_pins {rpl_tvalid rpl_tready rpl_tlast irq}
+foreach bit {0 1 2 3 4 5 6} { lappend north_pins "scan_in\[$bit\]" "scan_out\[$bit\]" }
+lappend south_pins {scan_in[7]} {scan_out[7]}
+foreach port [[block] getBTerms] {
+    set name [$port getName]
+    switch -glob $name {
+        smp_data* { lappend west_pins $name }
+        rpl_tdata* { lappend east_pins $name }
+        apb_paddr* - apb_pwdata* - apb_pstrb* - apb_pprot* - apb_prdata* - apb_pready - apb_pslverr { lappend south_pins $name }
+    }
+}
+set_io_pin_constraint -pin_names $north_pins -region top:[expr {$history_right + 40}]-[expr {$die_width - $clock_pin_from_corner - 40}]
+set_io_pin_constraint -pin_names $west_pins -region left:[expr {$cand_clear}]-[expr {$band_bottom}]
+set_io_pin_constraint -pin_names $east_pins -region right:[expr {$merge_top + $side_keepout}]-[expr {$die_height - 40}]
+set_io_pin_constraint -pin_names $south_pins -region bottom:[expr {$core_left}]-[expr {$candidates_left - $side_keepout}]
+place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical -min_distance 2 -min_distance_in_tracks
+
+save_stage floorplan

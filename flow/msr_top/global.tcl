@@ -1,0 +1,13 @@
+# msr_top global placement
+
+source flow/msr_top/setup.tcl
+source flow/lib.tcl
+
+open_stage power
+read_constraints func
+set_wire_parasitics
+set_dont_use $flow_dont_use
+
+global_placement -timing_driven -density $place_density
+
+save_stage global

@@ -1,0 +1,35 @@
+# msr_top placed timing at the slow corner, with the constraints' derates and uncertainty
+
+source flow/msr_top/setup.tcl
+source flow/lib.tcl
+
+open_stage place
+read_constraints func
+set_wire_parasitics
+estimate_parasitics -placement
+
+set out $block_dir/report
+report_worst_slack -max -digits 3 > $out/wns.txt
+report_tns -digits 3 > $out/tns.txt
+report_checks -path_delay max -group_path_count 10 -format end > $out/endpoints.txt
+report_checks -path_delay max -group_path_count 10 -fields {fanout capacitance slew} -digits 3 > $out/paths.txt
+foreach clock {core_clk apb_clk} {
+    report_checks -path_delay max -to [all_registers -clock $clock] -digits 3 > $out/$clock.txt
+    report_checks -path_delay max -from [all_registers -clock $clock] -to [all_outputs] -digits 3 >> $out/$clock.txt
+}
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $out/electrical.txt
+
+set worst [sta::worst_slack -max]
+set total [sta::total_negative_slack -max]
+set cells [llength [[block] getInsts]]
+set area 0.0
+foreach inst [[block] getInsts] {
+    set master [$inst getMaster]
+    if {![$master isBlock]} { set area [expr {$area + [$master getArea] / double([dbu] * [dbu])}] }
+}
+set summary [format "worst setup slack %.3f ns\ntotal negative slack %.3f ns\ninstances %d\ncell area %.0f um2" \
+    $worst $total $cells $area]
+write_report $out/summary.txt $summary
+puts $summary
+
+close [open $out/report.done w]

@@ -1,0 +1,83 @@
+# msr_top block settings, by stage of the flow
+
+# Design and views
+set design msr_top
+set block_dir $::env(BLOCK_DIR)
+set netlist $::env(NETLIST)
+set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
+set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
+set tech_lef $kit/sg13g2_stdcell/lef/sg13g2_tech.lef
+set cell_lef $kit/sg13g2_stdcell/lef/sg13g2_stdcell.lef
+set cell_lib $kit/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+set hist_master RM_IHPSG13_1P_1024x32_c2_bm_bist
+set cand_master RM_IHPSG13_1P_512x64_c2_bm_bist
+set merge_master RM_IHPSG13_1P_256x64_c2_bm_bist
+set macro_masters [list $hist_master $cand_master $merge_master]
+set macro_lefs [lmap master $macro_masters { string cat $kit/sg13g2_sram/lef/$master.lef }]
+set macro_libs [lmap master $macro_masters { string cat $kit/sg13g2_sram/lib/${master}_slow_1p08V_125C.lib }]
+set sdc(func) constraints/msr_top.func.sdc
+set sdc(shift) constraints/msr_top.shift.sdc
+
+# Floorplan
+# The outline is derived from the netlist until RTL freeze, then fixed here as {width height} of the core.
+set core_size {}
+set start_utilization 0.53
+set aspect_ratio 1.5
+# Margins between die and core, in whole sites and rows
+set core_margin_x 10.08
+set core_margin_y 11.34
+set site CoreSite
+set macro_gap 20.0
+set pin_face_keepout 40.0
+set side_keepout 20.0
+set clock_pin_from_corner 30.0
+set history_band_height 120.0
+set region_density 0.60
+
+# Regions, from the data flow
+set region_members(lanes) {u_capture.* u_bcast.* u_weights.* g_beam*.u_lane.* g_beam*.u_corr.*}
+set region_members(history) {u_hist0.* u_hist1.* u_hist2.* u_hist_writer.* g_slicer*.u_slicer.*}
+set region_members(apb) {u_apb_bridge.* u_csr.* u_apb_reset.* u_core_reset_in_apb.*}
+set region_members(candidates) {u_cand_mgr.*}
+set region_members(output) {u_crc_fix.* u_merge_out.* u_cand_arb.* u_cand0.* u_cand1.* u_merge.*}
+
+# Pins
+set pin_layer_vertical Metal2
+set pin_layer_horizontal Metal3
+
+# Power grid
+set rail_width 0.44
+set strap5_width 2.0
+set strap5_pitch 52.92
+set top_strap_width 4.0
+set top_strap_pitch 75.6
+set macro_strap_width 2.0
+set macro_strap_pitch 20.0
+
+# Routing
+set signal_layers Metal2-Metal5
+set top_signal_layer Metal5
+
+# Scan
+set plain_flop sg13g2_dfrbpq_1
+set scan_flop sg13g2_sdfrbpq_1
+set clock_gate_cell sg13g2_slgcp_1
+set scan_out_gate sg13g2_and2_1
+set scan_buffer sg13g2_buf_4
+set core_chains 7
+set chain_balance 0.05
+set scan_band_height 20.0
+set sync_first_stage *first_stage*
+
+# Placement and repair
+# The flow keeps to the cells that synthesis may use, and adds the hold and delay cells.
+set place_density 0.62
+set setup_margin 0.05
+set flow_dont_use {
+    sg13g2_dfrbp_1 sg13g2_dfrbp_2 sg13g2_dfrbpq_1 sg13g2_dfrbpq_2
+    sg13g2_sdfbbp_1 sg13g2_sdfrbp_1 sg13g2_sdfrbp_2 sg13g2_sdfrbpq_2
+    sg13g2_dlhq_1 sg13g2_dlhr_1 sg13g2_dlhrq_1 sg13g2_dllr_1 sg13g2_dllrq_1
+    sg13g2_lgcp_1 sg13g2_sighold sg13g2_antennanp
+    sg13g2_ebufn_* sg13g2_einvn_*
+    sg13g2_fill_* sg13g2_decap_*
+}
