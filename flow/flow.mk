@@ -24,14 +24,14 @@ inputs_global    = $(FLOW_COMMON) $(STAGE_DIR)/global.tcl $(BLOCK_DIR)/power.sta
 inputs_stitch    = $(FLOW_COMMON) $(STAGE_DIR)/stitch.tcl $(BLOCK_DIR)/global.stamp
 inputs_place     = $(FLOW_COMMON) $(STAGE_DIR)/place.tcl $(BLOCK_DIR)/stitch.stamp
 inputs_report    = $(FLOW_COMMON) $(STAGE_DIR)/report.tcl $(BLOCK_DIR)/place.stamp
-inputs_verify    = $(FLOW_COMMON) $(STAGE_DIR)/verify.tcl $(BLOCK_DIR)/global.stamp
+inputs_verify    = $(FLOW_COMMON) $(STAGE_DIR)/verify.tcl $(BLOCK_DIR)/stitch.stamp
 
 LAYOUT_STAGES := floorplan scan power global stitch place report verify
 
 # Messages that mean a constraint or command matched nothing
 UNMATCHED := \[WARNING STA-[0-9]*\].*(not found|does nothing)
 
-.PHONY: synth floorplan place report layout-ci FORCE
+.PHONY: synth floorplan place report layout-ci check-floorplan check-floorplan-test FORCE
 FORCE:
 
 synth: $(BLOCK_DIR)/synth.stamp
@@ -63,6 +63,46 @@ $(BLOCK_DIR)/%.stamp: $(BLOCK_DIR)/%.inputs
 	@if grep -E '$(UNMATCHED)' $(BLOCK_DIR)/$*/$*.log; then echo "stage $*: a constraint or command matched nothing"; exit 1; fi
 	@cp $< $@
 
+# Own check of the floorplan and scan targets, with the open OpenROAD reading the DEFs
+OPENROAD ?= openroad
+CHECK_DIR := $(BLOCK_DIR)/check
+check_floorplan = START_DEF=$(BLOCK_DIR)/scan/$(DESIGN).scan.def PLACED_DEF=$(1) \
+	$(OPENROAD) -exit -no_init scripts/check_floorplan.tcl > $(2) 2>&1
+
+check-floorplan: $(BLOCK_DIR)/place.stamp
+	@mkdir -p $(CHECK_DIR)
+	@$(call check_floorplan,$(BLOCK_DIR)/place/$(DESIGN).place.def,$(CHECK_DIR)/placed.log); status=$$?; \
+	    grep -E '^(FAIL|chains|starting|check_floorplan)' $(CHECK_DIR)/placed.log; exit $$status
+
+# The check must fail on a placed design with one history macro flipped, and on a missing layout
+check-floorplan-test: $(BLOCK_DIR)/place.stamp
+	@mkdir -p $(CHECK_DIR)
+	@sed -E 's/^( *- u_hist1\.u_macro .*\) )N( ;)/\1FS\2/' $(BLOCK_DIR)/place/$(DESIGN).place.def > $(CHECK_DIR)/flipped.def
+	@! cmp -s $(CHECK_DIR)/flipped.def $(BLOCK_DIR)/place/$(DESIGN).place.def || { echo "no macro was flipped"; exit 1; }
+	@if $(call check_floorplan,$(CHECK_DIR)/flipped.def,$(CHECK_DIR)/flipped.log); then \
+	    echo "check_floorplan passed a flipped macro"; exit 1; fi
+	@grep -q '^FAIL u_hist1.u_macro is MX' $(CHECK_DIR)/flipped.log || { echo "check_floorplan failed for another reason"; exit 1; }
+	@if $(call check_floorplan,$(CHECK_DIR)/missing.def,$(CHECK_DIR)/missing.log); then \
+	    echo "check_floorplan passed a missing layout"; exit 1; fi
+	@grep -h '^FAIL' $(CHECK_DIR)/flipped.log $(CHECK_DIR)/missing.log
+	@echo "check_floorplan fails on a flipped macro and on a missing layout, as it must"
+
+# The checks run once for each mode, since constraints read into a session stay there
+$(BLOCK_DIR)/verify.stamp: $(BLOCK_DIR)/verify.inputs
+	@rm -rf $(BLOCK_DIR)/verify
+	@mkdir -p $(BLOCK_DIR)/verify
+	@for mode in func shift; do \
+	    echo "checks of $(DESIGN) in $$mode, log in $(BLOCK_DIR)/verify/$$mode.log"; \
+	    MODE=$$mode $(call pnr_run,$(STAGE_DIR)/verify.tcl,$(BLOCK_DIR)/verify/$$mode.log); \
+	    test -f $(BLOCK_DIR)/verify/$$mode.done || { grep -E '^FAIL|Error' $(BLOCK_DIR)/verify/$$mode.log; echo "checks failed in $$mode"; exit 1; }; \
+	    if grep -E '$(UNMATCHED)' $(BLOCK_DIR)/verify/$$mode.log; then echo "a constraint matched nothing in $$mode"; exit 1; fi; \
+	done
+	@for stage in floorplan scan power global stitch; do \
+	    if grep -E '$(UNMATCHED)' $(BLOCK_DIR)/$$stage/$$stage.log; then echo "stage $$stage: a constraint or command matched nothing"; exit 1; fi; \
+	done
+	@touch $(BLOCK_DIR)/verify/verify.done
+	@cp $< $@
+
 # The stamps carry the chain, so no stage waits on another's files by date
 $(BLOCK_DIR)/floorplan.inputs: $(BLOCK_DIR)/synth.stamp
 $(BLOCK_DIR)/scan.inputs: $(BLOCK_DIR)/floorplan.stamp
@@ -71,4 +111,4 @@ $(BLOCK_DIR)/global.inputs: $(BLOCK_DIR)/power.stamp
 $(BLOCK_DIR)/stitch.inputs: $(BLOCK_DIR)/global.stamp
 $(BLOCK_DIR)/place.inputs: $(BLOCK_DIR)/stitch.stamp
 $(BLOCK_DIR)/report.inputs: $(BLOCK_DIR)/place.stamp
-$(BLOCK_DIR)/verify.inputs: $(BLOCK_DIR)/global.stamp
+$(BLOCK_DIR)/verify.inputs: $(BLOCK_DIR)/stitch.stamp

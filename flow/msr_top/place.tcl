@@ -22,4 +22,7 @@ repair_timing -setup -setup_margin $setup_margin
 detailed_placement
 check_placement
 
+# New cells take their supplies from the rules of the power grid
+global_connect
+
 save_stage place

@@ -125,4 +125,7 @@ foreach port {scan_en scan_mode} {
     puts "scan: $count buffers on $port"
 }
 
+# New cells take their supplies from the rules of the power grid
+global_connect
+
 save_stage stitch
