@@ -18,15 +18,15 @@ FLOW_COMMON := flow/lib.tcl $(STAGE_DIR)/setup.tcl $(FUNC_SDC) $(SHIFT_SDC) $(PO
 
 inputs_synth     = tools/synth.tcl tools/tools.mk $(RTL_FILES) $(RTL_SOURCES) $(FUNC_SDC) $(PORT_TIMING)
 inputs_floorplan = $(FLOW_COMMON) $(STAGE_DIR)/floorplan.tcl $(BLOCK_DIR)/synth.stamp
-inputs_scan      = $(FLOW_COMMON) $(STAGE_DIR)/scan.tcl $(BLOCK_DIR)/floorplan.stamp
-inputs_power     = $(FLOW_COMMON) $(STAGE_DIR)/power.tcl $(BLOCK_DIR)/scan.stamp
-inputs_global    = $(FLOW_COMMON) $(STAGE_DIR)/global.tcl $(BLOCK_DIR)/power.stamp
+inputs_scan      = $(FLOW_COMMON) $(STAGE_DIR)/scan.tcl $(BLOCK_DIR)/power.stamp
+inputs_power     = $(FLOW_COMMON) $(STAGE_DIR)/power.tcl $(BLOCK_DIR)/floorplan.stamp
+inputs_global    = $(FLOW_COMMON) $(STAGE_DIR)/global.tcl $(BLOCK_DIR)/scan.stamp
 inputs_stitch    = $(FLOW_COMMON) $(STAGE_DIR)/stitch.tcl $(BLOCK_DIR)/global.stamp
 inputs_place     = $(FLOW_COMMON) $(STAGE_DIR)/place.tcl $(BLOCK_DIR)/stitch.stamp
 inputs_report    = $(FLOW_COMMON) $(STAGE_DIR)/report.tcl $(BLOCK_DIR)/place.stamp
 inputs_verify    = $(FLOW_COMMON) $(STAGE_DIR)/verify.tcl $(BLOCK_DIR)/stitch.stamp
 
-LAYOUT_STAGES := floorplan scan power global stitch place report verify
+LAYOUT_STAGES := floorplan power scan global stitch place report verify
 
 # Messages that mean a constraint or command matched nothing
 UNMATCHED := \[WARNING STA-[0-9]*\].*(not found|does nothing)
@@ -97,7 +97,7 @@ $(BLOCK_DIR)/verify.stamp: $(BLOCK_DIR)/verify.inputs
 	    test -f $(BLOCK_DIR)/verify/$$mode.done || { grep -E '^FAIL|Error' $(BLOCK_DIR)/verify/$$mode.log; echo "checks failed in $$mode"; exit 1; }; \
 	    if grep -E '$(UNMATCHED)' $(BLOCK_DIR)/verify/$$mode.log; then echo "a constraint matched nothing in $$mode"; exit 1; fi; \
 	done
-	@for stage in floorplan scan power global stitch; do \
+	@for stage in floorplan power scan global stitch; do \
 	    if grep -E '$(UNMATCHED)' $(BLOCK_DIR)/$$stage/$$stage.log; then echo "stage $$stage: a constraint or command matched nothing"; exit 1; fi; \
 	done
 	@touch $(BLOCK_DIR)/verify/verify.done
@@ -105,9 +105,9 @@ $(BLOCK_DIR)/verify.stamp: $(BLOCK_DIR)/verify.inputs
 
 # The stamps carry the chain, so no stage waits on another's files by date
 $(BLOCK_DIR)/floorplan.inputs: $(BLOCK_DIR)/synth.stamp
-$(BLOCK_DIR)/scan.inputs: $(BLOCK_DIR)/floorplan.stamp
-$(BLOCK_DIR)/power.inputs: $(BLOCK_DIR)/scan.stamp
-$(BLOCK_DIR)/global.inputs: $(BLOCK_DIR)/power.stamp
+$(BLOCK_DIR)/power.inputs: $(BLOCK_DIR)/floorplan.stamp
+$(BLOCK_DIR)/scan.inputs: $(BLOCK_DIR)/power.stamp
+$(BLOCK_DIR)/global.inputs: $(BLOCK_DIR)/scan.stamp
 $(BLOCK_DIR)/stitch.inputs: $(BLOCK_DIR)/global.stamp
 $(BLOCK_DIR)/place.inputs: $(BLOCK_DIR)/stitch.stamp
 $(BLOCK_DIR)/report.inputs: $(BLOCK_DIR)/place.stamp

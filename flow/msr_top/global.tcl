@@ -3,7 +3,7 @@
 source flow/msr_top/setup.tcl
 source flow/lib.tcl
 
-open_stage power
+open_stage scan
 read_constraints func
 set_wire_parasitics
 set_dont_use $flow_dont_use

@@ -3,7 +3,7 @@
 source flow/msr_top/setup.tcl
 source flow/lib.tcl
 
-open_stage scan
+open_stage floorplan
 
 # Supply nets
 # The SRAM array supply VDDARRAY! has no separate source in this block, so it joins VDD.

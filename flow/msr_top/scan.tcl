@@ -1,9 +1,10 @@
-# Scan swap: every flop becomes its scan twin, with the scan enable on scan_en
+# Scan swap: every flop becomes its scan twin, with the scan enable on scan_en.
+# The swap runs on the odb after the power grid, which it leaves intact.
 
 source flow/msr_top/setup.tcl
 source flow/lib.tcl
 
-open_stage floorplan
+open_stage power
 
 set db [ord::get_db]
 set scan_master [$db findMaster $scan_flop]
@@ -61,5 +62,8 @@ foreach net [lsort -unique $ties] {
 }
 
 puts "scan: $swapped flops swapped to $scan_flop, [llength [instances_of $clock_gate_cell]] clock gates on scan_en, $removed tie cells removed"
+
+# The new flops take their supplies from the rules of the power grid
+global_connect
 
 save_stage scan
