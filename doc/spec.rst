@@ -375,3 +375,52 @@ For an isolated reply, the last chunk's pass starts within one pass of its last 
 the merge within about 84 + 12 x 64 = 852 cycles. The deadline of 72 snapshots is 900 cycles at the mean
 rate of 12.5 cycles a snapshot, so a reply leaves about 900 cycles after its last chip, within the 1,200
 that the requirements allow. While the stream stops, the 1,024-cycle pending limit bounds the wait.
+
+Memories
+========
+
+.. list-table::
+   :header-rows: 1
+
+   * - Instance
+     - Macro
+     - Size (um)
+     - Use
+   * - ``u_hist0``, ``u_hist1``, ``u_hist2``
+     - RM_IHPSG13_1P_1024x32_c2_bm_bist
+     - 416.64 x 336.46
+     - magnitudes of two beams per snapshot, 1024 snapshots
+   * - ``u_cand0``, ``u_cand1``
+     - RM_IHPSG13_1P_512x64_c2_bm_bist
+     - 784.48 x 191.34
+     - 128 candidate records, words 0 to 3 and 4 to 7
+   * - ``u_merge``
+     - RM_IHPSG13_1P_256x64_c2_bm_bist
+     - 784.48 x 118.78
+     - merge table
+
+Each macro sits behind a wrapper (``sram_hist``, ``sram_cand``, ``sram_merge``) with a register stage in front
+of its pins and a register right behind its data output, because the clock-to-output at the slow corner is
+7.3 ns (1024x32), 6.4 ns (512x64) and 5.2 ns (256x64) and leaves no room for logic. ``A_DLY`` is tied to 1
+and the BIST pins are tied off. The candidate macros are shared by the candidate manager, the three slicers,
+``crc_fix`` and ``merge_out`` through a round-robin arbiter, one access per cycle. A candidate costs about
+35 accesses over its life, so the arbiter is never busy for long.
+
+Clocks, resets and test
+=======================
+
+``core_clk`` (10 ns) clocks everything but the APB bridge, which runs on ``apb_clk`` (20 ns). The two are
+asynchronous. The only crossing is the APB request and acknowledge, each through a two-flop synchroniser,
+with the address, data, strobe, direction and read data held stable around them, and the two reset
+indications. The reset behaviour of each domain is in the interface specification.
+
+Clock gates (sg13g2_slgcp_1 behind ``clock_gate``, test enable on ``scan_en``) sit on each lane's datapath,
+each 8-entry segment of each delay line, and each half of each weight table, at most 64 flops each.
+Synthesis infers gates with the same cell for the other enabled registers. Port registers (capture,
+reply stream, ``irq``) are never gated, so that their clock arrivals stay close to the mean.
+
+Full scan uses sg13g2_sdfrbpq_1 in eight chains: 0 to 6 on ``core_clk``, balanced within 5%, and 7 on
+``apb_clk`` for the bridge. No chain crosses a domain or ends on a synchroniser's first stage. In
+``scan_mode`` the reset synchronisers are bypassed, so the reset ports control every flop. The scan ports
+stand in the RTL with the outputs tied low; the flow swaps the flops after the floorplan, stitches the
+chains by placement, and drives each ``scan_out`` through an AND with ``scan_mode``.
