@@ -1,0 +1,111 @@
+// Round-robin arbiter of the two candidate memory macros, one access per cycle
+module cand_arb
+  import msr_pkg::*;
+#(
+  parameter int NUM_CLIENTS = 6
+) (
+  input  logic                                 clk,
+  input  logic                                 rst_n,
+
+  input  logic [NUM_CLIENTS-1:0]               req,
+  input  logic [NUM_CLIENTS-1:0]               we,
+  input  logic [NUM_CLIENTS-1:0][CAND_AW-1:0]  addr,
+  input  logic [NUM_CLIENTS-1:0][63:0]         wdata,
+  input  logic [NUM_CLIENTS-1:0][63:0]         wmask,
+  output logic [NUM_CLIENTS-1:0]               gnt,
+  output logic [NUM_CLIENTS-1:0]               rvalid,
+  output logic [63:0]                          rdata,
+
+  output logic [1:0]                           mem_en,
+  output logic [1:0]                           mem_we,
+  output logic [1:0][CAND_AW-2:0]              mem_addr,
+  output logic [1:0][63:0]                     mem_wdata,
+  output logic [1:0][63:0]                     mem_wmask,
+  input  logic [1:0][63:0]                     mem_rdata
+);
+
+  localparam int CLIENT_W = $clog2(NUM_CLIENTS);
+
+  // sram_cand returns read data in the third cycle after the request
+  localparam int READ_LATENCY = 3;
+
+  logic [CLIENT_W-1:0]  last_client;
+  logic [CLIENT_W-1:0]  winner;
+  logic                 granted;
+  logic [CLIENT_W-1:0]  candidate;
+  logic [CAND_AW-1:0]   access_addr;
+  logic                 access_we;
+  logic                 high_half;
+
+  logic [READ_LATENCY-1:0]                 read_pending;
+  logic [READ_LATENCY-1:0][CLIENT_W-1:0]   read_client;
+  logic [READ_LATENCY-1:0]                 read_macro;
+
+  // Search from the client after the last one granted
+  always_comb begin
+    granted = 1'b0;
+    winner = '0;
+    candidate = '0;
+    for (int step = NUM_CLIENTS; step >= 1; step--) begin
+      if (int'(last_client) + step >= NUM_CLIENTS) begin
+        candidate = CLIENT_W'(int'(last_client) + step - NUM_CLIENTS);
+      end else begin
+        candidate = CLIENT_W'(int'(last_client) + step);
+      end
+      if (req[candidate]) begin
+        granted = 1'b1;
+        winner = candidate;
+      end
+    end
+  end
+
+  always_comb begin
+    gnt = '0;
+    gnt[winner] = granted;
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      last_client <= CLIENT_W'(NUM_CLIENTS - 1);
+    end else if (granted) begin
+      last_client <= winner;
+    end
+  end
+
+  // Macro pins; the wrapper registers them, so words 0 to 3 and 4 to 7 share the data and address
+  assign access_addr = addr[winner];
+  assign access_we = we[winner];
+  assign high_half = access_addr[2];
+
+  always_comb begin
+    for (int m = 0; m < 2; m++) begin
+      mem_en[m] = granted && high_half == m[0];
+      mem_we[m] = access_we;
+      mem_addr[m] = {access_addr[CAND_AW-1:3], access_addr[1:0]};
+      mem_wdata[m] = wdata[winner];
+      mem_wmask[m] = wmask[winner];
+    end
+  end
+
+  // Read return
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      read_pending <= '0;
+    end else begin
+      read_pending <= {read_pending[READ_LATENCY-2:0], granted && !access_we};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    read_client <= {read_client[READ_LATENCY-2:0], winner};
+    read_macro <= {read_macro[READ_LATENCY-2:0], high_half};
+  end
+
+  always_comb begin
+    rvalid = '0;
+    rvalid[read_client[READ_LATENCY-1]] = read_pending[READ_LATENCY-1];
+  end
+
+  assign rdata = mem_rdata[read_macro[READ_LATENCY-1]];
+
+endmodule
