@@ -1,0 +1,5 @@
+run,date,commit,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,cells
+power-grid-channels,2026-12-20,752126d,power,,,,,,,
+regions-legalisation,2026-12-20,752126d,place,0.682,0.000,,,,550874,28989
+scan-swap-order,2026-12-20,e050c3a,power,,,,,,,
+layout-gate,2026-12-20,23a7702,stitch,,,,,,,
