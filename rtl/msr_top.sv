@@ -219,6 +219,7 @@ module msr_top
   ) u_hist_writer (
     .clk           (core_clk),
     .rst_n         (core_rst_sync_n),
+    .scan_en       (scan_en),
     .mag_valid     (mag_valid[0]),
     .mag           (mag),
     .mag_snap      (bc_snap),
