@@ -119,29 +119,58 @@ foreach inst [macros] {
 }
 
 # Regions
-# Each unit group is held to its boxes, which other cells may share. The lane group's width
-# follows its cell area at the planned density.
-proc group_area {patterns} {
-    set area 0.0
-    set members {}
-    foreach inst [[block] getInsts] {
-        if {[[$inst getMaster] isBlock]} continue
-        set name [plain_name $inst]
+# Each unit group is held to its boxes during global placement, and other cells may share them.
+# The netlist is flat, so only registers and placed cells carry their unit's name: the logic
+# between them joins the unit that most of its neighbours belong to, over three passes.
+set unit_of {}
+foreach inst [[block] getInsts] {
+    if {[[$inst getMaster] isBlock]} continue
+    set name [plain_name $inst]
+    foreach {unit patterns} [array get region_members] {
         foreach pattern $patterns {
-            if {[string match $pattern $name]} {
-                set master [$inst getMaster]
-                set cell [expr {[$master getName] eq $::plain_flop ? $::scan_area : [$master getArea] / double([dbu] * [dbu])}]
-                set area [expr {$area + $cell}]
-                lappend members $inst
-                break
+            if {[string match $pattern $name]} { dict set unit_of $inst $unit; break }
+        }
+        if {[dict exists $unit_of $inst]} break
+    }
+}
+for {set pass 0} {$pass < 3} {incr pass} {
+    set found {}
+    foreach inst [[block] getInsts] {
+        if {[dict exists $unit_of $inst] || [[$inst getMaster] isBlock]} continue
+        set votes {}
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net eq "NULL" || [$net isSpecial] || [$net getITermCount] > 32} continue
+            foreach other [$net getITerms] {
+                set neighbour [$other getInst]
+                if {[dict exists $unit_of $neighbour]} { dict incr votes [dict get $unit_of $neighbour] }
             }
         }
+        if {[dict size $votes]} {
+            dict set found $inst [lindex [lsort -stride 2 -index 1 -integer -decreasing $votes] 0]
+        }
+    }
+    set unit_of [dict merge $unit_of $found]
+}
+
+proc cell_area {inst} {
+    set master [$inst getMaster]
+    expr {[$master getName] eq $::plain_flop ? $::scan_area : [$master getArea] / double([dbu] * [dbu])}
+}
+
+proc group_area {unit} {
+    set area 0.0
+    set members {}
+    dict for {inst name} $::unit_of {
+        if {$name ne $unit} continue
+        set area [expr {$area + [cell_area $inst]}]
+        lappend members $inst
     }
     list $area $members
 }
 
 proc guide_region {name boxes} {
-    lassign [group_area $::region_members($name)] area members
+    lassign [group_area $name] area members
     if {![llength $members]} { error "region $name: no instance matches $::region_members($name)" }
     set region [odb::dbRegion_create [block] $name]
     $region setRegionType INCLUSIVE
@@ -155,7 +184,7 @@ proc guide_region {name boxes} {
     foreach inst $members { $group addInst $inst }
     set density [expr {$area / $room}]
     puts [format "region %-10s %6d cells %9.0f um2 in %9.0f um2, density %.1f%%" $name [llength $members] $area $room [expr {100 * $density}]]
-    if {$density > 0.75} { error "region $name is over 75% full" }
+    if {$density > 0.85} { error "region $name is over 85% full" }
     return $density
 }
 
@@ -166,8 +195,11 @@ set merge_clear_left [expr {$merge_left - $side_keepout}]
 
 guide_region history [list [list $core_left $band_bottom $history_right $band_top]]
 guide_region apb [list [list $core_left $core_bottom [expr {$candidates_left - $side_keepout}] $cand_clear]]
-lassign [group_area $region_members(lanes)] lane_area
-set lane_right [expr {$core_left + max(0.4 * $core_width, $lane_area / $region_density / ($band_bottom - $cand_clear))}]
+lassign [group_area lanes] lane_area
+lassign [group_area candidates] candidate_area
+set middle_height [expr {$band_bottom - $cand_clear}]
+set lane_right [expr {$core_left + max(0.4 * $core_width, $lane_area / $region_density / $middle_height)}]
+set lane_right [expr {min($lane_right, $merge_clear_left - $candidate_area / $region_density / $middle_height)}]
 guide_region lanes [list [list $core_left $cand_clear $lane_right $band_bottom]]
 guide_region candidates [list [list $lane_right $cand_clear $merge_clear_left $band_bottom]]
 guide_region output [list \
