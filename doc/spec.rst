@@ -106,6 +106,7 @@ are valid, ``CTRL.DET_EN`` is set, and
 * C(n - 1) holds,
 * S(n - 1) > S(n - 2) and S(n - 1) >= S(n) (a peak, the first of a flat top), and
 * no detection was reported for the magnitudes of snapshots n - 7 to n - 1 (a hold-off of 8 alignments).
+  Only reported detections start a hold-off, so a peak masked by a clear ``DET_EN`` starts none.
 
 The detection gives the snapshot number of its first sample, ``first = n - 64``, and the preamble level
 ``level = P(n - 1) >> 4`` (8 bits, at most 176). The candidate's time tag is the time base of snapshot n.
@@ -359,8 +360,9 @@ Broadcast timing
 
 The capture register loads in cycle 0. Elements 0 to 7 are in the lane operand registers in cycles 1 to 8
 and in the product registers in cycles 2 to 9. The accumulator holds the full sum in cycle 10 and the
-magnitude register in cycle 11. The history wrapper's input register holds the word in cycle 12, and the
-macro writes on the edge that ends cycle 13, within the 14 cycles that the requirements allow. Snapshots
+magnitude register in cycle 11. The writer's register holds the packed word in cycle 12 and the history
+wrapper's input register in cycle 13, and the macro writes on the edge that ends cycle 13, within the 14
+cycles that the requirements allow. Cycle 0 is the cycle in which the capture register holds the snapshot. Snapshots
 come at least 12 cycles apart, so one broadcast never overlaps the next.
 
 Load bound and deadline
