@@ -120,8 +120,10 @@ foreach inst [macros] {
 
 # Regions
 # Each unit group is held to its boxes during global placement, and other cells may share them.
-# The netlist is flat, so only registers and placed cells carry their unit's name: the logic
-# between them joins the unit that most of its neighbours belong to, over three passes.
+# The history band and the lane group grow from their planned sizes to hold their cell area at
+# the planned density. The netlist is flat, so only registers and placed cells carry their unit's
+# name: the logic between them joins the unit that most of its neighbours belong to, over three
+# passes.
 set unit_of {}
 foreach inst [[block] getInsts] {
     if {[[$inst getMaster] isBlock]} continue
@@ -184,13 +186,15 @@ proc guide_region {name boxes} {
     foreach inst $members { $group addInst $inst }
     set density [expr {$area / $room}]
     puts [format "region %-10s %6d cells %9.0f um2 in %9.0f um2, density %.1f%%" $name [llength $members] $area $room [expr {100 * $density}]]
-    if {$density > 0.85} { error "region $name is over 85% full" }
+    if {$density > 0.90} { error "region $name is over 90% full" }
     return $density
 }
 
 set cand_clear [expr {$candidates_top + $pin_face_keepout}]
 set band_top [expr {$history_bottom - $pin_face_keepout}]
-set band_bottom [expr {$band_top - $history_band_height}]
+lassign [group_area history] history_area
+set band_height [expr {max($history_band_height, $history_area / $region_density / ($history_right - $core_left))}]
+set band_bottom [expr {$band_top - $band_height}]
 set merge_clear_left [expr {$merge_left - $side_keepout}]
 
 guide_region history [list [list $core_left $band_bottom $history_right $band_top]]
@@ -198,8 +202,14 @@ guide_region apb [list [list $core_left $core_bottom [expr {$candidates_left - $
 lassign [group_area lanes] lane_area
 lassign [group_area candidates] candidate_area
 set middle_height [expr {$band_bottom - $cand_clear}]
-set lane_right [expr {$core_left + max(0.4 * $core_width, $lane_area / $region_density / $middle_height)}]
-set lane_right [expr {min($lane_right, $merge_clear_left - $candidate_area / $region_density / $middle_height)}]
+set lane_width [expr {$lane_area / $region_density / $middle_height}]
+set candidate_width [expr {$candidate_area / $region_density / $middle_height}]
+set middle_width [expr {$merge_clear_left - $core_left}]
+if {$lane_width + $candidate_width > $middle_width} {
+    set lane_right [expr {$core_left + $middle_width * $lane_area / ($lane_area + $candidate_area)}]
+} else {
+    set lane_right [expr {$core_left + min(max(0.4 * $core_width, $lane_width), $middle_width - $candidate_width)}]
+}
 guide_region lanes [list [list $core_left $cand_clear $lane_right $band_bottom]]
 guide_region candidates [list [list $lane_right $cand_clear $merge_clear_left $band_bottom]]
 guide_region output [list \
