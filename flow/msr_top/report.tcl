@@ -14,8 +14,11 @@ report_tns -digits 3 > $out/tns.txt
 report_checks -path_delay max -group_path_count 10 -format end > $out/endpoints.txt
 report_checks -path_delay max -group_path_count 10 -fields {fanout capacitance slew} -digits 3 > $out/paths.txt
 foreach clock {core_clk apb_clk} {
-    report_checks -path_delay max -to [all_registers -clock $clock] -digits 3 > $out/$clock.txt
-    report_checks -path_delay max -from [all_registers -clock $clock] -to [all_outputs] -digits 3 >> $out/$clock.txt
+    set registers [all_registers -clock $clock]
+    if {![llength $registers]} { error "no register is clocked by $clock" }
+    report_checks -path_delay max -to $registers -group_path_count 10 -format end > $out/$clock.txt
+    report_checks -path_delay max -to $registers -digits 3 >> $out/$clock.txt
+    report_checks -path_delay max -from $registers -to [all_outputs] -digits 3 >> $out/$clock.txt
 }
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $out/electrical.txt
 
