@@ -14,6 +14,9 @@ synth_run = DESIGN=$(DESIGN) SYNTH_DIR=$(1) THREADS=$(THREADS) RTL_FILES=$(RTL_F
 # pnr_run: stage script, log
 pnr_run = $(PNR) -exit -no_init -no_splash -threads $(THREADS) -log $(2) $(1) > /dev/null 2>&1
 
+# Log lines of a layout run in which a constraint or command matched nothing
+PNR_UNMATCHED := \[WARNING STA-[0-9]*\].*(not found|does nothing)
+
 # sim_run: file list, top, seed
 sim_run = $(SIM) sim -f $(1) --top $(2) --seed $(3)
 
