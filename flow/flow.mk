@@ -28,9 +28,6 @@ inputs_verify    = $(FLOW_COMMON) $(STAGE_DIR)/verify.tcl $(BLOCK_DIR)/stitch.st
 
 LAYOUT_STAGES := floorplan power scan global stitch place report verify
 
-# Messages that mean a constraint or command matched nothing
-UNMATCHED := \[WARNING STA-[0-9]*\].*(not found|does nothing)
-
 .PHONY: synth floorplan place report layout-ci check-floorplan check-floorplan-test FORCE
 FORCE:
 
@@ -60,7 +57,7 @@ $(BLOCK_DIR)/%.stamp: $(BLOCK_DIR)/%.inputs
 	@echo "stage $* of $(DESIGN), log in $(BLOCK_DIR)/$*/$*.log"
 	@$(call pnr_run,$(STAGE_DIR)/$*.tcl,$(BLOCK_DIR)/$*/$*.log); \
 	    test -f $(BLOCK_DIR)/$*/$*.done || { tail -30 $(BLOCK_DIR)/$*/$*.log; echo "stage $* failed"; exit 1; }
-	@if grep -E '$(UNMATCHED)' $(BLOCK_DIR)/$*/$*.log; then echo "stage $*: a constraint or command matched nothing"; exit 1; fi
+	@if grep -E '$(PNR_UNMATCHED)' $(BLOCK_DIR)/$*/$*.log; then echo "stage $*: a constraint or command matched nothing"; exit 1; fi
 	@cp $< $@
 
 # Own check of the floorplan and scan targets, with the open OpenROAD reading the DEFs
@@ -95,10 +92,10 @@ $(BLOCK_DIR)/verify.stamp: $(BLOCK_DIR)/verify.inputs
 	    echo "checks of $(DESIGN) in $$mode, log in $(BLOCK_DIR)/verify/$$mode.log"; \
 	    MODE=$$mode $(call pnr_run,$(STAGE_DIR)/verify.tcl,$(BLOCK_DIR)/verify/$$mode.log); \
 	    test -f $(BLOCK_DIR)/verify/$$mode.done || { grep -E '^FAIL|Error' $(BLOCK_DIR)/verify/$$mode.log; echo "checks failed in $$mode"; exit 1; }; \
-	    if grep -E '$(UNMATCHED)' $(BLOCK_DIR)/verify/$$mode.log; then echo "a constraint matched nothing in $$mode"; exit 1; fi; \
+	    if grep -E '$(PNR_UNMATCHED)' $(BLOCK_DIR)/verify/$$mode.log; then echo "a constraint matched nothing in $$mode"; exit 1; fi; \
 	done
 	@for stage in floorplan power scan global stitch; do \
-	    if grep -E '$(UNMATCHED)' $(BLOCK_DIR)/$$stage/$$stage.log; then echo "stage $$stage: a constraint or command matched nothing"; exit 1; fi; \
+	    if grep -E '$(PNR_UNMATCHED)' $(BLOCK_DIR)/$$stage/$$stage.log; then echo "stage $$stage: a constraint or command matched nothing"; exit 1; fi; \
 	done
 	@touch $(BLOCK_DIR)/verify/verify.done
 	@cp $< $@

@@ -9,9 +9,8 @@ modes. Each fault below was seen to stop it.
 Unconstrained endpoints
 =======================
 
-With the checks on the global placement, before stitching, every scan data pin was open::
-
-    FAIL check_setup in func: Warning: There are 5163 unconstrained endpoints.
+With the checks on the global placement, before stitching, ``check_setup`` found all 5,163 scan
+data pins unconstrained, since nothing drove them yet.
 
 The gate now runs after the chains are stitched, which belong to the first placement, and
 ``check_setup`` is then clean in both modes.
@@ -29,17 +28,16 @@ A constraint that matches nothing
 =================================
 
 A line naming ``smp_datum*`` was added to the functional constraints, then to the shift
-constraints only. Synthesis stopped on the first, and the layout check on the second::
+constraints only. Synthesis stopped on the first, since its run record fails on a constraint it
+cannot apply. The layout check stopped on the second::
 
-    [WARNING STA-0366] port 'smp_datum*' not found.
     a constraint matched nothing in shift
 
 Overlapping macros
 ==================
 
-With the macro gap set to -100 um the floorplan stopped at the second history macro::
-
-    [ERROR MPL-0041] Couldn't place u_hist1.u_macro. Found overlap with other macros: u_hist0.u_macro.
+With the macro gap set to -100 um the floorplan stopped at the second history macro, which
+``place_macro`` refused to put over the first.
 
 The gate's own macro check (inside the core, on the grid, R0 or MX, fixed, no overlap) was not
 reached in that run, since the floorplan stops first.

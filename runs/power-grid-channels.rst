@@ -9,10 +9,9 @@ Cause
 =====
 
 The first grid had Metal1 rails, Metal5 straps at a pitch of 50.4 um and TopMetal1 straps, with
-connections from Metal1 and Metal5 to TopMetal1. The grid generator stopped::
-
-    [WARNING PDN-0178] Remaining channel (10.0800, 608.3600) - (1129.9200, 623.9200) on Metal1 for nets: VSS
-    [ERROR PDN-0179] Unable to repair all channels.
+connections from Metal1 and Metal5 to TopMetal1. The grid generator stopped with 51 unrepaired
+channels on Metal1, each a strip of rails between two Metal5 straps, for example from
+(10.08, 608.36) to (1129.92, 623.92) on VSS.
 
 Metal5 runs parallel to the rails. A strap that lies over a rail of the other net covers that rail
 along its whole length, so the rail can reach no TopMetal1 strap, and the generator saw every gap
@@ -25,10 +24,8 @@ Fix
 Each Metal5 strap now lies exactly on a rail of its own net. The rails alternate every row
 (3.78 um), so the pitch is an even number of rows (14 rows, 52.92 um), the second net's strap
 comes 7 rows above the first, and the first strap sits two rows above the core's lower edge. The
-grid also connects Metal1 to Metal5 where they overlap. Both nets then passed the grid check::
-
-    [INFO PSM-0040] All shapes on net VDD are connected.
-    [INFO PSM-0040] All shapes on net VSS are connected.
+grid also connects Metal1 to Metal5 where they overlap. Both nets then passed the grid check
+(``check_power_grid``), with every shape connected.
 
 .. list-table::
    :header-rows: 1
@@ -40,7 +37,7 @@ grid also connects Metal1 to Metal5 where they overlap. Both nets then passed th
      - 50.4 um
      - 52.92 um, on same-net rails
    * - grid built
-     - no (PDN-0179, 51 channels)
+     - no, 51 channels left
      - yes
    * - VDD and VSS connected
      - not checked

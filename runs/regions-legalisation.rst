@@ -12,11 +12,8 @@ Cause
 The floorplan gives each unit group an inclusive region from the data flow (lanes in the west, the
 history band under the SRAMs, APB in the south-west, the candidate manager in the centre, CRC and
 merge around the merge macro). With the regions kept for repair and detailed placement, the repair
-reported that it could not legalise its changes::
-
-    [WARNING RSZ-9906] The changed cells are left to detailed_placement: Utilization greater than 100%, impossible to legalize: 52022 sites short.
-
-and the legaliser then moved cells by 66 um on average and up to 1,850 um. The reset tree came
+found the rows it needed over full, about 52,000 sites short, and left its cells to the legaliser,
+which then moved cells by 66 um on average and up to 1,850 um. The reset tree came
 apart into long unbuffered wires, and the worst path was a recovery check on a correlator flop::
 
     g_beam[5].u_corr.line[57][4]$_DFF_PP0_/RESET_B (sg13g2_sdfrbpq_1)    8.54   15.69   -7.15 (VIOLATED)

@@ -11,8 +11,8 @@ was first placed ahead of the grid. Our swap is an odb script that makes each fl
 ``pdngen`` on the same floorplan::
 
     scan: 5163 flops swapped to sg13g2_sdfrbpq_1, 19 clock gates on scan_en, 0 tie cells removed
-    [INFO PSM-0040] All shapes on net VDD are connected.
-    [INFO PSM-0040] All shapes on net VSS are connected.
+
+and ``check_power_grid`` then found every shape of VDD and VSS connected.
 
 Nothing crashed and the grid stayed whole, so the stages run in the planned order: floorplan,
 power grid, scan swap, global placement. The swapped flops join the supplies through the grid's
