@@ -16,7 +16,7 @@ export DESIGN BLOCK_DIR NETLIST
 RTL_SOURCES = $(shell sed -e 's/\#.*//' -e 's,//.*,,' $(RTL_FILES) 2>/dev/null)
 FLOW_COMMON := flow/lib.tcl $(STAGE_DIR)/setup.tcl $(FUNC_SDC) $(SHIFT_SDC) $(PORT_TIMING)
 
-inputs_synth     = tools/synth.tcl tools/tools.mk $(RTL_FILES) $(RTL_SOURCES) $(FUNC_SDC) $(PORT_TIMING)
+inputs_synth     = tools/synth.tcl tools/tools.mk scripts/cell_counts.py $(RTL_FILES) $(RTL_SOURCES) $(FUNC_SDC) $(PORT_TIMING)
 inputs_floorplan = $(FLOW_COMMON) $(STAGE_DIR)/floorplan.tcl $(BLOCK_DIR)/synth.stamp
 inputs_scan      = $(FLOW_COMMON) $(STAGE_DIR)/scan.tcl $(BLOCK_DIR)/power.stamp
 inputs_power     = $(FLOW_COMMON) $(STAGE_DIR)/power.tcl $(BLOCK_DIR)/floorplan.stamp
@@ -45,6 +45,8 @@ $(BLOCK_DIR)/synth.stamp: $(BLOCK_DIR)/synth.inputs
 	@mkdir -p $(SYNTH_DIR)
 	@echo "synthesis of $(DESIGN), log in $(SYNTH_DIR)/synth.log"
 	$(call synth_run,$(SYNTH_DIR),$(SYNTH_DIR)/synth.log) || { tail -20 $(SYNTH_DIR)/synth.log; exit 1; }
+	@python3 scripts/cell_counts.py $(NETLIST) > $(SYNTH_DIR)/counts.txt
+	@cat $(SYNTH_DIR)/counts.txt
 	@cp $< $@
 
 $(addprefix $(BLOCK_DIR)/,$(addsuffix .inputs,$(LAYOUT_STAGES))): $(BLOCK_DIR)/%.inputs: FORCE
