@@ -1,0 +1,180 @@
+"""Self-tests of the reference model; run with python3 model/test_model.py, or with pytest where it is installed."""
+
+import pathlib
+import sys
+import traceback
+
+sys.path.insert(0, str(pathlib.Path(__file__).resolve().parent))
+import msr_model as model  # noqa: E402
+
+# Published example messages: The 1090 Megahertz Riddle (aircraft identification) and the pyModeS test suite
+IDENTIFICATION_DF17 = 0x8D4840D6202CC371C32CE0576098
+POSITION_DF17 = 0x8D406B902015A678D4D220AA4BDA
+COMM_B_DF20 = {
+    0xA0001839CA3800315800007448D9: 0x400940,
+    0xA000139381951536E024D4CCF6B5: 0x3C4DD2,
+    0xA000029CFFBAA11E2004727281F1: 0x4243D0,
+}
+
+
+def flip(value, *bits):
+    for bit in bits:
+        value ^= 1 << (model.LONG_BITS - 1 - bit)
+    return value
+
+
+def confidences_with(weak):
+    confidences = [7] * model.LONG_BITS
+    for bit, confidence in weak.items():
+        confidences[bit] = confidence
+    return confidences
+
+
+# CRC
+
+def test_df17_syndrome_is_zero():
+    assert model.crc_syndrome(IDENTIFICATION_DF17, 112) == 0
+    assert model.crc_syndrome(POSITION_DF17, 112) == 0
+
+
+def test_parity_of_a_df17():
+    data = POSITION_DF17 >> 24 << 24
+    assert model.crc_syndrome(data, 112) == 0xAA4BDA
+
+
+def test_address_parity_gives_the_address():
+    for message, address in COMM_B_DF20.items():
+        decision = model.judge_long(message, [7] * 112, extended=False)
+        assert decision.accepted and decision.downlink_format == 20
+        assert decision.address == address
+
+
+def test_df17_is_accepted_with_its_address():
+    decision = model.judge_long(IDENTIFICATION_DF17, [7] * 112, extended=False)
+    assert decision.accepted and decision.flips == 0
+    assert decision.address == 0x4840D6
+
+
+# Beam forming
+
+def test_magnitude_at_full_saturation():
+    # Every element at +127 on I, every weight at -128 on I and Q: both sums clamp to -2048
+    data = 0
+    for element in range(model.NUM_ELEMENTS):
+        data |= 0x007F << (16 * element)
+    weights = [(-128, -128)] * model.NUM_ELEMENTS
+    beam_i, beam_q = model.beam_sums(model.element_samples(data), weights)
+    assert (beam_i, beam_q) == (-2048, -2048)
+    assert model.magnitude(beam_i, beam_q) == 2816
+
+
+# Preamble detection
+
+# Preamble pulses at 0, 1.0, 3.5 and 4.5 us, 0.5 us wide, in samples of 0.125 us
+PREAMBLE_PULSES = (0, 8, 28, 36)
+
+
+def preamble_stream(first, level, length=400):
+    values = [0] * length
+    for pulse in PREAMBLE_PULSES:
+        for offset in range(4):
+            values[first + pulse + offset] = level
+    return values
+
+
+def test_detection_on_a_clean_preamble():
+    correlator = model.Correlator()
+    found = []
+    for number, value in enumerate(preamble_stream(first=150, level=1280)):
+        level = correlator.push(number, value, enabled=True, threshold=1000)
+        if level is not None:
+            found.append((number - model.LINE_LENGTH, level))
+    # Sixteen pulse samples of (1280 + 8) >> 4 = 80 give P = 1280 and a level of 80
+    assert found == [(150, 80)]
+
+
+def test_no_detection_below_threshold_or_disabled():
+    for enabled, threshold in ((True, 1281), (False, 1000)):
+        correlator = model.Correlator()
+        levels = [correlator.push(number, value, enabled, threshold)
+                  for number, value in enumerate(preamble_stream(first=150, level=1280))]
+        assert levels == [None] * len(levels)
+
+
+def test_reply_from_snapshots():
+    """A DF17 on element 0, seen by beam 0 alone, leaves with its address, score and time tag."""
+    first = 120
+    magnitude_on = 80
+    values = preamble_stream(first, magnitude_on, length=first + 64 + 8 * 112 + 100)
+    for bit in range(112):
+        chip = first + 64 + 8 * bit + (0 if model.field_of(IDENTIFICATION_DF17, 112, bit, 1) else 4)
+        for offset in range(4):
+            values[chip + offset] = magnitude_on
+    snapshots = [model.Snapshot(gap=12, data=value & 0xFF) for value in values]
+
+    # Beam 0 takes element 0 with weight 127 + 0j, so its magnitude is (80 * 127) >> 4 = 635
+    accesses = [model.Access(0, model.OP_WRITE, model.WEIGHT_BASE, 0x007F),
+                model.Access(0, model.OP_WRITE, model.REG_COMMIT, 1),
+                model.Access(0, model.OP_WRITE, model.THRESH_BASE, 600),
+                model.Access(0, model.OP_WRITE, model.REG_CTRL, 1)]
+    result = model.ReplyProcessor().run(snapshots, accesses)
+    assert len(result.replies) == 1
+    reply = result.replies[0]
+    beat0, beat1, beat2 = reply.beats()
+    assert beat0 == IDENTIFICATION_DF17 >> 48
+    assert beat1 >> 16 == IDENTIFICATION_DF17 & ((1 << 48) - 1)
+    assert beat1 & 0xFFFF == 1 << 15 | 112 * 7
+    assert beat2 == (first + 64) << 32 | 0x4840D6 << 8 | 17
+    assert reply.last_line == first + 64 + 8 * 112 - 1
+    assert result.counters["DETECTIONS"] == 1 and result.counters["REPLIES_SENT"] == 1
+
+
+# Correction
+
+def test_one_bit_correction():
+    damaged = flip(IDENTIFICATION_DF17, 60)
+    decision = model.judge_long(damaged, confidences_with({60: 0, 20: 1, 90: 2}), extended=False)
+    assert decision.accepted and decision.flips == 1 and decision.flipped == (60,)
+    assert decision.value == IDENTIFICATION_DF17
+
+
+def test_two_bit_correction():
+    damaged = flip(IDENTIFICATION_DF17, 33, 97)
+    decision = model.judge_long(damaged, confidences_with({33: 1, 97: 0, 5: 2, 70: 3}), extended=False)
+    assert decision.accepted and decision.flips == 2 and sorted(decision.flipped) == [33, 97]
+    assert decision.value == IDENTIFICATION_DF17
+
+
+def test_error_in_each_df_bit():
+    # An error in a DF bit makes the reply look like another format, or a short one for bit 0
+    for bit in range(5):
+        damaged = flip(IDENTIFICATION_DF17, bit)
+        alone = model.judge_long(damaged, confidences_with({bit: 0}), extended=bit == 0)
+        assert alone.accepted and alone.value == IDENTIFICATION_DF17, bit
+        paired = model.judge_long(flip(damaged, 77), confidences_with({bit: 1, 77: 0, 40: 3}), extended=bit == 0)
+        assert paired.accepted and paired.flips == 2 and paired.value == IDENTIFICATION_DF17, bit
+
+
+def test_three_errors_are_rejected():
+    damaged = flip(IDENTIFICATION_DF17, 40, 60, 80)
+    decision = model.judge_long(damaged, confidences_with({40: 0, 60: 0, 80: 0}), extended=False)
+    assert not decision.accepted
+
+
+def main():
+    tests = [(name, function) for name, function in globals().items() if name.startswith("test_")]
+    failed = 0
+    for name, function in tests:
+        try:
+            function()
+            print(f"pass  {name}")
+        except Exception:
+            failed += 1
+            print(f"FAIL  {name}")
+            traceback.print_exc()
+    print(f"{len(tests) - failed} of {len(tests)} passed")
+    return 1 if failed else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
