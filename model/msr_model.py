@@ -213,7 +213,7 @@ class Correlator:
         self.last_report = None
 
     def push(self, number, value, enabled, threshold):
-        """Shift in the magnitude of snapshot number; return the level of a detection of the alignment before."""
+        """Shift in the magnitude of a snapshot and give the level of a detection of the alignment before, or None."""
         self.line.pop(0)
         self.line.append(rounded_magnitude(value))
         self.entered += 1

@@ -1,0 +1,1154 @@
+#!/usr/bin/env python3
+"""Scenario generator for the msr_top testbench: writes tests/cases/NAME/ from a seed."""
+
+import argparse
+import collections
+import functools
+import os
+import pathlib
+import shutil
+import sys
+import time
+from dataclasses import dataclass, field
+
+# One thread for the numeric library, so that the generator keeps to its share of the machine
+for variable in ("OMP_NUM_THREADS", "OPENBLAS_NUM_THREADS", "MKL_NUM_THREADS"):
+    os.environ[variable] = "1"
+
+import numpy as np  # noqa: E402
+
+sys.path.insert(0, str(pathlib.Path(__file__).resolve().parent))
+import msr_model as model  # noqa: E402
+
+NUM_BEAMS = 6
+DEFAULT_SEED = 1090
+REPOSITORY = pathlib.Path(__file__).resolve().parent.parent
+CASES = REPOSITORY / "tests" / "cases"
+
+# Panel and beams
+ELEMENT_SPACING = 0.5
+TAPER = (0.6, 0.8, 0.95, 1.0, 1.0, 0.95, 0.8, 0.6)
+WEIGHT_SCALE = 120
+BEAM_SPACING = 0.22
+BEAM_DIRECTIONS = tuple(BEAM_SPACING * (beam - 2.5) for beam in range(NUM_BEAMS))
+
+# Receiver
+NOISE_LSB = 2.0
+THRESHOLD = 1000
+CLEAN_LEVELS = (1225, 1295)
+WEAK_LEVELS = (400, 650)
+MAX_FREQUENCY_OFFSET = 0.03
+
+# Sample timing
+SPACINGS = (12, 13)
+RESET_GAP = 60
+TAIL = 160
+DRAIN_CYCLES = 3000
+PREAMBLE_SAMPLES = 64
+
+# Preamble pulses and chips, in microseconds
+PREAMBLE_PULSES = (0.0, 1.0, 3.5, 4.5)
+PULSE_WIDTH = 0.5
+SAMPLES_PER_US = 8
+
+
+# Mode S messages
+
+def with_parity(data, length, overlay=0):
+    value = data << 24
+    return value | (model.crc_syndrome(value, length) ^ overlay)
+
+
+def df17(address, me, capability=5):
+    return with_parity(17 << 83 | capability << 80 | address << 56 | me, 112), 112
+
+
+def df18(address, me, control=0):
+    return with_parity(18 << 83 | control << 80 | address << 56 | me, 112), 112
+
+
+def df11(address, capability=5, interrogator=0):
+    return with_parity(11 << 27 | capability << 24 | address, 56, interrogator), 56
+
+
+def address_parity(downlink_format, fields, address, long_reply):
+    length = 112 if long_reply else 56
+    data = downlink_format << (length - 29) | fields
+    return with_parity(data, length, address), length
+
+
+def random_me(rng):
+    type_code = int(rng.choice((4, 11, 19)))
+    return type_code << 51 | int(rng.integers(0, 1 << 51))
+
+
+def random_reply(kind, address, rng):
+    short_fields = int(rng.integers(0, 1 << 27))
+    comm_b = int(rng.integers(0, 1 << 56))
+    if kind == "DF17":
+        return df17(address, random_me(rng))
+    if kind == "DF18":
+        return df18(address, random_me(rng), control=int(rng.choice((0, 2, 6))))
+    if kind == "DF11":
+        return df11(address)
+    if kind == "DF11IC":
+        return df11(address, interrogator=int(rng.integers(1, 128)))
+    if kind in ("DF0", "DF4", "DF5"):
+        return address_parity(int(kind[2:]), short_fields, address, False)
+    if kind in ("DF16", "DF20", "DF21"):
+        return address_parity(int(kind[2:]), short_fields << 56 | comm_b, address, True)
+    raise ValueError(kind)
+
+
+# Panel
+
+def steering(direction):
+    return np.exp(2j * np.pi * ELEMENT_SPACING * np.arange(model.NUM_ELEMENTS) * direction)
+
+
+def beam_weights(direction):
+    vector = WEIGHT_SCALE * np.array(TAPER) * np.conj(steering(direction))
+    return [(int(np.round(value.real)), int(np.round(value.imag))) for value in vector]
+
+
+def beam_gain(weights, direction):
+    complex_weights = np.array([complex(weight_i, weight_q) for weight_i, weight_q in weights])
+    return abs(np.sum(steering(direction) * complex_weights)) / 16
+
+
+def beam_directions(weights):
+    return peak_directions(tuple(tuple(beam) for beam in weights))
+
+
+@functools.lru_cache(maxsize=None)
+def peak_directions(weights):
+    grid = np.linspace(-1.0, 1.0, 2001)
+    return [float(grid[np.argmax([beam_gain(beam, direction) for direction in grid])]) for beam in weights]
+
+
+STANDARD_WEIGHTS = [beam_weights(direction) for direction in BEAM_DIRECTIONS]
+
+
+# Signals
+
+@dataclass
+class Transmission:
+    value: int
+    length: int
+    start: float
+    direction: float
+    amplitude: float
+    frequency: float = 0.0
+    phase: float = 0.0
+    interference: dict = field(default_factory=dict)
+    label: str = ""
+
+    def first_sample(self):
+        return int(np.floor(self.start))
+
+    def last_sample(self):
+        return int(np.ceil(self.start + PREAMBLE_SAMPLES + 8 * self.length)) - 1
+
+    def pulses(self):
+        """Pulse intervals in samples from the start, each with its complex amplitude."""
+        result = [(SAMPLES_PER_US * start, SAMPLES_PER_US * (start + PULSE_WIDTH), 1.0)
+                  for start in PREAMBLE_PULSES]
+        for index in range(self.length):
+            bit = model.field_of(self.value, self.length, index, 1)
+            chip = PREAMBLE_SAMPLES + 8 * index + (0 if bit else 4)
+            result.append((chip, chip + 4, 1.0))
+            if index in self.interference:
+                ratio, phase = self.interference[index]
+                other = PREAMBLE_SAMPLES + 8 * index + (4 if bit else 0)
+                result.append((other, other + 4, ratio * np.exp(1j * phase)))
+        return result
+
+
+def add_transmission(signal, transmission):
+    envelope = collections.defaultdict(complex)
+    for pulse_start, pulse_end, amplitude in transmission.pulses():
+        low = transmission.start + pulse_start
+        high = transmission.start + pulse_end
+        for sample in range(int(np.floor(low)), int(np.ceil(high))):
+            overlap = min(high, sample + 1) - max(low, sample)
+            if overlap > 0:
+                envelope[sample] += overlap * amplitude
+    samples = np.array(sorted(index for index in envelope if 0 <= index < len(signal)))
+    if len(samples) == 0:
+        return
+    values = np.array([envelope[index] for index in samples])
+    carrier = np.exp(1j * (2 * np.pi * transmission.frequency * samples + transmission.phase))
+    signal[samples] += (transmission.amplitude * values * carrier)[:, None] * steering(transmission.direction)
+
+
+def quantise(signal, rng):
+    noisy = signal + rng.normal(0.0, NOISE_LSB, signal.shape) + 1j * rng.normal(0.0, NOISE_LSB, signal.shape)
+    sample_i = np.clip(np.round(noisy.real), -128, 127).astype(np.int64)
+    sample_q = np.clip(np.round(noisy.imag), -128, 127).astype(np.int64)
+    return sample_i, sample_q
+
+
+def pack(sample_i, sample_q):
+    words = []
+    for row_i, row_q in zip(sample_i.tolist(), sample_q.tolist()):
+        word = 0
+        for element in range(model.NUM_ELEMENTS):
+            word |= ((row_q[element] & 0xFF) << 8 | (row_i[element] & 0xFF)) << (16 * element)
+        words.append(word)
+    return words
+
+
+# Front end for planning
+
+def beam_magnitudes(sample_i, sample_q, weights):
+    """The design's magnitudes for every sample and beam, in exact integer arithmetic."""
+    weight_i = np.array([[pair[0] for pair in beam] for beam in weights], dtype=np.int64)
+    weight_q = np.array([[pair[1] for pair in beam] for beam in weights], dtype=np.int64)
+    sum_i = sample_i @ weight_i.T - sample_q @ weight_q.T
+    sum_q = sample_i @ weight_q.T + sample_q @ weight_i.T
+    beam_i = np.abs(np.clip(sum_i >> 4, -2048, 2047))
+    beam_q = np.abs(np.clip(sum_q >> 4, -2048, 2047))
+    high = np.maximum(beam_i, beam_q)
+    low = np.minimum(beam_i, beam_q)
+    return high + ((3 * low) >> 3)
+
+
+def preamble_detections(magnitudes, threshold):
+    """Detections per beam as (beam, first sample), with the design's peak and hold-off rules."""
+    rounded = np.minimum(255, (magnitudes + 8) >> 4)
+    count = len(rounded)
+    totals = np.full(rounded.shape, -(1 << 20), dtype=np.int64)
+    for newest in range(model.LINE_LENGTH - 1, count):
+        window = rounded[newest - model.LINE_LENGTH + 1:newest + 1]
+        pulses = sum(window[list(taps)].sum(axis=0) for taps in model.PULSE_TAPS)
+        totals[newest] = pulses - window[list(model.QUIET_TAPS)].sum(axis=0)
+    found = []
+    for beam in range(rounded.shape[1]):
+        last = -model.HOLD_OFF
+        for newest in range(model.LINE_LENGTH + 1, count):
+            candidate = totals[newest - 1, beam]
+            if (candidate >= threshold and candidate > totals[newest - 2, beam]
+                    and candidate >= totals[newest, beam] and newest - last >= model.HOLD_OFF):
+                found.append((beam, newest - model.LINE_LENGTH))
+                last = newest
+    return found
+
+
+def null_steered(constraints_per_beam):
+    """Minimum-norm weights for each beam's (direction, response) list, with one scale for all beams."""
+    vectors = []
+    for constraints in constraints_per_beam:
+        rows = np.array([steering(direction) for direction, _ in constraints])
+        vectors.append(np.linalg.pinv(rows) @ np.array([response for _, response in constraints], complex))
+    scale = WEIGHT_SCALE / max(np.max(np.abs(vector)) for vector in vectors)
+    return [[(int(np.round(value.real * scale)), int(np.round(value.imag * scale))) for value in vector]
+            for vector in vectors]
+
+
+def separated_weights(directions):
+    """Each beam looks at its own direction with a null on every other beam's."""
+    return null_steered([[(other, 1.0 if other == direction else 0.0) for other in directions]
+                         for direction in directions])
+
+
+SEPARATED_DIRECTIONS = tuple(0.3 * (beam - 2.5) for beam in range(NUM_BEAMS))
+SEPARATED_WEIGHTS = separated_weights(SEPARATED_DIRECTIONS)
+
+
+def shared_weights(first_side, second_side, common):
+    """Beams 0 to 2 see first_side and 3 to 5 second_side, each with a null on the other, and all see common.
+
+    Each beam also has a null of its own, so that no two beams are alike. The minimum-norm weights give every
+    beam the same gain toward its own side and toward common.
+    """
+    extra_nulls = (-0.9, -0.7, 0.8, 0.9, 0.7, -0.8)
+    constraints = []
+    for beam in range(NUM_BEAMS):
+        wanted, unwanted = (first_side, second_side) if beam < 3 else (second_side, first_side)
+        constraints.append([(wanted, 1.0), (unwanted, 0.0), (common, 1.0), (extra_nulls[beam], 0.0)])
+    return null_steered(constraints)
+
+
+# Register accesses
+
+def setup_accesses(weights):
+    accesses = [(model.OP_READ_COMPARE, model.REG_ID, 0)]
+    accesses += weight_writes(weights)
+    accesses.append((model.OP_WRITE, model.REG_COMMIT, 1))
+    accesses.append((model.OP_READ_COMPARE, model.REG_STATUS, 0))
+    accesses += [(model.OP_WRITE, model.THRESH_BASE + 4 * beam, THRESHOLD) for beam in range(NUM_BEAMS)]
+    accesses.append((model.OP_WRITE, model.REG_CTRL, 1))
+    accesses.append((model.OP_READ_COMPARE, model.REG_CTRL, 0))
+    return accesses
+
+
+def weight_writes(weights):
+    return [(model.OP_WRITE, model.WEIGHT_BASE + 0x20 * beam + 4 * element,
+             (weight_q & 0xFF) << 8 | (weight_i & 0xFF))
+            for beam, beam_table in enumerate(weights)
+            for element, (weight_i, weight_q) in enumerate(beam_table)]
+
+
+# Scenarios
+
+@dataclass
+class Line:
+    gap: int
+    air: int = None
+    reset: bool = False
+    tsync: bool = False
+
+
+@dataclass(frozen=True)
+class Intent:
+    sent: bool = True
+    flips: int = None
+
+
+class Scenario:
+    def __init__(self, name, seed, attempt):
+        number = CASE_NAMES.index(name)
+        self.name = name
+        self.seed = seed
+        self.rng = np.random.default_rng([seed, number, attempt, 0])
+        self.noise_rng = np.random.default_rng([seed, number, attempt, 1])
+        self.timing_rng = np.random.default_rng([seed, number, attempt, 2])
+        self.air_count = 0
+        self.transmissions = []
+        self.intents = {}
+        self.lost = {}
+        self.lost_tsync = set()
+        self.resets = set()
+        self.tsyncs = set()
+        self.access_groups = []
+        self.quiet = []
+        self.checks = []
+
+    # Planning
+
+    def place(self, beams, weights):
+        directions = beam_directions(weights)
+        if not beams:
+            return self.rng.uniform(min(directions) - 0.1, max(directions) + 0.1)
+        if len(beams) == 1:
+            return directions[beams[0]] + self.rng.uniform(-0.03, 0.03)
+        return np.mean([directions[beam] for beam in beams]) + self.rng.uniform(-0.01, 0.01)
+
+    def add(self, reply, start, beams=None, direction=None, weights=STANDARD_WEIGHTS, target=None,
+            interference=None, intent=Intent(), label=""):
+        """Add a transmission and plan its amplitude so that it is detected in exactly the given beams."""
+        value, length = reply
+        beams = tuple(beams or ())
+        for _ in range(40):
+            if direction is not None:
+                where = direction + self.rng.uniform(-0.003, 0.003)
+            else:
+                where = self.place(beams, weights)
+            gains = np.array([beam_gain(beam_weights, where) for beam_weights in weights])
+            level = target if target is not None else self.rng.uniform(*CLEAN_LEVELS)
+            amplitude = level / (min(gains[beam] for beam in beams) if beams else gains.max())
+            transmission = Transmission(value, length, start, where, amplitude,
+                                        self.rng.uniform(-MAX_FREQUENCY_OFFSET, MAX_FREQUENCY_OFFSET),
+                                        self.rng.uniform(0, 2 * np.pi), dict(interference or {}), label)
+            if self.detected_alone(transmission, weights) == sorted(beams):
+                break
+        else:
+            raise RuntimeError(f"{self.name}: no clean placement for {label or hex(value)} in beams {beams}")
+        self.transmissions.append(transmission)
+        if intent is not None:
+            self.intents[id(transmission)] = intent
+        return transmission
+
+    def detected_alone(self, transmission, weights):
+        offset = transmission.first_sample() - 80
+        count = transmission.last_sample() - offset + 80
+        signal = np.zeros((count, model.NUM_ELEMENTS), dtype=complex)
+        shifted = Transmission(**{**transmission.__dict__, "start": transmission.start - offset})
+        add_transmission(signal, shifted)
+        sample_i, sample_q = quantise(signal, self.rng)
+        found = preamble_detections(beam_magnitudes(sample_i, sample_q, weights), THRESHOLD)
+        expected_first = shifted.first_sample()
+        if any(abs(first - expected_first) > 2 for _, first in found):
+            return None
+        beams = [beam for beam, _ in found]
+        return sorted(beams) if len(set(beams)) == len(beams) else None
+
+    def interference(self, errors=(), weak=()):
+        """Interfering pulses in the empty chip: errors read wrong with low confidence, weak bits read right."""
+        result = {bit: (self.rng.uniform(1.08, 1.14), self.rng.uniform(0, 2 * np.pi)) for bit in errors}
+        result.update({bit: (self.rng.uniform(0.86, 0.92), self.rng.uniform(0, 2 * np.pi)) for bit in weak})
+        return result
+
+    def address(self):
+        return int(self.rng.integers(1, 1 << 24))
+
+    def reply(self, kind, address=None):
+        return random_reply(kind, address if address is not None else self.address(), self.rng)
+
+    def apb(self, air, accesses):
+        """Accesses that start once the snapshot of this air sample has been driven (None: before the first)."""
+        self.access_groups.append((air, accesses))
+        if air is not None:
+            self.quiet.append((air, air + model.APB_SETTLE + 2))
+
+    # Building
+
+    def build(self):
+        self.check_quiet()
+        lines = []
+        for air in range(self.air_count):
+            if air == 0:
+                gap = 100
+            elif air in self.resets:
+                gap = RESET_GAP
+            else:
+                gap = int(self.timing_rng.choice(SPACINGS))
+            lost_gaps = self.lost.get(air, [])
+            for position, lost_gap in enumerate(lost_gaps):
+                lines.append(Line(lost_gap, None, tsync=(air, position) in self.lost_tsync))
+            remaining = gap - sum(lost_gaps)
+            assert remaining >= 1, (self.name, air)
+            lines.append(Line(remaining, air, reset=air in self.resets, tsync=air in self.tsyncs))
+
+        signal = np.zeros((self.air_count, model.NUM_ELEMENTS), dtype=complex)
+        for transmission in self.transmissions:
+            add_transmission(signal, transmission)
+        air_words = pack(*quantise(signal, self.noise_rng))
+        snapshots = []
+        for line in lines:
+            if line.air is None:
+                data = int.from_bytes(self.timing_rng.integers(0, 256, 16, dtype=np.uint8).tobytes(), "little")
+            else:
+                data = air_words[line.air]
+            snapshots.append(model.Snapshot(line.gap, data, line.reset, line.tsync))
+
+        line_of_air = {line.air: index for index, line in enumerate(lines) if line.air is not None}
+        accesses = []
+        for air, group in self.access_groups:
+            index = 0 if air is None else line_of_air[air]
+            accesses += [model.Access(index, op, address, data) for op, address, data in group]
+        self.lines = lines
+        self.air_of_line = [line.air for line in lines]
+        return snapshots, accesses
+
+    def check_quiet(self):
+        for low, high in self.quiet:
+            for transmission in self.transmissions:
+                if transmission.first_sample() <= high and transmission.last_sample() >= low:
+                    raise RuntimeError(f"{self.name}: {transmission.label} is on the air while settings change")
+
+
+# Expected results
+
+def reply_key(reply):
+    beat0, beat1, beat2 = reply.beats()
+    return reply.last_line, beat0 << 128 | beat1 << 64 | beat2
+
+
+@dataclass
+class Expected:
+    replies: list
+    counters: list
+    reads: dict
+    results: list
+    problems: list
+
+
+def expectations(snapshots, accesses):
+    results = [model.ReplyProcessor(NUM_BEAMS, model.READINGS, timing).run(snapshots, accesses)
+               for timing in model.TIMING_VARIANTS]
+    problems = []
+    for variant, result in enumerate(results):
+        problems += [f"variant {variant}: {text}" for text in result.hazards]
+
+    # Replies that some variant leaves out, or that a reset may cut, are optional
+    counts = [collections.Counter(reply_key(reply) for reply in result.replies) for result in results]
+    by_key = {}
+    for result in results:
+        for reply in result.replies + result.discarded:
+            by_key.setdefault(reply_key(reply), reply)
+    discarded = {reply_key(reply) for result in results for reply in result.discarded}
+    replies = []
+    for key, reply in by_key.items():
+        required = min(count[key] for count in counts)
+        extra = max(count[key] for count in counts) - required
+        if key in discarded and extra == 0:
+            extra = 1
+        replies += [(reply, False)] * required + [(reply, True)] * extra
+
+    counters = []
+    for name in model.COUNTER_NAMES:
+        values = {result.counters[name] for result in results}
+        counters.append((len(values) == 1, results[0].counters[name]))
+
+    reads = {}
+    for position in results[0].reads:
+        values = {result.reads[position] for result in results}
+        if len(values) > 1:
+            problems.append(f"access {position} reads {sorted(values)} depending on timing")
+        reads[position] = results[0].reads[position]
+    for position, error in results[0].errors.items():
+        if error:
+            problems.append(f"access {position} ends in an error")
+    return Expected(replies, counters, reads, results, problems)
+
+
+def transmission_outcome(scenario, transmission, replies):
+    seen = []
+    for reply in replies:
+        air = scenario.air_of_line[reply.last_line]
+        if reply.decision.value == transmission.value and abs(air - transmission.last_sample()) <= 4:
+            seen.append(reply)
+    return seen
+
+
+def intent_problems(scenario, expected):
+    problems = []
+    required = [reply for reply, optional in expected.replies if not optional]
+    for transmission in scenario.transmissions:
+        intent = scenario.intents.get(id(transmission))
+        if intent is None:
+            continue
+        seen = transmission_outcome(scenario, transmission, required)
+        if intent.sent and not seen:
+            problems.append(f"{transmission.label} is not sent")
+        elif not intent.sent and seen:
+            problems.append(f"{transmission.label} is sent")
+        elif intent.flips is not None and any(reply.decision.flips != intent.flips for reply in seen):
+            problems.append(f"{transmission.label} is sent with {[reply.decision.flips for reply in seen]} flips")
+    return problems
+
+
+def isolated(scenario, reply):
+    """True when the reply is one transmission's and no other transmission is on the air with it."""
+    matches = [transmission for transmission in scenario.transmissions
+               if transmission_outcome(scenario, transmission, [reply])]
+    if len(matches) != 1:
+        return False
+    mine = matches[0]
+    return not any(other is not mine and other.first_sample() <= mine.last_sample()
+                   and other.last_sample() >= mine.first_sample() for other in scenario.transmissions)
+
+
+# Cases
+
+def case_workload(s):
+    s.air_count = 10000
+    s.apb(None, setup_accesses(STANDARD_WEIGHTS))
+    kinds = ("DF17", "DF11", "DF11IC", "DF4", "DF5", "DF20", "DF21", "DF18", "DF0", "DF16")
+    shares = (0.30, 0.14, 0.06, 0.12, 0.09, 0.10, 0.08, 0.05, 0.03, 0.03)
+    placements = [(beam,) for beam in range(NUM_BEAMS)] + [(beam, beam + 1) for beam in range(NUM_BEAMS - 1)]
+    fleet = [(s.address(), placements[position % len(placements)]) for position in range(33)]
+    limit = s.air_count - TAIL
+
+    def transmit(start, beams=None):
+        kind = str(s.rng.choice(kinds, p=shares))
+        candidates = [aircraft for aircraft in fleet if beams is None or aircraft[1] == beams]
+        address, beams = candidates[int(s.rng.integers(len(candidates)))]
+        reply = s.reply(kind, address)
+        if start + PREAMBLE_SAMPLES + 8 * reply[1] > limit:
+            return None
+        errors = ()
+        if kind in ("DF17", "DF18") and s.rng.random() < 0.3:
+            errors = tuple(int(bit) for bit in s.rng.choice(112, size=int(s.rng.integers(1, 3)), replace=False))
+        return s.add(reply, start, beams, interference=s.interference(errors), intent=None,
+                     label=f"{kind} {address:06X}")
+
+    def near(beams):
+        return {beam + step for beam in beams for step in (-1, 0, 1) if 0 <= beam + step < NUM_BEAMS}
+
+    time = 100.0
+    while True:
+        # One reply alone on the air, for the latency figure
+        alone = transmit(time + s.rng.random())
+        if alone is None:
+            return
+        time = alone.last_sample() + 24.0
+        latest_end = time
+        free_at = [time] * NUM_BEAMS
+
+        # Busy period: every beam kept busy, a few replies on top of others
+        period_end = time + s.rng.uniform(1300, 1800)
+        while time < period_end:
+            overlap = s.rng.random() < 0.1
+            free = {beams: max(free_at[beam] for beam in near(beams)) for _, beams in fleet}
+            ready = [aircraft for aircraft in fleet if free[aircraft[1]] <= time + 60]
+            if not overlap and not ready:
+                time = min(free.values())
+                continue
+            beams = (fleet if overlap else ready)[int(s.rng.integers(len(fleet if overlap else ready)))][1]
+            start = time if overlap else max([time] + [free_at[beam] for beam in near(beams)])
+            start += s.rng.uniform(0, 30)
+            transmission = transmit(start, beams)
+            if transmission is None:
+                return
+            for beam in beams:
+                free_at[beam] = max(free_at[beam], transmission.last_sample() + 8.0)
+            latest_end = max(latest_end, transmission.last_sample())
+            if s.rng.random() < 0.2:
+                weak = s.add(s.reply("DF11"), start + s.rng.uniform(20, 200), (),
+                             target=s.rng.uniform(*WEAK_LEVELS), intent=None, label="weak DF11")
+                latest_end = max(latest_end, weak.last_sample())
+            time += s.rng.uniform(20, 120)
+        time = latest_end + 24.0
+
+
+def case_overlap(s):
+    s.air_count = 2850
+    s.apb(None, setup_accesses(STANDARD_WEIGHTS))
+
+    # One beam: the second preamble's first pulse lands on the first reply's last bit
+    first = s.add(s.reply("DF17"), 100.3, (0,), label="beam 0, first of two")
+    s.add(s.reply("DF11"), first.last_sample() - 7.0, (0,), label="beam 0, second of two")
+
+    # Neighbouring beams, one reply inside the other
+    s.add(s.reply("DF17"), 150.0, (2,), direction=BEAM_DIRECTIONS[2] - 0.05, label="beam 2, long")
+    s.add(s.reply("DF20"), 350.5, (3,), direction=BEAM_DIRECTIONS[3] + 0.05,
+          label="beam 3, inside the beam 2 reply")
+
+    # Preambles together in neighbouring beams
+    s.add(s.reply("DF11"), 1650.0, (4,), label="beam 4, together with beam 5")
+    s.add(s.reply("DF5"), 1652.6, (5,), label="beam 5, together with beam 4")
+
+    # A two-beam reply across a reply in the next beam
+    s.add(s.reply("DF17"), 1600.0, (0, 1), label="beams 0 and 1")
+    s.add(s.reply("DF21"), 1700.2, (2,), label="beam 2, across the two-beam reply")
+
+
+def in_streams(s, streams):
+    """Six streams of replies, one per beam of the separated weights, each reply after the last."""
+    latest_end = 0
+    for beam, entries in enumerate(streams):
+        start = 100.0 + 5.0 * beam
+        for label, reply, interference, intent in entries:
+            transmission = s.add(reply, start, (beam,), direction=SEPARATED_DIRECTIONS[beam],
+                                 weights=SEPARATED_WEIGHTS, interference=interference, intent=intent,
+                                 label=label)
+            start = transmission.last_sample() + 30.0
+            latest_end = max(latest_end, transmission.last_sample())
+    s.air_count = latest_end + TAIL
+    s.apb(None, setup_accesses(SEPARATED_WEIGHTS))
+
+
+def case_correct(s):
+    entries = [
+        ("one error", s.reply("DF17"), s.interference(errors=(40,)), Intent(True, 1)),
+        ("two errors", s.reply("DF17"), s.interference(errors=(30, 75)), Intent(True, 2)),
+    ]
+    for bit in range(5):
+        entries.append((f"error in DF bit {bit}", s.reply("DF17"), s.interference(errors=(bit,)), Intent(True, 1)))
+    for bit, partner in zip(range(5), (33, 47, 61, 88, 104)):
+        entries.append((f"errors in DF bit {bit} and bit {partner}", s.reply("DF17"),
+                        s.interference(errors=(bit, partner)), Intent(True, 2)))
+    entries += [
+        ("error in DF bit 1 with a weak bit", s.reply("DF17"), s.interference(errors=(1,), weak=(52,)),
+         Intent(True, 1)),
+        ("error in DF bit 3 with a weak bit", s.reply("DF17"), s.interference(errors=(3,), weak=(97,)),
+         Intent(True, 1)),
+        ("DF18 with one error", s.reply("DF18"), s.interference(errors=(70,)), Intent(True, 1)),
+        ("three errors", s.reply("DF17"), s.interference(errors=(40, 60, 80)), Intent(False)),
+        ("DF20 with one error", s.reply("DF20"), s.interference(errors=(66,)), None),
+    ]
+    in_streams(s, [entries[beam::NUM_BEAMS] for beam in range(NUM_BEAMS)])
+
+
+def short_fields(s):
+    return int(s.rng.integers(0, 1 << 27))
+
+
+def long_fields(s):
+    return short_fields(s) << 56 | int(s.rng.integers(0, 1 << 56))
+
+
+def case_formats(s):
+    clean = {}
+    entries = [
+        ("DF0", s.reply("DF0"), clean, Intent()),
+        ("DF4", s.reply("DF4"), clean, Intent()),
+        ("DF5", s.reply("DF5"), clean, Intent()),
+        ("DF4 from 4840D6", address_parity(4, short_fields(s), 0x4840D6, False), clean, Intent()),
+        ("DF11", df11(s.address()), clean, Intent()),
+        ("DF11 with an interrogator code", df11(s.address(), interrogator=0x2B), clean, Intent()),
+        ("DF11 with a bad parity", df11(s.address(), interrogator=0x93), clean, Intent(False)),
+        ("DF11 with a weak bit 0", df11(s.address()), s.interference(weak=(0,)), Intent()),
+        ("DF2", address_parity(2, short_fields(s), s.address(), False), clean, Intent(False)),
+        ("DF16", s.reply("DF16"), clean, Intent()),
+        ("DF20", s.reply("DF20"), clean, Intent()),
+        ("DF21", s.reply("DF21"), clean, Intent()),
+        ("DF19", address_parity(19, long_fields(s), s.address(), True), clean, Intent(False)),
+        ("DF24", address_parity(24, long_fields(s), s.address(), True), clean, Intent(False)),
+    ]
+    in_streams(s, [entries[beam::NUM_BEAMS] for beam in range(NUM_BEAMS)])
+
+
+def case_commit(s):
+    mirrored = list(reversed(SEPARATED_WEIGHTS))
+    s.apb(None, setup_accesses(SEPARATED_WEIGHTS))
+    kinds = ("DF11", "DF4", "DF5", "DF11IC", "DF0", "DF4")
+
+    def phase(start, weights, label):
+        latest_end = 0
+        for beam in range(NUM_BEAMS):
+            direction = beam_directions(weights)[beam]
+            transmission = s.add(s.reply(kinds[beam]), start + 4.0 * beam, (beam,), direction=direction,
+                                 weights=weights, label=f"{label}, beam {beam}")
+            latest_end = max(latest_end, transmission.last_sample())
+        return latest_end
+
+    end = phase(100.0, SEPARATED_WEIGHTS, "first weights")
+
+    # The commit is followed at once by writes of the next table
+    first_commit = end + 20
+    s.apb(first_commit, weight_writes(mirrored) + [(model.OP_WRITE, model.REG_COMMIT, 1),
+                                                   (model.OP_READ_COMPARE, model.REG_STATUS, 0)]
+          + weight_writes(SEPARATED_WEIGHTS))
+    end = phase(first_commit + model.APB_SETTLE + 10.0, mirrored, "mirrored weights")
+
+    second_commit = end + 20
+    s.apb(second_commit, [(model.OP_WRITE, model.REG_COMMIT, 1), (model.OP_READ_COMPARE, model.REG_STATUS, 0)])
+    end = phase(second_commit + model.APB_SETTLE + 10.0, SEPARATED_WEIGHTS, "first weights again")
+    s.air_count = end + TAIL
+
+
+def colliding_df17(s, index, count):
+    replies = []
+    while len(replies) < count:
+        address = s.address()
+        reply = df17(address, random_me(s.rng))
+        if model.merge_index(address, model.content_hash(*reply)) == index:
+            replies.append(reply)
+    return replies
+
+
+def case_merge(s):
+    s.apb(None, setup_accesses(STANDARD_WEIGHTS))
+
+    # Three replies on one merge index and pending together, so the third finds both ways taken
+    first = s.reply("DF17")
+    index = model.merge_index(model.field_of(first[0], 112, 8, 24), model.content_hash(*first))
+    second, third = colliding_df17(s, index, 2)
+    s.add(first, 100.0, (0,), label="first on a merge index")
+    s.add(second, 116.0, (2, 3), label="second on the index, two copies")
+    s.add(third, 132.0, (4, 5), label="third on the index, sent unmerged")
+
+    # Time-sync pulses in the middle of a reply and on a detection
+    middle = s.add(s.reply("DF11"), 1200.0, (1, 2), label="time-sync pulse in its middle")
+    s.tsyncs.add(int(middle.start) + 300)
+    detected = s.add(s.reply("DF11"), 1250.0, (3, 4), label="time-sync pulse on its detection")
+    s.tsyncs.add(int(detected.start) + PREAMBLE_SAMPLES)
+
+    # Beams that see two directions three beams each, and a third direction all six
+    first_side, second_side, common = -0.35, 0.35, 0.0
+    shared = shared_weights(first_side, second_side, common)
+    s.apb(1800, weight_writes(shared) + [(model.OP_WRITE, model.REG_COMMIT, 1),
+                                         (model.OP_READ_COMPARE, model.REG_STATUS, 0)])
+
+    # Two replies ending together, three copies each
+    long_reply = s.add(s.reply("DF17"), 1970.0, (0, 1, 2), direction=first_side, weights=shared,
+                       label="long reply ending with the short one, three copies")
+    s.add(s.reply("DF11"), float(long_reply.last_sample() - 511), (3, 4, 5), direction=second_side,
+          weights=shared, label="short reply ending with the long one, three copies")
+
+    # One reply in all six beams
+    everywhere = s.add(s.reply("DF11"), long_reply.last_sample() + 30.0, tuple(range(NUM_BEAMS)),
+                       direction=common, weights=shared,
+                       label="one reply in all six beams")
+    s.air_count = everywhere.last_sample() + TAIL
+
+
+def case_load(s):
+    s.apb(None, setup_accesses(STANDARD_WEIGHTS))
+
+    # Preambles with no reply behind them hold eight candidates open on slicer 0
+    for position in range(model.LOAD_BOUND):
+        s.add((0, 0), 100.0 + 40.0 * position, (0,), intent=None, label=f"bare preamble {position}")
+    s.add(s.reply("DF17"), 440.0, (1,), intent=Intent(False), label="beam 1, beyond the load bound")
+    s.add(s.reply("DF5"), 470.0, (0,), intent=Intent(False), label="beam 0, beyond the load bound")
+    s.add(s.reply("DF11"), 440.0, (4,), label="beam 4, on another slicer")
+    after = s.add(s.reply("DF17"), 1500.0, (0,), label="beam 0, after the bare preambles")
+    s.air_count = after.last_sample() + TAIL
+
+    dropped = model.COUNTER_NAMES.index("DROPPED_LOAD")
+    s.checks.append(("two detections are dropped at the load bound",
+                     lambda expected: expected.counters[dropped] == (True, 2)))
+
+
+def case_reset(s):
+    reset_air = 1330
+    s.air_count = 2950
+    s.apb(None, setup_accesses(STANDARD_WEIGHTS))
+    for position, beams in enumerate(((0,), (2, 3), (5,), (1,))):
+        kind = ("DF17", "DF11", "DF20", "DF5")[position]
+        s.add(s.reply(kind), 100.0 + 60.0 * position, beams, label=f"before the reset, {kind}")
+    s.add(s.reply("DF4"), float(reset_air - 30 - 511), (4,), intent=None, label="pending at the reset")
+    s.add(s.reply("DF11"), float(reset_air - 500), (3,), intent=Intent(False), label="on the air at the reset")
+
+    s.resets.add(reset_air)
+    s.apb(reset_air + 16, setup_accesses(STANDARD_WEIGHTS))
+    for position, beams in enumerate(((3,), (0, 1), (5,), (2,))):
+        kind = ("DF11", "DF17", "DF4", "DF21")[position]
+        s.add(s.reply(kind), 1560.0 + 90.0 * position, beams, label=f"after the reset, {kind}")
+
+
+def case_lost(s):
+    s.air_count = 2000
+    s.apb(None, setup_accesses(STANDARD_WEIGHTS))
+    for position, beams in enumerate(((1,), (3, 4), (0,), (5,), (2,))):
+        kind = ("DF17", "DF11", "DF20", "DF4", "DF17")[position]
+        s.add(s.reply(kind), 100.0 + 170.0 * position, beams, label=f"across lost snapshots, {kind}")
+    s.lost = {300: [6], 500: [3, 4], 700: [11], 900: [5], 1100: [2, 2, 2], 1300: [1], 1500: [9, 1]}
+    s.lost_tsync.add((900, 0))
+
+
+CASE_BUILDERS = {
+    "workload": case_workload,
+    "overlap": case_overlap,
+    "correct": case_correct,
+    "formats": case_formats,
+    "commit": case_commit,
+    "merge": case_merge,
+    "load": case_load,
+    "reset": case_reset,
+    "lost": case_lost,
+}
+CASE_NAMES = tuple(CASE_BUILDERS)
+
+MAX_ATTEMPTS = 12
+
+
+# Files
+
+def write_lines(path, words, digits):
+    path.write_text("".join(f"{word:0{digits}X}\n" for word in words))
+
+
+def write_case(folder, scenario, snapshots, accesses, expected):
+    if folder.exists():
+        shutil.rmtree(folder)
+    folder.mkdir(parents=True)
+
+    write_lines(folder / "samples.hex",
+                [snapshot.gap << 136 | int(snapshot.reset) << 135 | int(snapshot.tsync) << 132 | snapshot.data
+                 for snapshot in snapshots], 38)
+
+    apb_words = []
+    for position, access in enumerate(accesses):
+        data = expected.reads[position] if access.op == model.OP_READ_COMPARE else access.data
+        apb_words.append(access.index << 56 | access.op << 52 | access.error << 48 | access.address << 32 | data)
+    write_lines(folder / "apb.hex", apb_words, 20)
+
+    expect_words = []
+    for reply, optional in sorted(expected.replies, key=lambda pair: (reply_key(pair[0]), pair[1])):
+        last_line, beats = reply_key(reply)
+        alone = not optional and isolated(scenario, reply)
+        expect_words.append(int(alone) << 223 | int(optional) << 222 | last_line << 192 | beats)
+    write_lines(folder / "expect.hex", expect_words, 56)
+
+    write_lines(folder / "counters.hex", [int(compare) << 16 | value for compare, value in expected.counters], 5)
+    write_lines(folder / "info.hex", [len(snapshots), len(accesses), len(expect_words), DRAIN_CYCLES, NUM_BEAMS,
+                                      scenario.seed, 0, 0], 8)
+    return expect_words
+
+
+def generate(name, seed):
+    """Build a case, retrying with the next attempt number until its plan and the model agree."""
+    for attempt in range(MAX_ATTEMPTS):
+        scenario = Scenario(name, seed, attempt)
+        try:
+            CASE_BUILDERS[name](scenario)
+        except RuntimeError as error:
+            print(f"{name} attempt {attempt}: {error}")
+            continue
+        snapshots, accesses = scenario.build()
+        expected = expectations(snapshots, accesses)
+        problems = expected.problems + intent_problems(scenario, expected)
+        problems += [text for text, check in scenario.checks if not check(expected)]
+        if not problems:
+            return scenario, snapshots, accesses, expected
+        print(f"{name} attempt {attempt}: " + "; ".join(problems[:4]))
+    raise RuntimeError(f"{name}: no attempt gave a clean case")
+
+
+def reading_dependence(snapshots, accesses, expected):
+    """The readings of the specification that change this case's replies or counters."""
+    base = expected.results[0]
+    baseline = (sorted(reply_key(reply) for reply in base.replies), base.counters)
+    changed = []
+    for name, readings in model.ALTERNATIVE_READINGS.items():
+        result = model.ReplyProcessor(NUM_BEAMS, readings, model.TIMING_VARIANTS[0]).run(snapshots, accesses)
+        if (sorted(reply_key(reply) for reply in result.replies), result.counters) != baseline:
+            changed.append(name)
+    return changed
+
+
+# Case notes
+
+CASE_PURPOSES = {
+    "workload": "Traffic in every beam at the full snapshot rate, with mixed formats, two-beam replies, "
+                "corrected replies, weak interference and a few replies on top of others. Replies alone on the "
+                "air give the latency figure.",
+    "overlap": "Overlapping replies in one beam (the second preamble on the first reply's last bit), in "
+               "neighbouring beams, with preambles together, and a two-beam reply across another.",
+    "correct": "One- and two-bit errors, an error in each DF bit of a DF17 alone and with a second error, DF "
+               "bit errors with a weak bit, a DF18, three errors (rejected) and a DF20 with an error (sent as "
+               "it is).",
+    "formats": "DF0, 4, 5, 11, 16, 20 and 21 accepted with their address rules, a DF4 from 4840D6, DF11 with "
+               "an interrogator code, with a bad parity and with a weak bit 0, and DF2, 19 and 24 rejected.",
+    "commit": "Replies before and after two commits. The first commit is followed at once by writes of the "
+              "next table, and the beams between the commits point the other way round.",
+    "merge": "Three replies on one merge index (the third sent unmerged from two beams), time-sync pulses in "
+             "a reply and on a detection, two replies ending together with three copies each, and one reply "
+             "in all six beams.",
+    "load": "Eight candidates held open on slicer 0 by bare preambles, two replies dropped at the load bound, "
+            "a reply on another slicer at the same time, and one after.",
+    "reset": "Replies before a core reset, one pending and one on the air at the reset, the set-up again, "
+             "and replies after it.",
+    "lost": "Snapshots closer than 12 cycles, alone and in runs, one carrying a time-sync pulse, in the middle "
+            "of replies that must still decode.",
+}
+
+README_HEAD = """\
+Scenario cases
+==============
+
+Each folder here is one scenario for the testbench ``msr_tb``: the snapshots to drive, the APB accesses to
+make, and the replies and counter values that the reference model expects. The folders and this file are
+generated by ``python3 model/gen_cases.py`` (seed {seed}). We change the generator or the model and regenerate,
+and never edit the files.
+
+File format
+-----------
+
+Every file is a plain ``$readmemh`` file with one hex word per line and no comments. Widths are exact and unused
+bits are zero.
+
+``info.hex`` holds eight 32-bit words.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Line
+     - Contents
+   * - 0
+     - number of lines of ``samples.hex``
+   * - 1
+     - number of lines of ``apb.hex``
+   * - 2
+     - number of lines of ``expect.hex``
+   * - 3
+     - core cycles to run after the last snapshot before the final checks
+   * - 4
+     - ``NUM_BEAMS`` that the case was made for (6)
+   * - 5
+     - generator seed
+   * - 6, 7
+     - zero
+
+``samples.hex`` holds one 152-bit line per snapshot.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Contents
+   * - 151:136
+     - gap: core cycles from the previous line's ``smp_valid`` cycle to this one's (for the first line, cycles
+       after the start). Gaps under 12 cycles test the lost-snapshot rule.
+   * - 135
+     - core reset: ``core_rst_n`` is low for 20 core cycles, starting 30 cycles before this snapshot's
+       ``smp_valid``. The model restarts from its reset state at this snapshot.
+   * - 134:133
+     - zero
+   * - 132
+     - ``smp_tsync`` high in the cycle of this snapshot's ``smp_valid``
+   * - 131:128
+     - zero
+   * - 127:0
+     - ``smp_data``
+
+``apb.hex`` holds one 80-bit line per APB access, in the order they are made.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Contents
+   * - 79:56
+     - snapshot index: the access starts once the snapshot of this line of ``samples.hex`` (counted from 0) has
+       been driven. Accesses of index 0 complete before the first snapshot.
+   * - 55:52
+     - operation: 1 write, 2 read and compare the data, 3 read and ignore the data
+   * - 51:48
+     - expected ``apb_pslverr``
+   * - 47:44
+     - zero
+   * - 43:32
+     - ``apb_paddr``
+   * - 31:0
+     - ``apb_pwdata`` of a write, or the expected ``apb_prdata`` of operation 2
+
+``expect.hex`` holds one 224-bit line per expected reply.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Contents
+   * - 223
+     - isolated: no other reply is on the air in any beam from the reply's first preamble pulse to its last
+       chip, so it counts for the latency figure
+   * - 222
+     - optional: the design may or may not send it, and it is not counted as missing
+   * - 221:192
+     - line of ``samples.hex`` whose snapshot holds the reply's last chip
+   * - 191:128, 127:64, 63:0
+     - beats 0, 1 and 2, as the specification's reply format gives them
+
+``counters.hex`` holds twelve 20-bit lines, one per counter in register order (``SNAPSHOTS`` to
+``REPLIES_SENT``). Bit 16 says whether to compare the counter at the end, and bits 15:0 hold its expected value.
+
+Replies may arrive in any order, and the testbench matches them by content. A reply that is not expected is an
+error, and so is an expected reply that is not optional and never arrives.
+
+How the cases are made
+----------------------
+
+The panel is a line of eight elements half a wavelength apart. A direction is given as ``u``, the sine of its
+angle from broadside. Each reply is built from its bits as 0.5 us pulses, and each sample is the pulse's average
+over its 0.125 us, so a reply can start between samples. The reply gets a random carrier phase and a carrier
+offset of up to 240 kHz, and the receiver adds noise of 2 LSB rms to each I and Q before they are rounded to 8
+bits. Snapshots come 12 or 13 cycles apart, 12.5 on average. A lost snapshot is an extra line of random data that
+the design must drop.
+
+Three sets of weights are used.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Set
+     - Beams
+     - Used by
+   * - standard
+     - Beams at ``u`` = -0.55 to 0.55 in steps of 0.22, with a taper. A reply is seen by one beam, or by two
+       where the beams cross at 0.76 of their peak. A neighbouring beam sees a reply at 0.25 of its own beam's
+       level.
+     - workload, overlap, merge, load, reset, lost
+   * - separated
+     - Beams at ``u`` = -0.75 to 0.75 in steps of 0.3, each with nulls on the others' directions, so six replies
+       can be on the air at once without disturbing each other.
+     - correct, formats, commit (mirrored between its two commits)
+   * - shared
+     - Beams 0 to 2 see ``u`` = -0.35 and beams 3 to 5 see 0.35, each with a null on the other side, and all
+       six see ``u`` = 0.
+     - merge, after its commit
+
+Every beam's threshold is 1000. A clean reply has a pulse magnitude of 1225 to 1295 in its beams, placed so that
+each planned beam, and no other, detects it when it is on the air alone. Below about 1200 a preamble can be
+missed, and above about 1330 a reply's own data can pass for a preamble, because a data pattern can reach three
+quarters of the preamble's correlation. Weak replies at 400 to 650 only interfere.
+
+Every case starts with an APB set-up at index 0: a read of ``ID``, the case's 48 weights, ``COMMIT``, a read of
+``STATUS``, the six thresholds, ``CTRL.DET_EN`` and a read of ``CTRL``. The reset case repeats it after its reset,
+and the commit and merge cases write new weights and commit them in mid-stream. Settings never change while a
+reply is on the air.
+
+The model is not cycle-accurate, so the generator runs it under four timing variants: when an APB write lands
+(up to 160 snapshots after its index), when a finished candidate stops counting against the load bound (1 to 64
+snapshots after its last chip), and the order and pace at which copies reach the merge. A reply that not every
+variant sends, or that a core reset may cut, is optional. A counter on which the variants differ is not compared.
+The generator also checks each planned reply against what the model makes of it (sent or not, and the number of
+flips), and moves on to the next attempt number of the seed until the two agree. The drain of 3000 cycles covers
+the 1,024-cycle limit on pending replies.
+
+Cases
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Lines
+     - Lost
+     - APB
+     - Expected (optional)
+     - Isolated
+     - Contents
+"""
+
+
+def readme(seed, summaries):
+    text = README_HEAD.format(seed=seed)
+    for summary in summaries:
+        text += (f"   * - {summary['name']}\n"
+                 f"     - {summary['lines']}\n"
+                 f"     - {summary['lost']}\n"
+                 f"     - {summary['accesses']}\n"
+                 f"     - {summary['expected']} ({summary['optional']})\n"
+                 f"     - {summary['isolated']}\n"
+                 f"     - {CASE_PURPOSES[summary['name']]}\n")
+
+    text += "\nThe model expects these counter values at the end of each case.\n\n"
+    shown = ("DETECTIONS", "DROPPED_LOAD", "CRC_FAILED", "CORRECTED", "MERGED", "UNMERGED", "REPLIES_SENT")
+    text += ".. list-table::\n   :header-rows: 1\n\n   * - Case\n"
+    text += "".join(f"     - ``{name}``\n" for name in shown)
+    for summary in summaries:
+        text += f"   * - {summary['name']}\n"
+        for name in shown:
+            compare, value = summary["counters"][model.COUNTER_NAMES.index(name)]
+            text += f"     - {value}{'' if compare else ' (not compared)'}\n"
+
+    others = [name for name in model.COUNTER_NAMES if name not in shown + ("SNAPSHOTS", "LOST_SNAPSHOTS")]
+    if any(summary["counters"][model.COUNTER_NAMES.index(name)][1] for name in others for summary in summaries):
+        raise RuntimeError("a counter left out of the table is not zero")
+    listed = ", ".join(f"``{name}``" for name in others)
+    text += (f"\nThe remaining counters ({listed}) are zero in every case.\n\n"
+             "Readings\n--------\n\n"
+             "Where the specification leaves a point open, the model's ``Readings`` settle it. The generator runs\n"
+             "each case once more under each other reading, and these cases change with it.\n\n"
+             ".. list-table::\n   :header-rows: 1\n\n   * - Reading\n     - Cases that change\n")
+    for name in model.ALTERNATIVE_READINGS:
+        cases = [summary["name"] for summary in summaries if name in summary["readings"]]
+        text += f"   * - ``{name}``\n     - {', '.join(cases) if cases else 'none'}\n"
+    return text
+
+
+def main():
+    parser = argparse.ArgumentParser(description="Write the testbench scenarios to tests/cases/.")
+    parser.add_argument("--seed", type=int, default=DEFAULT_SEED, help="generator seed")
+    parser.add_argument("--out", default=str(CASES), help="folder for the cases")
+    parser.add_argument("cases", nargs="*", choices=[[]] + list(CASE_NAMES), default=[],
+                        help="cases to write (all when none is given, which also rewrites README.rst)")
+    arguments = parser.parse_args()
+    names = arguments.cases or list(CASE_NAMES)
+    out = pathlib.Path(arguments.out)
+
+    started = time.time()
+    summaries = []
+    for name in names:
+        case_started = time.time()
+        scenario, snapshots, accesses, expected = generate(name, arguments.seed)
+        words = write_case(out / name, scenario, snapshots, accesses, expected)
+        summary = {
+            "name": name,
+            "lines": len(snapshots),
+            "lost": sum(1 for line in scenario.lines if line.air is None),
+            "accesses": len(accesses),
+            "expected": len(words),
+            "optional": sum(1 for word in words if word >> 222 & 1),
+            "isolated": sum(1 for word in words if word >> 223 & 1),
+            "counters": expected.counters,
+            "readings": reading_dependence(snapshots, accesses, expected),
+        }
+        summaries.append(summary)
+        print(f"{name:9s} {summary['lines']:6d} lines {summary['expected']:3d} replies "
+              f"({summary['optional']} optional, {summary['isolated']} isolated) "
+              f"{time.time() - case_started:5.1f} s")
+
+    if not arguments.cases:
+        (out / "README.rst").write_text(readme(arguments.seed, summaries))
+    print(f"total {time.time() - started:.1f} s")
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
