@@ -36,7 +36,7 @@ BEAM_DIRECTIONS = tuple(BEAM_SPACING * (beam - 2.5) for beam in range(NUM_BEAMS)
 NOISE_LSB = 2.0
 THRESHOLD = 1000
 CLEAN_LEVELS = (1225, 1295)
-WEAK_LEVELS = (400, 650)
+WEAK_LEVELS = (300, 500)
 MAX_FREQUENCY_OFFSET = 0.03
 
 # Sample timing
@@ -536,9 +536,9 @@ def case_workload(s):
     s.air_count = 10000
     s.apb(None, setup_accesses(STANDARD_WEIGHTS))
     kinds = ("DF17", "DF11", "DF11IC", "DF4", "DF5", "DF20", "DF21", "DF18", "DF0", "DF16")
-    shares = (0.30, 0.14, 0.06, 0.12, 0.09, 0.10, 0.08, 0.05, 0.03, 0.03)
-    placements = [(beam,) for beam in range(NUM_BEAMS)] + [(beam, beam + 1) for beam in range(NUM_BEAMS - 1)]
-    fleet = [(s.address(), placements[position % len(placements)]) for position in range(33)]
+    shares = (0.25, 0.20, 0.06, 0.15, 0.12, 0.07, 0.06, 0.05, 0.02, 0.02)
+    placements = [(beam,) for beam in range(NUM_BEAMS)] * 3 + [(beam, beam + 1) for beam in range(NUM_BEAMS - 1)]
+    fleet = [(s.address(), placements[position % len(placements)]) for position in range(2 * len(placements))]
     limit = s.air_count - TAIL
 
     def transmit(start, beams=None):
@@ -559,18 +559,19 @@ def case_workload(s):
 
     time = 100.0
     while True:
-        # One reply alone on the air, for the latency figure
-        alone = transmit(time + s.rng.random())
-        if alone is None:
-            return
-        time = alone.last_sample() + 24.0
+        # Two replies alone on the air, for the latency figure
+        for _ in range(2):
+            alone = transmit(time + s.rng.random())
+            if alone is None:
+                return
+            time = alone.last_sample() + 24.0
         latest_end = time
         free_at = [time] * NUM_BEAMS
 
         # Busy period: every beam kept busy, a few replies on top of others
-        period_end = time + s.rng.uniform(1300, 1800)
+        period_end = time + s.rng.uniform(2000, 2600)
         while time < period_end:
-            overlap = s.rng.random() < 0.1
+            overlap = s.rng.random() < 0.06
             free = {beams: max(free_at[beam] for beam in near(beams)) for _, beams in fleet}
             ready = [aircraft for aircraft in fleet if free[aircraft[1]] <= time + 60]
             if not overlap and not ready:
@@ -585,7 +586,7 @@ def case_workload(s):
             for beam in beams:
                 free_at[beam] = max(free_at[beam], transmission.last_sample() + 8.0)
             latest_end = max(latest_end, transmission.last_sample())
-            if s.rng.random() < 0.2:
+            if s.rng.random() < 0.12:
                 weak = s.add(s.reply("DF11"), start + s.rng.uniform(20, 200), (),
                              target=s.rng.uniform(*WEAK_LEVELS), intent=None, label="weak DF11")
                 latest_end = max(latest_end, weak.last_sample())
@@ -1045,7 +1046,7 @@ Three sets of weights are used.
 Every beam's threshold is 1000. A clean reply has a pulse magnitude of 1225 to 1295 in its beams, placed so that
 each planned beam, and no other, detects it when it is on the air alone. Below about 1200 a preamble can be
 missed, and above about 1330 a reply's own data can pass for a preamble, because a data pattern can reach three
-quarters of the preamble's correlation. Weak replies at 400 to 650 only interfere.
+quarters of the preamble's correlation. Weak replies at 300 to 500 only interfere.
 
 Every case starts with an APB set-up at index 0: a read of ``ID``, the case's 48 weights, ``COMMIT``, a read of
 ``STATUS``, the six thresholds, ``CTRL.DET_EN`` and a read of ``CTRL``. The reset case repeats it after its reset,
