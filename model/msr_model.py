@@ -1,10 +1,6 @@
 #!/usr/bin/env python3
 """Bit-accurate reference model of the msr_top reply processor.
 
-The model takes a scenario's snapshots and APB accesses and gives the replies that leave on the stream and the
-final counter values, following the function of the Woodlark-MSR reply processor specification. Every value that
-reaches a reply or a counter comes from the same integer arithmetic as the design.
-
 The model is not cycle-accurate. It assumes that every admitted candidate is decoded, which the load bound is
 there to guarantee, and that every copy of a reply reaches the merge before the reply's deadline. Where the
 hardware's timing is still free to change an outcome (when an APB write lands, when a candidate stops counting

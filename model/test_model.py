@@ -1,4 +1,4 @@
-"""Self-tests of the reference model; run with python3 model/test_model.py, or with pytest where it is installed."""
+"""Self-tests of the reference model, run with python3 model/test_model.py or with pytest."""
 
 import pathlib
 import sys
