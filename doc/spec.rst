@@ -57,7 +57,8 @@ next snapshot number and a time base value.
 
 The time base is a 32-bit count of accepted snapshots that only stamps replies. A cycle with ``smp_tsync``
 high clears it, so that the next accepted snapshot is stamped 0 (this includes a snapshot accepted in the
-same cycle as the pulse). The time base plays no part in windows or deadlines.
+same cycle as the pulse). A pulse that comes with a lost snapshot still clears it. The first snapshot after a
+core reset is also stamped 0. The time base plays no part in windows or deadlines.
 
 Beam forming
 ------------
@@ -251,6 +252,9 @@ A 112-bit job (long or extended) is judged in this order:
 #. Otherwise a long job of DF 16, 20 or 21 is accepted as it is, with the syndrome as address.
 #. Otherwise the job is rejected and counted in ``CRC_FAILED``.
 
+``CRC_FAILED`` counts rejected jobs, so a candidate whose 56-bit job fails and whose extended job passes
+counts once there. ``CORRECTED`` counts every accepted job with flips, whether or not its copy is sent.
+
 A 56-bit job is judged by the table alone, with no correction. The syndrome of one flipped bit comes from a
 constant table. ``crc_fix`` writes corrected hard bits back into the record.
 
@@ -295,7 +299,8 @@ Rules
 A copy that arrives from ``crc_fix``:
 
 * matches a pending entry: the copy with the higher score is kept, and the lower beam among equal scores.
-  The other copy's slot is freed and ``MERGED`` counts it.
+  The other copy's slot is freed and ``MERGED`` counts it. The entry keeps the first copy's last chip, so the
+  deadline does not move. A pending match wins over a sent match in the other way.
 * matches a sent entry: the copy is late. ``LATE_COPIES`` counts it and its slot is freed.
 * matches nothing: it takes the first of its two entries that is invalid, else the first that is sent, and
   becomes pending. If both entries hold pending replies, it becomes pending without an entry, and
