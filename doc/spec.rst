@@ -422,7 +422,7 @@ with the address, data, strobe, direction and read data held stable around them,
 indications. The reset behaviour of each domain is in the interface specification.
 
 Clock gates (sg13g2_slgcp_1 behind ``clock_gate``, test enable on ``scan_en``) sit on each lane's datapath,
-each 8-entry segment of each delay line, and each half of each weight table, at most 64 flops each.
+each 8-entry segment of each delay line, and each word of each weight table, at most 64 flops each.
 Synthesis infers gates with the same cell for the other enabled registers. Port registers (capture,
 reply stream, ``irq``) are never gated, so that their clock arrivals stay close to the mean.
 

@@ -52,32 +52,32 @@ module weight_bank
     end
   end
 
-  // Tables, in half-tables of four words behind their own clock gates
+  // Tables, one clock gate per word so that a write needs no load multiplexer
   for (genvar k = 0; k < 2; k++) begin : g_bank
     for (genvar b = 0; b < NUM_BEAMS; b++) begin : g_lane
-      for (genvar h = 0; h < 2; h++) begin : g_half
-        logic             half_write;
-        logic             half_clk;
-        logic [3:0][15:0] words_q;
+      for (genvar e = 0; e < NUM_ELEMENTS; e++) begin : g_word
+        logic        word_write;
+        logic        word_clk;
+        logic [15:0] word_q;
 
-        assign half_write = wr_en && active_bank != 1'(k) && wr_lane == 3'(b) && wr_elem[2] == 1'(h);
+        assign word_write = wr_en && active_bank != 1'(k) && wr_lane == 3'(b) && wr_elem == 3'(e);
 
-        clock_gate u_half_gate (
+        clock_gate u_word_gate (
           .clk     (clk),
-          .enable  (half_write),
+          .enable  (word_write),
           .scan_en (scan_en),
-          .gclk    (half_clk)
+          .gclk    (word_clk)
         );
 
-        always_ff @(posedge half_clk or negedge rst_n) begin
+        always_ff @(posedge word_clk or negedge rst_n) begin
           if (!rst_n) begin
-            words_q <= '0;
+            word_q <= '0;
           end else begin
-            words_q[wr_elem[1:0]] <= wr_data;
+            word_q <= wr_data;
           end
         end
 
-        assign tables[k][b][64*h +: 64] = words_q;
+        assign tables[k][b][16*e +: 16] = word_q;
       end
     end
   end
