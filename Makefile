@@ -2,5 +2,6 @@
 
 include tools/tools.mk
 include flow/flow.mk
+include tb/bench.mk
 
 .DEFAULT_GOAL := place
