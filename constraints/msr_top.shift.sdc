@@ -20,10 +20,14 @@ set_timing_derate -early 0.95 -net_delay
 set_timing_derate -late 1.05 -cell_delay
 set_timing_derate -late 1.05 -net_delay
 
-# Shift holds scan_en high and bypasses the reset synchronisers, so every flop shifts and
-# its reset pin follows the reset ports.
+# Shift holds scan_en high and bypasses the reset synchronisers, so every flop shifts.
 set_case_analysis 1 [get_ports scan_en]
 set_case_analysis 1 [get_ports scan_mode]
+
+# The tester holds both resets inactive while it shifts, or every chain would clear. Their
+# bounds and recovery checks are timed in functional mode.
+set_case_analysis 1 [get_ports core_rst_n]
+set_case_analysis 1 [get_ports apb_rst_n]
 
 # Drivers and loads
 set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
@@ -62,11 +66,3 @@ set_max_delay 10.0 -ignore_clock_latency -from [get_clocks apb_clk] -to [get_clo
 # Hold between asynchronous clocks has no meaning, the synchronisers take the metastability.
 set_false_path -hold -from [get_clocks core_clk] -to [get_clocks apb_clk]
 set_false_path -hold -from [get_clocks apb_clk] -to [get_clocks core_clk]
-
-# Asynchronous resets
-# With the synchronisers bypassed the reset ports reach every flop directly. They are held
-# still during shift, so a bound on their delay is all that is needed.
-set reset_inputs [get_ports {core_rst_n apb_rst_n}]
-set_max_delay 10.0 -ignore_clock_latency -from $reset_inputs
-# No hold check applies to an asynchronous assertion.
-set_false_path -hold -from $reset_inputs
