@@ -14,7 +14,7 @@ PORT_TIMING := /opt/signoff/sdc.tcl
 export DESIGN BLOCK_DIR NETLIST
 
 RTL_SOURCES = $(shell sed -e 's/\#.*//' -e 's,//.*,,' $(RTL_FILES) 2>/dev/null)
-FLOW_COMMON := flow/lib.tcl $(STAGE_DIR)/setup.tcl $(FUNC_SDC) $(SHIFT_SDC) $(PORT_TIMING)
+FLOW_COMMON := flow/lib.tcl $(STAGE_DIR)/setup.tcl $(FUNC_SDC) $(PORT_TIMING)
 
 inputs_synth     = tools/synth.tcl tools/tools.mk scripts/cell_counts.py $(RTL_FILES) $(RTL_SOURCES) $(FUNC_SDC) $(PORT_TIMING)
 inputs_floorplan = $(FLOW_COMMON) $(STAGE_DIR)/floorplan.tcl $(BLOCK_DIR)/synth.stamp
@@ -24,7 +24,7 @@ inputs_global    = $(FLOW_COMMON) $(STAGE_DIR)/global.tcl $(BLOCK_DIR)/scan.stam
 inputs_stitch    = $(FLOW_COMMON) $(STAGE_DIR)/stitch.tcl $(BLOCK_DIR)/global.stamp
 inputs_place     = $(FLOW_COMMON) $(STAGE_DIR)/place.tcl $(BLOCK_DIR)/stitch.stamp
 inputs_report    = $(FLOW_COMMON) $(STAGE_DIR)/report.tcl $(BLOCK_DIR)/place.stamp
-inputs_verify    = $(FLOW_COMMON) $(STAGE_DIR)/verify.tcl $(BLOCK_DIR)/stitch.stamp
+inputs_verify    = $(FLOW_COMMON) $(SHIFT_SDC) $(STAGE_DIR)/verify.tcl $(BLOCK_DIR)/stitch.stamp
 
 LAYOUT_STAGES := floorplan power scan global stitch place report verify
 
