@@ -3,23 +3,29 @@
 
 set top $::env(DESIGN)
 set out $::env(SYNTH_DIR)
-set sram_dir $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
-set cell_dir $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell
+set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
+set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
 set macros {RM_IHPSG13_1P_1024x32_c2_bm_bist RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_1P_256x64_c2_bm_bist}
+
+# Views of the flow platform, as the layout and sign-off read them; the 1024x32 SRAM is in the kit only
+proc view {kind name} {
+    set home [expr {[file exists $::platform/$kind/$name] ? "$::platform/$kind" : "$::kit/sg13g2_sram/$kind"}]
+    return $home/$name
+}
 
 set_thread_count $::env(THREADS)
 
 # Libraries, cells first since the first file sets the units
-read_liberty $cell_dir/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+read_liberty $platform/lib/sg13g2_stdcell_slow_1p08V_125C.lib
 foreach macro $macros {
-    read_liberty $sram_dir/lib/${macro}_slow_1p08V_125C.lib
+    read_liberty [view lib ${macro}_slow_1p08V_125C.lib]
 }
 
 # Wires from the technology, not from a wire-load model
-read_lef -tech $cell_dir/lef/sg13g2_tech.lef
-read_lef -library $cell_dir/lef/sg13g2_stdcell.lef
+read_lef -tech $platform/lef/sg13g2_tech.lef
+read_lef -library $platform/lef/sg13g2_stdcell.lef
 foreach macro $macros {
-    read_lef -library $sram_dir/lef/$macro.lef
+    read_lef -library [view lef $macro.lef]
 }
 
 # Cells the flow must not get. Every flop has to be sg13g2_dfrbpq_1, which the scan swap turns into
