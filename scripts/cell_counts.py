@@ -6,8 +6,8 @@ import os
 import re
 import sys
 
-KIT = os.path.join(os.environ.get("PDK_ROOT", "/opt/pdk"), "ihp-sg13g2/libs.ref")
-LIBERTY = [os.path.join(KIT, "sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib")]
+PLATFORM = os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"), "platforms/ihp-sg13g2")
+LIBERTY = [os.path.join(PLATFORM, "lib/sg13g2_stdcell_slow_1p08V_125C.lib")]
 FLOPS = re.compile(r"^sg13g2_s?dfrbpq?_\d$")
 BUFFERS = re.compile(r"^sg13g2_(buf|inv)_\d+$")
 TIES = {"sg13g2_tiehi", "sg13g2_tielo"}

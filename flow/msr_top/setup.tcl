@@ -4,17 +4,24 @@
 set design msr_top
 set block_dir $::env(BLOCK_DIR)
 set netlist $::env(NETLIST)
+# Views of the flow platform, which sign-off reads too; the 1024x32 SRAM is in the kit only
 set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
 set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
-set tech_lef $kit/sg13g2_stdcell/lef/sg13g2_tech.lef
-set cell_lef $kit/sg13g2_stdcell/lef/sg13g2_stdcell.lef
-set cell_lib $kit/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+set tech_lef $platform/lef/sg13g2_tech.lef
+set cell_lef $platform/lef/sg13g2_stdcell.lef
+set cell_lib $platform/lib/sg13g2_stdcell_slow_1p08V_125C.lib
 set hist_master RM_IHPSG13_1P_1024x32_c2_bm_bist
 set cand_master RM_IHPSG13_1P_512x64_c2_bm_bist
 set merge_master RM_IHPSG13_1P_256x64_c2_bm_bist
 set macro_masters [list $hist_master $cand_master $merge_master]
-set macro_lefs [lmap master $macro_masters { string cat $kit/sg13g2_sram/lef/$master.lef }]
-set macro_libs [lmap master $macro_masters { string cat $kit/sg13g2_sram/lib/${master}_slow_1p08V_125C.lib }]
+set macro_lefs {}
+set macro_libs {}
+foreach master $macro_masters {
+    set home [expr {[file exists $platform/lef/$master.lef] ? "$platform/lef" : "$kit/sg13g2_sram/lef"}]
+    lappend macro_lefs $home/$master.lef
+    set home [expr {[file exists $platform/lib/${master}_slow_1p08V_125C.lib] ? "$platform/lib" : "$kit/sg13g2_sram/lib"}]
+    lappend macro_libs $home/${master}_slow_1p08V_125C.lib
+}
 set sdc(func) constraints/msr_top.func.sdc
 set sdc(shift) constraints/msr_top.shift.sdc
 
