@@ -3,3 +3,7 @@ power-grid-channels,2026-12-20,752126d,power,,,,,,,
 regions-legalisation,2026-12-20,752126d,place,0.682,0.000,,,,550874,28989
 scan-swap-order,2026-12-20,e050c3a,power,,,,,,,
 layout-gate,2026-12-20,23a7702,stitch,,,,,,,
+first-synthesis,2026-12-20,f925974,synth,,,,,,1257039,75081
+shift-resets,2026-12-20,dbd5cc9,stitch,,,,,,,
+first-placement,2026-12-20,4b6f0b2,place,1.116,0.000,,,,1539576,87211
+early-signoff-views,2026-12-20,4b6f0b2,place,,,,,,,
