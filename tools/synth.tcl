@@ -7,10 +7,12 @@ set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
 set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
 set macros {RM_IHPSG13_1P_1024x32_c2_bm_bist RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_1P_256x64_c2_bm_bist}
 
-# Views of the flow platform, as the layout and sign-off read them; the 1024x32 SRAM is in the kit only
-proc view {kind name} {
-    set home [expr {[file exists $::platform/$kind/$name] ? "$::platform/$kind" : "$::kit/sg13g2_sram/$kind"}]
-    return $home/$name
+# Views of the flow platform, as the layout and sign-off read them; the 1024x32 SRAM is in the kit only.
+# The SRAMs' Liberty comes from the kit, whose read-data load limit is 0.064 pF as meant; the
+# platform's 512x64 and 256x64 copies give 6.4e-14 pF.
+proc macro_lef {name} {
+    set home [expr {[file exists $::platform/lef/$name.lef] ? "$::platform/lef" : "$::kit/sg13g2_sram/lef"}]
+    return $home/$name.lef
 }
 
 set_thread_count $::env(THREADS)
@@ -18,14 +20,14 @@ set_thread_count $::env(THREADS)
 # Libraries, cells first since the first file sets the units
 read_liberty $platform/lib/sg13g2_stdcell_slow_1p08V_125C.lib
 foreach macro $macros {
-    read_liberty [view lib ${macro}_slow_1p08V_125C.lib]
+    read_liberty $kit/sg13g2_sram/lib/${macro}_slow_1p08V_125C.lib
 }
 
 # Wires from the technology, not from a wire-load model
 read_lef -tech $platform/lef/sg13g2_tech.lef
 read_lef -library $platform/lef/sg13g2_stdcell.lef
 foreach macro $macros {
-    read_lef -library [view lef $macro.lef]
+    read_lef -library [macro_lef $macro]
 }
 
 # Cells the flow must not get. Every flop has to be sg13g2_dfrbpq_1, which the scan swap turns into
