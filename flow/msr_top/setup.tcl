@@ -4,7 +4,9 @@
 set design msr_top
 set block_dir $::env(BLOCK_DIR)
 set netlist $::env(NETLIST)
-# Views of the flow platform, which sign-off reads too; the 1024x32 SRAM is in the kit only
+# Views of the flow platform, which sign-off reads too; the 1024x32 SRAM is in the kit only.
+# The SRAMs' Liberty comes from the kit: the platform's copies of the 512x64 and 256x64 views
+# limit the read-data load to 6.4e-14 pF, which no wire meets, where the kit's give 0.064 pF.
 set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
 set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
 set tech_lef $platform/lef/sg13g2_tech.lef
@@ -19,8 +21,7 @@ set macro_libs {}
 foreach master $macro_masters {
     set home [expr {[file exists $platform/lef/$master.lef] ? "$platform/lef" : "$kit/sg13g2_sram/lef"}]
     lappend macro_lefs $home/$master.lef
-    set home [expr {[file exists $platform/lib/${master}_slow_1p08V_125C.lib] ? "$platform/lib" : "$kit/sg13g2_sram/lib"}]
-    lappend macro_libs $home/${master}_slow_1p08V_125C.lib
+    lappend macro_libs $kit/sg13g2_sram/lib/${master}_slow_1p08V_125C.lib
 }
 set sdc(func) constraints/msr_top.func.sdc
 set sdc(shift) constraints/msr_top.shift.sdc
