@@ -473,8 +473,10 @@ module crc_fix
   end
 
   always_ff @(posedge clk) begin
-    lookup_slot <= pick_count;
-    lookup_index <= lowest[6:0];
+    if (picking) begin
+      lookup_slot <= pick_count;
+      lookup_index <= lowest[6:0];
+    end
     if (lookup_valid) begin
       pick_syndrome[lookup_slot] <= BIT_SYNDROME[lookup_index];
     end

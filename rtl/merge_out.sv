@@ -605,7 +605,9 @@ module merge_out
       free_slot <= '0;
     end else begin
       free_valid <= apply_free || send_release;
-      free_slot <= apply_free ? apply_free_slot : pend_slot[send_place];
+      if (apply_free || send_release) begin
+        free_slot <= apply_free ? apply_free_slot : pend_slot[send_place];
+      end
     end
   end
 
