@@ -44,7 +44,7 @@ $(BLOCK_DIR)/synth.inputs: FORCE
 $(BLOCK_DIR)/synth.stamp: $(BLOCK_DIR)/synth.inputs
 	@mkdir -p $(SYNTH_DIR)
 	@echo "synthesis of $(DESIGN), log in $(SYNTH_DIR)/synth.log"
-	$(call synth_run,$(SYNTH_DIR),$(SYNTH_DIR)/synth.log) || { tail -20 $(SYNTH_DIR)/synth.log; exit 1; }
+	@$(call synth_run,$(SYNTH_DIR),$(SYNTH_DIR)/synth.log) || { tail -20 $(SYNTH_DIR)/synth.log; exit 1; }
 	@python3 scripts/cell_counts.py $(NETLIST) > $(SYNTH_DIR)/counts.txt
 	@cat $(SYNTH_DIR)/counts.txt
 	@cp $< $@
@@ -86,7 +86,7 @@ check-floorplan-test: $(BLOCK_DIR)/place.stamp
 	@grep -h '^FAIL' $(CHECK_DIR)/flipped.log $(CHECK_DIR)/missing.log
 	@echo "check_floorplan fails on a flipped macro and on a missing layout, as it must"
 
-# The checks run once for each mode, since constraints read into a session stay there
+# The checks run once for each mode, since constraints once read stay for the whole run
 $(BLOCK_DIR)/verify.stamp: $(BLOCK_DIR)/verify.inputs
 	@rm -rf $(BLOCK_DIR)/verify
 	@mkdir -p $(BLOCK_DIR)/verify
