@@ -90,7 +90,7 @@ foreach order $chains {
     set old [$port getNet]
     set out_net [odb::dbNet_create [block] "scan_out_${index}_gated"]
     $port connect $out_net
-    if {[llength [$old getITerms]] == 1 && [[[lindex [$old getITerms] 0] getInst] getMaster] ne ""} {
+    if {$old ne "NULL" && [llength [$old getITerms]] == 1} {
         set tie [[lindex [$old getITerms] 0] getInst]
         if {[[$tie getMaster] getName] in {sg13g2_tielo sg13g2_tiehi}} {
             odb::dbInst_destroy $tie
