@@ -335,8 +335,11 @@ module msr_tb;
   int discarded_beats;
   bit cut_armed;
   bit cut_started;
+  int stalled_cycles;
+  int stall_run;
+  int longest_stall;
 
-  // Ready toggles at random with stalls of 100 to 355 cycles, about one in 512 cycles
+  // Ready toggles at random, and a beat on offer starts a stall of 20 to 275 cycles one time in eight
   always @(negedge core_clk) begin
     case (ready_mode)
       READY_ALWAYS:
@@ -348,8 +351,8 @@ module msr_tb;
         if (stall_left > 0) begin
           stall_left--;
           rpl_tready <= 1'b0;
-        end else if (ready_state[12:4] == 9'd0) begin
-          stall_left = 100 + int'(ready_state[31:24]);
+        end else if (rpl_tvalid && ready_state[6:4] == 3'd0) begin
+          stall_left = 20 + int'(ready_state[31:24]);
           rpl_tready <= 1'b0;
         end else begin
           rpl_tready <= ready_state[0];
@@ -379,6 +382,9 @@ module msr_tb;
           fail($sformatf("beat changed while stalled: %016h tlast %b became %016h tlast %b",
                          sink_held_data, sink_held_last, rpl_tdata, rpl_tlast));
       end
+      stall_run = sink_held ? stall_run + 1 : 0;
+      if (stall_run > longest_stall)
+        longest_stall = stall_run;
       sink_held = 1'b0;
       if (rpl_tvalid) begin
         if ($isunknown({rpl_tdata, rpl_tlast}))
@@ -406,6 +412,7 @@ module msr_tb;
           sink_held = 1'b1;
           sink_held_data = rpl_tdata;
           sink_held_last = rpl_tlast;
+          stalled_cycles++;
         end
       end
     end
@@ -414,11 +421,27 @@ module msr_tb;
   function automatic string describe(input logic [191:0] reply);
     logic [63:0] beat1;
     logic [63:0] beat2;
+    string length;
     beat1 = reply[127:64];
     beat2 = reply[63:0];
-    return $sformatf("%016h %016h %016h (DF %0d, address %06h, beam %0d, %0d flips, score %0d, time tag %08h, %0s%0s)",
+    length = beat1[15] ? "112 bits" : "56 bits";
+    if (beat2[7])
+      length = {length, ", unmerged"};
+    return $sformatf("%016h %016h %016h (DF %0d, address %06h, beam %0d, %0d flips, score %0d, time tag %08h, %s)",
                      reply[191:128], beat1, beat2, beat2[4:0], beat2[31:8], beat1[14:12], beat1[11:10],
-                     beat1[9:0], beat2[63:32], beat1[15] ? "112 bits" : "56 bits", beat2[7] ? ", unmerged" : "");
+                     beat1[9:0], beat2[63:32], length);
+  endfunction
+
+  function automatic string expect_flags(input int index);
+    string flags;
+    flags = "";
+    if (expected[index][223])
+      flags = {flags, " isolated"};
+    if (expected[index][222])
+      flags = {flags, " optional"};
+    if (reply_seen[index])
+      flags = {flags, " received"};
+    return flags;
   endfunction
 
   // Expected replies that share the received reply's address or first beat, else the next ones due
@@ -427,14 +450,16 @@ module msr_tb;
     shown = 0;
     for (int i = 0; i < expect_count && shown < 8; i++)
       if (expected[i][31:8] == reply[31:8] || expected[i][191:128] == reply[191:128]) begin
-        $display("  expected %0d%0s%0s, last chip at snapshot %0d%0s: %s", i,
-                 expected[i][223] ? " isolated" : "", expected[i][222] ? " optional" : "",
-                 expected[i][221:192], reply_seen[i] ? ", already received" : "", describe(expected[i][191:0]));
+        $display("  expected %0d%s, last chip at snapshot %0d: %s", i, expect_flags(i), expected[i][221:192],
+                 describe(expected[i][191:0]));
+        $display("    differs from the received reply in %016h %016h %016h", expected[i][191:128] ^ reply[191:128],
+                 expected[i][127:64] ^ reply[127:64], expected[i][63:0] ^ reply[63:0]);
         shown++;
       end
     for (int i = 0; i < expect_count && shown < 4; i++)
-      if (!reply_seen[i]) begin
-        $display("  pending %0d, last chip at snapshot %0d: %s", i, expected[i][221:192], describe(expected[i][191:0]));
+      if (!reply_seen[i] && expected[i][31:8] != reply[31:8] && expected[i][191:128] != reply[191:128]) begin
+        $display("  expected %0d%s, last chip at snapshot %0d: %s", i, expect_flags(i), expected[i][221:192],
+                 describe(expected[i][191:0]));
         shown++;
       end
   endtask
@@ -482,7 +507,8 @@ module msr_tb;
     for (int i = 0; i < expect_count; i++)
       if (!reply_seen[i] && !expected[i][222]) begin
         if (missing < 8)
-          $display("  missing %0d, last chip at snapshot %0d: %s", i, expected[i][221:192], describe(expected[i][191:0]));
+          $display("  missing %0d%s, last chip at snapshot %0d: %s", i, expect_flags(i), expected[i][221:192],
+                   describe(expected[i][191:0]));
         missing++;
       end
     if (missing > 0)
@@ -766,6 +792,9 @@ module msr_tb;
     apb_reset_done = 1'b0;
     apb_reset_snapshot = apb_reset_wanted ? sample_count / 2 : 0;
     settings.delete();
+    replies_received = 0;
+    stalled_cycles = 0;
+    longest_stall = 0;
     span = longint'(drain_cycles) + 40 * longint'(apb_count) + 20000;
     for (int i = 0; i < sample_count; i++)
       span += longint'(samples[i][151:136]);
@@ -787,6 +816,8 @@ module msr_tb;
     check_missing();
     $display("case %s: %0d replies matched, counters checked, %0d core cycles", name, replies_received,
              core_cycle - case_start_cycle);
+    if (stalled_cycles > 0)
+      $display("sink: a beat waited in %0d cycles, the longest stall %0d cycles", stalled_cycles, longest_stall);
   endtask
 
   // Directed snapshots, kept to the same acceptance rule as the design
@@ -1410,6 +1441,9 @@ module msr_tb;
     sink_held_last = 1'b0;
     core_reset_event = 1'b0;
     discarded_beats = 0;
+    stalled_cycles = 0;
+    stall_run = 0;
+    longest_stall = 0;
     cut_armed = 1'b0;
     cut_started = 1'b0;
     check_latency = 1'b0;
