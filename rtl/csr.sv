@@ -292,10 +292,6 @@ module csr
             state <= C_IDLE;
           end
         end
-
-        default: begin
-          state <= C_IDLE;
-        end
       endcase
     end
   end
