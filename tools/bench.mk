@@ -7,9 +7,11 @@ $(BENCH4_LIST): rtl/files.f tb/files.f
 	{ echo +define+FUNCTIONAL; cat rtl/files.f tb/files.f; printf '%s\n' $(BENCH_SRAMS); } > $@
 
 bench4-%: $(BENCH4_LIST)
-	@$(call sim_run,$(BENCH4_LIST),msr_tb,$(BENCH_SEED)) --threads $(BENCH_THREADS) --timescale 1ns/1ps \
+	@$(call sim_run,$(BENCH4_LIST),msr_tb,$(BENCH_SEED)) --threads $(BENCH_THREADS) --build-threads $(BENCH_THREADS) --timescale 1ns/1ps \
 		+test=$* +period_ns=$(BENCH_PERIOD_NS) > $(BENCH_DIR)/$*.fourstate.log 2>&1; \
 	if $(call bench_passed,$(BENCH_DIR)/$*.fourstate.log); then echo "bench4 $*: pass"; \
 	else grep -m 3 -e 'BENCH FAIL' -e rror $(BENCH_DIR)/$*.fourstate.log; echo "bench4 $*: FAIL, see $(BENCH_DIR)/$*.fourstate.log"; exit 1; fi
 
+# Every run, one after the other
+.PHONY: bench4-all
 bench4-all: $(addprefix bench4-,$(BENCH_TESTS))
