@@ -1,6 +1,6 @@
 # Commands of the synthesis, layout, simulation and equivalence tools
 
-THREADS ?= 6
+THREADS := 6
 
 SYNTH := gatesyn
 PNR   := laypnr
