@@ -306,7 +306,8 @@ While the core domain is in reset:
 * every APB access completes with ``apb_pslverr`` and no effect, and an access waiting for the core is
   ended with ``apb_pslverr``,
 * after the release, the bridge accepts new accesses once it has seen the core's acknowledge low for three
-  cycles.
+  cycles. The release reaches the bridge through four ``apb_clk`` stages, so an access that starts in the
+  first few ``apb_clk`` cycles after ``core_rst_n`` rises still completes with ``apb_pslverr`` and data 0.
 
 After a core reset the registers hold their reset values, both weight tables are zero and table 0 is
 active, all candidates and pending replies are gone, and the merge table is cleared before the first reply

@@ -84,7 +84,7 @@ class Readings:
         counts the replies sent with flips.
     entry_follows_kept_copy
         When a later copy wins the merge, the entry's last chip and the reply's deadline become the winner's.
-        When false, they stay those of the first copy.
+        When false, as the specification now says, they stay those of the first copy.
     pending_match_first
         A copy that matches a pending entry in one way and a sent entry in the other merges with the pending
         one. When false, the lower way decides.
@@ -93,7 +93,7 @@ class Readings:
     first_time_base: int = 0
     crc_failed_per_job: bool = True
     corrected_per_copy: bool = True
-    entry_follows_kept_copy: bool = True
+    entry_follows_kept_copy: bool = False
     pending_match_first: bool = True
 
 
@@ -103,7 +103,7 @@ ALTERNATIVE_READINGS = {
     "first_time_base": Readings(first_time_base=1),
     "crc_failed_per_job": Readings(crc_failed_per_job=False),
     "corrected_per_copy": Readings(corrected_per_copy=False),
-    "entry_follows_kept_copy": Readings(entry_follows_kept_copy=False),
+    "entry_follows_kept_copy": Readings(entry_follows_kept_copy=True),
     "pending_match_first": Readings(pending_match_first=False),
 }
 
