@@ -874,7 +874,7 @@ module msr_tb;
   task automatic test_workload();
     check_latency = 1'b1;
     run_case("workload");
-    // DR-6: late copies are counted, and the figure must stay at zero
+    // DR-6: late copies are counted, and counters.hex holds LATE_COPIES at zero
     if (isolated_replies == 0)
       fail("the workload has no isolated reply, so its latency cannot be measured");
     $display("FIGURE decode_latency_cycles %0d", worst_latency);
