@@ -20,12 +20,15 @@ bench_passed = test $$? -eq 0 && ! grep -q 'BENCH FAIL' $(1) && test "$$(grep -v
 
 bench-build: $(BENCH_EXE)
 
+# The executable takes the time at which the build started, so that a source saved during the build is rebuilt
 $(BENCH_EXE): rtl/files.f tb/files.f $(BENCH_SOURCES)
 	@mkdir -p $(BENCH_DIR)
+	@touch $(BENCH_DIR)/verilator.start
 	verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -j $(BENCH_THREADS) +define+FUNCTIONAL \
 		--top-module msr_tb -Mdir $(BENCH_DIR)/verilator -o Vmsr_tb \
 		-f rtl/files.f -f tb/files.f $(BENCH_SRAMS) > $(BENCH_DIR)/verilator.log 2>&1 \
 		|| { tail -n 30 $(BENCH_DIR)/verilator.log; exit 1; }
+	@touch -r $(BENCH_DIR)/verilator.start $@
 
 bench-%: $(BENCH_EXE)
 	@$(BENCH_EXE) +test=$* +period_ns=$(BENCH_PERIOD_NS) > $(BENCH_DIR)/$*.log 2>&1; \
