@@ -22,3 +22,6 @@ sim_run = $(SIM) sim -f $(1) --top $(2) --seed $(3)
 
 # equiv_run: job file
 equiv_run = $(EQUIV) --config $(1)
+
+# equiv_layout: netlist, synthesis stages, work folder; passes only on a proof of equivalence
+equiv_layout = sh tools/equiv.sh $(1) $(2) $(3) $(RTL_FILES) $(THREADS)
