@@ -25,8 +25,9 @@ inputs_stitch    = $(FLOW_COMMON) $(STAGE_DIR)/stitch.tcl $(BLOCK_DIR)/global.st
 inputs_place     = $(FLOW_COMMON) $(STAGE_DIR)/place.tcl $(BLOCK_DIR)/stitch.stamp
 inputs_report    = $(FLOW_COMMON) $(STAGE_DIR)/report.tcl $(BLOCK_DIR)/place.stamp
 inputs_verify    = $(FLOW_COMMON) $(SHIFT_SDC) $(STAGE_DIR)/verify.tcl $(BLOCK_DIR)/stitch.stamp
+inputs_equiv     = tools/equiv.sh tools/tools.mk $(RTL_FILES) $(RTL_SOURCES) $(BLOCK_DIR)/stitch.stamp
 
-LAYOUT_STAGES := floorplan power scan global stitch place report verify
+LAYOUT_STAGES := floorplan power scan global stitch place report verify equiv
 
 .PHONY: synth floorplan place report layout-ci check-floorplan check-floorplan-test FORCE
 FORCE:
@@ -34,7 +35,7 @@ FORCE:
 synth: $(BLOCK_DIR)/synth.stamp
 floorplan: $(BLOCK_DIR)/floorplan.stamp
 place: $(BLOCK_DIR)/report.stamp
-layout-ci: $(BLOCK_DIR)/verify.stamp
+layout-ci: $(BLOCK_DIR)/verify.stamp $(BLOCK_DIR)/equiv.stamp
 
 $(BLOCK_DIR)/synth.inputs: FORCE
 	@test -f $(NETLIST) || rm -f $(BLOCK_DIR)/synth.stamp
@@ -102,6 +103,14 @@ $(BLOCK_DIR)/verify.stamp: $(BLOCK_DIR)/verify.inputs
 	@touch $(BLOCK_DIR)/verify/verify.done
 	@cp $< $@
 
+# The stitched netlist, the last of the first placement, against the RTL in functional mode
+$(BLOCK_DIR)/equiv.stamp: $(BLOCK_DIR)/equiv.inputs
+	@echo "equivalence of the stitched netlist with the RTL, log in $(BLOCK_DIR)/equiv/run.log"
+	@$(call equiv_layout,$(BLOCK_DIR)/stitch/$(DESIGN).stitch.v,$(SYNTH_DIR)/stages,$(BLOCK_DIR)/equiv) || \
+	    { tail -3 $(BLOCK_DIR)/equiv/run.log; echo "the stitched netlist is not proved equal to the RTL"; exit 1; }
+	@touch $(BLOCK_DIR)/equiv/equiv.done
+	@cp $< $@
+
 # The stamps carry the chain, so no stage waits on another's files by date
 $(BLOCK_DIR)/floorplan.inputs: $(BLOCK_DIR)/synth.stamp
 $(BLOCK_DIR)/power.inputs: $(BLOCK_DIR)/floorplan.stamp
@@ -111,3 +120,4 @@ $(BLOCK_DIR)/stitch.inputs: $(BLOCK_DIR)/global.stamp
 $(BLOCK_DIR)/place.inputs: $(BLOCK_DIR)/stitch.stamp
 $(BLOCK_DIR)/report.inputs: $(BLOCK_DIR)/place.stamp
 $(BLOCK_DIR)/verify.inputs: $(BLOCK_DIR)/stitch.stamp
+$(BLOCK_DIR)/equiv.inputs: $(BLOCK_DIR)/stitch.stamp

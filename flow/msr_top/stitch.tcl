@@ -95,8 +95,10 @@ foreach order $chains {
         if {[[$tie getMaster] getName] in {sg13g2_tielo sg13g2_tiehi}} {
             odb::dbInst_destroy $tie
             odb::dbNet_destroy $old
+            set old "NULL"
         }
     }
+    if {$old ne "NULL"} { $old rename "scan_out_${index}_tied" }
     set gate [odb::dbInst_create [block] $and_master "scan_out_${index}_gate"]
     [$gate findITerm A] connect $source
     [$gate findITerm B] connect $scan_mode_net
@@ -129,3 +131,4 @@ foreach port {scan_en scan_mode} {
 global_connect
 
 save_stage stitch
+write_verilog [stage_file stitch v]
