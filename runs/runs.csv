@@ -7,3 +7,4 @@ first-synthesis,2026-12-20,f925974,synth,,,,,,1257039,75081
 shift-resets,2026-12-20,dbd5cc9,stitch,,,,,,,
 first-placement,2026-12-20,4b6f0b2,place,1.116,0.000,,,,1539576,87211
 early-signoff-views,2026-12-20,4b6f0b2,place,,,,,,,
+layout-equivalence,2026-12-20,35e2975,stitch,,,,,,,
