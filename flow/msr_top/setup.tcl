@@ -78,7 +78,8 @@ set scan_band_height 20.0
 set sync_first_stage *first_stage*
 
 # Placement and repair
-# The flow keeps to the cells that synthesis may use, and adds the hold and delay cells.
+# Repair uses the cells that synthesis may, less the plain flop that the scan swap replaced,
+# and with the delay cells for hold.
 set place_density 0.62
 set setup_margin 0.05
 set flow_dont_use {
