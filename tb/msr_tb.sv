@@ -105,7 +105,7 @@ module msr_tb;
   int core_low_cycles;
   int apb_low_cycles;
 
-  // Failure ends the run at once, with the line that signoff reads printed first
+  // BENCH FAIL goes out before $error, because Verilator stops at the first $error
   task automatic fail(input string message);
     $display("BENCH FAIL %s at %0.1f ns, core cycle %0d: %s", test_name, $realtime, core_cycle, message);
     $error("%s", message);
@@ -207,6 +207,8 @@ module msr_tb;
       fail($sformatf("unknown APB output: apb_pready %b, apb_pslverr %b", apb_pready, apb_pslverr));
     if (outputs_armed && apb_pready && !(apb_psel && apb_penable))
       fail($sformatf("apb_pready high outside an access phase (psel %b, penable %b)", apb_psel, apb_penable));
+    if (apb_low_cycles >= 2 && (apb_pready || apb_pslverr))
+      fail($sformatf("APB in reset but apb_pready %b, apb_pslverr %b", apb_pready, apb_pslverr));
   end
 
   // Scenario data
@@ -637,14 +639,6 @@ module msr_tb;
   // Resets
   task automatic settle_apb(input int cycles);
     repeat (cycles) @(negedge apb_clk);
-  endtask
-
-  task automatic pulse_core_reset(input int cycles);
-    @(negedge core_clk);
-    core_rst_n = 1'b0;
-    repeat (cycles) @(negedge core_clk);
-    core_rst_n = 1'b1;
-    settle_apb(SETTLE_APB_CYCLES);
   endtask
 
   // Case driving
@@ -1404,8 +1398,14 @@ module msr_tb;
     read_check(ADDR_COUNTERS + 12'(4 * COUNTER_LOST), 32'h0000_FFFF, "LOST_SNAPSHOTS after 66000 lost snapshots");
     read_check(ADDR_COUNTERS + 12'(4 * COUNTER_SNAPSHOTS), 32'(snapshots_accepted), "SNAPSHOTS after 72000 cycles of smp_valid");
 
-    // A core reset returns every register to its reset value
-    pulse_core_reset(CORE_RESET_CYCLES);
+    // A core reset returns every register to its reset value, and the sample port ignores smp_valid meanwhile
+    @(negedge core_clk);
+    core_rst_n = 1'b0;
+    repeat (4) @(negedge core_clk);
+    send_snapshots(2, SNAPSHOT_SPACING);
+    repeat (4) @(negedge core_clk);
+    core_rst_n = 1'b1;
+    settle_apb(SETTLE_APB_CYCLES);
     read_check(ADDR_CTRL, 32'h0, "CTRL after a core reset");
     read_check(ADDR_DEADLINE, DEADLINE_RESET, "DEADLINE after a core reset");
     read_check(ADDR_IRQ_STATUS, 32'h0, "IRQ_STATUS after a core reset");
