@@ -234,6 +234,7 @@ module msr_tb;
   longint unsigned last_valid_cycle;
   logic [15:0] counters_read [NUM_COUNTERS];
   logic [31:0] settings [logic [11:0]];
+  bit interrupts_written;
   bit apb_reset_wanted;
   int apb_reset_snapshot;
   bit apb_reset_done;
@@ -749,6 +750,8 @@ module msr_tb;
         fail($sformatf("apb.hex line %0d: read of %03h returned %08h, expected %08h", i, address, data, value));
       if (op == 1 && !error && setting_mask(address) != 0)
         settings[address] = value & setting_mask(address);
+      if (op == 1 && (address == ADDR_IRQ_STATUS || address == ADDR_IRQ_ENABLE))
+        interrupts_written = 1'b1;
     end
     setup_done = 1'b1;
     if (apb_reset_snapshot > 0 && !apb_reset_done && !case_abort) begin
@@ -775,6 +778,29 @@ module msr_tb;
                        counters_read[i], counters_expected[i][15:0]));
   endtask
 
+  // Each sticky status bit is set exactly when its counters moved, and irq follows each enable alone
+  task automatic check_interrupts();
+    logic [6:0] events;
+    logic [31:0] data;
+    events[0] = counters_read[11] != 0;
+    events[1] = counters_read[1] != 0;
+    events[2] = counters_read[3] != 0 || counters_read[4] != 0;
+    events[3] = counters_read[5] != 0;
+    events[4] = counters_read[9] != 0;
+    events[5] = counters_read[10] != 0;
+    events[6] = counters_read[6] != 0;
+    read_check(ADDR_IRQ_STATUS, {25'h0, events}, $sformatf("IRQ_STATUS at the end of case %s", case_name));
+    for (int bit_index = 0; bit_index < 7; bit_index++) begin
+      write_ok(ADDR_IRQ_ENABLE, 32'h1 << bit_index);
+      check_irq(events[bit_index], $sformatf("with IRQ_ENABLE bit %0d alone", bit_index));
+    end
+    write_ok(ADDR_IRQ_ENABLE, 32'h7F);
+    write_ok(ADDR_IRQ_STATUS, {25'h0, events});
+    read_check(ADDR_IRQ_STATUS, 32'h0, "IRQ_STATUS after clearing every event");
+    check_irq(1'b0, "after clearing every event");
+    write_ok(ADDR_IRQ_ENABLE, 32'h0);
+  endtask
+
   // One pass of a case. Returns early, without the final checks, when case_abort cuts it
   task automatic run_case(input string name);
     longint unsigned span;
@@ -786,6 +812,7 @@ module msr_tb;
     apb_reset_done = 1'b0;
     apb_reset_snapshot = apb_reset_wanted ? sample_count / 2 : 0;
     settings.delete();
+    interrupts_written = 1'b0;
     replies_received = 0;
     stalled_cycles = 0;
     longest_stall = 0;
@@ -807,6 +834,8 @@ module msr_tb;
     while (core_cycle < last_valid_cycle + longint'(drain_cycles))
       @(negedge core_clk);
     check_counters();
+    if (!interrupts_written)
+      check_interrupts();
     check_missing();
     $display("case %s: %0d replies matched, counters checked, %0d core cycles", name, replies_received,
              core_cycle - case_start_cycle);
