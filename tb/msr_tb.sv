@@ -160,7 +160,8 @@ module msr_tb;
     return 32'h0;
   endfunction
 
-  // Clocks
+  // Clocks. The bench changes every input on the falling edge of its clock, because Verilator lets an input
+  // that changes on the rising edge reach flops behind a clock gate in the same edge.
   initial begin : core_clock
     string text;
     core_period_ns = 10.0;
@@ -1527,7 +1528,7 @@ module msr_tb;
       fail("+period_ns must be a positive number of nanoseconds");
     $display("test %s, core_clk period %0.3f ns, seed %0d", test_name, core_period_ns, seed);
 
-    // Both resets from time 0; outputs are judged once the resets have acted
+    // Both resets from time 0, with outputs judged once the resets have acted
     settle_apb(6);
     outputs_armed = 1'b1;
     apb_rst_n = 1'b1;
