@@ -60,7 +60,8 @@ module weight_bank
         logic        word_clk;
         logic [15:0] word_q;
 
-        assign word_write = wr_en && active_bank != 1'(k) && wr_lane == 3'(b) && wr_elem == 3'(e);
+        // The gate also opens in reset, so the word clears from any power-up state of its latch
+        assign word_write = !rst_n || (wr_en && active_bank != 1'(k) && wr_lane == 3'(b) && wr_elem == 3'(e));
 
         clock_gate u_word_gate (
           .clk     (clk),
