@@ -295,6 +295,7 @@ module msr_top
     slicer u_slicer (
       .clk        (core_clk),
       .rst_n      (core_rst_sync_n),
+      .scan_en    (scan_en),
       .cmd_valid  (pass_valid[m]),
       .cmd        (pass_cmd[m]),
       .cmd_ready  (pass_ready[m]),

@@ -2,13 +2,15 @@
 //
 // A pass reads 72 consecutive snapshots of the macro and decides one 8-bit chunk for each of up to four
 // candidates on the macro's two beams. Every member keeps a running chip A minus chip B sum, and each
-// finished chip pair gives a hard bit and a confidence that are shifted into the member's result word.
-// After the last read the result words go to the candidate records while the next pass already reads.
+// finished chip pair waits for the shared decision logic, which shifts a hard bit and a confidence into
+// the member's result word. After the last read the result words go to the candidate records while the
+// next pass already reads.
 module slicer
   import msr_pkg::*;
 (
   input  logic                            clk,
   input  logic                            rst_n,
+  input  logic                            scan_en,
 
   input  logic                            cmd_valid,
   input  pass_cmd_t                       cmd,
@@ -61,7 +63,16 @@ module slicer
   // Chip sums and decisions
   logic signed [DIFF_W-1:0] chip_sum [PASS_MEMBERS];
   logic signed [DIFF_W-1:0] pair_diff [PASS_MEMBERS];
-  logic [PASS_MEMBERS-1:0]  pair_valid;
+  logic [LEVEL_W-1:0]       pair_level [PASS_MEMBERS];
+  logic [PASS_MEMBERS-1:0]  pair_end;
+  logic [PASS_MEMBERS-1:0]  pair_pending;
+  logic                     decide;
+  logic [1:0]               decide_member;
+  logic signed [DIFF_W-1:0] decide_diff;
+  logic [CHIP_W-1:0]        distance;
+  logic [SCALED_W-1:0]      scaled;
+  logic [6:0]               above;
+  logic [2:0]               confidence;
   logic [HARD_W-1:0]        result_hard [PASS_MEMBERS];
   logic [CONF_W-1:0]        result_conf [PASS_MEMBERS];
 
@@ -72,10 +83,11 @@ module slicer
   logic [PASS_MEMBERS-1:0][3:0]          wb_chunk;
   logic [1:0]                            wb_member;
   logic                                  wb_last;
+  logic                                  wb_armed;
 
   assign cmd_ready = !busy;
   assign take_cmd = cmd_valid && cmd_ready;
-  assign writeback_busy = |wb_pending;
+  assign writeback_busy = wb_armed || wb_pending != '0;
 
   // History reads
   assign rd_en = busy && issue_count < COUNT_W'(PASS_READS)
@@ -129,15 +141,22 @@ module slicer
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (take_cmd) begin
-      for (int k = 0; k < PASS_MEMBERS; k++) begin
-        member_slot[k] <= cmd.member[k].slot;
-        member_beam_sel[k] <= cmd.member[k].beam_sel;
-        member_offset[k] <= cmd.member[k].offset;
-        member_chunk[k] <= cmd.member[k].chunk;
-        member_level[k] <= cmd.member[k].level;
-      end
+  logic cmd_clk;
+
+  clock_gate u_cmd_gate (
+    .clk     (clk),
+    .enable  (take_cmd),
+    .scan_en (scan_en),
+    .gclk    (cmd_clk)
+  );
+
+  always_ff @(posedge cmd_clk) begin
+    for (int k = 0; k < PASS_MEMBERS; k++) begin
+      member_slot[k] <= cmd.member[k].slot;
+      member_beam_sel[k] <= cmd.member[k].beam_sel;
+      member_offset[k] <= cmd.member[k].offset;
+      member_chunk[k] <= cmd.member[k].chunk;
+      member_level[k] <= cmd.member[k].level;
     end
   end
 
@@ -148,10 +167,6 @@ module slicer
     logic [2:0]                phase;
     logic signed [DIFF_W-1:0]  sample;
     logic signed [DIFF_W-1:0]  chip_next;
-    logic [CHIP_W-1:0]         distance;
-    logic [SCALED_W-1:0]       scaled;
-    logic [6:0]                above;
-    logic [2:0]                confidence;
 
     // Reads before the member's offset, or past its 64 samples, wrap above 63
     assign sample_index = return_count - COUNT_W'(member_offset[k]);
@@ -159,43 +174,98 @@ module slicer
     assign phase = sample_index[2:0];
     assign sample = DIFF_W'(member_beam_sel[k] ? rd_data[16 +: MAG_W] : rd_data[MAG_W-1:0]);
     assign chip_next = phase[2] ? chip_sum[k] - sample : chip_sum[k] + sample;
+    assign pair_end[k] = in_chunk && phase == 3'd7;
 
-    always_ff @(posedge clk) begin
-      if (in_chunk) begin
-        chip_sum[k] <= phase == 3'd0 ? sample : chip_next;
-      end
-      if (in_chunk && phase == 3'd7) begin
-        pair_diff[k] <= chip_next;
-      end
+    logic sum_clk;
+    logic pair_clk;
+    logic result_clk;
+
+    clock_gate u_sum_gate (
+      .clk     (clk),
+      .enable  (in_chunk),
+      .scan_en (scan_en),
+      .gclk    (sum_clk)
+    );
+
+    logic signed [DIFF_W-1:0] sum_q;
+    logic signed [DIFF_W-1:0] diff_q;
+    logic [LEVEL_W-1:0]       level_q;
+    logic [HARD_W-1:0]        hard_q;
+    logic [CONF_W-1:0]        conf_q;
+
+    always_ff @(posedge sum_clk) begin
+      sum_q <= phase == 3'd0 ? sample : chip_next;
     end
 
-    always_ff @(posedge clk or negedge rst_n) begin
-      if (!rst_n) begin
-        pair_valid[k] <= 1'b0;
-      end else begin
-        pair_valid[k] <= in_chunk && phase == 3'd7;
-      end
-    end
+    clock_gate u_pair_gate (
+      .clk     (clk),
+      .enable  (pair_end[k]),
+      .scan_en (scan_en),
+      .gclk    (pair_clk)
+    );
 
-    // Confidence: the count of j in 1..7 with distance >= 8 * j * level
-    assign distance = pair_diff[k][DIFF_W-1] ? CHIP_W'(-pair_diff[k]) : CHIP_W'(pair_diff[k]);
-    assign scaled = distance[CHIP_W-1:3];
-
-    always_comb begin
-      for (int j = 1; j <= 7; j++) begin
-        above[j-1] = {3'b000, scaled} >= (SCALED_W + 3)'(j) * (SCALED_W + 3)'(member_level[k]);
-      end
-      confidence = '0;
-      for (int j = 0; j < 7; j++) begin
-        confidence = confidence + 3'(above[j]);
-      end
+    always_ff @(posedge pair_clk) begin
+      diff_q <= chip_next;
+      level_q <= member_level[k];
     end
 
     // Bits arrive in order, so shifting in from the top leaves bit j in position j
-    always_ff @(posedge clk) begin
-      if (pair_valid[k]) begin
-        result_hard[k] <= {pair_diff[k] > 0, result_hard[k][HARD_W-1:1]};
-        result_conf[k] <= {confidence, result_conf[k][CONF_W-1:3]};
+    clock_gate u_result_gate (
+      .clk     (clk),
+      .enable  (decide && decide_member == 2'(k)),
+      .scan_en (scan_en),
+      .gclk    (result_clk)
+    );
+
+    always_ff @(posedge result_clk) begin
+      hard_q <= {decide_diff > 0, hard_q[HARD_W-1:1]};
+      conf_q <= {confidence, conf_q[CONF_W-1:3]};
+    end
+
+    assign chip_sum[k] = sum_q;
+    assign pair_diff[k] = diff_q;
+    assign pair_level[k] = level_q;
+    assign result_hard[k] = hard_q;
+    assign result_conf[k] = conf_q;
+  end
+
+  // One decision a cycle, lowest member first. A member's next chip pair is eight reads away, and the
+  // pair keeps its own copy of the level, so the last decisions of a pass may overlap the next command.
+  always_comb begin
+    decide_member = 2'd0;
+    for (int k = PASS_MEMBERS - 1; k >= 0; k--) begin
+      if (pair_pending[k]) begin
+        decide_member = 2'(k);
+      end
+    end
+  end
+
+  assign decide = |pair_pending;
+  assign decide_diff = pair_diff[decide_member];
+  assign distance = decide_diff[DIFF_W-1] ? CHIP_W'(-decide_diff) : CHIP_W'(decide_diff);
+  assign scaled = distance[CHIP_W-1:3];
+
+  // Confidence: the count of j in 1..7 with distance >= 8 * j * level
+  always_comb begin
+    for (int j = 1; j <= 7; j++) begin
+      above[j-1] = {3'b000, scaled} >= (SCALED_W + 3)'(j) * (SCALED_W + 3)'(pair_level[decide_member]);
+    end
+    confidence = '0;
+    for (int j = 0; j < 7; j++) begin
+      confidence = confidence + 3'(above[j]);
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      pair_pending <= '0;
+    end else begin
+      for (int k = 0; k < PASS_MEMBERS; k++) begin
+        if (pair_end[k]) begin
+          pair_pending[k] <= 1'b1;
+        end else if (decide && decide_member == 2'(k)) begin
+          pair_pending[k] <= 1'b0;
+        end
       end
     end
   end
@@ -212,32 +282,43 @@ module slicer
 
   assign wb_last = (wb_pending & ~(4'b0001 << wb_member)) == '0;
 
-  assign cw_req = writeback_busy;
+  assign cw_req = wb_pending != '0;
   assign cw_addr = {wb_slot[wb_member], wb_chunk[wb_member][3:1]};
   assign cw_data = {2{result_conf[wb_member], result_hard[wb_member]}};
   assign cw_mask = wb_chunk[wb_member][0] ? {{32{1'b1}}, 32'd0} : {32'd0, {32{1'b1}}};
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
+      wb_armed <= 1'b0;
       wb_pending <= '0;
       wb_valid <= '0;
       done_valid <= 1'b0;
     end else begin
-      done_valid <= cw_gnt && writeback_busy && wb_last;
+      done_valid <= cw_gnt && cw_req && wb_last;
       if (finish) begin
-        wb_pending <= member_valid;
+        wb_armed <= 1'b1;
         wb_valid <= member_valid;
+      end else if (wb_armed && !decide) begin
+        wb_armed <= 1'b0;
+        wb_pending <= wb_valid;
       end else if (cw_gnt) begin
         wb_pending[wb_member] <= 1'b0;
       end
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (finish) begin
-      wb_slot <= member_slot;
-      wb_chunk <= member_chunk;
-    end
+  logic wb_clk;
+
+  clock_gate u_wb_gate (
+    .clk     (clk),
+    .enable  (finish),
+    .scan_en (scan_en),
+    .gclk    (wb_clk)
+  );
+
+  always_ff @(posedge wb_clk) begin
+    wb_slot <= member_slot;
+    wb_chunk <= member_chunk;
   end
 
   // Pass report
