@@ -334,6 +334,7 @@ module msr_top
   ) u_cand_mgr (
     .clk                (core_clk),
     .rst_n              (core_rst_sync_n),
+    .scan_en            (scan_en),
     .mag_valid          (mag_valid[0]),
     .mag_tb             (bc_tb),
     .det_valid          (det_valid),
