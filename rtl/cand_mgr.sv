@@ -928,29 +928,49 @@ module cand_mgr
       assign entry_beam_sel[m][e] = beam_sel_q;
       assign entry_first[m][e] = first_q;
       assign entry_level[m][e] = level_q;
-    end
 
-    always_ff @(posedge clk) begin
-      for (int e = 0; e < ENTRIES; e++) begin
-        if (admit_here && admit_entry == ENTRY_W'(e)) begin
-          entry_chunk[m][e] <= '0;
-        end else if (done_hit[e] && entry_slicing[m][e]) begin
-          entry_chunk[m][e] <= entry_chunk[m][e] + 4'd1;
+      // Chunk and mode
+      logic       admit_now;
+      logic       advance;
+      logic       extend;
+      logic       progress_clk;
+      logic [3:0] chunk_q;
+      logic [1:0] mode_q;
+
+      assign admit_now = admit_here && admit_entry == ENTRY_W'(e);
+      assign advance = done_hit[e] && entry_slicing[m][e];
+      assign extend = result_hit[m][e] && !result.accepted;
+
+      clock_gate u_progress_gate (
+        .clk     (clk),
+        .enable  (admit_now || advance || extend),
+        .scan_en (scan_en),
+        .gclk    (progress_clk)
+      );
+
+      always_ff @(posedge progress_clk) begin
+        if (admit_now) begin
+          chunk_q <= '0;
+        end else if (advance) begin
+          chunk_q <= chunk_q + 4'd1;
         end
 
         // Chunk 0 decides the mode, and a weak bit 0 read as 0 goes both ways
-        if (done_hit[e] && entry_slicing[m][e] && entry_chunk[m][e] == 4'd0) begin
+        if (advance && chunk_q == 4'd0) begin
           if (done_bit0[e]) begin
-            entry_mode[m][e] <= MODE_LONG;
+            mode_q <= MODE_LONG;
           end else if (done_conf0[e] <= 3'd1) begin
-            entry_mode[m][e] <= MODE_DUAL;
+            mode_q <= MODE_DUAL;
           end else begin
-            entry_mode[m][e] <= MODE_SHORT;
+            mode_q <= MODE_SHORT;
           end
-        end else if (result_hit[m][e] && !result.accepted) begin
-          entry_mode[m][e] <= MODE_EXTENDED;
+        end else if (extend) begin
+          mode_q <= MODE_EXTENDED;
         end
       end
+
+      assign entry_chunk[m][e] = chunk_q;
+      assign entry_mode[m][e] = mode_q;
     end
   end
 
