@@ -8,3 +8,5 @@ shift-resets,2026-12-20,dbd5cc9,stitch,,,,,,,
 first-placement,2026-12-20,4b6f0b2,place,1.116,0.000,,,,1539576,87211
 early-signoff-views,2026-12-20,4b6f0b2,place,,,,,,,
 layout-equivalence,2026-12-20,35e2975,stitch,,,,,,,
+num-beams-6,2026-12-20,8017970,synth,,,,,,2363270,91880
+num-beams-5,2026-12-20,8017970,synth,,,,,,2282732,87141
