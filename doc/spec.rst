@@ -431,3 +431,81 @@ Full scan uses sg13g2_sdfrbpq_1 in eight chains: 0 to 6 on ``core_clk``, balance
 ``scan_mode`` the reset synchronisers are bypassed, so the reset ports control every flop. The scan ports
 stand in the RTL with the outputs tied low; the flow swaps the flops after the floorplan, stitches the
 chains by placement, and drives each ``scan_out`` through an AND with ``scan_mode``.
+
+Size
+====
+
+The first full synthesis (run ``first-synthesis``) gave 75,081 standard cells and 13,625 flops, against
+the plan's estimate of 32,000 cells and 8,600 flops. The estimate left out the candidate manager's entry
+table, the merge's pending list of 16 replies and the CRC unit's record buffer. Five beams in place of six
+save only 5% of the cells (run ``num-beams``), so ``NUM_BEAMS`` stays 6. After rework of the candidate
+manager and the weight tables the design is about 66,000 standard cells with about 13,800 flops, within the
+specification's ceiling of 64,000 cells for logic alone but about twice the estimate. The README keeps the
+current figure.
+
+Floorplan
+=========
+
+The outline follows from the synthesized cells after the scan swap plus the macros at a starting
+utilization of 53%, in 3:2 with the long side east-west. With the cells of run ``first-placement`` (1.38
+mm2 after the swap, macros 0.81 mm2) the core is about 2,495 x 1,663 um, with a margin of 10 um (east-west)
+and 11 um (north-south) to the die. The outline is frozen at RTL freeze.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Object or region
+     - Place
+     - Density at the first placement
+   * - ``u_hist0`` to ``u_hist2``
+     - north edge from the north-west corner, R0 (pins face south), 20 um apart
+     - 
+   * - ``u_cand0``, ``u_cand1``
+     - south edge, flush east, MX (pins face north), 20 um apart
+     - 
+   * - ``u_merge``
+     - east edge at mid-height, R0
+     - 
+   * - history band: wrappers, writer, slicers
+     - under the history keep-out, as wide as the history row, at least 120 um high
+     - 60%
+   * - lanes, weights, correlators, capture
+     - west, below the history band
+     - 60%
+   * - APB bridge and ``csr``
+     - south-west corner, by the APB pins
+     - 24%
+   * - candidate manager
+     - centre, between the lanes and the candidate row
+     - 57%
+   * - ``crc_fix``, ``merge_out``, arbiter
+     - between the candidate row and ``u_merge``, and around ``u_merge``
+     - 55%
+   * - north-east corner
+     - free of macros, for the clock pin, the clock root and the test pins
+     - 
+
+Each macro has a 40 um keep-out in front of its pin face and 20 um on its other sides. The regions guide
+global placement only: held through repair, they made legalisation move cells up to 1.85 mm (run
+``regions-legalisation``). Pins sit on Metal2 (north and south edges) and Metal3 (east and west edges).
+
+Power grid
+==========
+
+Metal1 rails follow the rows. Metal5 straps run east-west, 2 um wide at a pitch of 52.92 um (14 rows), each
+on a rail of its own net. TopMetal1 straps run north-south, 4 um wide at a pitch of 75.6 um, and are the
+block's power pins. Over each SRAM a macro grid of Metal5 straps (2 um at 20 um) crosses the macro's
+``VDD!``, ``VDDARRAY!`` and ``VSS!`` pins on Metal4, and ``VDDARRAY!`` joins ``VDD``. TopMetal2 is left to
+the payload top. The static drop must stay within 3% on each rail when the grid is fed at the crossings
+of the top's TopMetal2 straps with our TopMetal1 pins, at the pitch given in the integration notes.
+
+Verification
+============
+
+The reference model (``model/``) implements this specification bit for bit, without cycle timing, and
+writes the scenario files that the testbench ``msr_tb`` replays. The testbench matches every reply by
+content, checks the latency of isolated replies against 1,200 cycles, reads the counters and the interrupt
+state at the end of every case, and runs the directed tests of the reset and register behaviour. Its runs
+are listed in the design review table against the findings they cover. The workload run prints the
+figures ``decode_latency_cycles``, ``lost_snapshots`` and ``late_copies`` that the specification's goals
+bound.
