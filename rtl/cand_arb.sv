@@ -32,36 +32,32 @@ module cand_arb
   logic [CLIENT_W-1:0]  last_client;
   logic [CLIENT_W-1:0]  winner;
   logic                 granted;
-  logic [CLIENT_W-1:0]  candidate;
+  logic [NUM_CLIENTS-1:0] after_last;
   logic [CAND_AW-1:0]   access_addr;
   logic                 access_we;
+  logic [63:0]          access_wdata;
+  logic [63:0]          access_wmask;
   logic                 high_half;
 
   logic [READ_LATENCY-1:0]                 read_pending;
   logic [READ_LATENCY-1:0][CLIENT_W-1:0]   read_client;
   logic [READ_LATENCY-1:0]                 read_macro;
 
-  // Search from the client after the last one granted
+  // Requests after the last client granted go first, then the rest, lowest index first
   always_comb begin
-    granted = 1'b0;
+    for (int c = 0; c < NUM_CLIENTS; c++) begin
+      after_last[c] = req[c] && CLIENT_W'(c) > last_client;
+    end
+    granted = |req;
     winner = '0;
-    candidate = '0;
-    for (int step = NUM_CLIENTS; step >= 1; step--) begin
-      if (int'(last_client) + step >= NUM_CLIENTS) begin
-        candidate = CLIENT_W'(int'(last_client) + step - NUM_CLIENTS);
-      end else begin
-        candidate = CLIENT_W'(int'(last_client) + step);
-      end
-      if (req[candidate]) begin
-        granted = 1'b1;
-        winner = candidate;
+    for (int c = NUM_CLIENTS - 1; c >= 0; c--) begin
+      if (req[c] && (after_last[c] || after_last == '0)) begin
+        winner = CLIENT_W'(c);
       end
     end
-  end
-
-  always_comb begin
-    gnt = '0;
-    gnt[winner] = granted;
+    for (int c = 0; c < NUM_CLIENTS; c++) begin
+      gnt[c] = granted && winner == CLIENT_W'(c);
+    end
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -72,9 +68,22 @@ module cand_arb
     end
   end
 
-  // Macro pins; the wrapper registers them, so words 0 to 3 and 4 to 7 share the data and address
-  assign access_addr = addr[winner];
-  assign access_we = we[winner];
+  // Macro pins. The wrapper registers them, so both macros can share the address and data.
+  always_comb begin
+    access_addr = '0;
+    access_we = 1'b0;
+    access_wdata = '0;
+    access_wmask = '0;
+    for (int c = 0; c < NUM_CLIENTS; c++) begin
+      if (gnt[c]) begin
+        access_addr = addr[c];
+        access_we = we[c];
+        access_wdata = wdata[c];
+        access_wmask = wmask[c];
+      end
+    end
+  end
+
   assign high_half = access_addr[2];
 
   always_comb begin
@@ -82,8 +91,8 @@ module cand_arb
       mem_en[m] = granted && high_half == m[0];
       mem_we[m] = access_we;
       mem_addr[m] = {access_addr[CAND_AW-1:3], access_addr[1:0]};
-      mem_wdata[m] = wdata[winner];
-      mem_wmask[m] = wmask[winner];
+      mem_wdata[m] = access_wdata;
+      mem_wmask[m] = access_wmask;
     end
   end
 
@@ -102,8 +111,9 @@ module cand_arb
   end
 
   always_comb begin
-    rvalid = '0;
-    rvalid[read_client[READ_LATENCY-1]] = read_pending[READ_LATENCY-1];
+    for (int c = 0; c < NUM_CLIENTS; c++) begin
+      rvalid[c] = read_pending[READ_LATENCY-1] && read_client[READ_LATENCY-1] == CLIENT_W'(c);
+    end
   end
 
   assign rdata = mem_rdata[read_macro[READ_LATENCY-1]];
