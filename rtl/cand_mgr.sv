@@ -140,6 +140,7 @@ module cand_mgr
   logic [SLOT_W-1:0]         free_index;
   logic                      header_free;
   logic [SLOT_W-1:0]         header_slot;
+  logic [58:0]               header_fields;
 
   always_comb begin
     any_held = 1'b0;
@@ -259,10 +260,11 @@ module cand_mgr
 
   always_ff @(posedge header_clk) begin
     header_slot <= free_index;
-    hw_data <= {held_tag[take_beam], held_first[take_beam], held_level[take_beam], take_beam, 5'd0};
+    header_fields <= {held_tag[take_beam], held_first[take_beam], held_level[take_beam], take_beam};
   end
 
   assign hw_addr = {header_slot, 3'(HDR_WORD)};
+  assign hw_data = {header_fields, 5'd0};
   assign hw_mask = '1;
 
   // Scan phase and round reference
