@@ -128,10 +128,17 @@ Candidates
 Admission
 ---------
 
-Detections from all beams in one snapshot are taken in beam order, one per cycle. A detection in beam b
-belongs to slicer m = b / 2. It is dropped and counted in ``DROPPED_LOAD`` when slicer m already has 8 open
-candidates (admitted and not yet through their last chunk), and dropped and counted in ``DROPPED_NO_SLOT``
-when no slot is free. Otherwise it takes the lowest free slot, and its header goes to record word 7.
+Detections from all beams in one snapshot are taken in beam order, one per cycle, and each counts in
+``DETECTIONS``. A detection in beam b belongs to slicer m = b / 2. It is dropped and counted in
+``DROPPED_LOAD`` when slicer m already has 8 open candidates, and dropped and counted in
+``DROPPED_NO_SLOT`` when no slot is free. When both hold, it counts as a load drop. Otherwise it takes the
+lowest free slot, and its header goes to record word 7.
+
+Each slicer keeps its open candidates in 8 entries of the candidate manager (slot, beam, first snapshot,
+next chunk, level and mode), so a slicer with all 8 entries taken is at the load bound. A candidate leaves
+its entry when its last job enters the job queue to ``crc_fix`` (4 jobs deep), normally in the cycle after
+its last chunk. The slot stays taken, with only a busy bit, until the job is rejected, the reply is sent,
+or its copy loses in the merge.
 
 Record layout
 -------------
@@ -179,12 +186,21 @@ Slicer passes
 -------------
 
 A pass of slicer m reads 72 consecutive history words and serves up to four ready candidates of beams 2m
-and 2m + 1. The candidate manager picks the ready chunk whose first snapshot ``g`` is oldest (earliest
-deadline first), then adds other ready chunks whose first snapshot lies in ``g`` to ``g + 8``, oldest first
-and then by slot, and issues a pass that reads history from snapshot g on. Copies of one reply in the two
-beams of a slicer so cost one pass. A chunk whose first snapshot is more than 1000 snapshots older than the
-last written one is overwritten: its candidate is dropped, counted in ``OVERWRITTEN``, and never decoded.
-The slicer writes each member's chunk into its record with a bit mask.
+and 2m + 1. The candidate manager visits each slicer's 8 entries in a round of 10 cycles, judging
+readiness, staleness and age against the last snapshot written at the start of the round. At the end of a
+round, if that slicer has no pass waiting, it picks the ready chunk whose first snapshot ``g`` is oldest
+(earliest deadline first), adds up to three other ready chunks whose first snapshot lies in ``g`` to
+``g + 8``, oldest first and then by slot, and issues a pass that reads history from snapshot g on. A chunk
+that becomes ready while the pass waits for its slicer does not join it. Copies of one reply in the two
+beams of a slicer so cost one pass, and a pass repeats at most every 84 cycles with the writer taking one
+cycle in 12.
+
+A chunk whose first snapshot is more than 1000 snapshots older than the last written one is overwritten:
+its candidate is dropped, counted in ``OVERWRITTEN``, and never decoded. Chunks already in a pass are not
+checked again; the oldest read then lies about 1,015 snapshots back, inside the history. A candidate with a
+weak bit 0 that goes stale while its 56-bit job is out stops slicing and is counted, but its short reply is
+still sent if that job is accepted. Such a candidate holds chunk 13 back until its 56-bit job has been
+judged. The slicer writes each member's chunk into its record with a bit mask.
 
 Bit decision and confidence
 ---------------------------
