@@ -10,6 +10,7 @@ module merge_out
 (
   input  logic                  clk,
   input  logic                  rst_n,
+  input  logic                  scan_en,
 
   // Accepted copies from crc_fix
   input  logic                  reply_valid,
@@ -238,11 +239,18 @@ module merge_out
     copy_wins = (reply.score > kept_score) || (reply.score == kept_score && reply.beam < kept_beam);
   end
 
-  always_ff @(posedge clk) begin
-    if (main_state == M_COMPARE) begin
-      owner_q <= owner;
-      copy_wins_q <= copy_wins;
-    end
+  logic compare_clk;
+
+  clock_gate u_compare_gate (
+    .clk     (clk),
+    .enable  (main_state == M_COMPARE),
+    .scan_en (scan_en),
+    .gclk    (compare_clk)
+  );
+
+  always_ff @(posedge compare_clk) begin
+    owner_q <= owner;
+    copy_wins_q <= copy_wins;
   end
 
   // Main sequence
@@ -431,26 +439,81 @@ module merge_out
     end
   end
 
-  always_ff @(posedge clk) begin
-    for (int p = 0; p < PENDING_ENTRIES; p++) begin
-      if (!pend_age[p][AGE_W-1]) begin
-        pend_age[p] <= pend_age[p] + 1'b1;
-      end
-      if (insert && free_place == PLACE_W'(p)) begin
-        pend_has_entry[p] <= (action == A_ENTRY);
-        pend_entry[p] <= action_index;
-        pend_last[p] <= reply.last_snap[LAST_W-1:0];
-        pend_age[p] <= '0;
-      end
-      if ((insert && free_place == PLACE_W'(p)) || (apply_free && action == A_MERGE && owner_q[p] && copy_wins_q)) begin
-        pend_slot[p] <= reply.slot;
-        pend_long[p] <= reply.long_reply;
-        pend_address[p] <= reply.address;
-        pend_score[p] <= reply.score;
-        pend_flips[p] <= reply.flips;
-        pend_beam[p] <= reply.beam;
+  // Pending places, with gates for the entry fields, the copy fields and the age
+  for (genvar p = 0; p < PENDING_ENTRIES; p++) begin : g_place
+    logic                place_insert;
+    logic                place_replace;
+    logic                entry_clk;
+    logic                copy_clk;
+    logic                age_clk;
+    logic                has_entry_q;
+    logic [MERGE_AW-1:0] entry_q;
+    logic [LAST_W-1:0]   last_q;
+    logic [AGE_W-1:0]    age_q;
+    logic [SLOT_W-1:0]   slot_q;
+    logic                long_q;
+    logic [23:0]         address_q;
+    logic [SCORE_W-1:0]  score_q;
+    logic [1:0]          flips_q;
+    logic [2:0]          beam_q;
+
+    assign place_insert = insert && free_place == PLACE_W'(p);
+    assign place_replace = apply_free && action == A_MERGE && owner_q[p] && copy_wins_q;
+
+    clock_gate u_entry_gate (
+      .clk     (clk),
+      .enable  (place_insert),
+      .scan_en (scan_en),
+      .gclk    (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      has_entry_q <= (action == A_ENTRY);
+      entry_q <= action_index;
+      last_q <= reply.last_snap[LAST_W-1:0];
+    end
+
+    clock_gate u_copy_gate (
+      .clk     (clk),
+      .enable  (place_insert || place_replace),
+      .scan_en (scan_en),
+      .gclk    (copy_clk)
+    );
+
+    always_ff @(posedge copy_clk) begin
+      slot_q <= reply.slot;
+      long_q <= reply.long_reply;
+      address_q <= reply.address;
+      score_q <= reply.score;
+      flips_q <= reply.flips;
+      beam_q <= reply.beam;
+    end
+
+    clock_gate u_age_gate (
+      .clk     (clk),
+      .enable  (place_insert || !age_q[AGE_W-1]),
+      .scan_en (scan_en),
+      .gclk    (age_clk)
+    );
+
+    always_ff @(posedge age_clk) begin
+      if (place_insert) begin
+        age_q <= '0;
+      end else begin
+        age_q <= age_q + 1'b1;
       end
     end
+
+    assign pend_has_entry[p] = has_entry_q;
+    assign pend_entry[p] = entry_q;
+    assign pend_last[p] = last_q;
+    assign pend_age[p] = age_q;
+    assign pend_slot[p] = slot_q;
+    assign pend_long[p] = long_q;
+    assign pend_address[p] = address_q;
+    assign pend_score[p] = score_q;
+    assign pend_flips[p] = flips_q;
+    assign pend_beam[p] = beam_q;
   end
 
   // Sender: each beat is filled from the record in a staging register, then put on the stream
@@ -575,10 +638,24 @@ module merge_out
   end
 
   // Staging: hard bits of the beat's record word k go to bits 63 - 16k down, the time tag on top
-  always_ff @(posedge clk) begin
-    if (send_state == T_IDLE || (send_state == T_PUT && port_free)) begin
+  logic staging_clear;
+  logic staging_fill;
+  logic staging_clk;
+
+  assign staging_clear = send_state == T_IDLE || (send_state == T_PUT && port_free);
+  assign staging_fill = send_state == T_FILL && cm_rvalid;
+
+  clock_gate u_staging_gate (
+    .clk     (clk),
+    .enable  (staging_clear || staging_fill),
+    .scan_en (scan_en),
+    .gclk    (staging_clk)
+  );
+
+  always_ff @(posedge staging_clk) begin
+    if (staging_clear) begin
       staging <= '0;
-    end else if (send_state == T_FILL && cm_rvalid) begin
+    end else begin
       if (fill_beat == 2'd2) begin
         staging[63:32] <= cm_rdata[63:32];
       end
@@ -592,9 +669,12 @@ module merge_out
           end
         end
       end
-      if (fill_beat == 2'd0 && receive_count == 3'd0) begin
-        send_df <= {cm_rdata[0], cm_rdata[1], cm_rdata[2], cm_rdata[3], cm_rdata[4]};
-      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (staging_fill && fill_beat == 2'd0 && receive_count == 3'd0) begin
+      send_df <= {cm_rdata[0], cm_rdata[1], cm_rdata[2], cm_rdata[3], cm_rdata[4]};
     end
   end
 

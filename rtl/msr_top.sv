@@ -413,6 +413,7 @@ module msr_top
   merge_out u_merge_out (
     .clk           (core_clk),
     .rst_n         (core_rst_sync_n),
+    .scan_en       (scan_en),
     .reply_valid   (reply_valid),
     .reply         (reply),
     .reply_ready   (reply_ready),
