@@ -21,6 +21,7 @@ sys.path.insert(0, str(pathlib.Path(__file__).resolve().parent))
 import msr_model as model  # noqa: E402
 
 NUM_BEAMS = 6
+NUM_SLICERS = 3
 DEFAULT_SEED = 1090
 REPOSITORY = pathlib.Path(__file__).resolve().parent.parent
 CASES = REPOSITORY / "tests" / "cases"
@@ -42,6 +43,8 @@ MAX_FREQUENCY_OFFSET = 0.03
 # Sample timing
 SPACINGS = (12, 13)
 RESET_GAP = 60
+PAUSE_CYCLES = 3000
+PAUSE_REACH = 100
 TAIL = 160
 DRAIN_CYCLES = 3000
 PREAMBLE_SAMPLES = 64
@@ -305,6 +308,18 @@ class Intent:
     flips: int = None
 
 
+class Deferred:
+    """A register value that a finisher sets once the samples are known."""
+
+    def __init__(self):
+        self.value = None
+
+    def __int__(self):
+        if self.value is None:
+            raise RuntimeError("a deferred setting was never given a value")
+        return self.value
+
+
 class Scenario:
     def __init__(self, name, seed, attempt):
         number = CASE_NAMES.index(name)
@@ -323,6 +338,9 @@ class Scenario:
         self.access_groups = []
         self.quiet = []
         self.checks = []
+        self.pauses = {}
+        self.finishers = []
+        self.allowed_hazards = ()
 
     # Planning
 
@@ -401,6 +419,8 @@ class Scenario:
                 gap = 100
             elif air in self.resets:
                 gap = RESET_GAP
+            elif air in self.pauses:
+                gap = self.pauses[air]
             else:
                 gap = int(self.timing_rng.choice(SPACINGS))
             lost_gaps = self.lost.get(air, [])
@@ -423,12 +443,18 @@ class Scenario:
             snapshots.append(model.Snapshot(line.gap, data, line.reset, line.tsync))
 
         line_of_air = {line.air: index for index, line in enumerate(lines) if line.air is not None}
+        self.lines = lines
+        self.air_of_line = [line.air for line in lines]
+        self.line_of_air = line_of_air
+
+        # Settings that depend on the samples themselves, such as a threshold at a preamble's exact score
+        for finisher in self.finishers:
+            finisher(self, snapshots)
+
         accesses = []
         for air, group in self.access_groups:
             index = 0 if air is None else line_of_air[air]
-            accesses += [model.Access(index, op, address, data) for op, address, data in group]
-        self.lines = lines
-        self.air_of_line = [line.air for line in lines]
+            accesses += [model.Access(index, op, address, int(data)) for op, address, data in group]
         return snapshots, accesses
 
     def check_quiet(self):
@@ -526,6 +552,8 @@ def isolated(scenario, reply):
     if len(matches) != 1:
         return False
     mine = matches[0]
+    if any(mine.last_sample() < air <= mine.last_sample() + PAUSE_REACH for air in scenario.pauses):
+        return False
     return not any(other is not mine and other.first_sample() <= mine.last_sample()
                    and other.last_sample() >= mine.first_sample() for other in scenario.transmissions)
 
@@ -801,6 +829,227 @@ def case_lost(s):
     s.lost_tsync.add((900, 0))
 
 
+# Samples as the design sees them, for settings that depend on them
+
+def line_magnitudes(snapshots, weights):
+    """Beam magnitudes of every line, for a case whose lines are all accepted under one set of weights."""
+    raw = np.frombuffer(b"".join(snapshot.data.to_bytes(16, "little") for snapshot in snapshots), dtype=np.int8)
+    raw = raw.reshape(len(snapshots), model.NUM_ELEMENTS, 2).astype(np.int64)
+    return beam_magnitudes(raw[:, :, 0], raw[:, :, 1], weights)
+
+
+def correlator_sums(rounded, newest, beam):
+    """Pulse and gap sums of four delay-line entries each, for the alignment whose newest line is given."""
+    window = rounded[newest - model.LINE_LENGTH + 1:newest + 1, beam]
+    pulses = [int(window[list(taps)].sum()) for taps in model.PULSE_TAPS]
+    gaps = [int(window[first:first + 4].sum()) for first in model.QUIET_TAPS[::4]]
+    return pulses, gaps
+
+
+def correlator_score(rounded, newest, beam):
+    pulses, gaps = correlator_sums(rounded, newest, beam)
+    return sum(pulses) - sum(gaps)
+
+
+BOUNDARY_SECTIONS = 4
+BOUNDARY_BITS = 5
+
+
+def boundary_faults(pulses, gaps, detect):
+    """Stuck bits of the correlator's sums that an instance shows, at its threshold mode.
+
+    A bit stuck against its value raises the score for a pulse sum and lowers it for a gap sum. A lower
+    score is seen where the threshold equals the score, and a higher one where it is one above.
+    """
+    found = set()
+    named = [(f"pulse {index}", value, 1) for index, value in enumerate(pulses)]
+    named += [(f"gap {index}", value, -1) for index, value in enumerate(gaps)]
+    named += [("pulse total", sum(pulses), 1), ("gap total", sum(gaps), -1)]
+    for name, value, sign in named:
+        for position in range(BOUNDARY_BITS):
+            stuck = 1 - (value >> position & 1)
+            raises = (stuck == 1) == (sign > 0)
+            if raises != detect:
+                found.add((name, position, stuck))
+    return found
+
+
+def place_thresholds(s, snapshots, instances):
+    """Each instance's threshold at its preamble's score (must detect) or one above it (must not)."""
+    if any(line.air is None for line in s.lines):
+        raise RuntimeError(f"{s.name}: the threshold case takes no lost snapshots")
+    rounded = np.minimum(255, (line_magnitudes(snapshots, SEPARATED_WEIGHTS) + 8) >> 4)
+    for beam, entries in instances.items():
+        facts = []
+        for transmission, setting in entries:
+            newest = s.line_of_air[transmission.first_sample()] + model.LINE_LENGTH - 1
+            before, peak, after = (correlator_score(rounded, newest + step, beam) for step in (-1, 0, 1))
+            if not before < peak > after:
+                raise RuntimeError(f"{s.name}: {transmission.label} has no sharp peak")
+            facts.append((peak, *correlator_sums(rounded, newest, beam)))
+
+        # The modes that show the most stuck bits, with at least one instance of each
+        best = None
+        for pattern in range(1, (1 << len(entries)) - 1):
+            modes = [bool(pattern >> position & 1) for position in range(len(entries))]
+            shown = set()
+            for (_, pulses, gaps), detect in zip(facts, modes):
+                shown |= boundary_faults(pulses, gaps, detect)
+            if best is None or len(shown) > best[0]:
+                best = (len(shown), modes)
+        for (transmission, setting), (peak, _, _), detect in zip(entries, facts, best[1]):
+            setting.value = peak if detect else peak + 1
+            s.intents[id(transmission)] = Intent(detect)
+
+
+def case_boundary(s):
+    s.apb(None, setup_accesses(SEPARATED_WEIGHTS))
+    instances = {beam: [] for beam in range(NUM_BEAMS)}
+    time = 100
+    for section in range(BOUNDARY_SECTIONS):
+        settings = [Deferred() for _ in range(NUM_BEAMS)]
+        s.apb(time, [(model.OP_WRITE, model.THRESH_BASE + 4 * beam, settings[beam]) for beam in range(NUM_BEAMS)])
+        start = time + model.APB_SETTLE + 10
+        end = 0
+        for beam in range(NUM_BEAMS):
+            # Whole-sample starts give a sharp correlation peak
+            transmission = s.add(s.reply("DF11"), float(start + 3 * beam), (beam,),
+                                 direction=SEPARATED_DIRECTIONS[beam], weights=SEPARATED_WEIGHTS, intent=None,
+                                 label=f"threshold section {section}, beam {beam}")
+            instances[beam].append((transmission, settings[beam]))
+            end = max(end, transmission.last_sample())
+        time = end + 20
+    s.air_count = time + TAIL
+    s.finishers.append(lambda scenario, snapshots: place_thresholds(scenario, snapshots, instances))
+
+
+def colliding(s, kind, index):
+    while True:
+        address = s.address()
+        reply = s.reply(kind, address)
+        if model.merge_index(address, model.content_hash(*reply)) == index:
+            return reply
+
+
+def case_collide(s):
+    s.apb(None, setup_accesses(SEPARATED_WEIGHTS))
+    time = 100.0
+
+    # Six replies pending together, on merge indexes that differ from the first in one bit each
+    for group, flips in enumerate(((0, 1, 2, 4, 8, 16), (0, 1, 32, 64, 128, 2))):
+        base = int(s.rng.integers(0, model.MERGE_ENTRIES))
+        end = 0
+        for beam, flip in enumerate(flips):
+            transmission = s.add(colliding(s, "DF11", base ^ flip), time + 5.0 * beam, (beam,),
+                                 direction=SEPARATED_DIRECTIONS[beam], weights=SEPARATED_WEIGHTS,
+                                 label=f"index {base ^ flip:02X}, group {group}")
+            end = max(end, transmission.last_sample())
+        time = end + 120.0
+
+    # With a zero deadline the first copy leaves at once and the second, from another direction, is late
+    s.apb(int(time), [(model.OP_WRITE, model.REG_DEADLINE, 0)])
+    time += model.APB_SETTLE + 10
+    reply = s.reply("DF11")
+    s.add(reply, time, (0,), direction=SEPARATED_DIRECTIONS[0], weights=SEPARATED_WEIGHTS, intent=None,
+          label="first of two late copies")
+    second = s.add(reply, time + 3.0, (5,), direction=SEPARATED_DIRECTIONS[5], weights=SEPARATED_WEIGHTS,
+                   intent=None, label="second of two late copies")
+    time = second.last_sample() + 40.0
+    s.apb(int(time), [(model.OP_WRITE, model.REG_DEADLINE, model.DEADLINE_RESET)])
+    time += model.APB_SETTLE + 10
+
+    # The stream stops while a reply is pending, so the pending limit sends it
+    lone = s.add(s.reply("DF17"), time, (2,), direction=SEPARATED_DIRECTIONS[2], weights=SEPARATED_WEIGHTS,
+                 label="pending while the stream stops")
+    s.pauses[lone.last_sample() + 6] = PAUSE_CYCLES
+    s.air_count = lone.last_sample() + TAIL
+
+    s.allowed_hazards = ("arrives after its reply was sent",)
+    late = model.COUNTER_NAMES.index("LATE_COPIES")
+    s.checks.append(("one copy is late", lambda expected: expected.counters[late] == (True, 1)))
+    sent = model.COUNTER_NAMES.index("REPLIES_SENT")
+    s.checks.append(("the count of replies sent is compared", lambda expected: expected.counters[sent][0]))
+    unmerged = model.COUNTER_NAMES.index("UNMERGED")
+    s.checks.append(("no reply is sent unmerged", lambda expected: expected.counters[unmerged] == (True, 0)))
+
+
+# Lines of the stall case during which the testbench holds the reply stream, as fractions of the case
+STALL_FROM = 1 / 5
+STALL_TO = 4 / 5
+STALL_ROUNDS = 7
+STALL_PAIRS = ((0, 1), (2, 3), (4, 5))
+
+
+def case_stall(s):
+    s.apb(None, setup_accesses(STANDARD_WEIGHTS))
+    for round_number in range(STALL_ROUNDS):
+        start = 100.0 + 560.0 * round_number
+        for position, beams in enumerate(STALL_PAIRS):
+            s.add(s.reply("DF11"), start + 4.0 * position, beams,
+                  label=f"round {round_number}, beams {beams[0]} and {beams[1]}")
+            # A weak reply across the lower beam makes that copy the weaker, so the second copy wins
+            s.add(s.reply("DF11"), start + 4.0 * position + 20.0, (), direction=BEAM_DIRECTIONS[beams[0]],
+                  target=s.rng.uniform(*WEAK_LEVELS), intent=None, label=f"weak reply in beam {beams[0]}")
+    s.air_count = int(100 + 560 * (STALL_ROUNDS - 1) + 512 + 40 + TAIL)
+
+    def held_replies(expected):
+        lines = len(s.lines)
+        low, high = lines * STALL_FROM, lines * STALL_TO
+        ends = [reply.last_line for reply, optional in expected.replies if not optional]
+        return 9 <= sum(1 for end in ends if low - 80 <= end < high) <= model.PENDING_ENTRIES - 2
+
+    def winners(expected):
+        return sum(1 for text in expected.results[0].trace if "replaces the copy of beam" in text) >= 6
+
+    s.checks.append(("at least nine and at most 14 replies wait for the held stream", held_replies))
+    s.checks.append(("the second copy wins at least six merges", winners))
+
+
+ENTRY_PHASES = 8
+FILLER_SPACING = 40.0
+
+# Reply kinds of the entry sweep as (label, kind, errors, weak bits), short ones first, by slicer
+ENTRY_KINDS = (
+    (("DF11", "DF11", (), ()), ("DF17", "DF17", (), ())),
+    (("DF11 with a weak bit 0", "DF11", (), (0,)), ("DF17 with an error in bit 0", "DF17", (0,), ())),
+    (("DF5", "DF5", (), ()), ("DF20", "DF20", (), ())),
+)
+
+
+def case_entries(s):
+    """Every candidate entry of every slicer takes a short and a long reply.
+
+    Entries are taken lowest first, so a phase first holds k entries of each slicer with fillers (a preamble
+    and a confident bit 0 of 0, which end as 56-bit jobs), and then sends a reply in each beam of the slicer,
+    which take entries k and k + 1.
+    """
+    s.apb(None, setup_accesses(SEPARATED_WEIGHTS))
+    time = 100.0
+    for phase in range(ENTRY_PHASES):
+        fillers = 2 * (phase % 4)
+        filler_parity = phase % 2
+        end = 0
+        for slicer in range(NUM_SLICERS):
+            beam = 2 * slicer + filler_parity
+            for position in range(fillers):
+                s.add((0, 1), time + FILLER_SPACING * position + slicer, (beam,),
+                      direction=SEPARATED_DIRECTIONS[beam], weights=SEPARATED_WEIGHTS, intent=None,
+                      label=f"filler {position} of phase {phase}, beam {beam}")
+            # The reply's preamble starts after the last filler's bit 0
+            start = time + FILLER_SPACING * fillers + 40.0 + slicer
+            short, long = ENTRY_KINDS[(slicer + phase // 4) % NUM_SLICERS]
+            # The even beam takes the lower entry, so the halves swap kinds between the two rounds
+            kinds = (short, long) if phase < ENTRY_PHASES // 2 else (long, short)
+            for parity, (label, kind, errors, weak) in enumerate(kinds):
+                beam = 2 * slicer + parity
+                transmission = s.add(s.reply(kind), start, (beam,), direction=SEPARATED_DIRECTIONS[beam],
+                                     weights=SEPARATED_WEIGHTS, interference=s.interference(errors, weak),
+                                     label=f"{label}, entry {fillers + parity} of slicer {slicer}, phase {phase}")
+                end = max(end, transmission.last_sample())
+        time = end + 40.0
+    s.air_count = int(time) + TAIL
+
+
 CASE_BUILDERS = {
     "workload": case_workload,
     "overlap": case_overlap,
@@ -811,6 +1060,10 @@ CASE_BUILDERS = {
     "load": case_load,
     "reset": case_reset,
     "lost": case_lost,
+    "boundary": case_boundary,
+    "collide": case_collide,
+    "stall": case_stall,
+    "entries": case_entries,
 }
 CASE_NAMES = tuple(CASE_BUILDERS)
 
@@ -862,7 +1115,9 @@ def generate(name, seed):
             continue
         snapshots, accesses = scenario.build()
         expected = expectations(snapshots, accesses)
-        problems = expected.problems + intent_problems(scenario, expected)
+        problems = [text for text in expected.problems
+                    if not any(allowed in text for allowed in scenario.allowed_hazards)]
+        problems += intent_problems(scenario, expected)
         problems += [text for text, check in scenario.checks if not check(expected)]
         if not problems:
             return scenario, snapshots, accesses, expected
@@ -906,6 +1161,21 @@ CASE_PURPOSES = {
              "and replies after it.",
     "lost": "Snapshots closer than 12 cycles, alone and in runs, one carrying a time-sync pulse, in the middle "
             "of replies that must still decode.",
+    "boundary": "Every beam's threshold set to the exact score of a preamble's peak, where the reply must be "
+                "sent, or one above it, where it must not be detected. For each beam the generator chooses "
+                "which instances take which, so that the low bits of the correlator's sums are seen both ways.",
+    "collide": "Two groups of six replies pending together, on merge indexes that differ from the first "
+               "reply's in one bit each, a reply seen from two directions three samples apart with a zero "
+               "deadline (one copy late), and a reply pending while the sample stream stops for 3000 "
+               "cycles.",
+    "stall": "Seven rounds of three replies, each seen in two beams with a weak reply across the lower one, "
+             "so that the second copy wins the merge. The testbench holds the reply stream from the first "
+             "fifth of the lines to the fourth, so that up to twelve replies wait together and the lowest "
+             "slots all stay busy.",
+    "entries": "Eight phases in which fillers (a preamble and a confident bit 0) hold the lowest entries of every "
+               "slicer, so that a reply in each beam of the slicer takes the next two. Every entry of every slicer "
+               "takes a short and a long reply, among them a DF11 with a weak bit 0 and a DF17 with an error in "
+               "bit 0.",
 }
 
 README_HEAD = """\
@@ -1033,25 +1303,33 @@ Three sets of weights are used.
      - Beams at ``u`` = -0.55 to 0.55 in steps of 0.22, with a taper. A reply is seen by one beam, or by two
        where the beams cross at 0.76 of their peak. A neighbouring beam sees a reply at 0.25 of its own beam's
        level.
-     - workload, overlap, merge, load, reset, lost
+     - workload, overlap, merge, load, reset, lost, stall
    * - separated
      - Beams at ``u`` = -0.75 to 0.75 in steps of 0.3, each with nulls on the others' directions, so six replies
        can be on the air at once without disturbing each other.
-     - correct, formats, commit (mirrored between its two commits)
+     - correct, formats, commit (mirrored between its two commits), boundary, collide, entries
    * - shared
      - Beams 0 to 2 see ``u`` = -0.35 and beams 3 to 5 see 0.35, each with a null on the other side, and all
        six see ``u`` = 0.
      - merge, after its commit
 
-Every beam's threshold is 1000. A clean reply has a pulse magnitude of 1225 to 1295 in its beams, placed so that
-each planned beam, and no other, detects it when it is on the air alone. Below about 1200 a preamble can be
-missed, and above about 1330 a reply's own data can pass for a preamble, because a data pattern can reach three
-quarters of the preamble's correlation. Weak replies at 300 to 500 only interfere.
+Every beam's threshold is 1000, except in the boundary case. A clean reply has a pulse magnitude of 1225 to 1295
+in its beams, placed so that each planned beam, and no other, detects it when it is on the air alone. Below about
+1200 a preamble can be missed, and above about 1330 a reply's own data can pass for a preamble, because a data
+pattern can reach three quarters of the preamble's correlation. Weak replies at 300 to 500 only interfere.
 
 Every case starts with an APB set-up at index 0: a read of ``ID``, the case's 48 weights, ``COMMIT``, a read of
 ``STATUS``, the six thresholds, ``CTRL.DET_EN`` and a read of ``CTRL``. The reset case repeats it after its reset,
 and the commit and merge cases write new weights and commit them in mid-stream. Settings never change while a
 reply is on the air.
+
+A few settings are computed from the samples once they are made. In the boundary case each beam's threshold is
+the exact score ``S`` of a preamble's peak, where the reply must be sent, or ``S + 1``, where it must not be
+detected, so that an error of one in the correlator's sums changes what is sent. The testbench adds two things
+that the files do not carry. At the end of a pause of 1,500 cycles or more in the sample stream, every expected
+reply whose last chip came more than 2,232 cycles earlier must have been sent (the 1,200-cycle decode bound, the
+1,024-cycle pending limit and the three beats). In the backpressure run the stall case is played with the reply
+stream held from line ``N / 5`` to line ``4N / 5`` of its ``N`` lines, which the case is built around.
 
 The model is not cycle-accurate, so the generator runs it under four timing variants: when an APB write lands
 (up to 160 snapshots after its index), when a finished candidate stops counting against the load bound (1 to 64
@@ -1089,7 +1367,8 @@ def readme(seed, summaries):
                  f"     - {CASE_PURPOSES[summary['name']]}\n")
 
     text += "\nThe model expects these counter values at the end of each case.\n\n"
-    shown = ("DETECTIONS", "DROPPED_LOAD", "CRC_FAILED", "CORRECTED", "MERGED", "UNMERGED", "REPLIES_SENT")
+    shown = ("DETECTIONS", "DROPPED_LOAD", "CRC_FAILED", "CORRECTED", "MERGED", "LATE_COPIES", "UNMERGED",
+             "REPLIES_SENT")
     text += ".. list-table::\n   :header-rows: 1\n\n   * - Case\n"
     text += "".join(f"     - ``{name}``\n" for name in shown)
     for summary in summaries:
