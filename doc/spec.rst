@@ -442,6 +442,17 @@ each 8-entry segment of each delay line, and each word of each weight table, at 
 Synthesis infers gates with the same cell for the other enabled registers. Port registers (capture,
 reply stream, ``irq``) are never gated, so that their clock arrivals stay close to the mean.
 
+The ``core_clk`` pin sits on the north edge within 50 um of the north-east corner, while most sinks (lanes,
+correlators, history) are in the west. A trunk on Metal4 and Metal5 with double width and spacing carries the
+clock from the pin toward the west half, and the tree builder works below its taps with a skew bound,
+balancing gated against ungated branches. The requirements allow 2.7 ns of insertion delay and 0.6 ns of
+skew at every corner; we aim at 2.3 ns and 0.4 ns, measured by our own script at every ``core_clk`` sink,
+macros included. Sign-off holds the registers on port paths within 0.3 ns of their mean arrival, and we aim at
+0.2 ns there at the slow and fast corners. The sample enable and the broadcast operands reach every lane
+register, delay-line flop and clock gate, so a copy of each is registered for every lane, placed at the lane,
+and kept from being merged in synthesis. They close as single-cycle paths, with no multicycle exception.
+``apb_clk`` has a small local tree at the bridge.
+
 Full scan uses sg13g2_sdfrbpq_1 in eight chains: 0 to 6 on ``core_clk``, balanced within 5%, and 7 on
 ``apb_clk`` for the bridge. No chain crosses a domain or ends on a synchroniser's first stage. In
 ``scan_mode`` the reset synchronisers are bypassed, so the reset ports control every flop. The scan ports
