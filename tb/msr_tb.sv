@@ -12,6 +12,8 @@ module msr_tb;
   localparam int MAX_APB_LINES = 8192;
   localparam int MAX_REPLIES = 8192;
   localparam int LATENCY_LIMIT = 1200;
+  localparam int PENDING_LIMIT = 1024;
+  localparam int PAUSE_CYCLES = 1500;
   localparam int SNAPSHOT_SPACING = 12;
   localparam int APB_TIMEOUT_CYCLES = 1000;
   localparam int CORE_RESET_CYCLES = 20;
@@ -679,6 +681,8 @@ module msr_tb;
       end
       if (case_abort)
         break;
+      if (word[151:136] >= 16'(PAUSE_CYCLES) && ready_mode == READY_ALWAYS)
+        check_paused_replies(line);
       smp_valid <= 1'b1;
       smp_data <= word[127:0];
       smp_tsync <= word[132];
@@ -691,6 +695,20 @@ module msr_tb;
     smp_valid <= 1'b0;
     smp_tsync <= 1'b0;
     samples_done = 1'b1;
+  endtask
+
+  // A reply reaches the merge within LATENCY_LIMIT cycles of its last chip and waits at most PENDING_LIMIT
+  // more, so the replies of chips older than both must be out by the end of a pause in the stream
+  task automatic check_paused_replies(input int line);
+    longint unsigned waited;
+    for (int i = 0; i < expect_count; i++) begin
+      if (expected[i][222] || reply_seen[i] || int'(expected[i][221:192]) >= line)
+        continue;
+      waited = core_cycle - valid_cycle[expected[i][221:192]];
+      if (waited > longint'(LATENCY_LIMIT + PENDING_LIMIT + 8))
+        fail($sformatf("reply %0d still not sent %0d cycles after its last chip, with the stream stopped: %s",
+                       i, waited, describe(expected[i][191:0])));
+    end
   endtask
 
   // An APB reset between two accesses of the case, then an access in the first cycle after its release
@@ -895,6 +913,21 @@ module msr_tb;
     run_case(name);
   endtask
 
+  // A second case in the same run starts from a core reset, as the model does
+  task automatic restart_core();
+    @(negedge core_clk);
+    core_rst_n = 1'b0;
+    repeat (CORE_RESET_CYCLES) @(negedge core_clk);
+    core_rst_n = 1'b1;
+    settle_apb(SETTLE_APB_CYCLES);
+  endtask
+
+  task automatic test_case_pair(input string first, input string second);
+    test_case_run(first);
+    restart_core();
+    test_case_run(second);
+  endtask
+
   task automatic test_workload();
     check_latency = 1'b1;
     run_case("workload");
@@ -938,6 +971,26 @@ module msr_tb;
     $display("core reset in mid-reply done, running case %s under backpressure", name);
     ready_mode = READY_PATTERN;
     run_case(name);
+  endtask
+
+  // The stream is held from the first fifth of the case's lines to the fourth, so that replies and their
+  // slots pile up behind it, then released
+  task automatic test_held_stream(input string name);
+    check_latency = 1'b0;
+    ready_mode = READY_ALWAYS;
+    fork
+      run_case(name);
+      begin
+        @(negedge core_clk);
+        wait (setup_done && snapshots_driven >= sample_count / 5);
+        ready_mode = READY_HOLD;
+        $display("stream held at snapshot %0d", snapshots_driven);
+        wait (snapshots_driven >= sample_count * 4 / 5);
+        ready_mode = READY_ALWAYS;
+        $display("stream released at snapshot %0d after %0d cycles with a beat waiting", snapshots_driven,
+                 stalled_cycles);
+      end
+    join
   endtask
 
   // DR-1, DR-2, R2-1: a core reset placed before, during and after each phase of an access. The access must
@@ -987,6 +1040,11 @@ module msr_tb;
         end
       join
       refused += int'(error);
+      // The reset synchroniser asserts at once and two stages follow it, so the bridge ends an access in
+      // progress within four apb_clk cycles, the last one being the bench's sampling edge
+      if (reset_start >= setup_ns && reset_start < done_ns && done_ns - reset_start > 4.0 * APB_PERIOD_NS)
+        fail($sformatf("%0s ended %0.1f ns after a core reset that began during it (access %0.1f to %0.1f ns)",
+                       write ? "write" : "read", done_ns - reset_start, setup_ns, done_ns));
       must_fail = reset_start <= done_ns - 5 * APB_PERIOD_NS && reset_end >= setup_ns;
       must_pass = reset_start > done_ns || reset_end < setup_ns - 20 * APB_PERIOD_NS;
       if (must_fail && !error)
@@ -1542,16 +1600,23 @@ module msr_tb;
       "overlap": test_case_run("overlap");
       // DR-7: an error in each DF bit, alone and paired with another weak bit
       "correct": test_case_run("correct");
-      // R2-2, R2-3: the CRC rules of each format, DF4 from 0x4840D6 and DF11 with a weak bit 0
-      "formats": test_case_run("formats");
+      // R2-2, R2-3: the CRC rules of each format, DF4 from 0x4840D6 and DF11 with a weak bit 0, then
+      // thresholds at a preamble's exact score and one above it
+      "formats": test_case_pair("formats", "boundary");
       // DR-8: weights written right after a commit, with the stream running and paused
       "commit": test_case_run("commit");
-      // DR-6, DR-14, DR-15, R2-4: copies in every beam, merge index collisions, smp_tsync in a reply, short deadline
-      "merge": test_case_run("merge");
-      // DR-5: detections past the load bound are dropped and counted, and every admitted reply is decoded
-      "load": test_case_run("load");
+      // DR-6, DR-14, DR-15, R2-4: copies in every beam, merge index collisions, smp_tsync in a reply, short deadline,
+      // then replies pending on neighbouring merge indexes, a late copy and a pending reply in a stopped stream
+      "merge": test_case_pair("merge", "collide");
+      // DR-5: detections past the load bound are dropped and counted, and every admitted reply is decoded,
+      // then a short and a long reply on every candidate entry of every slicer
+      "load": test_case_pair("load", "entries");
       "lost": test_case_run("lost");
-      "backpressure": test_backpressure("overlap");
+      "backpressure": begin
+        test_backpressure("overlap");
+        restart_core();
+        test_held_stream("stall");
+      end
       "reset": test_reset();
       "apb_reset": test_apb_reset("overlap");
       "registers": test_registers();
