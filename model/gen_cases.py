@@ -974,18 +974,28 @@ def case_collide(s):
 
 
 # Lines of the stall case during which the testbench holds the reply stream, as fractions of the case
-STALL_FROM = 1 / 5
-STALL_TO = 4 / 5
-STALL_ROUNDS = 7
+STALL_WINDOWS = ((1 / 10, 2 / 5), (3 / 5, 9 / 10))
+STALL_ROUNDS = 11
 STALL_PAIRS = ((0, 1), (2, 3), (4, 5))
 
 
 def case_stall(s):
     s.apb(None, setup_accesses(STANDARD_WEIGHTS))
+
+    # The model sends replies at their deadline and knows nothing of the hold, so no two replies share a
+    # pair of merge entries, where a held one could push a later one out of the table
+    pairs = set()
     for round_number in range(STALL_ROUNDS):
         start = 100.0 + 560.0 * round_number
         for position, beams in enumerate(STALL_PAIRS):
-            s.add(s.reply("DF11"), start + 4.0 * position, beams,
+            while True:
+                address = s.address()
+                reply = s.reply("DF11", address)
+                pair = model.merge_index(address, model.content_hash(*reply)) >> 1
+                if pair not in pairs:
+                    break
+            pairs.add(pair)
+            s.add(reply, start + 4.0 * position, beams,
                   label=f"round {round_number}, beams {beams[0]} and {beams[1]}")
             # A weak reply across the lower beam makes that copy the weaker, so the second copy wins
             s.add(s.reply("DF11"), start + 4.0 * position + 20.0, (), direction=BEAM_DIRECTIONS[beams[0]],
@@ -993,22 +1003,22 @@ def case_stall(s):
     s.air_count = int(100 + 560 * (STALL_ROUNDS - 1) + 512 + 40 + TAIL)
 
     def held_replies(expected):
-        lines = len(s.lines)
-        low, high = lines * STALL_FROM, lines * STALL_TO
         ends = [reply.last_line for reply, optional in expected.replies if not optional]
-        return 9 <= sum(1 for end in ends if low - 80 <= end < high) <= model.PENDING_ENTRIES - 2
+        counts = [sum(1 for end in ends if len(s.lines) * low - 80 <= end < len(s.lines) * high)
+                  for low, high in STALL_WINDOWS]
+        return all(9 <= count <= model.PENDING_ENTRIES - 2 for count in counts)
 
     def winners(expected):
         return sum(1 for text in expected.results[0].trace if "replaces the copy of beam" in text) >= 6
 
-    s.checks.append(("at least nine and at most 14 replies wait for the held stream", held_replies))
+    s.checks.append(("at least nine and at most 14 replies wait for each hold of the stream", held_replies))
     s.checks.append(("the second copy wins at least six merges", winners))
 
 
 ENTRY_PHASES = 8
 FILLER_SPACING = 40.0
 
-# Reply kinds of the entry sweep as (label, kind, errors, weak bits), short ones first, by slicer
+# Reply kinds of the entry sweep as (label, kind, errors, weak bits), a short and a long one in each row
 ENTRY_KINDS = (
     (("DF11", "DF11", (), ()), ("DF17", "DF17", (), ())),
     (("DF11 with a weak bit 0", "DF11", (), (0,)), ("DF17 with an error in bit 0", "DF17", (0,), ())),
@@ -1037,10 +1047,10 @@ def case_entries(s):
                       label=f"filler {position} of phase {phase}, beam {beam}")
             # The reply's preamble starts after the last filler's bit 0
             start = time + FILLER_SPACING * fillers + 40.0 + slicer
-            short, long = ENTRY_KINDS[(slicer + phase // 4) % NUM_SLICERS]
-            # The even beam takes the lower entry, so the halves swap kinds between the two rounds
-            kinds = (short, long) if phase < ENTRY_PHASES // 2 else (long, short)
-            for parity, (label, kind, errors, weak) in enumerate(kinds):
+            # Short replies in the first four phases and long ones in the last four, rotated over the beams
+            length = phase // 4
+            for parity in range(2):
+                label, kind, errors, weak = ENTRY_KINDS[(slicer + parity + length) % NUM_SLICERS][length]
                 beam = 2 * slicer + parity
                 transmission = s.add(s.reply(kind), start, (beam,), direction=SEPARATED_DIRECTIONS[beam],
                                      weights=SEPARATED_WEIGHTS, interference=s.interference(errors, weak),
@@ -1168,10 +1178,9 @@ CASE_PURPOSES = {
                "reply's in one bit each, a reply seen from two directions three samples apart with a zero "
                "deadline (one copy late), and a reply pending while the sample stream stops for 3000 "
                "cycles.",
-    "stall": "Seven rounds of three replies, each seen in two beams with a weak reply across the lower one, "
-             "so that the second copy wins the merge. The testbench holds the reply stream from the first "
-             "fifth of the lines to the fourth, so that up to twelve replies wait together and the lowest "
-             "slots all stay busy.",
+    "stall": "Eleven rounds of three replies, each seen in two beams with a weak reply across the lower one, "
+             "so that the second copy wins the merge. The testbench holds the reply stream twice, so that "
+             "twelve replies wait together each time and the lowest slots all stay busy.",
     "entries": "Eight phases in which fillers (a preamble and a confident bit 0) hold the lowest entries of every "
                "slicer, so that a reply in each beam of the slicer takes the next two. Every entry of every slicer "
                "takes a short and a long reply, among them a DF11 with a weak bit 0 and a DF17 with an error in "
@@ -1329,7 +1338,8 @@ detected, so that an error of one in the correlator's sums changes what is sent.
 that the files do not carry. At the end of a pause of 1,500 cycles or more in the sample stream, every expected
 reply whose last chip came more than 2,232 cycles earlier must have been sent (the 1,200-cycle decode bound, the
 1,024-cycle pending limit and the three beats). In the backpressure run the stall case is played with the reply
-stream held from line ``N / 5`` to line ``4N / 5`` of its ``N`` lines, which the case is built around.
+stream held while lines ``N / 10`` to ``2N / 5`` and ``3N / 5`` to ``9N / 10`` of its ``N`` lines are driven,
+which the case is built around.
 
 The model is not cycle-accurate, so the generator runs it under four timing variants: when an APB write lands
 (up to 160 snapshots after its index), when a finished candidate stops counting against the load bound (1 to 64
