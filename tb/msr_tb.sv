@@ -973,8 +973,8 @@ module msr_tb;
     run_case(name);
   endtask
 
-  // The stream is held from the first fifth of the case's lines to the fourth, so that replies and their
-  // slots pile up behind it, then released
+  // The stream is held twice, from a tenth of the case's lines to two fifths and from three fifths to nine
+  // tenths, so that replies and their slots pile up behind it
   task automatic test_held_stream(input string name);
     check_latency = 1'b0;
     ready_mode = READY_ALWAYS;
@@ -982,15 +982,20 @@ module msr_tb;
       run_case(name);
       begin
         @(negedge core_clk);
-        wait (setup_done && snapshots_driven >= sample_count / 5);
-        ready_mode = READY_HOLD;
-        $display("stream held at snapshot %0d", snapshots_driven);
-        wait (snapshots_driven >= sample_count * 4 / 5);
-        ready_mode = READY_ALWAYS;
-        $display("stream released at snapshot %0d after %0d cycles with a beat waiting", snapshots_driven,
-                 stalled_cycles);
+        wait (setup_done);
+        hold_stream(sample_count / 10, sample_count * 2 / 5);
+        hold_stream(sample_count * 3 / 5, sample_count * 9 / 10);
       end
     join
+  endtask
+
+  task automatic hold_stream(input int first, input int last);
+    wait (snapshots_driven >= first);
+    ready_mode = READY_HOLD;
+    $display("stream held at snapshot %0d", snapshots_driven);
+    wait (snapshots_driven >= last);
+    ready_mode = READY_ALWAYS;
+    $display("stream released at snapshot %0d, a beat has waited in %0d cycles", snapshots_driven, stalled_cycles);
   endtask
 
   // DR-1, DR-2, R2-1: a core reset placed before, during and after each phase of an access. The access must
