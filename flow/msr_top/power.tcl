@@ -25,8 +25,10 @@ add_pdn_connect -grid block -layers {Metal1 TopMetal1}
 # Metal5 runs parallel to the rails, so each strap lies exactly on a rail of its own net: the pitch
 # is an even number of rows and the second net's strap sits an odd number of rows above the first.
 # A strap over a rail of the other net would cut that rail off from every TopMetal1 strap.
+# The via stack from a rail to the strap above it is held to a few cuts. Left free, it runs the
+# whole length of the strap, and its Metal2 to Metal4 plates wall off every vertical route there.
 add_pdn_stripe -grid block -layer Metal5 -width $strap5_width -pitch $strap5_pitch -offset [expr {2 * 3.78}]
-add_pdn_connect -grid block -layers {Metal1 Metal5}
+add_pdn_connect -grid block -layers {Metal1 Metal5} -max_columns $rail_via_cuts
 add_pdn_connect -grid block -layers {Metal5 TopMetal1}
 
 # SRAM grid

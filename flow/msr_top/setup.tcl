@@ -57,6 +57,7 @@ set pin_layer_horizontal Metal3
 set rail_width 0.44
 set strap5_width 2.0
 set strap5_pitch 52.92
+set rail_via_cuts 4
 set top_strap_width 4.0
 set top_strap_pitch 75.6
 set macro_strap_width 2.0
