@@ -1,4 +1,4 @@
-# msr_top floorplan: outline, macros, keep-outs, regions and pins
+# msr_top floorplan: outline, macros, keep-outs and pins
 
 source flow/msr_top/setup.tcl
 source flow/lib.tcl
@@ -95,8 +95,6 @@ place_macro -macro_name [$merge getName] \
     -location [on_grid [expr {$core_right - $merge_width}] [expr {$core_bottom + ($core_height - $merge_height) / 2}]] \
     -orientation R0 -exact
 set merge_box [$merge getBBox]
-set merge_left [to_um [$merge_box xMin]]
-set merge_bottom [to_um [$merge_box yMin]]
 set merge_top [to_um [$merge_box yMax]]
 
 foreach inst [macros] { $inst setPlacementStatus FIRM }
@@ -117,104 +115,6 @@ foreach inst [macros] {
                                   [expr {min($x2, $core_right)}] [expr {min($y2, $core_top)}]]
 }
 
-# Regions
-# Each unit group is held to its boxes during global placement, and other cells may share them.
-# The history band and the lane group grow from their planned sizes to hold their cell area at
-# the planned density. The netlist is flat, so only registers and placed cells carry their unit's
-# name: the logic between them joins the unit that most of its neighbours belong to, over three
-# passes.
-set unit_of {}
-foreach inst [[block] getInsts] {
-    if {[[$inst getMaster] isBlock]} continue
-    set name [plain_name $inst]
-    foreach {unit patterns} [array get region_members] {
-        foreach pattern $patterns {
-            if {[string match $pattern $name]} { dict set unit_of $inst $unit; break }
-        }
-        if {[dict exists $unit_of $inst]} break
-    }
-}
-for {set pass 0} {$pass < 3} {incr pass} {
-    set found {}
-    foreach inst [[block] getInsts] {
-        if {[dict exists $unit_of $inst] || [[$inst getMaster] isBlock]} continue
-        set votes {}
-        foreach iterm [$inst getITerms] {
-            set net [$iterm getNet]
-            if {$net eq "NULL" || [$net isSpecial] || [$net getITermCount] > 32} continue
-            foreach other [$net getITerms] {
-                set neighbour [$other getInst]
-                if {[dict exists $unit_of $neighbour]} { dict incr votes [dict get $unit_of $neighbour] }
-            }
-        }
-        if {[dict size $votes]} {
-            dict set found $inst [lindex [lsort -stride 2 -index 1 -integer -decreasing $votes] 0]
-        }
-    }
-    set unit_of [dict merge $unit_of $found]
-}
-
-proc cell_area {inst} {
-    set master [$inst getMaster]
-    expr {[$master getName] eq $::plain_flop ? $::scan_area : [$master getArea] / double([dbu] * [dbu])}
-}
-
-proc group_area {unit} {
-    set area 0.0
-    set members {}
-    dict for {inst name} $::unit_of {
-        if {$name ne $unit} continue
-        set area [expr {$area + [cell_area $inst]}]
-        lappend members $inst
-    }
-    list $area $members
-}
-
-proc guide_region {name boxes} {
-    lassign [group_area $name] area members
-    if {![llength $members]} { error "region $name: no instance matches $::region_members($name)" }
-    set region [odb::dbRegion_create [block] $name]
-    $region setRegionType INCLUSIVE
-    set room 0.0
-    foreach box $boxes {
-        lassign $box x1 y1 x2 y2
-        odb::dbBox_create $region [um $x1] [um $y1] [um $x2] [um $y2]
-        set room [expr {$room + ($x2 - $x1) * ($y2 - $y1)}]
-    }
-    set group [odb::dbGroup_create $region $name]
-    foreach inst $members { $group addInst $inst }
-    set density [expr {$area / $room}]
-    puts [format "region %-10s %6d cells %9.0f um2 in %9.0f um2, density %.1f%%" $name [llength $members] $area $room [expr {100 * $density}]]
-    if {$density > 0.90} { error "region $name is over 90% full" }
-    return $density
-}
-
-set cand_clear [expr {$candidates_top + $pin_face_keepout}]
-set band_top [expr {$history_bottom - $pin_face_keepout}]
-lassign [group_area history] history_area
-set band_height [expr {max($history_band_height, $history_area / $region_density / ($history_right - $core_left))}]
-set band_bottom [expr {$band_top - $band_height}]
-set merge_clear_left [expr {$merge_left - $side_keepout}]
-
-guide_region history [list [list $core_left $band_bottom $history_right $band_top]]
-guide_region apb [list [list $core_left $core_bottom [expr {$candidates_left - $side_keepout}] $cand_clear]]
-lassign [group_area lanes] lane_area
-lassign [group_area candidates] candidate_area
-set middle_height [expr {$band_bottom - $cand_clear}]
-set lane_width [expr {$lane_area / $region_density / $middle_height}]
-set candidate_width [expr {$candidate_area / $region_density / $middle_height}]
-set middle_width [expr {$merge_clear_left - $core_left}]
-if {$lane_width + $candidate_width > $middle_width} {
-    set lane_right [expr {$core_left + $middle_width * $lane_area / ($lane_area + $candidate_area)}]
-} else {
-    set lane_right [expr {$core_left + min(max(0.4 * $core_width, $lane_width), $middle_width - $candidate_width)}]
-}
-guide_region lanes [list [list $core_left $cand_clear $lane_right $band_bottom]]
-guide_region candidates [list [list $lane_right $cand_clear $merge_clear_left $band_bottom]]
-guide_region output [list \
-    [list $merge_clear_left $cand_clear $core_right [expr {$merge_bottom - $pin_face_keepout}]] \
-    [list $merge_clear_left [expr {$merge_top + $side_keepout}] $core_right [expr {$band_bottom}]]]
-
 # Pins
 # core_clk comes down from the payload clock generator at the north-east corner. The test pins sit
 # east of the history row, away from the clock pin.
@@ -234,8 +134,10 @@ foreach port [[block] getBTerms] {
         apb_paddr* - apb_pwdata* - apb_pstrb* - apb_pprot* - apb_prdata* - apb_pready - apb_pslverr { lappend south_pins $name }
     }
 }
+set west_top [expr {$history_bottom - $pin_face_keepout}]
+set cand_clear [expr {$candidates_top + $pin_face_keepout}]
 set_io_pin_constraint -pin_names $north_pins -region top:[expr {$history_right + 40}]-[expr {$die_width - $clock_pin_from_corner - 40}]
-set_io_pin_constraint -pin_names $west_pins -region left:[expr {$cand_clear}]-[expr {$band_bottom}]
+set_io_pin_constraint -pin_names $west_pins -region left:[expr {$cand_clear}]-[expr {$west_top}]
 set_io_pin_constraint -pin_names $east_pins -region right:[expr {$merge_top + $side_keepout}]-[expr {$die_height - 40}]
 set_io_pin_constraint -pin_names $south_pins -region bottom:[expr {$core_left}]-[expr {$candidates_left - $side_keepout}]
 place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical -min_distance 2 -min_distance_in_tracks

@@ -8,11 +8,6 @@ read_constraints func
 set_wire_parasitics
 set_dont_use $flow_dont_use
 
-# The unit regions guide global placement only. Repair buffers join no region, and legalisation
-# inside the region boxes moved cells by up to 1.8 mm, so the regions go before any repair.
-foreach group [[block] getGroups] { odb::dbGroup_destroy $group }
-foreach region [[block] getRegions] { odb::dbRegion_destroy $region }
-
 # New scan cells first go into the rows, then electrical and setup repair on placement wires
 detailed_placement
 estimate_parasitics -placement

@@ -39,15 +39,6 @@ set macro_gap 20.0
 set pin_face_keepout 40.0
 set side_keepout 20.0
 set clock_pin_from_corner 30.0
-set history_band_height 120.0
-set region_density 0.60
-
-# Regions, from the data flow
-set region_members(lanes) {u_capture.* u_bcast.* u_weights.* g_beam*.u_lane.* g_beam*.u_corr.*}
-set region_members(history) {u_hist0.* u_hist1.* u_hist2.* u_hist_writer.* g_slicer*.u_slicer.*}
-set region_members(apb) {u_apb_bridge.* u_csr.* u_apb_reset.* u_core_reset_in_apb.*}
-set region_members(candidates) {u_cand_mgr.*}
-set region_members(output) {u_crc_fix.* u_merge_out.* u_cand_arb.* u_cand0.* u_cand1.* u_merge.*}
 
 # Pins
 set pin_layer_vertical Metal2
@@ -81,7 +72,7 @@ set sync_first_stage *first_stage*
 # Placement and repair
 # Repair uses the cells that synthesis may, less the plain flop that the scan swap replaced,
 # and with the delay cells for hold.
-set place_density 0.62
+set place_density 0.50
 set setup_margin 0.05
 set flow_dont_use {
     sg13g2_dfrbp_1 sg13g2_dfrbp_2 sg13g2_dfrbpq_1 sg13g2_dfrbpq_2
