@@ -141,7 +141,7 @@ proc buffer_tree {net cell fanout} {
             set x [expr {([tcl::mathop::+ {*}$xs]) / [llength $xs]}]
             set y [expr {([tcl::mathop::+ {*}$ys]) / [llength $ys]}]
             set buffer [odb::dbInst_create [block] $master ${base}_tree_$count]
-            set branch [odb::dbNet_create [block] ${base}_tree_$count]
+            set branch [odb::dbNet_create [block] ${base}_tree_net_$count]
             incr count
             foreach entry $group {
                 set iterm [lindex $entry 0]
@@ -157,4 +157,14 @@ proc buffer_tree {net cell fanout} {
         set entries $next
     }
     return $count
+}
+
+# Slow and fast corners in one session, for hold repair after the tree
+proc open_stage_corners {stage} {
+    define_corners slow fast
+    read_liberty -corner slow $::cell_lib
+    foreach lib $::macro_libs { read_liberty -corner slow $lib }
+    read_liberty -corner fast $::cell_lib_fast
+    foreach lib $::macro_libs_fast { read_liberty -corner fast $lib }
+    read_db [stage_file $stage odb]
 }

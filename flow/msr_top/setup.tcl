@@ -23,6 +23,11 @@ foreach master $macro_masters {
     lappend macro_lefs $home/$master.lef
     lappend macro_libs $kit/sg13g2_sram/lib/${master}_slow_1p08V_125C.lib
 }
+# Fast and typical views, for hold repair and the reports after the tree
+set cell_lib_fast $platform/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
+set cell_lib_typical $platform/lib/sg13g2_stdcell_typ_1p20V_25C.lib
+set macro_libs_fast [lmap master $macro_masters { string cat $kit/sg13g2_sram/lib/${master}_fast_1p32V_m55C.lib }]
+set macro_libs_typical [lmap master $macro_masters { string cat $kit/sg13g2_sram/lib/${master}_typ_1p20V_25C.lib }]
 set sdc(func) constraints/msr_top.func.sdc
 set sdc(shift) constraints/msr_top.shift.sdc
 
@@ -54,10 +59,6 @@ set top_strap_pitch 75.6
 set macro_strap_width 2.0
 set macro_strap_pitch 20.0
 
-# Routing
-set signal_layers Metal2-Metal5
-set top_signal_layer Metal5
-
 # Scan
 set plain_flop sg13g2_dfrbpq_1
 set scan_flop sg13g2_sdfrbpq_1
@@ -82,3 +83,18 @@ set flow_dont_use {
     sg13g2_ebufn_* sg13g2_einvn_*
     sg13g2_fill_* sg13g2_decap_*
 }
+
+# Clock tree
+# The trunk runs from the core_clk pin to the middle of its registers with a repeater every
+# trunk_step um. The tree builder works below it, at most 8 loads a driver as Liberty allows.
+set trunk_cell sg13g2_buf_16
+set trunk_step 600.0
+set trunk_layers Metal4-Metal5
+set tree_fanout 8
+set tree_max_skew 0.25
+# Hold is repaired to this margin at the fast corner, as paths into the SRAMs needed
+set hold_margin 0.1
+
+# Routing
+set signal_layers Metal2-Metal5
+set top_signal_layer Metal5
