@@ -24,17 +24,25 @@ inputs_global    = $(FLOW_COMMON) $(STAGE_DIR)/global.tcl $(BLOCK_DIR)/scan.stam
 inputs_stitch    = $(FLOW_COMMON) $(STAGE_DIR)/stitch.tcl $(BLOCK_DIR)/global.stamp
 inputs_place     = $(FLOW_COMMON) $(STAGE_DIR)/place.tcl $(BLOCK_DIR)/stitch.stamp
 inputs_report    = $(FLOW_COMMON) $(STAGE_DIR)/report.tcl $(BLOCK_DIR)/place.stamp
+inputs_clock     = $(FLOW_COMMON) $(STAGE_DIR)/clock.tcl $(BLOCK_DIR)/place.stamp
+inputs_groute    = $(FLOW_COMMON) $(STAGE_DIR)/groute.tcl $(BLOCK_DIR)/clock.stamp
+inputs_droute    = $(FLOW_COMMON) $(STAGE_DIR)/droute.tcl $(BLOCK_DIR)/groute.stamp
+inputs_final     = $(FLOW_COMMON) $(STAGE_DIR)/final.tcl $(BLOCK_DIR)/droute.stamp
+inputs_gds       = flow/gds_merge.py $(BLOCK_DIR)/final.stamp
 inputs_verify    = $(FLOW_COMMON) $(SHIFT_SDC) $(STAGE_DIR)/verify.tcl $(BLOCK_DIR)/stitch.stamp
 inputs_equiv     = tools/equiv.sh tools/tools.mk $(RTL_FILES) $(RTL_SOURCES) $(BLOCK_DIR)/stitch.stamp
 
-LAYOUT_STAGES := floorplan power scan global stitch place report verify equiv
+LAYOUT_STAGES := floorplan power scan global stitch place report clock groute droute final gds verify equiv
 
-.PHONY: synth floorplan place report layout-ci check-floorplan check-floorplan-test FORCE
+.PHONY: synth floorplan place report clock route gds layout-ci check-floorplan check-floorplan-test FORCE
 FORCE:
 
 synth: $(BLOCK_DIR)/synth.stamp
 floorplan: $(BLOCK_DIR)/floorplan.stamp
 place: $(BLOCK_DIR)/report.stamp
+clock: $(BLOCK_DIR)/clock.stamp
+route: $(BLOCK_DIR)/final.stamp
+gds: $(BLOCK_DIR)/gds.stamp
 layout-ci: $(BLOCK_DIR)/verify.stamp $(BLOCK_DIR)/equiv.stamp
 
 $(BLOCK_DIR)/synth.inputs: FORCE
@@ -61,6 +69,27 @@ $(BLOCK_DIR)/%.stamp: $(BLOCK_DIR)/%.inputs
 	@$(call pnr_run,$(STAGE_DIR)/$*.tcl,$(BLOCK_DIR)/$*/$*.log); \
 	    test -f $(BLOCK_DIR)/$*/$*.done || { tail -30 $(BLOCK_DIR)/$*/$*.log; echo "stage $* failed"; exit 1; }
 	@if grep -E '$(PNR_UNMATCHED)' $(BLOCK_DIR)/$*/$*.log; then echo "stage $*: a constraint or command matched nothing"; exit 1; fi
+	@cp $< $@
+
+# GDS: the final DEF with the cells' and SRAMs' own layouts, streamed by KLayout through the kit's
+# layer map. Each SRAM's views come from the flow platform where it has them, else from the kit.
+PLATFORM_DIR := $(FLOW_HOME)/platforms/ihp-sg13g2
+KIT_REF      := $(PDK_ROOT)/ihp-sg13g2/libs.ref
+SRAMS        := RM_IHPSG13_1P_1024x32_c2_bm_bist RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_1P_256x64_c2_bm_bist
+sram_view     = $(firstword $(wildcard $(PLATFORM_DIR)/$(1)/$(2).$(1) $(KIT_REF)/sg13g2_sram/$(1)/$(2).$(1)))
+GDS_LEFS     := $(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef $(foreach m,$(SRAMS),$(call sram_view,lef,$(m)))
+GDS_CELLS    := $(KIT_REF)/sg13g2_stdcell/gds/sg13g2_stdcell.gds $(foreach m,$(SRAMS),$(call sram_view,gds,$(m)))
+FINAL_GDS    := $(BLOCK_DIR)/gds/$(DESIGN).gds
+
+$(BLOCK_DIR)/gds.stamp: $(BLOCK_DIR)/gds.inputs
+	@rm -rf $(BLOCK_DIR)/gds
+	@mkdir -p $(BLOCK_DIR)/gds
+	@echo "stage gds of $(DESIGN), log in $(BLOCK_DIR)/gds/gds.log"
+	@klayout -b -zz -r flow/gds_merge.py -rd def=$(BLOCK_DIR)/final/$(DESIGN).final.def -rd gds=$(FINAL_GDS) \
+	    -rd map=$(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/sg13g2.map -rd "lefs=$(GDS_LEFS)" -rd "cells=$(GDS_CELLS)" \
+	    > $(BLOCK_DIR)/gds/gds.log 2>&1 || { tail -5 $(BLOCK_DIR)/gds/gds.log; echo "stage gds failed"; exit 1; }
+	@test -s $(FINAL_GDS) || { echo "stage gds wrote no GDS"; exit 1; }
+	@touch $(BLOCK_DIR)/gds/gds.done
 	@cp $< $@
 
 # Own check of the floorplan and scan targets, with the open OpenROAD reading the DEFs
@@ -119,5 +148,10 @@ $(BLOCK_DIR)/global.inputs: $(BLOCK_DIR)/scan.stamp
 $(BLOCK_DIR)/stitch.inputs: $(BLOCK_DIR)/global.stamp
 $(BLOCK_DIR)/place.inputs: $(BLOCK_DIR)/stitch.stamp
 $(BLOCK_DIR)/report.inputs: $(BLOCK_DIR)/place.stamp
+$(BLOCK_DIR)/clock.inputs: $(BLOCK_DIR)/place.stamp
+$(BLOCK_DIR)/groute.inputs: $(BLOCK_DIR)/clock.stamp
+$(BLOCK_DIR)/droute.inputs: $(BLOCK_DIR)/groute.stamp
+$(BLOCK_DIR)/final.inputs: $(BLOCK_DIR)/droute.stamp
+$(BLOCK_DIR)/gds.inputs: $(BLOCK_DIR)/final.stamp
 $(BLOCK_DIR)/verify.inputs: $(BLOCK_DIR)/stitch.stamp
 $(BLOCK_DIR)/equiv.inputs: $(BLOCK_DIR)/stitch.stamp

@@ -96,5 +96,15 @@ set tree_max_skew 0.25
 set hold_margin 0.1
 
 # Routing
+# Signals and clocks stay on Metal1 to Metal5. The router starts at Metal2 and goes down to
+# Metal1 only for pin access. Capacity is held back most on Metal2, which the pins crowd.
 set signal_layers Metal2-Metal5
 set top_signal_layer Metal5
+set route_adjustment {Metal2 0.4 Metal3 0.3 Metal4 0.15 Metal5 0.15}
+# A few overflowing tracks over the east end of the merge macro, whose obstructions leave gaps
+# there, are left to the detailed router.
+set route_overflow_limit 100
+set antenna_cell sg13g2_antennanp
+set antenna_margin 10
+set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+set route_time_limit 3600
