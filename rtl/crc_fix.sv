@@ -10,6 +10,7 @@ module crc_fix
 (
   input  logic               clk,
   input  logic               rst_n,
+  input  logic               scan_en,
 
   // Jobs from the candidate manager
   input  logic               job_valid,
@@ -107,6 +108,7 @@ module crc_fix
   state_t state;
 
   // Job
+  logic              job_start;
   logic [SLOT_W-1:0] job_slot;
   job_kind_t         job_kind;
   logic [SNAP_W-1:0] job_last_snap;
@@ -114,6 +116,7 @@ module crc_fix
   logic              job_short;
   logic [2:0]        last_word;
 
+  assign job_start = (state == S_IDLE) && job_valid;
   assign job_short = (job_kind == JOB_SHORT);
   assign last_word = job_short ? 3'd3 : 3'd6;
 
@@ -419,43 +422,98 @@ module crc_fix
   end
 
   // Job fields
-  always_ff @(posedge clk) begin
-    if (state == S_IDLE && job_valid) begin
-      job_slot <= job.slot;
-      job_kind <= job.kind;
-      job_last_snap <= job.last_snap;
-      job_beam <= job.beam;
-    end
+  logic job_clk;
+
+  clock_gate u_job_gate (
+    .clk     (clk),
+    .enable  (job_start),
+    .scan_en (scan_en),
+    .gclk    (job_clk)
+  );
+
+  always_ff @(posedge job_clk) begin
+    job_slot <= job.slot;
+    job_kind <= job.kind;
+    job_last_snap <= job.last_snap;
+    job_beam <= job.beam;
   end
 
-  // Bits, confidences, syndrome and score as the words arrive, then the flips
-  always_ff @(posedge clk) begin
-    if (state == S_IDLE && job_valid) begin
-      hard <= '0;
+  // Syndrome and score as the words arrive
+  logic sum_clk;
+
+  clock_gate u_sum_gate (
+    .clk     (clk),
+    .enable  (job_start || word_arrives),
+    .scan_en (scan_en),
+    .gclk    (sum_clk)
+  );
+
+  always_ff @(posedge sum_clk) begin
+    if (job_start) begin
       syndrome <= '0;
       score <= '0;
-    end else if (word_arrives) begin
-      for (int j = 0; j < 8; j++) begin
-        hard[16*receive_word+j] <= cm_rdata[j];
-        confidence[16*receive_word+j] <= cm_rdata[8+3*j +: 3];
-        if (upper_half) begin
-          hard[16*receive_word+8+j] <= cm_rdata[32+j];
-          confidence[16*receive_word+8+j] <= cm_rdata[40+3*j +: 3];
-        end
-      end
+    end else begin
       if (upper_half) begin
         syndrome <= divide(syndrome, {cm_rdata[39:32], cm_rdata[7:0]}, 16);
       end else begin
         syndrome <= divide(syndrome, {8'd0, cm_rdata[7:0]}, 8);
       end
       score <= score + SCORE_W'(word_score);
-    end else if (state == S_FLIP) begin
-      for (int i = 0; i < REPLY_BITS; i++) begin
-        if (flip_first == 7'(i) || (flips == 2'd2 && flip_second == 7'(i))) begin
-          hard[i] <= !hard[i];
+    end
+  end
+
+  // Bits and confidences of each record word, then the flips
+  for (genvar w = 0; w < REPLY_BITS / 16; w++) begin : g_word
+    logic             word_load;
+    logic             hard_clk;
+    logic             confidence_clk;
+    logic [15:0]      hard_q;
+    logic [15:0][2:0] confidence_q;
+
+    assign word_load = word_arrives && receive_word == 3'(w);
+
+    clock_gate u_hard_gate (
+      .clk     (clk),
+      .enable  (job_start || word_load || state == S_FLIP),
+      .scan_en (scan_en),
+      .gclk    (hard_clk)
+    );
+
+    always_ff @(posedge hard_clk) begin
+      if (job_start) begin
+        hard_q <= '0;
+      end else if (word_load) begin
+        hard_q[7:0] <= cm_rdata[7:0];
+        if (upper_half) begin
+          hard_q[15:8] <= cm_rdata[39:32];
+        end
+      end else if (state == S_FLIP) begin
+        for (int j = 0; j < 16; j++) begin
+          if (flip_first == 7'(16*w+j) || (flips == 2'd2 && flip_second == 7'(16*w+j))) begin
+            hard_q[j] <= !hard_q[j];
+          end
         end
       end
     end
+
+    clock_gate u_confidence_gate (
+      .clk     (clk),
+      .enable  (word_load),
+      .scan_en (scan_en),
+      .gclk    (confidence_clk)
+    );
+
+    always_ff @(posedge confidence_clk) begin
+      for (int j = 0; j < 8; j++) begin
+        confidence_q[j] <= cm_rdata[8+3*j +: 3];
+        if (upper_half) begin
+          confidence_q[8+j] <= cm_rdata[40+3*j +: 3];
+        end
+      end
+    end
+
+    assign hard[16*w +: 16] = hard_q;
+    assign confidence[16*w +: 16] = confidence_q;
   end
 
   // Picks
@@ -465,21 +523,45 @@ module crc_fix
     end else if (picking) begin
       if (lowest[7]) begin
         select_start <= lowest[6:0] + 7'd1;
-        pick_index[pick_count] <= lowest[6:0];
       end else begin
         select_start <= '0;
       end
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (picking) begin
-      lookup_slot <= pick_count;
-      lookup_index <= lowest[6:0];
+  logic pick_clk;
+
+  clock_gate u_pick_gate (
+    .clk     (clk),
+    .enable  (picking),
+    .scan_en (scan_en),
+    .gclk    (pick_clk)
+  );
+
+  always_ff @(posedge pick_clk) begin
+    if (lowest[7]) begin
+      pick_index[pick_count] <= lowest[6:0];
     end
-    if (lookup_valid) begin
-      pick_syndrome[lookup_slot] <= BIT_SYNDROME[lookup_index];
+    lookup_slot <= pick_count;
+    lookup_index <= lowest[6:0];
+  end
+
+  for (genvar k = 0; k < NUM_PICKS; k++) begin : g_pick
+    logic        syndrome_clk;
+    logic [23:0] syndrome_q;
+
+    clock_gate u_syndrome_gate (
+      .clk     (clk),
+      .enable  (lookup_valid && lookup_slot == 3'(k)),
+      .scan_en (scan_en),
+      .gclk    (syndrome_clk)
+    );
+
+    always_ff @(posedge syndrome_clk) begin
+      syndrome_q <= BIT_SYNDROME[lookup_index];
     end
+
+    assign pick_syndrome[k] = syndrome_q;
   end
 
   always_ff @(posedge clk) begin

@@ -377,6 +377,7 @@ module msr_top
   crc_fix u_crc_fix (
     .clk           (core_clk),
     .rst_n         (core_rst_sync_n),
+    .scan_en       (scan_en),
     .job_valid     (job_valid),
     .job           (job),
     .job_ready     (job_ready),
