@@ -25,3 +25,6 @@ equiv_run = $(EQUIV) --config $(1)
 
 # equiv_layout: netlist, synthesis stages, work folder; passes only on a proof of equivalence
 equiv_layout = sh tools/equiv.sh $(1) $(2) $(3) $(RTL_FILES) $(THREADS)
+
+# gate_sim_run: file list, top, SDF file annotated on the top's instance dut with its early delays
+gate_sim_run = $(SIM) sim -f $(1) --top $(2) --seed 1 -sdf min:$(2).dut=$(3) --threads $(THREADS) --build-threads $(THREADS)
