@@ -11,6 +11,7 @@ module csr
 ) (
   input  logic                                clk,
   input  logic                                rst_n,
+  input  logic                                scan_en,
   input  logic                                apb_reset_n,
 
   // Crossing from the bridge
@@ -111,13 +112,20 @@ module csr
   logic [3:0]  access_strb;
   logic        access_write;
 
-  always_ff @(posedge clk) begin
-    if (start) begin
-      access_addr <= held_addr;
-      access_wdata <= held_wdata[15:0];
-      access_strb <= held_strb;
-      access_write <= held_write;
-    end
+  logic access_clk;
+
+  clock_gate u_access_gate (
+    .clk     (clk),
+    .enable  (start),
+    .scan_en (scan_en),
+    .gclk    (access_clk)
+  );
+
+  always_ff @(posedge access_clk) begin
+    access_addr <= held_addr;
+    access_wdata <= held_wdata[15:0];
+    access_strb <= held_strb;
+    access_write <= held_write;
   end
 
   // Decode
@@ -162,18 +170,33 @@ module csr
                         events.dropped_no_slot, events.detection, events.lost_snapshot, events.snapshot};
   assign counter_clear = write && access_addr == ADDR_CNT_CLEAR;
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      counter <= '0;
-    end else begin
-      for (int i = 0; i < NUM_EVENTS; i++) begin
-        if (counter_clear) begin
-          counter[i] <= '0;
-        end else if (event_pulse[i] && counter[i] != 16'hFFFF) begin
-          counter[i] <= counter[i] + 16'd1;
-        end
+  // Counter and setting gates also open in reset, so the registers clear from any power-up state of
+  // the gate's latch
+  for (genvar i = 0; i < NUM_EVENTS; i++) begin : g_counter
+    logic        count;
+    logic        counter_clk;
+    logic [15:0] count_q;
+
+    assign count = event_pulse[i] && count_q != 16'hFFFF;
+
+    clock_gate u_counter_gate (
+      .clk     (clk),
+      .enable  (!rst_n || counter_clear || count),
+      .scan_en (scan_en),
+      .gclk    (counter_clk)
+    );
+
+    always_ff @(posedge counter_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        count_q <= '0;
+      end else if (counter_clear) begin
+        count_q <= '0;
+      end else begin
+        count_q <= count_q + 16'd1;
       end
     end
+
+    assign counter[i] = count_q;
   end
 
   // Interrupt status, where a new event wins over a clear of its bit
@@ -197,13 +220,21 @@ module csr
   end
 
   // Settings
-  always_ff @(posedge clk or negedge rst_n) begin
+  logic settings_clk;
+
+  clock_gate u_settings_gate (
+    .clk     (clk),
+    .enable  (!rst_n || write),
+    .scan_en (scan_en),
+    .gclk    (settings_clk)
+  );
+
+  always_ff @(posedge settings_clk or negedge rst_n) begin
     if (!rst_n) begin
       det_enable <= 1'b0;
       irq_enable <= '0;
       deadline <= DEADLINE_W'(DEADLINE_RESET);
-      thresh <= '0;
-    end else if (write) begin
+    end else begin
       if (access_addr == ADDR_CTRL) begin
         det_enable <= access_wdata[0];
       end
@@ -213,12 +244,32 @@ module csr
       if (access_addr == ADDR_DEADLINE) begin
         deadline <= access_wdata[DEADLINE_W-1:0];
       end
-      for (int b = 0; b < NUM_BEAMS; b++) begin
-        if (is_thresh && access_addr[4:2] == 3'(b)) begin
-          thresh[b] <= access_wdata[THRESH_W-1:0];
-        end
+    end
+  end
+
+  for (genvar b = 0; b < NUM_BEAMS; b++) begin : g_thresh
+    logic                thresh_write;
+    logic                thresh_clk;
+    logic [THRESH_W-1:0] thresh_q;
+
+    assign thresh_write = write && is_thresh && access_addr[4:2] == 3'(b);
+
+    clock_gate u_thresh_gate (
+      .clk     (clk),
+      .enable  (!rst_n || thresh_write),
+      .scan_en (scan_en),
+      .gclk    (thresh_clk)
+    );
+
+    always_ff @(posedge thresh_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        thresh_q <= '0;
+      end else begin
+        thresh_q <= access_wdata[THRESH_W-1:0];
       end
     end
+
+    assign thresh[b] = thresh_q;
   end
 
   // Read data
@@ -297,11 +348,18 @@ module csr
   end
 
   // Read data and error have no reset, so a core reset never changes what the bridge may be sampling
-  always_ff @(posedge clk) begin
-    if (state == C_EXECUTE) begin
-      rdata <= (access_write || error) ? 32'd0 : read_value;
-      err <= error;
-    end
+  logic result_clk;
+
+  clock_gate u_result_gate (
+    .clk     (clk),
+    .enable  (state == C_EXECUTE),
+    .scan_en (scan_en),
+    .gclk    (result_clk)
+  );
+
+  always_ff @(posedge result_clk) begin
+    rdata <= (access_write || error) ? 32'd0 : read_value;
+    err <= error;
   end
 
 endmodule

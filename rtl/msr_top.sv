@@ -562,6 +562,7 @@ module msr_top
   ) u_csr (
     .clk            (core_clk),
     .rst_n          (core_rst_sync_n),
+    .scan_en        (scan_en),
     .apb_reset_n    (apb_reset_core_n),
     .req            (apb_req),
     .ack            (core_ack),
