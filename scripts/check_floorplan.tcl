@@ -203,13 +203,13 @@ set box [$clock_pin getBBox]
 set reach [um [expr {hypot([$die xMax] - ([$box xMin] + [$box xMax]) / 2.0, [$die yMax] - ([$box yMin] + [$box yMax]) / 2.0)}]]
 check {$reach <= $clock_pin_reach} "core_clk is $reach um from the north-east corner"
 
-# Scan chains, traced through buffers from each scan_in port
+# Scan chains, traced from each scan_in port through buffers and the delay cells of hold repair
 proc loads_through_buffers {net} {
     set found {}
     foreach iterm [$net getITerms] {
         if {![$iterm isInputSignal]} continue
         set master [[$iterm getInst] getMaster]
-        if {[regexp {^sg13g2_(buf|inv)_} [$master getName]]} {
+        if {[regexp {^sg13g2_(buf|inv|dlygate4sd[0-9])_} [$master getName]]} {
             foreach output [[$iterm getInst] getITerms] {
                 if {[$output isOutputSignal] && [$output getNet] ne "NULL"} { lappend found {*}[loads_through_buffers [$output getNet]] }
             }
