@@ -32,3 +32,105 @@ ci-early: layout-ci
 	signoff run $(SIGNOFF_CONFIG) --early $(BLOCK_DIR)/stitch/$(DESIGN).stitch.def -j $(SIGNOFF_CORES) --out build/signoff/ci-early
 
 ci-floorplan: check-floorplan check-floorplan-test
+
+# Own checks of the routed layout, each with a run on a spoiled input that it must fail
+CHECKS      := $(BLOCK_DIR)/checks
+FINAL       := $(BLOCK_DIR)/final/$(DESIGN).final
+run_openroad = $(1) $(OPENROAD) -exit -no_init $(2) > $(3) 2>&1
+
+.PHONY: clock-report clock-report-test gated-share gated-share-test scan-shift scan-shift-test \
+	floorplan-final check-targets check-targets-test layout-checks signoff
+
+clock-report: $(BLOCK_DIR)/final.stamp
+	@mkdir -p $(CHECKS)
+	@$(call run_openroad,DEF=$(FINAL).def SPEF=$(FINAL).spef OUT=$(CHECKS)/clock.txt,scripts/clock_report.tcl,$(CHECKS)/clock.log); \
+	    status=$$?; grep -E '^(slow|typical|fast|FAIL|clock_report)' $(CHECKS)/clock.log; exit $$status
+
+# One register taken off its leaf and hung on the port: the skew check must fail
+clock-report-test: $(BLOCK_DIR)/final.stamp
+	@mkdir -p $(CHECKS)
+	@python3 scripts/spoil_layout.py detach-clock $(FINAL).def $(CHECKS)/detached.def
+	@if $(call run_openroad,DEF=$(CHECKS)/detached.def OUT=$(CHECKS)/clock_detached.txt,scripts/clock_report.tcl,$(CHECKS)/clock_detached.log); \
+	    then echo "clock_report passed a register off the tree"; exit 1; fi
+	@grep -q '^FAIL slow: skew' $(CHECKS)/clock_detached.txt || { echo "clock_report failed for another reason"; exit 1; }
+	@grep '^FAIL' $(CHECKS)/clock_detached.txt
+	@echo "clock_report fails on a register off the tree, as it must"
+
+gated-share: $(BLOCK_DIR)/final.stamp
+	@mkdir -p $(CHECKS)
+	@$(call run_openroad,DEF=$(FINAL).def OUT=$(CHECKS)/gated.txt,scripts/gated_share.tcl,$(CHECKS)/gated.log); \
+	    status=$$?; grep -E '^(flops|FAIL|gated_share)' $(CHECKS)/gated.log; exit $$status
+
+# Every clock gate bypassed: the share must fall below the target
+gated-share-test: $(BLOCK_DIR)/final.stamp
+	@mkdir -p $(CHECKS)
+	@python3 scripts/spoil_layout.py bypass-gates $(FINAL).def $(CHECKS)/bypassed.def
+	@if $(call run_openroad,DEF=$(CHECKS)/bypassed.def OUT=$(CHECKS)/gated_bypassed.txt,scripts/gated_share.tcl,$(CHECKS)/gated_bypassed.log); \
+	    then echo "gated_share passed a layout without clock gates"; exit 1; fi
+	@grep -q '^FAIL .* behind a clock gate' $(CHECKS)/gated_bypassed.txt || { echo "gated_share failed for another reason"; exit 1; }
+	@grep '^FAIL' $(CHECKS)/gated_bypassed.txt
+	@echo "gated_share fails on a layout without clock gates, as it must"
+
+# Scan shift at 25 MHz through all eight chains of the final netlist, with the fast corner's
+# extracted delays; every scan flop must be in a chain of the length that stitching wrote
+SCAN_SIM := $(CHECKS)/scan_shift
+SRAM_MODELS := $(KIT_REF)/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
+	$(foreach m,$(SRAMS),$(KIT_REF)/sg13g2_sram/verilog/$(m).v)
+scan_files = { echo $(KIT_REF)/sg13g2_stdcell/verilog/sg13g2_udp.v; echo $(KIT_REF)/sg13g2_stdcell/verilog/sg13g2_stdcell.v; \
+	for model in $(SRAM_MODELS); do echo $$model; done; echo $(1); echo scripts/scan_shift_tb.sv; \
+	awk '{ printf "+length%d=%d\n", NR - 1, NF }' $(BLOCK_DIR)/stitch/chains.txt; } > $(2)
+
+scan-shift: $(BLOCK_DIR)/final.stamp
+	@mkdir -p $(SCAN_SIM)
+	@flops=$$(grep -c '^ *sg13g2_sdfrbpq_1 ' $(FINAL).v); chained=$$(wc -w < $(BLOCK_DIR)/stitch/chains.txt); \
+	    test "$$flops" -eq "$$chained" || { echo "FAIL $$flops scan flops in the netlist, $$chained in the chains"; exit 1; }
+	@$(call scan_files,$(FINAL).v,$(SCAN_SIM)/files.f)
+	@$(call gate_sim_run,$(SCAN_SIM)/files.f,scan_shift_tb,$(FINAL).sdf) > $(SCAN_SIM)/run.log 2>&1; \
+	    grep -E '^SCAN|tchk' $(SCAN_SIM)/run.log; grep -q '^SCAN PASS' $(SCAN_SIM)/run.log
+
+# One scan data pin tied low: its chain must fail
+scan-shift-test: $(BLOCK_DIR)/final.stamp
+	@mkdir -p $(SCAN_SIM)
+	@sed "0,/\.SCD([^)]*)/s//.SCD(1'b0)/" $(FINAL).v > $(SCAN_SIM)/broken.v
+	@! cmp -s $(SCAN_SIM)/broken.v $(FINAL).v || { echo "no scan data pin was tied"; exit 1; }
+	@$(call scan_files,$(SCAN_SIM)/broken.v,$(SCAN_SIM)/broken.f)
+	@if $(call gate_sim_run,$(SCAN_SIM)/broken.f,scan_shift_tb,$(FINAL).sdf) > $(SCAN_SIM)/broken.log 2>&1; \
+	    then echo "the scan shift passed a broken chain"; exit 1; fi
+	@grep -q '^SCAN FAIL chain' $(SCAN_SIM)/broken.log || { echo "the scan shift failed for another reason"; exit 1; }
+	@grep -m 4 '^SCAN' $(SCAN_SIM)/broken.log
+	@echo "the scan shift fails on a broken chain, as it must"
+
+floorplan-final: $(BLOCK_DIR)/final.stamp
+	@mkdir -p $(CHECKS)
+	@$(call check_floorplan,$(FINAL).def,$(CHECKS)/floorplan.log); status=$$?; \
+	    grep -E '^(FAIL|chains|starting|check_floorplan)' $(CHECKS)/floorplan.log; exit $$status
+
+# The specification's targets that sign-off does not measure, from the reports above
+check-targets:
+	@python3 scripts/check_targets.py $(CHECKS)
+
+# Without its reports, and with a clock report that misses the skew, the summary must fail
+check-targets-test:
+	@mkdir -p $(CHECKS)/spoiled
+	@if python3 scripts/check_targets.py $(CHECKS)/spoiled > $(CHECKS)/spoiled/empty.log; then echo "check_targets passed without reports"; exit 1; fi
+	@cp $(CHECKS)/floorplan.log $(CHECKS)/gated.txt $(CHECKS)/spoiled/
+	@sed -E 's/^(slow .*skew )[0-9.]+/\10.750/' $(CHECKS)/clock.txt > $(CHECKS)/spoiled/clock.txt
+	@if python3 scripts/check_targets.py $(CHECKS)/spoiled > $(CHECKS)/spoiled/skew.log; then echo "check_targets passed a skew of 0.75 ns"; exit 1; fi
+	@grep -q 'skew, slow .* 0.750 *FAIL' $(CHECKS)/spoiled/skew.log || { echo "check_targets failed for another reason"; exit 1; }
+	@echo "check_targets fails without reports and on a skew of 0.75 ns, as it must"
+
+layout-checks: clock-report gated-share scan-shift floorplan-final
+	@$(MAKE) --no-print-directory check-targets
+
+# Sign-off of the whole block from a clean checkout: the flow to GDS, the feed points of the
+# supply, the sign-off command and our own checks. Every part runs, and any failure fails the target.
+SIGNOFF_OUT ?= build/signoff/full
+signoff: $(BLOCK_DIR)/gds.stamp
+	@python3 scripts/power_sources.py $(FINAL).def signoff/$(DESIGN).power.toml
+	@failed=0; \
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT) -D block=$(BLOCK_DIR) > $(SIGNOFF_OUT).log 2>&1 \
+	    || failed=$$((failed + 1)); tail -n 1 $(SIGNOFF_OUT).log; \
+	for check in clock-report gated-share scan-shift floorplan-final check-targets; do \
+	    $(MAKE) --no-print-directory $$check || failed=$$((failed + 1)); \
+	done; \
+	echo "signoff: $$failed of 6 parts failed"; test $$failed -eq 0
