@@ -1,0 +1,16 @@
+# Hooks of the layout scripts for what laypnr offers beyond OpenROAD's commands and options
+
+# Nets that must stay within a range of routing layers, such as the clock trunk
+proc keep_to_layers {nets layers} {
+    set_net_routing -layers $layers [get_nets $nets]
+}
+
+# Options of the tree builder: a bound on skew, which laypnr would otherwise spend on timing
+proc tree_options {max_skew} {
+    list -max_skew $max_skew
+}
+
+# Options of the detailed router: a limit on its time, after which it stops with what is left
+proc route_options {seconds} {
+    list -droute_time_limit $seconds
+}
