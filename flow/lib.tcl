@@ -1,5 +1,8 @@
 # Procs shared by the stage scripts
 
+# What the place and route tool adds to OpenROAD's commands
+source tools/layout_hooks.tcl
+
 proc read_timing_views {} {
     read_liberty $::cell_lib
     foreach lib $::macro_libs { read_liberty $lib }

@@ -67,10 +67,8 @@ for {set index 0} {$index < $stages} {incr index} {
     if {$name ne "clock_tap"} { lappend trunk_nets $name }
 }
 foreach iterm $loads { $iterm connect $driven }
-foreach net $trunk_nets {
-    set_net_routing -layers $trunk_layers [get_nets $net]
-    assign_ndr -ndr clock_trunk -net $net
-}
+keep_to_layers $trunk_nets $trunk_layers
+foreach net $trunk_nets { assign_ndr -ndr clock_trunk -net $net }
 puts [format "clock: trunk of %d buffers over %.0f um" $stages $length]
 
 # scan_en
@@ -113,7 +111,7 @@ set_dont_touch [get_cells $trunk_buffers]
 set_dont_touch [get_nets $trunk_nets]
 create_clock -name core_clk -period 10.0 [get_pins [lindex $trunk_buffers end]/X]
 estimate_parasitics -placement
-clock_tree_synthesis -sink_clustering_size $tree_fanout -max_skew $tree_max_skew
+clock_tree_synthesis -sink_clustering_size $tree_fanout {*}[tree_options $tree_max_skew]
 detailed_placement
 
 # Repair against the built tree

@@ -12,8 +12,7 @@ set out $block_dir/droute
 
 # The router stops at its time limit with the violations it has left, so a run that does not
 # converge ends here and its markers can be read.
-detailed_route -output_drc $out/violations.rpt -droute_time_limit $route_time_limit -verbose 1
-detailed_route -check_only -output_drc $out/violations.rpt
+detailed_route -output_drc $out/violations.rpt -verbose 1 {*}[route_options $route_time_limit]
 set file [open $out/violations.rpt]
 set violations [regexp -all {violation type} [read $file]]
 close $file

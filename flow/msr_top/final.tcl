@@ -24,9 +24,6 @@ write_verilog -remove_cells $fill_cells [stage_file final v]
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 write_spef [stage_file final spef]
 read_spef [stage_file final spef]
-# Every arc gets a delay in the SDF, also those that case analysis or a constant leaves out, so
-# the scan shift simulation has them
-write_sdf -scene fast -compute_unused_arcs [stage_file final sdf]
 report_checks -path_delay max -group_path_count 10 -format end -scene slow > $out/setup_endpoints.txt
 report_checks -path_delay max -fields {fanout capacitance slew} -digits 3 -scene slow > $out/setup_paths.txt
 report_checks -path_delay min -group_path_count 10 -format end -scene fast > $out/hold_endpoints.txt
@@ -47,4 +44,10 @@ set summary [format "setup slack %.3f ns\ntotal negative slack %.3f ns\nhold sla
     [figure {report_worst_slack -max}] [figure {report_tns -max}] [figure {report_worst_slack -min}] $area]
 write_report $out/summary.txt $summary
 puts $summary
+
+# Delays for the scan shift simulation, at the fast corner where hold binds. The shift
+# constraints go last, so that the arcs of the scan path are the live ones in the file.
+set ::clock_tree_built 1
+read_constraints shift
+write_sdf -scene fast [stage_file final sdf]
 close [open $out/final.done w]

@@ -28,7 +28,7 @@ if {$overflow > $route_overflow_limit} { error "global route ends with an overfl
 repair_antennas $antenna_cell -ratio_margin $antenna_margin
 estimate_parasitics -global_routing
 global_route -start_incremental
-repair_design
+repair_design -cap_margin $route_repair_margin -slew_margin $route_repair_margin
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement

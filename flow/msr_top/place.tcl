@@ -8,8 +8,10 @@ read_constraints func
 set_wire_parasitics
 set_dont_use $flow_dont_use
 
-# New scan cells first go into the rows, then electrical and setup repair on placement wires
+# New scan cells first go into the rows, then every switching port gets a buffer of its own, then
+# electrical and setup repair on placement wires
 detailed_placement
+buffer_ports
 estimate_parasitics -placement
 repair_design
 repair_timing -setup -setup_margin $setup_margin

@@ -104,6 +104,9 @@ set route_adjustment {Metal2 0.4 Metal3 0.3 Metal4 0.15 Metal5 0.15}
 # A few overflowing tracks over the east end of the merge macro, whose obstructions leave gaps
 # there, are left to the detailed router.
 set route_overflow_limit 100
+# Repair on the global routes keeps this share (%) of each slew and load limit in hand, since
+# extraction reads some nets heavier than the route estimate
+set route_repair_margin 15
 set antenna_cell sg13g2_antennanp
 set antenna_margin 10
 set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
