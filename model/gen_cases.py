@@ -975,44 +975,69 @@ def case_collide(s):
 
 # Lines of the stall case during which the testbench holds the reply stream, as fractions of the case
 STALL_WINDOWS = ((1 / 10, 2 / 5), (3 / 5, 9 / 10))
-STALL_ROUNDS = 11
+STALL_LINES = 6400
+STALL_ROUND = 560
 STALL_PAIRS = ((0, 1), (2, 3), (4, 5))
 
 
 def case_stall(s):
-    s.apb(None, setup_accesses(STANDARD_WEIGHTS))
+    """Replies pile up behind the held stream, twice.
 
-    # The model sends replies at their deadline and knows nothing of the hold, so no two replies share a
+    In the first hold, twelve replies seen in two beams wait, and the second copy of each wins its merge.
+    In the second, under the separated weights, 24 replies of one copy each fill the pending list, so that
+    crc_fix and the job queue stop behind it and every slot up to the 24th is busy. One copy each keeps the
+    outcome free of the order in which the merge takes copies once the list is full.
+    """
+    s.apb(None, setup_accesses(STANDARD_WEIGHTS))
+    first_hold, second_hold = ((int(STALL_LINES * low), int(STALL_LINES * high)) for low, high in STALL_WINDOWS)
+
+    # The model sends replies at their deadline and knows nothing of the holds, so no two replies share a
     # pair of merge entries, where a held one could push a later one out of the table
     pairs = set()
-    for round_number in range(STALL_ROUNDS):
-        start = 100.0 + 560.0 * round_number
+
+    def fresh_reply():
+        while True:
+            address = s.address()
+            reply = s.reply("DF11", address)
+            pair = model.merge_index(address, model.content_hash(*reply)) >> 1
+            if pair not in pairs:
+                pairs.add(pair)
+                return reply
+
+    # Rounds of three two-beam replies that end in the first hold
+    start = 100.0
+    while start + 512 < first_hold[1]:
         for position, beams in enumerate(STALL_PAIRS):
-            while True:
-                address = s.address()
-                reply = s.reply("DF11", address)
-                pair = model.merge_index(address, model.content_hash(*reply)) >> 1
-                if pair not in pairs:
-                    break
-            pairs.add(pair)
-            s.add(reply, start + 4.0 * position, beams,
-                  label=f"round {round_number}, beams {beams[0]} and {beams[1]}")
+            s.add(fresh_reply(), start + 4.0 * position, beams,
+                  label=f"two copies at {start:.0f}, beams {beams[0]} and {beams[1]}")
             # A weak reply across the lower beam makes that copy the weaker, so the second copy wins
             s.add(s.reply("DF11"), start + 4.0 * position + 20.0, (), direction=BEAM_DIRECTIONS[beams[0]],
                   target=s.rng.uniform(*WEAK_LEVELS), intent=None, label=f"weak reply in beam {beams[0]}")
-    s.air_count = int(100 + 560 * (STALL_ROUNDS - 1) + 512 + 40 + TAIL)
+        start += STALL_ROUND
+
+    # Rounds of six one-copy replies that end in the second hold
+    commit = first_hold[1] + 140
+    s.apb(commit, weight_writes(SEPARATED_WEIGHTS) + [(model.OP_WRITE, model.REG_COMMIT, 1),
+                                                      (model.OP_READ_COMPARE, model.REG_STATUS, 0)])
+    start = second_hold[0] - 500.0
+    while start + 512 < second_hold[1]:
+        for beam in range(NUM_BEAMS):
+            s.add(fresh_reply(), start + 4.0 * beam, (beam,), direction=SEPARATED_DIRECTIONS[beam],
+                  weights=SEPARATED_WEIGHTS, label=f"one copy at {start:.0f}, beam {beam}")
+        start += STALL_ROUND
+    s.air_count = STALL_LINES
 
     def held_replies(expected):
         ends = [reply.last_line for reply, optional in expected.replies if not optional]
-        counts = [sum(1 for end in ends if len(s.lines) * low - 80 <= end < len(s.lines) * high)
-                  for low, high in STALL_WINDOWS]
-        return all(9 <= count <= model.PENDING_ENTRIES - 2 for count in counts)
+        counts = [sum(1 for end in ends if low - 70 <= end < high) for low, high in (first_hold, second_hold)]
+        return 9 <= counts[0] <= model.PENDING_ENTRIES - 2 and counts[1] >= model.PENDING_ENTRIES + 4
 
     def winners(expected):
         return sum(1 for text in expected.results[0].trace if "replaces the copy of beam" in text) >= 6
 
-    s.checks.append(("at least nine and at most 14 replies wait for each hold of the stream", held_replies))
+    s.checks.append(("9 to 14 replies wait for the first hold and more than 20 for the second", held_replies))
     s.checks.append(("the second copy wins at least six merges", winners))
+    s.checks.append(("the case has the length that the holds are placed for", lambda expected: len(s.lines) == STALL_LINES))
 
 
 ENTRY_PHASES = 8
@@ -1022,7 +1047,7 @@ FILLER_SPACING = 40.0
 ENTRY_KINDS = (
     (("DF11", "DF11", (), ()), ("DF17", "DF17", (), ())),
     (("DF11 with a weak bit 0", "DF11", (), (0,)), ("DF17 with an error in bit 0", "DF17", (0,), ())),
-    (("DF5", "DF5", (), ()), ("DF20", "DF20", (), ())),
+    (("DF5 with a weak bit 0", "DF5", (), (0,)), ("DF20", "DF20", (), ())),
 )
 
 
@@ -1178,9 +1203,10 @@ CASE_PURPOSES = {
                "reply's in one bit each, a reply seen from two directions three samples apart with a zero "
                "deadline (one copy late), and a reply pending while the sample stream stops for 3000 "
                "cycles.",
-    "stall": "Eleven rounds of three replies, each seen in two beams with a weak reply across the lower one, "
-             "so that the second copy wins the merge. The testbench holds the reply stream twice, so that "
-             "twelve replies wait together each time and the lowest slots all stay busy.",
+    "stall": "The reply stream is held twice. In the first hold twelve replies seen in two beams wait, each "
+             "with a weak reply across the lower beam so that the second copy wins the merge. In the second, "
+             "under the separated weights, 24 replies of one copy each fill the pending list and stop crc_fix "
+             "behind it, so that every slot up to the 24th is busy.",
     "entries": "Eight phases in which fillers (a preamble and a confident bit 0) hold the lowest entries of every "
                "slicer, so that a reply in each beam of the slicer takes the next two. Every entry of every slicer "
                "takes a short and a long reply, among them a DF11 with a weak bit 0 and a DF17 with an error in "
