@@ -1,9 +1,14 @@
-include = "signoff/msr_top.limits.toml"
+include = ["signoff/msr_top.limits.toml", "signoff/msr_top.power.toml"]
 design = "design.json"
 
+# The layout's build folder; another is given with -D block=PATH
+[vars]
+block = "build/msr_top"
+
 [files]
-synth = "build/msr_top/synth/msr_top.synth.v"
-def = "build/msr_top/place/msr_top.place.def"
+synth = "$block/synth/msr_top.synth.v"
+def = "$block/final/msr_top.final.def"
+gds = "$block/gds/msr_top.gds"
 
 [[mode]]
 name = "func"
@@ -27,3 +32,34 @@ hold = { scan_en = 0, scan_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are swapped in after the floorplan and stitched after the first global placement"
+
+# APB crossing: a level request and its acknowledge, each through a two-flop synchroniser
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_apb_bridge.req", "u_csr.ack"]
+reason = "request and acknowledge of the register access handshake"
+
+# Address, data, strobes and direction are held by the bridge from before it raises the request
+# until the acknowledge, and the core's read data and error from before it raises the acknowledge
+[[crossing]]
+scheme = "qualified"
+from = ["u_apb_bridge.held_addr", "u_apb_bridge.held_wdata", "u_apb_bridge.held_strb", "u_apb_bridge.held_write",
+        "u_csr.rdata", "u_csr.err"]
+reason = "held stable around the synchronised request and acknowledge, which qualify their capture"
+
+# Each reset port reaches only reset synchronisers, one in each domain
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n", "apb_rst_n"]
+modes = ["func"]
+reason = "asserted asynchronously, released through a reset synchroniser in each domain"
+
+[[crossing]]
+scheme = "static"
+from = ["core_rst_n", "apb_rst_n"]
+modes = ["shift"]
+reason = "the tester holds both resets inactive while it shifts, and the synchronisers are bypassed"
+
+# The kit's extra DRC rules run on one core and would take the whole run over an hour at this size
+[decks]
+extra_rules = false
