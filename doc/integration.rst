@@ -17,7 +17,17 @@ on the south edge, and ``core_clk``, ``core_rst_n`` and the other scan pins are 
 Signals are routed on Metal1 to Metal5 inside the block. The block grid uses Metal5 and TopMetal1, and its
 power pins are the TopMetal1 straps. TopMetal2 is free for the payload top, which is expected to cross the
 TopMetal1 straps with its own TopMetal2 straps and drop vias at each crossing. Sign-off feeds the grid at
-those crossings, assuming the pitch given in the specification's power section.
+those crossings, at the pitch assumed under Power below.
+
+Power
+=====
+
+The block's supply pins are its TopMetal1 straps, 4 um wide and 75.6 um apart for each net, VDD and VSS
+alternating. The top's TopMetal2 grid is not drawn yet, so we assume horizontal TopMetal2 straps, VDD and
+VSS alternating, each net every 100 um (a strap every 50 um), the first VDD strap 25 um above the core's
+lower edge, with a via stack at every crossing of like nets. That gives about 540 feed points on each net,
+and sign-off takes the block's static drop from them. A top grid with a wider pitch or without a via at
+every crossing must be checked again, because the block's drop adds to the top's own within the 3% budget.
 
 Clocks and resets
 =================
