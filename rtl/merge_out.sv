@@ -439,17 +439,14 @@ module merge_out
     end
   end
 
-  // Pending places, with gates for the entry fields, the copy fields and the age
+  // Pending places, one gate each
   for (genvar p = 0; p < PENDING_ENTRIES; p++) begin : g_place
     logic                place_insert;
     logic                place_replace;
-    logic                entry_clk;
-    logic                copy_clk;
-    logic                age_clk;
+    logic                place_clk;
     logic                has_entry_q;
     logic [MERGE_AW-1:0] entry_q;
     logic [LAST_W-1:0]   last_q;
-    logic [AGE_W-1:0]    age_q;
     logic [SLOT_W-1:0]   slot_q;
     logic                long_q;
     logic [23:0]         address_q;
@@ -460,27 +457,19 @@ module merge_out
     assign place_insert = insert && free_place == PLACE_W'(p);
     assign place_replace = apply_free && action == A_MERGE && owner_q[p] && copy_wins_q;
 
-    clock_gate u_entry_gate (
-      .clk     (clk),
-      .enable  (place_insert),
-      .scan_en (scan_en),
-      .gclk    (entry_clk)
-    );
-
-    always_ff @(posedge entry_clk) begin
-      has_entry_q <= (action == A_ENTRY);
-      entry_q <= action_index;
-      last_q <= reply.last_snap[LAST_W-1:0];
-    end
-
-    clock_gate u_copy_gate (
+    clock_gate u_place_gate (
       .clk     (clk),
       .enable  (place_insert || place_replace),
       .scan_en (scan_en),
-      .gclk    (copy_clk)
+      .gclk    (place_clk)
     );
 
-    always_ff @(posedge copy_clk) begin
+    always_ff @(posedge place_clk) begin
+      if (place_insert) begin
+        has_entry_q <= (action == A_ENTRY);
+        entry_q <= action_index;
+        last_q <= reply.last_snap[LAST_W-1:0];
+      end
       slot_q <= reply.slot;
       long_q <= reply.long_reply;
       address_q <= reply.address;
@@ -489,31 +478,27 @@ module merge_out
       beam_q <= reply.beam;
     end
 
-    clock_gate u_age_gate (
-      .clk     (clk),
-      .enable  (place_insert || !age_q[AGE_W-1]),
-      .scan_en (scan_en),
-      .gclk    (age_clk)
-    );
-
-    always_ff @(posedge age_clk) begin
-      if (place_insert) begin
-        age_q <= '0;
-      end else begin
-        age_q <= age_q + 1'b1;
-      end
-    end
-
     assign pend_has_entry[p] = has_entry_q;
     assign pend_entry[p] = entry_q;
     assign pend_last[p] = last_q;
-    assign pend_age[p] = age_q;
     assign pend_slot[p] = slot_q;
     assign pend_long[p] = long_q;
     assign pend_address[p] = address_q;
     assign pend_score[p] = score_q;
     assign pend_flips[p] = flips_q;
     assign pend_beam[p] = beam_q;
+  end
+
+  // Age of each pending reply, saturating
+  always_ff @(posedge clk) begin
+    for (int p = 0; p < PENDING_ENTRIES; p++) begin
+      if (!pend_age[p][AGE_W-1]) begin
+        pend_age[p] <= pend_age[p] + 1'b1;
+      end
+      if (insert && free_place == PLACE_W'(p)) begin
+        pend_age[p] <= '0;
+      end
+    end
   end
 
   // Sender: each beat is filled from the record in a staging register, then put on the stream
