@@ -247,29 +247,28 @@ module csr
     end
   end
 
-  for (genvar b = 0; b < NUM_BEAMS; b++) begin : g_thresh
-    logic                thresh_write;
-    logic                thresh_clk;
-    logic [THRESH_W-1:0] thresh_q;
+  logic thresh_write;
+  logic thresh_clk;
 
-    assign thresh_write = write && is_thresh && access_addr[4:2] == 3'(b);
+  assign thresh_write = write && is_thresh;
 
-    clock_gate u_thresh_gate (
-      .clk     (clk),
-      .enable  (!rst_n || thresh_write),
-      .scan_en (scan_en),
-      .gclk    (thresh_clk)
-    );
+  clock_gate u_thresh_gate (
+    .clk     (clk),
+    .enable  (!rst_n || thresh_write),
+    .scan_en (scan_en),
+    .gclk    (thresh_clk)
+  );
 
-    always_ff @(posedge thresh_clk or negedge rst_n) begin
-      if (!rst_n) begin
-        thresh_q <= '0;
-      end else begin
-        thresh_q <= access_wdata[THRESH_W-1:0];
+  always_ff @(posedge thresh_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      thresh <= '0;
+    end else begin
+      for (int b = 0; b < NUM_BEAMS; b++) begin
+        if (access_addr[4:2] == 3'(b)) begin
+          thresh[b] <= access_wdata[THRESH_W-1:0];
+        end
       end
     end
-
-    assign thresh[b] = thresh_q;
   end
 
   // Read data
