@@ -12,7 +12,7 @@ picture: $(BLOCK_DIR)/report.stamp
 	    QT_QPA_PLATFORM=offscreen openroad -no_init -exit scripts/layout_picture.tcl > $(BLOCK_DIR)/picture.log 2>&1
 	cp $(BLOCK_DIR)/layout.png doc/images/layout.png
 
-# Continuous integration: the model's self-tests, the bench with mutants, the layout through
+# Continuous integration: the model's self-tests, the bench with coverage and mutants, the layout through
 # global placement with its equivalence proof, the early constraint check and the floorplan check
 SIGNOFF_CONFIG := signoff/$(DESIGN).toml
 SIGNOFF_CORES ?= 8
@@ -26,7 +26,7 @@ ci-model:
 	python3 model/test_model.py
 
 ci-function:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants -j $(SIGNOFF_CORES) --out build/signoff/ci-function
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j $(SIGNOFF_CORES) --out build/signoff/ci-function
 
 ci-early: layout-ci
 	signoff run $(SIGNOFF_CONFIG) --early $(BLOCK_DIR)/stitch/$(DESIGN).stitch.def -j $(SIGNOFF_CORES) --out build/signoff/ci-early
