@@ -125,10 +125,12 @@ layout-checks: clock-report gated-share scan-shift floorplan-final
 # Sign-off of the whole block from a clean checkout: the flow to GDS, the feed points of the
 # supply, the sign-off command and our own checks. Every part runs, and any failure fails the target.
 SIGNOFF_OUT ?= build/signoff/full
+SIGNOFF_FLAGS ?=
 signoff: $(BLOCK_DIR)/gds.stamp
 	@python3 scripts/power_sources.py $(FINAL).def signoff/$(DESIGN).power.toml
 	@failed=0; \
-	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT) -D block=$(BLOCK_DIR) > $(SIGNOFF_OUT).log 2>&1 \
+	mkdir -p $(dir $(SIGNOFF_OUT)); \
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT) -D block=$(BLOCK_DIR) $(SIGNOFF_FLAGS) > $(SIGNOFF_OUT).log 2>&1 \
 	    || failed=$$((failed + 1)); tail -n 1 $(SIGNOFF_OUT).log; \
 	for check in clock-report gated-share scan-shift floorplan-final check-targets; do \
 	    $(MAKE) --no-print-directory $$check || failed=$$((failed + 1)); \
