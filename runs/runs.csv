@@ -10,3 +10,7 @@ early-signoff-views,2026-12-20,4b6f0b2,place,,,,,,,
 layout-equivalence,2026-12-20,35e2975,stitch,,,,,,,
 num-beams-6,2026-12-20,8017970,synth,,,,,,2363270,91880
 num-beams-5,2026-12-20,8017970,synth,,,,,,2282732,87141
+power-grid-rail-vias,2026-12-20,1052df6,groute,,,,41180,,,
+placement-without-regions,2026-12-20,165734d,droute,1.711,0.000,,1,0,,69612
+clock-tree-trunk,2026-12-20,c2b11f6,clock,1.788,0.000,0.100,,,,
+full-signoff-1,2026-12-20,f30b6b2,signoff,1.828,0.000,0.018,72,0,1482231,74973
