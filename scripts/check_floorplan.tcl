@@ -219,6 +219,16 @@ proc loads_through_buffers {net} {
     }
     return $found
 }
+proc ports_through_buffers {net} {
+    set found [$net getBTerms]
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal] || ![regexp {^sg13g2_(buf|dlygate4sd[0-9])_} [[[$iterm getInst] getMaster] getName]]} continue
+        foreach output [[$iterm getInst] getITerms] {
+            if {[$output isOutputSignal] && [$output getNet] ne "NULL"} { lappend found {*}[ports_through_buffers [$output getNet]] }
+        }
+    }
+    return $found
+}
 proc clock_port {flop} {
     set net [[$flop findITerm CLK] getNet]
     for {set depth 0} {$depth < 64 && $net ne "NULL"} {incr depth} {
@@ -261,7 +271,7 @@ for {set chain 0} {$chain < 8} {incr chain} {
     if {![llength $flops]} continue
     check {$ending ne ""} "chain $chain does not end in a gate"
     if {$ending ne ""} {
-        set out_ports [[[$ending findITerm X] getNet] getBTerms]
+        set out_ports [ports_through_buffers [[$ending findITerm X] getNet]]
         set mode_net [[$ending findITerm B] getNet]
         check {[llength $out_ports] == 1 && [name [lindex $out_ports 0]] eq "scan_out\[$chain\]"} "chain $chain does not reach scan_out\[$chain\]"
         set mode_ports {}

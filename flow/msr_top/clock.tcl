@@ -111,7 +111,8 @@ set_dont_touch [get_cells $trunk_buffers]
 set_dont_touch [get_nets $trunk_nets]
 create_clock -name core_clk -period 10.0 [get_pins [lindex $trunk_buffers end]/X]
 estimate_parasitics -placement
-clock_tree_synthesis -sink_clustering_size $tree_fanout {*}[tree_options $tree_max_skew]
+clock_tree_synthesis -sink_clustering_size $tree_fanout -sink_clustering_max_diameter $tree_cluster_span \
+    {*}[tree_options $tree_max_skew]
 detailed_placement
 
 # Repair against the built tree
@@ -122,6 +123,7 @@ estimate_parasitics -placement
 repair_design
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
+repair_design
 detailed_placement
 check_placement
 report_worst_slack -max -digits 3

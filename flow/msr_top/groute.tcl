@@ -33,6 +33,14 @@ repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 global_route -end_incremental -congestion_report_file $out/congestion_repaired.rpt
+
+# A net that runs from below the merge macro to above it goes round the macro's west end, a detour
+# that only the routes show, so slew and load are repaired once more on the new routes.
+estimate_parasitics -global_routing
+global_route -start_incremental
+repair_design -cap_margin $route_repair_margin -slew_margin $route_repair_margin
+detailed_placement
+global_route -end_incremental -congestion_report_file $out/congestion_repaired.rpt
 check_placement
 check_antennas
 

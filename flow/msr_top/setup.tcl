@@ -92,6 +92,9 @@ set trunk_step 600.0
 set trunk_layers Metal4-Metal5
 set tree_fanout 8
 set tree_max_skew 0.25
+# A leaf cluster spans at most this many um. Wider, one took in registers on both sides of the
+# merge macro, and its net went round the macro with a slew of 318 ps at the typical corner.
+set tree_cluster_span 100.0
 # Hold is repaired to this margin at the fast corner, as paths into the SRAMs needed
 set hold_margin 0.1
 
