@@ -975,20 +975,23 @@ def case_collide(s):
 
 # Lines of the stall case during which the testbench holds the reply stream, as fractions of the case
 STALL_WINDOWS = ((1 / 10, 2 / 5), (3 / 5, 9 / 10))
-STALL_LINES = 6400
-STALL_ROUND = 560
-STALL_PAIRS = ((0, 1), (2, 3), (4, 5))
+STALL_LINES = 5800
+STALL_ROUND = 540
+STALL_WEAK_BITS = (9, 23, 37, 51)
 
 
 def case_stall(s):
     """Replies pile up behind the held stream, twice.
 
-    In the first hold, twelve replies seen in two beams wait, and the second copy of each wins its merge.
-    In the second, under the separated weights, 24 replies of one copy each fill the pending list, so that
-    crc_fix and the job queue stop behind it and every slot up to the 24th is busy. One copy each keeps the
-    outcome free of the order in which the merge takes copies once the list is full.
+    A two-copy reply is one reply sent from the directions of beams 2m and 2m + 1, with weak bits in the
+    lower beam's copy, so that the second copy to reach the merge wins it. In the first hold, four rounds
+    of three such replies wait. In the second, a round of six one-copy replies, two rounds of two-copy
+    replies and another of one-copy replies fill the pending list, so that crc_fix and the job queue stop
+    behind it and every pending place is used. Both holds put a two-copy reply on the eleventh place. Its
+    copies merge long before the list is full, because the copies of a reply arrive together and the list
+    fills only in the last round.
     """
-    s.apb(None, setup_accesses(STANDARD_WEIGHTS))
+    s.apb(None, setup_accesses(SEPARATED_WEIGHTS))
     first_hold, second_hold = ((int(STALL_LINES * low), int(STALL_LINES * high)) for low, high in STALL_WINDOWS)
 
     # The model sends replies at their deadline and knows nothing of the holds, so no two replies share a
@@ -1004,43 +1007,47 @@ def case_stall(s):
                 pairs.add(pair)
                 return reply
 
-    # Rounds of three two-beam replies that end in the first hold
+    def send(start, beam, reply, weak, label):
+        s.add(reply, start, (beam,), direction=SEPARATED_DIRECTIONS[beam], weights=SEPARATED_WEIGHTS,
+              interference=s.interference(weak=weak), intent=None if weak else Intent(), label=label)
+
+    def two_copy_round(start):
+        for slicer in range(NUM_SLICERS):
+            reply = fresh_reply()
+            for parity in range(2):
+                send(start + 4.0 * slicer, 2 * slicer + parity, reply, STALL_WEAK_BITS if parity == 0 else (),
+                     f"two copies at {start:.0f}, beam {2 * slicer + parity}")
+
+    def one_copy_round(start):
+        for beam in range(NUM_BEAMS):
+            send(start + 4.0 * beam, beam, fresh_reply(), (), f"one copy at {start:.0f}, beam {beam}")
+
     start = 100.0
     while start + 512 < first_hold[1]:
-        for position, beams in enumerate(STALL_PAIRS):
-            s.add(fresh_reply(), start + 4.0 * position, beams,
-                  label=f"two copies at {start:.0f}, beams {beams[0]} and {beams[1]}")
-            # A weak reply across the lower beam makes that copy the weaker, so the second copy wins
-            s.add(s.reply("DF11"), start + 4.0 * position + 20.0, (), direction=BEAM_DIRECTIONS[beams[0]],
-                  target=s.rng.uniform(*WEAK_LEVELS), intent=None, label=f"weak reply in beam {beams[0]}")
+        two_copy_round(start)
         start += STALL_ROUND
-
-    # Rounds of six one-copy replies that end in the second hold
-    commit = first_hold[1] + 140
-    s.apb(commit, weight_writes(SEPARATED_WEIGHTS) + [(model.OP_WRITE, model.REG_COMMIT, 1),
-                                                      (model.OP_READ_COMPARE, model.REG_STATUS, 0)])
     start = second_hold[0] - 500.0
-    while start + 512 < second_hold[1]:
-        for beam in range(NUM_BEAMS):
-            s.add(fresh_reply(), start + 4.0 * beam, (beam,), direction=SEPARATED_DIRECTIONS[beam],
-                  weights=SEPARATED_WEIGHTS, label=f"one copy at {start:.0f}, beam {beam}")
+    for round_maker in (one_copy_round, two_copy_round, two_copy_round, one_copy_round):
+        round_maker(start)
         start += STALL_ROUND
     s.air_count = STALL_LINES
 
     def held_replies(expected):
         ends = [reply.last_line for reply, optional in expected.replies if not optional]
         counts = [sum(1 for end in ends if low - 70 <= end < high) for low, high in (first_hold, second_hold)]
-        return 9 <= counts[0] <= model.PENDING_ENTRIES - 2 and counts[1] >= model.PENDING_ENTRIES + 4
+        return counts == [12, 18]
 
     def winners(expected):
-        return sum(1 for text in expected.results[0].trace if "replaces the copy of beam" in text) >= 6
+        return sum(1 for text in expected.results[0].trace if "replaces the copy of beam" in text) == 18
 
-    s.checks.append(("9 to 14 replies wait for the first hold and more than 20 for the second", held_replies))
-    s.checks.append(("the second copy wins at least six merges", winners))
-    s.checks.append(("the case has the length that the holds are placed for", lambda expected: len(s.lines) == STALL_LINES))
+    s.checks.append(("12 replies wait for the first hold and 18 for the second", held_replies))
+    s.checks.append(("the second copy wins every merge", winners))
+    s.checks.append(("the case has the length that the holds are placed for",
+                     lambda expected: len(s.lines) == STALL_LINES))
 
 
-ENTRY_PHASES = 8
+# Phases of the entry sweep as (fillers, long replies); the echo groups give entries 0 to 3 their long ones
+ENTRY_PHASES = ((0, False), (2, False), (4, False), (6, False), (4, True), (6, True))
 FILLER_SPACING = 40.0
 
 # Reply kinds of the entry sweep as (label, kind, errors, weak bits), a short and a long one in each row
@@ -1051,38 +1058,99 @@ ENTRY_KINDS = (
 )
 
 
+def echo_group(s, start, beam, kind, label):
+    """A byte whose chips carry a second preamble, and the long reply of that preamble 64 samples later.
+
+    Both are added in phase, so that the byte's chips under the reply's first, third and fourth pulses add
+    to them. Bits 0, 1, 3 and 4 of the byte are 0, which keeps its chips out of the pulses that would
+    double, so no other alignment comes near a preamble's score. The first candidate reads the byte and
+    then the reply, a DF0 or DF4 with a weak bit 0, and its chunks start with the reply's.
+    """
+    direction = SEPARATED_DIRECTIONS[beam] + s.rng.uniform(-0.003, 0.003)
+    amplitude = s.rng.uniform(*CLEAN_LEVELS) / beam_gain(SEPARATED_WEIGHTS[beam], direction)
+    frequency = s.rng.uniform(-MAX_FREQUENCY_OFFSET, MAX_FREQUENCY_OFFSET)
+    phase = s.rng.uniform(0, 2 * np.pi)
+    byte = int(s.rng.integers(0, 2)) << 5
+    value, length = s.reply(kind)
+    first = Transmission(byte, 8, start, direction, amplitude, frequency, phase, label=f"{label}, byte")
+    second = Transmission(value, length, start + 64.0, direction, amplitude, frequency, phase,
+                          label=f"{label}, reply")
+    s.transmissions += [first, second]
+    s.intents[id(second)] = Intent()
+    return first, second
+
+
+def add_fillers(s, start, beam, count, label):
+    """Fillers of one beam, in phase with each other, because the bit 0 of each lies under a pulse of the next."""
+    fillers = []
+    for position in range(count):
+        filler = s.add((0, 1), start + FILLER_SPACING * position, (beam,), direction=SEPARATED_DIRECTIONS[beam],
+                       weights=SEPARATED_WEIGHTS, intent=None, label=f"filler {position} {label}, beam {beam}")
+        if fillers:
+            filler.frequency = fillers[0].frequency
+            filler.phase = fillers[0].phase
+        fillers.append(filler)
+    return fillers
+
+
+def detected_as_planned(s, expected, planned):
+    """Each planned transmission is detected in its beam at its first sample, and nothing else is detected."""
+    found = collections.Counter()
+    for text in expected.results[0].trace:
+        words = text.split()
+        if len(words) > 6 and words[4] == "detection":
+            found[int(words[3]), int(words[7])] += 1
+    wanted = collections.Counter((beam, s.line_of_air[transmission.first_sample()]) for transmission, beam in planned)
+    return found == wanted
+
+
 def case_entries(s):
     """Every candidate entry of every slicer takes a short and a long reply.
 
     Entries are taken lowest first, so a phase first holds k entries of each slicer with fillers (a preamble
     and a confident bit 0 of 0, which end as 56-bit jobs), and then sends a reply in each beam of the slicer,
-    which take entries k and k + 1.
+    which take entries k and k + 1. Short replies go to every entry, long ones to entries 4 to 7. At the end, eight fillers leave the lower beam in every entry, and each
+    slicer gets an echo group in both beams: a byte that carries the preamble of a long reply 64 samples
+    later. The chunks of the four candidates then start together, so their passes have four members, and the
+    fourth (of the upper beam) is in an entry whose last user was of the lower beam.
     """
     s.apb(None, setup_accesses(SEPARATED_WEIGHTS))
+    planned = []
     time = 100.0
-    for phase in range(ENTRY_PHASES):
-        fillers = 2 * (phase % 4)
+    for phase, (fillers, long_replies) in enumerate(ENTRY_PHASES):
         filler_parity = phase % 2
         end = 0
         for slicer in range(NUM_SLICERS):
             beam = 2 * slicer + filler_parity
-            for position in range(fillers):
-                s.add((0, 1), time + FILLER_SPACING * position + slicer, (beam,),
-                      direction=SEPARATED_DIRECTIONS[beam], weights=SEPARATED_WEIGHTS, intent=None,
-                      label=f"filler {position} of phase {phase}, beam {beam}")
+            planned += [(filler, beam) for filler in add_fillers(s, time + slicer, beam, fillers, f"of phase {phase}")]
             # The reply's preamble starts after the last filler's bit 0
             start = time + FILLER_SPACING * fillers + 40.0 + slicer
-            # Short replies in the first four phases and long ones in the last four, rotated over the beams
-            length = phase // 4
+            # The kinds rotate over the beams from one round to the next
+            length = int(long_replies)
             for parity in range(2):
                 label, kind, errors, weak = ENTRY_KINDS[(slicer + parity + length) % NUM_SLICERS][length]
                 beam = 2 * slicer + parity
                 transmission = s.add(s.reply(kind), start, (beam,), direction=SEPARATED_DIRECTIONS[beam],
                                      weights=SEPARATED_WEIGHTS, interference=s.interference(errors, weak),
                                      label=f"{label}, entry {fillers + parity} of slicer {slicer}, phase {phase}")
+                planned.append((transmission, beam))
                 end = max(end, transmission.last_sample())
         time = end + 40.0
-    s.air_count = int(time) + TAIL
+
+    for slicer in range(NUM_SLICERS):
+        fillers = add_fillers(s, time + slicer, 2 * slicer, model.LOAD_BOUND, "before the echo groups")
+        planned += [(filler, 2 * slicer) for filler in fillers]
+    time += FILLER_SPACING * model.LOAD_BOUND + 560.0
+    end = 0
+    for slicer in range(NUM_SLICERS):
+        for parity, kind in enumerate(("DF20", "DF21")):
+            beam = 2 * slicer + parity
+            byte, reply = echo_group(s, time + slicer, beam, kind, f"echo group of beam {beam}")
+            planned += [(byte, beam), (reply, beam)]
+            end = max(end, reply.last_sample())
+    s.air_count = int(end) + 40 + TAIL
+    s.checks.append(("every planned preamble and no other is detected",
+                     lambda expected: detected_as_planned(s, expected, planned)))
 
 
 CASE_BUILDERS = {
@@ -1203,14 +1271,16 @@ CASE_PURPOSES = {
                "reply's in one bit each, a reply seen from two directions three samples apart with a zero "
                "deadline (one copy late), and a reply pending while the sample stream stops for 3000 "
                "cycles.",
-    "stall": "The reply stream is held twice. In the first hold twelve replies seen in two beams wait, each "
-             "with a weak reply across the lower beam so that the second copy wins the merge. In the second, "
-             "under the separated weights, 24 replies of one copy each fill the pending list and stop crc_fix "
-             "behind it, so that every slot up to the 24th is busy.",
-    "entries": "Eight phases in which fillers (a preamble and a confident bit 0) hold the lowest entries of every "
+    "stall": "The reply stream is held twice. Two-copy replies come from the directions of two beams, with "
+             "weak bits in the lower beam's copy so that the second copy wins the merge. In the first hold "
+             "twelve two-copy replies wait. In the second, six one-copy, six two-copy and six one-copy "
+             "replies fill the pending list and stop crc_fix behind it. Both holds put a two-copy reply on "
+             "the eleventh pending place.",
+    "entries": "Six phases in which fillers (a preamble and a confident bit 0) hold the lowest entries of every "
                "slicer, so that a reply in each beam of the slicer takes the next two. Every entry of every slicer "
-               "takes a short and a long reply, among them a DF11 with a weak bit 0 and a DF17 with an error in "
-               "bit 0.",
+               "takes a short reply, one of them going both ways after chunk 0, and entries 4 to 7 a long one. "
+               "Then, in both beams of every slicer, a byte carries the preamble of a long reply 64 samples "
+               "later, so that four candidates share every pass.",
 }
 
 README_HEAD = """\
