@@ -32,8 +32,9 @@ set sdc(func) constraints/msr_top.func.sdc
 set sdc(shift) constraints/msr_top.shift.sdc
 
 # Floorplan
-# The outline is derived from the netlist until RTL freeze, then fixed here as {width height} of the core.
-set core_size {}
+# The outline is frozen with the RTL of commit 2a6d338: its cells after the scan swap (1.356 mm2) and the
+# SRAMs (0.814 mm2) over this core give 52.9%, at 3:2.
+set core_size {2478.24 1655.64}
 set start_utilization 0.53
 set aspect_ratio 1.5
 # Margins between die and core, in whole sites and rows
