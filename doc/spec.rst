@@ -474,9 +474,27 @@ Floorplan
 =========
 
 The outline follows from the synthesized cells after the scan swap plus the macros at a starting
-utilization of 53%, in 3:2 with the long side east-west. With the cells of run ``first-placement`` (1.38
-mm2 after the swap, macros 0.81 mm2) the core is about 2,495 x 1,663 um, with a margin of 10 um (east-west)
-and 11 um (north-south) to the die. The outline is frozen at RTL freeze.
+utilization of 53%, in 3:2 with the long side east-west. The RTL is frozen at commit 2a6d338. Its cells
+take 1.356 mm2 after the swap and the macros 0.814 mm2, which gives the frozen outline:
+
+.. list-table::
+   :header-rows: 1
+
+   * - 
+     - Width (um)
+     - Height (um)
+     - Area (mm2)
+   * - core
+     - 2,478.24
+     - 1,655.64
+     - 4.103
+   * - die
+     - 2,498.40
+     - 1,678.32
+     - 4.193
+
+The margin from core to die is 10.08 um east and west and 11.34 um north and south (whole sites and rows).
+Later RTL changes need a reason from a report, a review or a failing test, and keep this outline.
 
 .. list-table::
    :header-rows: 1
