@@ -9,17 +9,13 @@ Cause
 -----
 
 With the rail vias fixed, global routing still overflowed by about 40,000 tracks, and a detailed route
-did not converge::
-
-    [INFO DRT-0199]   Number of violations = 339585.
-    Short            92083      0  65430      0  38280      0  89019
-    [INFO DRT-9983] At work: pass 2 of this start (iteration 1), 522304 violations before it, 99 % done
-
-Its second pass had not ended after 14 minutes, and we stopped it. The congestion report put the overflow in three places: the junction of
-the lane, candidate and history regions around (1,200, 1,100) um, where the candidate manager's
-per-slicer job tables meet the slicers, the history band, and a strip over the merge macro, which nets
-between the two boxes of the output region crossed. A map of cell area showed every region at 60 to 65%
-while the north-east of the core, some 0.6 mm2, held no cell, since no region covered it.
+did not converge: 339,585 violations after the first pass, most of them shorts on every layer, and
+522,304 before the second, which had not ended after 14 minutes, when we stopped it (the router's lines
+are in the tools' log excerpts of this run). The congestion report put the overflow in three places: the
+junction of the lane, candidate and history regions around (1,200, 1,100) um, where the candidate
+manager's per-slicer job tables meet the slicers, the history band, and a strip over the merge macro,
+which nets between the two boxes of the output region crossed. A map of cell area showed every region
+at 60 to 65% while the north-east of the core, some 0.6 mm2, held no cell, since no region covered it.
 
 Two changes to the regions did not help. A region density of 0.45 left 39,824 tracks of overflow, because
 the lane and candidate regions had to share the same middle of the core and grew denser instead.
@@ -29,8 +25,10 @@ demand up from 1.36 to 1.65 million tracks.
 Fix
 ---
 
-Global placement places the cells freely. Macros, keep-outs, pins and the power grid are as before, and
-the placer still puts the lanes by the sample pins and the history macros, since the nets pull them there.
+Global placement places the cells freely. Macros, keep-outs, pins and the power grid are as before. The
+placer puts the lanes west of the middle (their flops average about (810, 810) um), the weight tables in
+the south-west, and the candidate manager and the slicers together east of the history row, at about
+(1,800, 1,200) um, where the regions had kept them apart.
 
 .. list-table::
    :header-rows: 1

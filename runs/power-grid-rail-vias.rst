@@ -7,12 +7,9 @@ regions and a global placement density of 0.50.
 Cause
 -----
 
-The first global route overflowed badly wherever nets ran north-south::
-
-    Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Congestion
-    Metal2          582839        213332           36.60%             0 / 56 / 64244
-    Metal4          678195        333060           49.11%             0 / 31 / 102241
-    Total          3365747       1318110           39.16%            35 / 87 / 177889
+The first global route overflowed badly wherever nets ran north-south: 177,889 tracks in all, 102,241
+of them on Metal4 and 64,244 on Metal2, with up to 56 tracks too many on one vertical gcell edge, while
+Metal2 was only 37% used (the router's report is in the tools' log excerpts of this run).
 
 The grid connected the Metal1 rails to the Metal5 straps wherever they overlap, and each Metal5 strap
 lies on a rail of its own net along its whole length. The grid generator therefore placed one via stack

@@ -14,3 +14,4 @@ power-grid-rail-vias,2026-12-20,1052df6,groute,,,,41180,,,
 placement-without-regions,2026-12-20,165734d,droute,1.711,0.000,,1,0,,69612
 clock-tree-trunk,2026-12-20,c2b11f6,clock,1.788,0.000,0.100,,,,
 full-signoff-1,2026-12-20,f30b6b2,signoff,1.828,0.000,0.018,72,0,1482231,74973
+full-signoff-2,2026-12-20,bc98147,signoff,1.204,0.000,0.059,,0,1483830,
