@@ -47,7 +47,6 @@ puts $summary
 
 # Delays for the scan shift simulation, at the fast corner where hold binds. The shift
 # constraints go last, so that the arcs of the scan path are the live ones in the file.
-set ::clock_tree_built 1
 read_constraints shift
 write_sdf -scene fast [stage_file final sdf]
 close [open $out/final.done w]
