@@ -6,9 +6,9 @@ include tb/bench.mk
 
 .DEFAULT_GOAL := place
 
-# Layout picture for the README, from the placed design
-picture: $(BLOCK_DIR)/report.stamp
-	DEF=$(BLOCK_DIR)/place/$(DESIGN).place.def IMAGE=$(abspath $(BLOCK_DIR))/layout.png \
+# Layout picture for the README, from the routed design
+picture: $(BLOCK_DIR)/final.stamp
+	DEF=$(BLOCK_DIR)/final/$(DESIGN).final.def IMAGE=$(abspath $(BLOCK_DIR))/layout.png \
 	    QT_QPA_PLATFORM=offscreen openroad -no_init -exit scripts/layout_picture.tcl > $(BLOCK_DIR)/picture.log 2>&1
 	cp $(BLOCK_DIR)/layout.png doc/images/layout.png
 

@@ -10,7 +10,7 @@ foreach lef [glob $sram/RM_IHPSG13_1P_1024x32_c2_bm_bist.lef $sram/RM_IHPSG13_1P
 }
 read_def $::env(DEF)
 
-# About 900 pixels across the die, in the viewer's default colours
+# About 600 pixels across the die, in the viewer's default colours
 set width [ord::dbu_to_microns [[[ord::get_db_block] getDieArea] dx]]
-save_image -resolution [expr {$width / 900.0}] $::env(IMAGE)
+save_image -resolution [expr {$width / 600.0}] $::env(IMAGE)
 exit
