@@ -1058,7 +1058,31 @@ ENTRY_KINDS = (
 )
 
 
-def echo_group(s, start, beam, kind, label):
+# Pulse magnitude of the upper beams' echo groups, weak so that the last member's confidences sit near their
+# steps
+ECHO_WEAK_LEVELS = (140, 180)
+
+
+def place_echo_thresholds(s, snapshots, groups):
+    """A threshold for each weak echo group that its two preambles clear and nothing else in its beam does.
+
+    Alignments in the seven after a planned preamble are held off by its detection, so only they may score
+    higher.
+    """
+    rounded = np.minimum(255, (line_magnitudes(snapshots, SEPARATED_WEIGHTS) + 8) >> 4)
+    for beam, setting, transmissions in groups:
+        peaks = [s.line_of_air[transmission.first_sample()] + model.LINE_LENGTH - 1 for transmission in transmissions]
+        first = peaks[0] - model.LINE_LENGTH
+        last = s.line_of_air[transmissions[-1].last_sample()] + model.LINE_LENGTH
+        others = [correlator_score(rounded, newest, beam) for newest in range(first, last)
+                  if not any(peak <= newest < peak + model.HOLD_OFF for peak in peaks)]
+        lowest = min(correlator_score(rounded, peak, beam) for peak in peaks)
+        if max(others) + 1 > lowest:
+            raise RuntimeError(f"{s.name}: beam {beam} scores {max(others)} off its echo preambles, {lowest} on them")
+        setting.value = (max(others) + 1 + lowest) // 2
+
+
+def echo_group(s, start, beam, kind, label, levels=CLEAN_LEVELS):
     """A byte whose chips carry a second preamble, and the long reply of that preamble 64 samples later.
 
     Both are added in phase, so that the byte's chips under the reply's first, third and fourth pulses add
@@ -1067,7 +1091,7 @@ def echo_group(s, start, beam, kind, label):
     then the reply, a DF0 or DF4 with a weak bit 0, and its chunks start with the reply's.
     """
     direction = SEPARATED_DIRECTIONS[beam] + s.rng.uniform(-0.003, 0.003)
-    amplitude = s.rng.uniform(*CLEAN_LEVELS) / beam_gain(SEPARATED_WEIGHTS[beam], direction)
+    amplitude = s.rng.uniform(*levels) / beam_gain(SEPARATED_WEIGHTS[beam], direction)
     frequency = s.rng.uniform(-MAX_FREQUENCY_OFFSET, MAX_FREQUENCY_OFFSET)
     phase = s.rng.uniform(0, 2 * np.pi)
     byte = int(s.rng.integers(0, 2)) << 5
@@ -1112,7 +1136,9 @@ def case_entries(s):
     which take entries k and k + 1. Short replies go to every entry, long ones to entries 4 to 7. At the end, eight fillers leave the lower beam in every entry, and each
     slicer gets an echo group in both beams: a byte that carries the preamble of a long reply 64 samples
     later. The chunks of the four candidates then start together, so their passes have four members, and the
-    fourth (of the upper beam) is in an entry whose last user was of the lower beam.
+    fourth (of the upper beam) is in an entry whose last user was of the lower beam. The upper beam's group is
+    weak, under a low threshold, so that the fourth member's confidences sit near their steps and an error of
+    one step in its chip sums changes the score.
     """
     s.apb(None, setup_accesses(SEPARATED_WEIGHTS))
     planned = []
@@ -1137,18 +1163,29 @@ def case_entries(s):
                 end = max(end, transmission.last_sample())
         time = end + 40.0
 
+    # The upper beams carry only their echo groups from here on, at a tenth of the usual level. Their low
+    # thresholds wait until the last reply has left the correlators' delay lines.
+    time += model.LINE_LENGTH
+    settings = {beam: Deferred() for beam in range(1, NUM_BEAMS, 2)}
+    s.apb(int(time), [(model.OP_WRITE, model.THRESH_BASE + 4 * beam, setting) for beam, setting in settings.items()])
+    time += model.APB_SETTLE + 10
     for slicer in range(NUM_SLICERS):
         fillers = add_fillers(s, time + slicer, 2 * slicer, model.LOAD_BOUND, "before the echo groups")
         planned += [(filler, 2 * slicer) for filler in fillers]
     time += FILLER_SPACING * model.LOAD_BOUND + 560.0
     end = 0
+    weak_groups = []
     for slicer in range(NUM_SLICERS):
         for parity, kind in enumerate(("DF20", "DF21")):
             beam = 2 * slicer + parity
-            byte, reply = echo_group(s, time + slicer, beam, kind, f"echo group of beam {beam}")
+            byte, reply = echo_group(s, time + slicer, beam, kind, f"echo group of beam {beam}",
+                                     ECHO_WEAK_LEVELS if parity else CLEAN_LEVELS)
             planned += [(byte, beam), (reply, beam)]
+            if parity:
+                weak_groups.append((beam, settings[beam], (byte, reply)))
             end = max(end, reply.last_sample())
     s.air_count = int(end) + 40 + TAIL
+    s.finishers.append(lambda scenario, snapshots: place_echo_thresholds(scenario, snapshots, weak_groups))
     s.checks.append(("every planned preamble and no other is detected",
                      lambda expected: detected_as_planned(s, expected, planned)))
 
@@ -1408,11 +1445,11 @@ Three sets of weights are used.
      - Beams at ``u`` = -0.55 to 0.55 in steps of 0.22, with a taper. A reply is seen by one beam, or by two
        where the beams cross at 0.76 of their peak. A neighbouring beam sees a reply at 0.25 of its own beam's
        level.
-     - workload, overlap, merge, load, reset, lost, stall
+     - workload, overlap, merge, load, reset, lost
    * - separated
      - Beams at ``u`` = -0.75 to 0.75 in steps of 0.3, each with nulls on the others' directions, so six replies
        can be on the air at once without disturbing each other.
-     - correct, formats, commit (mirrored between its two commits), boundary, collide, entries
+     - correct, formats, commit (mirrored between its two commits), boundary, collide, stall, entries
    * - shared
      - Beams 0 to 2 see ``u`` = -0.35 and beams 3 to 5 see 0.35, each with a null on the other side, and all
        six see ``u`` = 0.
