@@ -9,39 +9,37 @@ in IHP SG13G2 at 100 MHz at the slow corner (1.08 V, 125 C), with six SRAM macro
 
 ![Routed msr_top](doc/images/layout.png)
 
-*Routed layout of commit f1b998d, the layout of run `full-signoff-3` (`make picture`): history macros along
+*Routed layout of run `full-signoff-3`, commit f1b998d (`make picture`): history macros along
 the north edge, candidate macros on the south edge, the merge table on the east edge, TopMetal1 power straps
 north-south.*
 
 ## Status
 
-**Not signed off.** The block runs from a clean checkout to GDS (`make signoff`). Its second whole sign-off
-run (`full-signoff-2`, commit bc98147, RTL of 2a6d338) passed 25 checks, among them slack at every corner in
-both modes, DRC, LVS, routing, antennas, the power grid, IR drop, equivalence, crossings and gate-level
-simulation. It failed on clocks (three clock pins over 150 ps of slew at the typical corner), electrical
-(two slews and two loads round the merge macro, and the scan outputs without port buffers) and mutants (24
-of 30 with the bench of that commit), and the unread APB inputs stay open in `signoff/pending`. The layout
-fixes are in commit ce2054d and the better tests in ceef340; run `full-signoff-3` checks them. The RTL is
-frozen at commit 2a6d338.
+**Not signed off.** The block runs from a clean checkout to GDS (`make signoff`). Its third whole sign-off
+run (`full-signoff-3`, clean clone of commit f1b998d, RTL frozen at 2a6d338) passed 27 checks, among them
+slack at every corner in both modes, clocks, DRC, LVS, routing, antennas, the power grid, IR drop,
+equivalence with the synthesized netlist and the RTL, crossings, gate-level simulation, coverage and
+mutants. It failed only on electrical: one slew and two loads at the slow corner, all on nets that go round
+the merge macro. These and the unread APB inputs stand in `signoff/pending`.
 
 | Target (requirements) | Measured | Run | State |
 |---|---|---|---|
-| core_clk 100 MHz at the slow corner, 0.3 ns setup uncertainty, 5% OCV | worst setup slack +1.204 ns | `full-signoff-2` | met |
-| apb_clk 50 MHz, 0.6 ns setup uncertainty | within the slack above | `full-signoff-2` | met |
-| Hold 50 ps, also at the fast corner | worst hold slack +0.059 ns, every corner and mode | `full-signoff-2` | met |
-| Modes func and shift | slack, sdc, constrained and exceptions pass in both | `full-signoff-2` | met |
-| Port budgets 4.0, 4.5 and 10 ns | sdc 23 of 23 | `full-signoff-2` | met |
-| core_clk insertion at most 2.7 ns, skew within 0.6 ns | 2.357 ns and 0.450 ns at the slow corner (own clock report, every sink, macros included) | `full-signoff-2` | met |
-| Port registers within 0.2 ns of their mean (our aim; sign-off allows 0.3) | 0.189 ns | `full-signoff-2` | met |
-| At least 75% of flops behind clock gates | 88.3% (12,238 of 13,865) | `full-signoff-2` | met |
+| core_clk 100 MHz at the slow corner, 0.3 ns setup uncertainty, 5% OCV | worst setup slack +0.855 ns | `full-signoff-3` | met |
+| apb_clk 50 MHz, 0.6 ns setup uncertainty | within the slack above | `full-signoff-3` | met |
+| Hold 50 ps, also at the fast corner | worst hold slack +0.040 ns over every corner and mode | `full-signoff-3` | met |
+| Modes func and shift | slack, sdc, constrained and exceptions pass in both | `full-signoff-3` | met |
+| Port budgets 4.0, 4.5 and 10 ns | sdc 23 of 23 | `full-signoff-3` | met |
+| core_clk insertion at most 2.7 ns, skew within 0.6 ns | sign-off 2.343 ns and 0.340 ns; own report at every sink, macros included, 2.357 and 0.450 ns (`full-signoff-2`) | `full-signoff-3` | met |
+| Port registers within 0.2 ns of their mean (our aim; sign-off allows 0.3) | 0.095 ns | `full-signoff-3` | met |
+| At least 75% of flops behind clock gates | 88.3% (12,238 of 13,865) | `full-signoff-2`, synthesis at 2a6d338 | met |
 | Starting utilization 53% | 52.9%, frozen core 2,478.24 x 1,655.64 um | floorplan at b2af3ff | met |
-| Static IR drop at most 3% per rail | 2.12% (25.4 mV), fed at the assumed TopMetal2 crossings | `full-signoff-1` | met |
+| Static IR drop at most 3% per rail | 1.73% (20.7 mV), fed at the assumed TopMetal2 crossings | `full-signoff-3` | met |
 | Full scan | 8 chains, 7 on core_clk balanced within 0.1%, 1 on apb_clk; all eight shifted in gate-level simulation | `full-signoff-2` | met |
-| Decode within 1,200 cycles of the last chip | 921 cycles, worst isolated reply | bench `workload` | met |
+| Decode within 1,200 cycles of the last chip | 921 cycles, worst isolated reply | bench `workload`, `full-signoff-3` | met |
 | No lost snapshots, no late copies | 0 and 0 | bench `workload` | met |
-| About 32,000 placed cells | 74,973 placed cells, 62,240 standard cells after synthesis | `full-signoff-1`, synthesis at 2a6d338 | about twice the estimate, see below |
-| Bench, coverage, mutants | 12 runs pass; 98.6% of lines, 97.7% of branches; mutants 26 of 30 and 20 of 20 with the bench of ceef340 | `full-signoff-1`, mutant run on ceef340 | met at ceef340 |
-| Sign-off (`signoff run`) | SIGNOFF FAIL: clocks, electrical, mutants; structure open | `full-signoff-2` | open |
+| About 32,000 placed cells | 77,080 placed cells; 62,240 standard cells after synthesis | `full-signoff-3` | about twice the estimate, see below |
+| Bench, coverage, mutants | 12 runs pass; 98.6% of lines, 97.7% of branches; mutants 27 of 30 and 20 of 20 | CI at ae3cdd5 | met |
+| Sign-off (`signoff run`) | SIGNOFF FAIL: electrical (4 items); structure open | `full-signoff-3` | open |
 
 The plan's cell estimate left out the candidate manager's entries, the merge's pending list and the CRC
 unit's record buffer; five beams in place of six would save only 5% (`runs/num-beams.rst`). The
