@@ -15,3 +15,4 @@ placement-without-regions,2026-12-20,165734d,droute,1.711,0.000,,1,0,,69612
 clock-tree-trunk,2026-12-20,c2b11f6,clock,1.788,0.000,0.100,,,,
 full-signoff-1,2026-12-20,f30b6b2,signoff,1.828,0.000,0.018,72,0,1482231,74973
 full-signoff-2,2026-12-20,bc98147,signoff,1.204,0.000,0.059,,0,1483830,
+full-signoff-3,2026-12-20,f1b998d,signoff,0.855,0.000,0.040,,0,1501893,77080
