@@ -259,8 +259,10 @@ Access timing
 -------------
 
 Every access crosses into the core domain. ``apb_pready`` rises after the request has passed two core
-synchroniser stages and the acknowledge two APB stages, usually five to eight ``apb_clk`` cycles after
-``apb_penable``. A ``COMMIT`` write waits further for the flip, at most one broadcast (12 core cycles).
+synchroniser stages and the acknowledge two APB stages: five ``apb_clk`` cycles after ``apb_penable`` for
+an access alone, and up to nine for one that follows another at once, since the bridge first sees the
+previous acknowledge low for three cycles. A ``COMMIT`` write waits further for the flip, at most one
+broadcast (12 core cycles).
 
 Conflicts
 =========
