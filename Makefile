@@ -17,10 +17,10 @@ picture: $(BLOCK_DIR)/final.stamp
 SIGNOFF_CONFIG := signoff/$(DESIGN).toml
 SIGNOFF_CORES ?= 8
 
-.PHONY: ci ci-model ci-function ci-early ci-floorplan picture
+.PHONY: ci ci-model ci-function ci-early ci-floorplan ci-beams picture
 
-ci: ci-model ci-function layout-ci ci-early ci-floorplan
-	@echo "ci: 5 passed, 0 failed"
+ci: ci-model ci-beams ci-function layout-ci ci-early ci-floorplan
+	@echo "ci: 6 passed, 0 failed"
 
 ci-model:
 	python3 model/test_model.py
@@ -32,6 +32,21 @@ ci-early: layout-ci
 	signoff run $(SIGNOFF_CONFIG) --early $(BLOCK_DIR)/stitch/$(DESIGN).stitch.def -j $(SIGNOFF_CORES) --out build/signoff/ci-early
 
 ci-floorplan: check-floorplan check-floorplan-test
+
+# The memory plan serves five or six beams: elaboration must pass for those and stop for four and seven
+beams_lint = verilator --lint-only -Wno-lint -Wno-style --top-module msr_top -GNUM_BEAMS=$(1) +define+FUNCTIONAL \
+	-f rtl/files.f $(BENCH_SRAMS) tb/cells/sg13g2_slgcp_1.v > build/beams/$(1).log 2>&1
+
+ci-beams:
+	@mkdir -p build/beams
+	@for beams in 5 6; do \
+	    $(call beams_lint,$$beams) || { tail -5 build/beams/$$beams.log; echo "elaboration failed with $$beams beams"; exit 1; }; \
+	done
+	@for beams in 4 7; do \
+	    if $(call beams_lint,$$beams); then echo "elaboration passed with $$beams beams"; exit 1; fi; \
+	    grep -q 'NUM_BEAMS must be 5 or 6' build/beams/$$beams.log || { echo "elaboration with $$beams beams failed for another reason"; exit 1; }; \
+	done
+	@echo "elaboration passes with 5 and 6 beams and stops with 4 and 7"
 
 # Own checks of the routed layout, each with a run on a spoiled input that it must fail
 CHECKS      := $(BLOCK_DIR)/checks
