@@ -42,7 +42,8 @@ and the test or run that covers it. Tests are runs of the testbench ``msr_tb`` (
      - With 7 beams, beam 6 has no history macro; with 4, one macro and slicer serve nothing.
      - serious
      - The memory plan serves 5 or 6 beams, and elaboration stops on any other ``NUM_BEAMS``.
-     - elaboration with ``NUM_BEAMS = 7`` fails; first synthesis cell count (run records)
+     - CI: elaboration passes with 5 and 6 beams and stops with 4 and 7; cell counts of the first synthesis
+       (run records)
    * - DR-5
      - Under sustained load a slicer reads chunks after the history has overwritten them, and replies are lost
        without a count.

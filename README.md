@@ -78,7 +78,8 @@ The test command, which CI runs through `.ci/run`:
 
     make ci
 
-It runs the model's self-tests, `signoff run --only lock,design,bench,mutants`, synthesis and the layout
+It runs the model's self-tests, an elaboration check of the beam count (5 and 6 pass, 4 and 7 stop),
+`signoff run --only lock,design,bench,coverage,mutants`, synthesis and the layout
 through global placement and scan stitching with its checks in both modes and an equivalence proof of the
 stitched netlist against the RTL, `signoff run --early` on the stitched layout, and the floorplan and scan
 check (which is also shown to fail on a flipped macro). Other targets:
