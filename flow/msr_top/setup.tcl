@@ -105,8 +105,9 @@ set hold_margin 0.1
 set signal_layers Metal2-Metal5
 set top_signal_layer Metal5
 set route_adjustment {Metal2 0.4 Metal3 0.3 Metal4 0.15 Metal5 0.15}
-# A few overflowing tracks over the east end of the merge macro, whose obstructions leave gaps
-# there, are left to the detailed router.
+# The only way past the merge macro on its east side is the 10 um between core and die, where the
+# global route may end a few dozen tracks over. The detailed router clears them, so a route stops
+# only above this overflow.
 set route_overflow_limit 100
 # Repair on the global routes keeps this share (%) of each slew and load limit in hand, since
 # extraction reads some nets heavier than the route estimate
