@@ -20,7 +20,10 @@ run (`full-signoff-3`, clean clone of commit f1b998d, RTL frozen at 2a6d338) pas
 slack at every corner in both modes, clocks, DRC, LVS, routing, antennas, the power grid, IR drop,
 equivalence with the synthesized netlist and the RTL, crossings, gate-level simulation, coverage and
 mutants. It failed only on electrical: one slew and two loads at the slow corner, all on nets that go round
-the merge macro. These and the unread APB inputs stand in `signoff/pending`.
+the merge macro. The detailed route stage now repairs slew and load once more on the extracted routes, and
+run `routed-repair` (electrical, slack and routing only, commit c2a6e02) found no miss left, with setup
++0.851 ns and hold +0.040 ns. The whole run on that layout (`full-signoff-4`) has not been made yet. The
+unread APB inputs stand in `signoff/pending`.
 
 | Target (requirements) | Measured | Run | State |
 |---|---|---|---|
@@ -39,7 +42,7 @@ the merge macro. These and the unread APB inputs stand in `signoff/pending`.
 | No lost snapshots, no late copies | 0 and 0 | bench `workload` | met |
 | About 32,000 placed cells | 77,080 placed cells; 62,240 standard cells after synthesis | `full-signoff-3` | about twice the estimate, see below |
 | Bench, coverage, mutants | 12 runs pass; 98.6% of lines, 97.7% of branches; mutants 27 of 30 and 20 of 20 | CI at ae3cdd5 | met |
-| Sign-off (`signoff run`) | SIGNOFF FAIL: electrical (4 items); structure open | `full-signoff-3` | open |
+| Sign-off (`signoff run`) | SIGNOFF FAIL: electrical (4 items); structure open. Electrical clean after the routed repair | `full-signoff-3`; `routed-repair` | open |
 
 The plan's cell estimate left out the candidate manager's entries, the merge's pending list and the CRC
 unit's record buffer; five beams in place of six would save only 5% (`runs/num-beams.rst`). The
