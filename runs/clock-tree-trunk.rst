@@ -50,33 +50,34 @@ to it, and the routed tree has a largest fanout of 8 and a depth of 12.
 After routing
 -------------
 
-``scripts/clock_report.tcl`` on the routed layout of run ``full-signoff-1`` with extracted parasitics,
-midway between early and late arrival at each sink, against the specification's 2.7 ns and 0.6 ns, and
-0.2 ns for port registers:
+``scripts/clock_report.tcl`` on routed layouts with extracted parasitics, midway between early and late
+arrival at each sink, against the specification's 2.7 ns and 0.6 ns, and 0.2 ns for port registers. In
+run ``full-signoff-2`` one leaf cluster held five reply registers below the merge macro and three above it;
+its net went round the macro, and sign-off read 318 ps of clock slew at the typical corner against 150.
+Since then a leaf cluster spans at most 100 um (run ``full-signoff-4``):
 
 .. list-table::
    :header-rows: 1
 
    * - Corner
-     - Insertion (ns)
-     - Skew (ns)
-     - Farthest port register from the mean (ns)
+     - Insertion (ns), before / after
+     - Skew (ns), before / after
+     - Farthest port register (ns), before / after
    * - slow
-     - 2.357
-     - 0.450
-     - +0.189
+     - 2.357 / 2.291
+     - 0.450 / 0.375
+     - +0.189 / -0.082
    * - typical
-     - 1.538
-     - 0.318
-     - +0.148
+     - 1.538 / 1.493
+     - 0.318 / 0.270
+     - +0.148 / -0.061
    * - fast
-     - 1.074
-     - 0.240
-     - +0.126
+     - 1.074 / 1.031
+     - 0.240 / 0.198
+     - +0.126 / -0.047
 
-All targets are met, but the slow corner's skew is over our aim of 0.4 ns and the latest port register
-(``u_merge_out.rpl_tdata[19]``) is within 11 ps of 0.2 ns. The SRAMs' clock pins are the earliest sinks,
-0.18 to 0.26 ns before the registers' mean, and set most of the skew. The report reads the extracted
-parasitics at their nominal values at every corner, where sign-off scales them by 1.12 and 0.88, and
-sign-off's own figures for the same layout are a latency of 2.229 ns, a skew of 0.337 ns and 0.123 ns at
-the port registers.
+The SRAMs' clock pins are the earliest sinks, 0.19 to 0.27 ns before the registers' mean at the slow
+corner, and set most of the skew. The report reads the extracted parasitics at their nominal values at
+every corner, where sign-off scales them by 1.12 and 0.88. Sign-off's own figures for the final layout are
+a latency of 2.341 ns, a skew of 0.338 ns among the registers, 0.094 ns at the port registers and a
+clock-pin slew of 57 ps at the typical corner.
