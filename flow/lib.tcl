@@ -162,7 +162,7 @@ proc buffer_tree {net cell fanout} {
     return $count
 }
 
-# Slow and fast corners in one session, for hold repair after the tree
+# Slow and fast corners loaded together, for hold repair after the tree
 proc open_stage_corners {stage} {
     define_corners slow fast
     read_liberty -corner slow $::cell_lib
