@@ -75,7 +75,8 @@ and the test or run that covers it. Tests are runs of the testbench ``msr_tb`` (
      - The west region holds lanes, weights, correlators, the APB block and the history logic at well over 60%.
      - serious
      - A 120 um band under the history for its wrappers and slicers, and the lane region widened.
-     - density per region at the first placement (run records)
+     - density per region at the first placement; regions later dropped for routability (run
+       ``placement-without-regions``)
    * - DR-10
      - Port registers may sit 0.5 ns apart on the tree, and functional budgets on the test ports make every flop
        a port register.

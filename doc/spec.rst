@@ -530,9 +530,12 @@ Later RTL changes need a reason from a report, a review or a failing test, and k
      - free of macros, for the clock pin, the clock root and the test pins
      - 
 
-Each macro has a 40 um keep-out in front of its pin face and 20 um on its other sides. The regions guide
-global placement only: held through repair, they made legalisation move cells up to 1.85 mm (run
-``regions-legalisation``). Pins sit on Metal2 (north and south edges) and Metal3 (east and west edges).
+Each macro has a 40 um keep-out in front of its pin face and 20 um on its other sides. The regions in the
+table were the first placement's guides and gave the densities shown. They are no longer applied: with them
+the global route needed 1.36 million tracks and detailed routing did not converge, and without them it needed
+0.68 million and routed clean, with the placed setup slack up from 1.13 to 1.71 ns (run
+``placement-without-regions``). The placer now puts the candidate manager and the slicers together east of the
+history row. Pins sit on Metal2 (north and south edges) and Metal3 (east and west edges).
 
 Power grid
 ==========

@@ -15,15 +15,14 @@ north-south.*
 
 ## Status
 
-**Not signed off.** The block runs from a clean checkout to GDS (`make signoff`). Its third whole sign-off
-run (`full-signoff-3`, clean clone of commit f1b998d, RTL frozen at 2a6d338) passed 27 checks, among them
-slack at every corner in both modes, clocks, DRC, LVS, routing, antennas, the power grid, IR drop,
-equivalence with the synthesized netlist and the RTL, crossings, gate-level simulation, coverage and
-mutants. It failed only on electrical: one slew and two loads at the slow corner, all on nets that go round
-the merge macro. The detailed route stage now repairs slew and load once more on the extracted routes, and
-run `routed-repair` (electrical, slack and routing only, commit c2a6e02) found no miss left, with setup
-+0.851 ns and hold +0.040 ns. The whole run on that layout (`full-signoff-4`) has not been made yet. The
-unread APB inputs stand in `signoff/pending`.
+**Not signed off.** The block runs from a clean checkout to GDS (`make signoff`). Its fourth whole sign-off
+run (`full-signoff-4`, clean clone of commit 8a81a44, RTL frozen at 2a6d338) ends SIGNOFF OPEN: 29 checks
+pass, among them slack at every corner in both modes, clocks, electrical, DRC, LVS, routing, antennas, the
+power grid, IR drop, equivalence, crossings, gate-level simulation, coverage and mutants, and `make signoff`
+reports 0 of 7 parts failed. The one open item is `structure`: 20 APB inputs that the RTL never reads, listed
+in `signoff/pending`. The figures below are from run `full-signoff-3` unless the run column says otherwise;
+run 4 gave setup +0.851 ns, hold +0.040 ns, latency 2.341 ns, skew 0.338 ns, port registers 0.094 ns, IR
+drop 1.73% and 77,086 placed cells (`runs/full-signoff-4.rst`).
 
 | Target (requirements) | Measured | Run | State |
 |---|---|---|---|
@@ -42,7 +41,7 @@ unread APB inputs stand in `signoff/pending`.
 | No lost snapshots, no late copies | 0 and 0 | bench `workload` | met |
 | About 32,000 placed cells | 77,080 placed cells; 62,240 standard cells after synthesis | `full-signoff-3` | about twice the estimate, see below |
 | Bench, coverage, mutants | 12 runs pass; 98.6% of lines, 97.7% of branches; mutants 27 of 30 and 20 of 20 | CI at ae3cdd5 | met |
-| Sign-off (`signoff run`) | SIGNOFF FAIL: electrical (4 items); structure open. Electrical clean after the routed repair | `full-signoff-3`; `routed-repair` | open |
+| Sign-off (`signoff run`) | SIGNOFF OPEN: only structure (unread APB inputs) | `full-signoff-4` | open |
 
 The plan's cell estimate left out the candidate manager's entries, the merge's pending list and the CRC
 unit's record buffer; five beams in place of six would save only 5% (`runs/num-beams.rst`). The
