@@ -104,3 +104,9 @@ max = 0
 [[goal]]
 figure = "bench_late_copies"
 max = 0
+
+# outline frozen with the RTL: die 2,498.40 x 1,678.32 um (53% starting utilization, 3:2)
+[[goal]]
+figure = "die_area_um2"
+min = 4192500
+max = 4193700
