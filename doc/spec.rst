@@ -509,7 +509,7 @@ Later RTL changes need a reason from a report, a review or a failing test, and k
      - south edge, flush east, MX (pins face north), 20 um apart
      - 
    * - ``u_merge``
-     - east edge at mid-height, R0
+     - east side at mid-height, 20 um off the core's east edge, R0
      - 
    * - history band: wrappers, writer, slicers
      - under the history keep-out, as wide as the history row, at least 120 um high

@@ -6,6 +6,7 @@ set targets {
     utilization_tolerance 0.015
     pin_face_keepout 40.0
     side_keepout 20.0
+    merge_east_channel 20.0
     macro_gap 20.0
     clock_pin_reach 50.0
     free_corner 200.0
@@ -123,7 +124,8 @@ if {[dict exists $by_master $merge_master]} {
     set inst [lindex [dict get $by_master $merge_master] 0]
     set box [$inst getBBox]
     check {[$inst getOrient] eq "R0"} "[name $inst] is [$inst getOrient], the merge macro is R0"
-    check {[um [expr {[$core xMax] - [$box xMax]}]] < 1.0} "[name $inst] is not on the east edge"
+    set channel [um [expr {[$core xMax] - [$box xMax]}]]
+    check {abs($channel - $merge_east_channel) < 0.5} "[name $inst] stands $channel um off the east edge, not $merge_east_channel"
     set middle [expr {([$box yMin] + [$box yMax]) / 2.0 - ([$core yMin] + [$core yMax]) / 2.0}]
     check {abs([um $middle]) < $row} "[name $inst] is not at mid-height"
 }

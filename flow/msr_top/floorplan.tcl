@@ -87,12 +87,14 @@ foreach inst [lreverse [instances_of $cand_master]] {
 set candidates_left [expr {$x + $macro_gap}]
 set candidates_top [to_um [[[lindex [instances_of $cand_master] 0] getBBox] yMax]]
 
-# Merge table on the east edge at mid-height, pins facing south
+# Merge table on the east side at mid-height, pins facing south. It stands off the core's east edge
+# by a routing channel, because flush there it left the wires between the east's upper and lower
+# halves only the die margin to pass in, and global routing overflowed in it.
 set merge [lindex [instances_of $merge_master] 0]
 set merge_width [to_um [[$merge getMaster] getWidth]]
 set merge_height [to_um [[$merge getMaster] getHeight]]
 place_macro -macro_name [$merge getName] \
-    -location [on_grid [expr {$core_right - $merge_width}] [expr {$core_bottom + ($core_height - $merge_height) / 2}]] \
+    -location [on_grid [expr {$core_right - $merge_east_channel - $merge_width}] [expr {$core_bottom + ($core_height - $merge_height) / 2}]] \
     -orientation R0 -exact
 set merge_box [$merge getBBox]
 set merge_top [to_um [$merge_box yMax]]

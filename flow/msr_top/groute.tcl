@@ -16,11 +16,15 @@ foreach {layer share} $route_adjustment { set_global_routing_layer_adjustment $l
 
 # Global route
 # Overflow is judged here, and a route with more than a trace of it stops before detailed routing.
+# The router writes the report only when some gcell edge is over capacity, so no report means none is.
+file delete -force $out/congestion.rpt
 global_route -allow_congestion -congestion_report_file $out/congestion.rpt -verbose
-set file [open $out/congestion.rpt]
 set overflow 0
-foreach {match count} [regexp -all -inline {congestion:([0-9]+)} [read $file]] { incr overflow $count }
-close $file
+if {[file exists $out/congestion.rpt]} {
+    set file [open $out/congestion.rpt]
+    foreach {match count} [regexp -all -inline {congestion:([0-9]+)} [read $file]] { incr overflow $count }
+    close $file
+}
 puts "global route: overflow $overflow"
 if {$overflow > $route_overflow_limit} { error "global route ends with an overflow of $overflow, see $out/congestion.rpt" }
 

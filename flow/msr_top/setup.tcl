@@ -44,6 +44,7 @@ set site CoreSite
 set macro_gap 20.0
 set pin_face_keepout 40.0
 set side_keepout 20.0
+set merge_east_channel 20.0
 set clock_pin_from_corner 30.0
 
 # Pins
@@ -105,10 +106,8 @@ set hold_margin 0.1
 set signal_layers Metal2-Metal5
 set top_signal_layer Metal5
 set route_adjustment {Metal2 0.4 Metal3 0.3 Metal4 0.15 Metal5 0.15}
-# The only way past the merge macro on its east side is the 10 um between core and die, where the
-# global route may end a few dozen tracks over. The detailed router clears them, so a route stops
-# only above this overflow.
-set route_overflow_limit 100
+# Detailed routing starts only from a global route without overflow
+set route_overflow_limit 0
 # Repair on the global routes keeps this share (%) of each slew and load limit in hand, since
 # extraction reads some nets heavier than the route estimate
 set route_repair_margin 15
