@@ -17,10 +17,15 @@ picture: $(BLOCK_DIR)/final.stamp
 SIGNOFF_CONFIG := signoff/$(DESIGN).toml
 SIGNOFF_CORES ?= 8
 
-.PHONY: ci ci-model ci-function ci-early ci-floorplan ci-beams picture
+.PHONY: ci ci-model ci-function ci-layout ci-early ci-floorplan ci-beams picture
 
-ci: ci-model ci-beams ci-function layout-ci ci-early ci-floorplan
+# The bench with its mutants and the layout chain take about the same time and share nothing, so they run
+# side by side (8 and 6 threads).
+ci: ci-model ci-beams
+	@$(MAKE) --no-print-directory --output-sync=target -j 2 ci-function ci-layout
 	@echo "ci: 6 passed, 0 failed"
+
+ci-layout: layout-ci ci-early ci-floorplan
 
 ci-model:
 	python3 model/test_model.py
