@@ -12,6 +12,16 @@ picture: $(BLOCK_DIR)/final.stamp
 	    QT_QPA_PLATFORM=offscreen openroad -no_init -exit scripts/layout_picture.tcl > $(BLOCK_DIR)/picture.log 2>&1
 	cp $(BLOCK_DIR)/layout.png doc/images/layout.png
 
+# Figures of the documents, from the synthesized netlist and the routed layout. The tables name the
+# run that built them, given as RUN=NAME.
+need_run = @test -n "$(RUN)" || { echo "$@: name the run that built $(BLOCK_DIR), as RUN=NAME"; exit 1; }
+
+.PHONY: unit-table
+
+unit-table: $(BLOCK_DIR)/final.stamp
+	$(need_run)
+	python3 scripts/unit_table.py --run $(RUN) $(NETLIST) $(BLOCK_DIR)/final/$(DESIGN).final.def doc/tables/units.rst $(GDS_LEFS)
+
 # Continuous integration: the model's self-tests, the bench with coverage and mutants, the layout through
 # global placement with its equivalence proof, the early constraint check and the floorplan check
 SIGNOFF_CONFIG := signoff/$(DESIGN).toml

@@ -39,13 +39,14 @@ drop 1.73% and 77,086 placed cells (`runs/full-signoff-4.rst`).
 | Full scan | 8 chains, 7 on core_clk balanced within 0.1%, 1 on apb_clk; all eight shifted in gate-level simulation | `full-signoff-2` | met |
 | Decode within 1,200 cycles of the last chip | 921 cycles, worst isolated reply | bench `workload`, `full-signoff-3` | met |
 | No lost snapshots, no late copies | 0 and 0 | bench `workload` | met |
-| About 32,000 placed cells | 77,080 placed cells; 62,240 standard cells after synthesis | `full-signoff-3` | about twice the estimate, see below |
+| About 32,000 placed cells (architecture estimate); corrected plan 62,240 cells after synthesis and about 77,000 placed, from the synthesis of `full-signoff-4` | 77,086 placed cells; 62,240 standard cells and 13,865 flops after synthesis | `full-signoff-4` | estimate missed 2.4 times, plan corrected, see below |
 | Bench, coverage, mutants | 12 runs pass; 98.6% of lines, 97.7% of branches; mutants 27 of 30 and 20 of 20 | CI at ae3cdd5 | met |
 | Sign-off (`signoff run`) | SIGNOFF OPEN: only structure (unread APB inputs) | `full-signoff-4` | open |
 
 The plan's cell estimate left out the candidate manager's entries, the merge's pending list and the CRC
-unit's record buffer; five beams in place of six would save only 5% (`runs/num-beams.rst`). The
-specification's ceiling of 64,000 logic cells holds.
+unit's record buffer, and those three units hold 40% of the cells. The specification's Size section gives
+the flops and cells of each unit. Five beams in place of six would save only 5% (`runs/num-beams.rst`).
+Sign-off's size check against the locked 64,000 cells passes.
 
 RTL freeze: the RTL of commit 2a6d338 is frozen. Its outline, at 53% starting utilization and 3:2, is a
 core of 2,478.24 x 1,655.64 um inside a die of 2,498.40 x 1,678.32 um (4.193 mm2), fixed in the flow's
@@ -66,7 +67,7 @@ on a block of this size), glitch power, and the inside of the SRAM macros.
 | `constraints/` | SDC of the functional and scan shift modes |
 | `flow/` | layout flow: Tcl library and the block's stage scripts |
 | `tools/` | everything that names the synthesis, layout, simulation and equivalence tools (see `tools/README.rst`) |
-| `scripts/` | own checks: cell counts, floorplan and scan check, layout picture |
+| `scripts/` | own checks: cell counts, floorplan and scan check; layout picture and the documents' tables |
 | `signoff/` | sign-off configuration, locked limits and the pending list |
 | `runs/` | run table (`runs.csv`) and a record of each run that decided something |
 
@@ -93,6 +94,7 @@ check (which is also shown to fail on a flipped macro). Other targets:
 | `make synth`, `make place` | synthesis, and the layout through detailed placement with timing reports |
 | `make signoff` | the flow to GDS, the whole sign-off run and our own checks of the routed block (clock report, gated share, scan shift through all eight chains, floorplan and the other targets) |
 | `make picture` | the layout picture above, from the routed layout |
+| `make unit-table RUN=NAME` | the specification's table of flops and cells by unit, from the synthesized netlist and the routed layout of run NAME |
 | `python3 model/gen_cases.py` | regenerates `tests/cases/` |
 
 Build results go to `build/`, which is best a link to a cache folder outside the checkout.
