@@ -16,7 +16,10 @@ picture: $(BLOCK_DIR)/final.stamp
 # run that built them, given as RUN=NAME.
 need_run = @test -n "$(RUN)" || { echo "$@: name the run that built $(BLOCK_DIR), as RUN=NAME"; exit 1; }
 
-.PHONY: unit-table
+.PHONY: unit-picture unit-table
+
+unit-picture: $(BLOCK_DIR)/final.stamp
+	python3 scripts/unit_picture.py $(BLOCK_DIR)/final/$(DESIGN).final.def doc/images/units.png $(GDS_LEFS)
 
 unit-table: $(BLOCK_DIR)/final.stamp
 	$(need_run)

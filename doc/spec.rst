@@ -572,8 +572,35 @@ Each macro has a 40 um keep-out in front of its pin face and 20 um on its other 
 table were the first placement's guides and gave the densities shown. They are no longer applied: with them
 the global route needed 1.36 million tracks and detailed routing did not converge, and without them it needed
 0.68 million and routed clean, with the placed setup slack up from 1.13 to 1.71 ns (run
-``placement-without-regions``). The placer now puts the candidate manager and the slicers together east of the
-history row. Pins sit on Metal2 (north and south edges) and Metal3 (east and west edges).
+``placement-without-regions``). Pins sit on Metal2 (north and south edges) and Metal3 (east and west edges).
+
+Placement by unit
+-----------------
+
+The picture shows where each unit of the size table ended up in the final layout, with the macros
+outlined. It is drawn by ``scripts/unit_picture.py`` (``make unit-picture``), which colours every placed cell
+by the same mapping from instance names to units as the size table.
+
+.. figure:: images/units.png
+   :width: 100%
+
+   Placed cells by unit, run ``full-signoff-4``
+
+From the west edge to the middle the placement follows the data flow. The capture's sample registers sit at
+the west edge by the sample pins, the weight banks fill the south-west corner, the lanes lie above them, and
+the correlators take the band from the lanes to the middle of the core under the history row. The registers
+of the history wrappers line the pin faces of the three history macros. At the east end the merge and output
+surround ``u_merge`` with the reply pins just above it, and the CRC unit lies between the candidate row and
+``u_merge``. The CSR and the APB bridge sit at the south edge by the APB pins.
+
+The back end of the history does not follow the plan. The slicers and the candidate manager share the
+north-east quarter, east of the history row, so each slicer's centre lies 950 to 1,400 um east of the macro
+that it reads, and the candidate manager's centre about 1,100 um north of the candidate macros. The wrappers
+register both sides of every macro, so each of these long runs has a whole cycle, and the block closes with
+0.851 ns of setup slack (run ``full-signoff-4``). With the region guides of the table, which held these units
+under the history row and in the centre, detailed routing did not converge. The six correlators also mix
+over the centre instead of lying beside their own lanes, and a correlator's centre lies up to about 960 um
+from its lane's (beam 1).
 
 Power grid
 ==========

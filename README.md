@@ -94,6 +94,7 @@ check (which is also shown to fail on a flipped macro). Other targets:
 | `make synth`, `make place` | synthesis, and the layout through detailed placement with timing reports |
 | `make signoff` | the flow to GDS, the whole sign-off run and our own checks of the routed block (clock report, gated share, scan shift through all eight chains, floorplan and the other targets) |
 | `make picture` | the layout picture above, from the routed layout |
+| `make unit-picture` | the specification's picture of the placement by unit, from the routed layout |
 | `make unit-table RUN=NAME` | the specification's table of flops and cells by unit, from the synthesized netlist and the routed layout of run NAME |
 | `python3 model/gen_cases.py` | regenerates `tests/cases/` |
 
