@@ -16,7 +16,7 @@ picture: $(BLOCK_DIR)/final.stamp
 # run that built them, given as RUN=NAME.
 need_run = @test -n "$(RUN)" || { echo "$@: name the run that built $(BLOCK_DIR), as RUN=NAME"; exit 1; }
 
-.PHONY: unit-picture unit-table
+.PHONY: unit-picture unit-table pin-table
 
 unit-picture: $(BLOCK_DIR)/final.stamp
 	python3 scripts/unit_picture.py $(BLOCK_DIR)/final/$(DESIGN).final.def doc/images/units.png $(GDS_LEFS)
@@ -24,6 +24,10 @@ unit-picture: $(BLOCK_DIR)/final.stamp
 unit-table: $(BLOCK_DIR)/final.stamp
 	$(need_run)
 	python3 scripts/unit_table.py --run $(RUN) $(NETLIST) $(BLOCK_DIR)/final/$(DESIGN).final.def doc/tables/units.rst $(GDS_LEFS)
+
+pin-table: $(BLOCK_DIR)/final.stamp
+	$(need_run)
+	python3 scripts/pin_table.py --run $(RUN) $(BLOCK_DIR)/final/$(DESIGN).final.def doc/tables/pins.rst
 
 # Continuous integration: the model's self-tests, the bench with coverage and mutants, the layout through
 # global placement with its equivalence proof, the early constraint check and the floorplan check

@@ -96,6 +96,7 @@ check (which is also shown to fail on a flipped macro). Other targets:
 | `make picture` | the layout picture above, from the routed layout |
 | `make unit-picture` | the specification's picture of the placement by unit, from the routed layout |
 | `make unit-table RUN=NAME` | the specification's table of flops and cells by unit, from the synthesized netlist and the routed layout of run NAME |
+| `make pin-table RUN=NAME` | the integration notes' tables of signal and supply pins, from the routed layout of run NAME |
 | `python3 model/gen_cases.py` | regenerates `tests/cases/` |
 
 Build results go to `build/`, which is best a link to a cache folder outside the checkout.
