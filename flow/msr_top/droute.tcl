@@ -22,6 +22,10 @@ write_spef $out/routed.spef
 read_spef $out/routed.spef
 global_route -start_incremental
 repair_design -cap_margin $route_repair_margin -slew_margin $route_repair_margin
+
+# Hold as well: the SRAMs' data pins kept only 0.025 ns at the fast corner once extracted
+# (run merge-channel), against the 0.1 ns that repair on the global routes had left.
+repair_timing -hold -hold_margin $routed_hold_margin
 detailed_placement
 global_route -end_incremental
 detailed_route -output_drc $out/violations.rpt -verbose 1 {*}[route_options $route_time_limit]

@@ -99,6 +99,8 @@ set tree_max_skew 0.25
 set tree_cluster_span 100.0
 # Hold is repaired to this margin at the fast corner, as paths into the SRAMs needed
 set hold_margin 0.1
+# and on the extracted routes to this one. At 0.1 ns that took 1,930 buffers for 58 endpoints.
+set routed_hold_margin 0.05
 
 # Routing
 # Signals and clocks stay on Metal1 to Metal5. The router starts at Metal2 and goes down to
