@@ -62,6 +62,7 @@ extracted routes as well, to 0.05 ns. A margin of 0.1 ns there took 1,930 buffer
      - pass, pass
      - pass, not run
 
-Setup and hold are sign-off's figures. The setup gain comes mostly from the reply data and the merge
-logic, whose routes no longer detour round the macro. Routing, DRC, LVS and the rest of sign-off were not
+Setup and hold are sign-off's figures. The worst setup path of run ``full-signoff-4`` ran from the
+``rpl_tready`` pin to ``u_merge_out.rpl_tdata[15]``; with the channel that path keeps 4.0 ns at the fast
+corner and the worst at the slow corner is now an SRAM read (``u_hist2.u_macro/A_DOUT[27]``). Routing, DRC, LVS and the rest of sign-off were not
 run on this layout; the RTL change that follows puts a new layout through the whole run.
