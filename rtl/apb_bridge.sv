@@ -69,12 +69,22 @@ module apb_bridge (
     end
   end
 
-  // Access sequence. An access is taken in any selected cycle while idle, so one whose setup phase
-  // came while our reset synchroniser was still low is taken in its access phase.
+  // Access sequence. An access starts in its setup phase. One whose setup phase came while our reset
+  // synchroniser was still low starts in its access phase instead, and an access phase that has already
+  // had its apb_pready never starts another access, however long the requester holds it.
   logic busy;
+  logic answered;
   logic start;
 
-  assign start = psel && !busy;
+  assign start = psel && !busy && !(penable && answered);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      answered <= 1'b0;
+    end else begin
+      answered <= pready || (answered && psel && penable);
+    end
+  end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
