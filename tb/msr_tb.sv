@@ -106,6 +106,8 @@ module msr_tb;
   bit outputs_armed;
   int core_low_cycles;
   int apb_low_cycles;
+  bit apb_answered;
+  int apb_completions;
 
   // BENCH FAIL goes out before $error, because Verilator stops at the first $error
   task automatic fail(input string message);
@@ -200,7 +202,7 @@ module msr_tb;
       fail($sformatf("core in reset but rpl_tvalid %b, irq %b", rpl_tvalid, irq));
   end
 
-  // APB completer rules
+  // APB completer rules. An access phase that is held after its apb_pready must not see a second one.
   always @(posedge apb_clk) begin
     if (!apb_rst_n)
       apb_low_cycles++;
@@ -208,10 +210,19 @@ module msr_tb;
       apb_low_cycles = 0;
     if (outputs_armed && $isunknown({apb_pready, apb_pslverr}))
       fail($sformatf("unknown APB output: apb_pready %b, apb_pslverr %b", apb_pready, apb_pslverr));
-    if (outputs_armed && apb_pready && !(apb_psel && apb_penable))
-      fail($sformatf("apb_pready high outside an access phase (psel %b, penable %b)", apb_psel, apb_penable));
+    if (outputs_armed && (apb_pready || apb_pslverr) && !(apb_psel && apb_penable))
+      fail($sformatf("apb_pready %b, apb_pslverr %b outside an access phase (psel %b, penable %b)",
+                     apb_pready, apb_pslverr, apb_psel, apb_penable));
     if (apb_low_cycles >= 2 && (apb_pready || apb_pslverr))
       fail($sformatf("APB in reset but apb_pready %b, apb_pslverr %b", apb_pready, apb_pslverr));
+    if (!(apb_psel && apb_penable)) begin
+      apb_answered = 1'b0;
+    end else if (apb_pready) begin
+      if (apb_answered)
+        fail($sformatf("apb_pready again in an access phase of %03h that had already completed", apb_paddr));
+      apb_answered = 1'b1;
+      apb_completions++;
+    end
   end
 
   // Scenario data
@@ -526,16 +537,19 @@ module msr_tb;
   // APB manager
   real access_setup_ns;
   real access_done_ns;
+  int apb_hold_cycles;
 
   task automatic apb_transfer(input bit write, input logic [11:0] address, input logic [31:0] data,
                               input logic [3:0] strobe, input logic [2:0] protection, input bit start_now,
                               output logic [31:0] read_data, output logic error, output bit aborted);
     int waited;
+    int completions;
     aborted = 1'b0;
     error = 1'b0;
     read_data = '0;
     if (!start_now)
       @(negedge apb_clk);
+    completions = apb_completions;
     apb_psel <= 1'b1;
     apb_penable <= 1'b0;
     apb_pwrite <= write;
@@ -543,28 +557,25 @@ module msr_tb;
     apb_pwdata <= write ? data : 32'h0;
     apb_pstrb <= write ? strobe : 4'h0;
     apb_pprot <= protection;
+    // A setup phase in the last cycle of an APB reset goes on to its access phase like any other
     @(posedge apb_clk);
     access_setup_ns = $realtime;
-    if (!apb_rst_n) begin
-      aborted = 1'b1;
-    end else begin
-      @(negedge apb_clk);
-      apb_penable <= 1'b1;
-      waited = 0;
-      forever begin
-        @(posedge apb_clk);
-        if (!apb_rst_n) begin
-          aborted = 1'b1;
-          break;
-        end
-        if (apb_pready)
-          break;
-        waited++;
-        // DR-1: an access must end even when the core is held in reset
-        if (waited > APB_TIMEOUT_CYCLES)
-          fail($sformatf("APB %0s of %03h hangs: no apb_pready after %0d cycles",
-                         write ? "write" : "read", address, waited));
+    @(negedge apb_clk);
+    apb_penable <= 1'b1;
+    waited = 0;
+    forever begin
+      @(posedge apb_clk);
+      if (!apb_rst_n) begin
+        aborted = 1'b1;
+        break;
       end
+      if (apb_pready)
+        break;
+      waited++;
+      // DR-1: an access must end even when the core is held in reset
+      if (waited > APB_TIMEOUT_CYCLES)
+        fail($sformatf("APB %0s of %03h hangs: no apb_pready after %0d cycles",
+                       write ? "write" : "read", address, waited));
     end
     access_done_ns = $realtime;
     if (!aborted) begin
@@ -572,8 +583,12 @@ module msr_tb;
       read_data = apb_prdata;
       if (!write && $isunknown(apb_prdata))
         fail($sformatf("APB read of %03h returned unknown bits %h", address, apb_prdata));
+      repeat (apb_hold_cycles) @(posedge apb_clk);
     end
     @(negedge apb_clk);
+    if (!aborted && apb_completions != completions + 1)
+      fail($sformatf("APB %0s of %03h completed %0d times", write ? "write" : "read", address,
+                     apb_completions - completions));
     apb_psel <= 1'b0;
     apb_penable <= 1'b0;
     apb_pwrite <= 1'b0;
@@ -1108,6 +1123,32 @@ module msr_tb;
     end
   endtask
 
+  // An access whose setup phase is the last apb_clk cycle of a core reset is refused, once, and has no effect
+  task automatic core_reset_last_cycle_access();
+    logic [31:0] data;
+    logic error;
+    bit aborted;
+    for (int phase = 0; phase < 4; phase++) begin
+      @(negedge apb_clk);
+      core_rst_n = 1'b0;
+      settle_apb(10);
+      fork
+        apb_transfer(phase[0], phase[0] ? thresh_address(4) : ADDR_ID, 32'h0000_0B17, phase[0] ? 4'hF : 4'h0,
+                     3'b000, 1'b1, data, error, aborted);
+        begin
+          @(posedge apb_clk);
+          #(0.7 + phase * 4.1);
+          core_rst_n = 1'b1;
+        end
+      join
+      if (aborted || !error || (!phase[0] && data !== 32'h0))
+        fail($sformatf("%0s with its setup phase in the last cycle of a core reset: data %08h, pslverr %b",
+                       phase[0] ? "write" : "read", data, error));
+      settle_apb(SETTLE_APB_CYCLES);
+      read_check(thresh_address(4), 32'h0, "THRESH[4] after a write in the last cycle of a core reset");
+    end
+  endtask
+
   task automatic test_reset();
     check_latency = 1'b1;
     run_case("reset");
@@ -1117,6 +1158,7 @@ module msr_tb;
     // DR-1: a core reset shorter than an apb_clk cycle must still end the access
     sweep_core_reset(1'b0, 1.5 * core_period_ns, -100.3, 299.7, 6.5);
     core_release_access();
+    core_reset_last_cycle_access();
     read_check(ADDR_ID, ID_VALUE, "ID after the reset sweeps");
   endtask
 
@@ -1262,6 +1304,31 @@ module msr_tb;
     end
   endtask
 
+  // An access whose setup phase is the last apb_clk cycle of an APB reset is taken in its access phase
+  // and completes once
+  task automatic apb_reset_last_cycle_access();
+    logic [31:0] data;
+    logic error;
+    bit aborted;
+    for (int phase = 0; phase < 4; phase++) begin
+      @(negedge apb_clk);
+      apb_rst_n = 1'b0;
+      settle_apb(4);
+      fork
+        apb_transfer(1'b1, thresh_address(4), 32'h0000_0200 + 32'(phase), 4'hF, 3'b000, 1'b1, data, error, aborted);
+        begin
+          @(posedge apb_clk);
+          #(0.7 + phase * 4.1);
+          apb_rst_n = 1'b1;
+        end
+      join
+      if (aborted || error)
+        fail($sformatf("write with its setup phase in the last cycle of an APB reset: aborted %b, pslverr %b",
+                       aborted, error));
+      read_check(thresh_address(4), 32'h0000_0200 + 32'(phase), "THRESH[4] written in the last cycle of an APB reset");
+    end
+  endtask
+
   task automatic test_apb_reset(input string name);
     check_latency = 1'b1;
     // The core keeps running through an APB reset, so the case's replies and counters still hold
@@ -1272,6 +1339,7 @@ module msr_tb;
     sweep_apb_reset_write();
     sweep_apb_reset_commit();
     apb_release_access();
+    apb_reset_last_cycle_access();
   endtask
 
   task automatic check_irq(input logic level, input string when);
@@ -1371,6 +1439,13 @@ module msr_tb;
       commit_check();
       weight_check(round);
     end
+
+    // An access phase held past its apb_pready completes once, so a COMMIT flips the tables once
+    apb_hold_cycles = 24;
+    commit_check();
+    weight_check(0);
+    read_check(ADDR_ID, ID_VALUE, "ID with its access phase held");
+    apb_hold_cycles = 0;
 
     // DR-8: the same with the stream running, at several phases of the broadcast
     forget_snapshots();
@@ -1524,6 +1599,9 @@ module msr_tb;
     outputs_armed = 1'b0;
     core_low_cycles = 0;
     apb_low_cycles = 0;
+    apb_answered = 1'b0;
+    apb_completions = 0;
+    apb_hold_cycles = 0;
     ready_mode = READY_ALWAYS;
     stall_left = 0;
     sink_count = 0;
