@@ -117,7 +117,8 @@ same signal and discard the beats it holds.
 Registers
 =========
 
-Registers are 32 bits wide and word aligned. Fields not listed read 0.
+Registers are 32 bits wide and word aligned. Fields not listed read 0. No register has a field above bit 15,
+so ``apb_pwdata[31:16]`` is never used, and no register is protected, so ``apb_pprot`` is not checked.
 
 .. list-table::
    :header-rows: 1
@@ -253,7 +254,27 @@ An access completes with ``apb_pslverr`` high and has no effect when:
 * it writes with ``apb_pstrb`` other than 4'b1111,
 * the core domain is in reset when it starts, or enters reset before it completes.
 
-``apb_pprot`` is not checked. A read that fails returns 0.
+A read that fails returns 0.
+
+Access phases
+-------------
+
+The bridge starts an access in its setup phase (``apb_psel`` high, ``apb_penable`` low) and captures the
+address, data, strobes and direction there. The AMBA APB Protocol Specification (section Operating states)
+keeps the setup phase to exactly one cycle, always followed by the access phase, and has the requester hold
+the address, control and write data stable from the setup phase to the end of the access phase. The values
+taken in the setup phase are therefore those of the access, and starting there saves one ``apb_clk`` cycle
+on every access. ``apb_pready`` and ``apb_pslverr`` are registered and are high only in an access phase, for
+one cycle per access.
+
+``apb_penable`` matters in two cases:
+
+* An access whose setup phase came while the bridge was still in reset is started in its access phase.
+  The bridge leaves reset two ``apb_clk`` cycles after ``apb_rst_n`` rises, so an access whose setup phase
+  is the last cycle of an APB reset completes normally.
+* Once an access phase has had its ``apb_pready``, the bridge starts nothing more while that access phase
+  is held. A requester that keeps ``apb_psel`` and ``apb_penable`` high after ``apb_pready`` gets no second
+  completion, and the access takes effect once.
 
 Access timing
 -------------

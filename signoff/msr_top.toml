@@ -33,6 +33,20 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are swapped in after the floorplan and stitched after the first global placement"
 
+# APB inputs that the register map never uses
+[[allow]]
+what = "unread_input"
+names = ["apb_pprot"]
+reason = "no register is protected, so the interface specification leaves apb_pprot unchecked"
+
+[[allow]]
+what = "unread_input"
+names = ["apb_pwdata[16]", "apb_pwdata[17]", "apb_pwdata[18]", "apb_pwdata[19]", "apb_pwdata[20]",
+         "apb_pwdata[21]", "apb_pwdata[22]", "apb_pwdata[23]", "apb_pwdata[24]", "apb_pwdata[25]",
+         "apb_pwdata[26]", "apb_pwdata[27]", "apb_pwdata[28]", "apb_pwdata[29]", "apb_pwdata[30]",
+         "apb_pwdata[31]"]
+reason = "no register of the interface specification has a field above bit 15"
+
 # APB crossing: a level request and its acknowledge, each through a two-flop synchroniser
 [[crossing]]
 scheme = "synchroniser"
