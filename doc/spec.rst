@@ -140,6 +140,30 @@ its entry when its last job enters the job queue to ``crc_fix`` (4 jobs deep), n
 its last chunk. The slot stays taken, with only a busy bit, until the job is rejected, the reply is sent,
 or its copy loses in the merge.
 
+Slot occupancy
+--------------
+
+At most 45 of the 128 slots are busy at once. A busy slot always sits in one of these places, and each has
+its own bound:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Place
+     - Slots
+   * - candidate entries, 8 per slicer
+     - 24
+   * - job queue to ``crc_fix``
+     - 4
+   * - the job in ``crc_fix``, whose accepted copy it holds until ``merge_out`` has placed it
+     - 1
+   * - pending replies, the one being sent included
+     - 16
+
+A rejected job and a copy that loses a merge free their slot at once, and the merge takes no copy while all
+16 pending places are taken. Since a detection takes the lowest free slot, slots 45 to 127 are never used
+and ``DROPPED_NO_SLOT`` cannot count. The memory still holds the 128 records that the requirements give.
+
 Record layout
 -------------
 
