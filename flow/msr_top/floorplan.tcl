@@ -97,7 +97,7 @@ place_macro -macro_name [$merge getName] \
     -location [on_grid [expr {$core_right - $merge_east_channel - $merge_width}] [expr {$core_bottom + ($core_height - $merge_height) / 2}]] \
     -orientation R0 -exact
 set merge_box [$merge getBBox]
-set merge_top [to_um [$merge_box yMax]]
+set merge_bottom [to_um [$merge_box yMin]]
 
 foreach inst [macros] { $inst setPlacementStatus FIRM }
 
@@ -117,7 +117,15 @@ foreach inst [macros] {
                                   [expr {min($x2, $core_right)}] [expr {min($y2, $core_top)}]]
 }
 
+# The merge table's read data and the logic north of it pass round the macro's west end, where global
+# routing was a track short, so that passage is kept free of cells for a further channel width.
+set merge_left [to_um [$merge_box xMin]]
+create_blockage -region [list [expr {$merge_left - $side_keepout - $merge_west_channel}] [expr {$merge_bottom - $side_keepout}] \
+                              [expr {$merge_left - $side_keepout}] [expr {[to_um [$merge_box yMax]] + $side_keepout}]]
+
 # Pins
+# The reply pins face the merge macro's pins below it, where the output logic sits. Above the macro
+# they drew half the output registers north, and their wires filled the channel east of the macro.
 # core_clk comes down from the payload clock generator at the north-east corner. The test pins sit
 # east of the history row, away from the clock pin.
 place_pin -pin_name core_clk -layer $pin_layer_vertical -location [list [expr {$die_width - $clock_pin_from_corner}] $die_height] -force_to_die_boundary
@@ -140,7 +148,7 @@ set west_top [expr {$history_bottom - $pin_face_keepout}]
 set cand_clear [expr {$candidates_top + $pin_face_keepout}]
 set_io_pin_constraint -pin_names $north_pins -region top:[expr {$history_right + 40}]-[expr {$die_width - $clock_pin_from_corner - 40}]
 set_io_pin_constraint -pin_names $west_pins -region left:[expr {$cand_clear}]-[expr {$west_top}]
-set_io_pin_constraint -pin_names $east_pins -region right:[expr {$merge_top + $side_keepout}]-[expr {$die_height - 40}]
+set_io_pin_constraint -pin_names $east_pins -region right:[expr {$cand_clear}]-[expr {$merge_bottom - $pin_face_keepout}]
 set_io_pin_constraint -pin_names $south_pins -region bottom:[expr {$core_left}]-[expr {$candidates_left - $side_keepout}]
 place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical -min_distance 2 -min_distance_in_tracks
 

@@ -45,6 +45,7 @@ set macro_gap 20.0
 set pin_face_keepout 40.0
 set side_keepout 20.0
 set merge_east_channel 20.0
+set merge_west_channel 20.0
 set clock_pin_from_corner 30.0
 
 # Pins
