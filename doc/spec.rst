@@ -592,7 +592,12 @@ Later RTL changes need a reason from a report, a review or a failing test, and k
      - free of macros, for the clock pin, the clock root and the test pins
      - 
 
-Each macro has a 40 um keep-out in front of its pin face and 20 um on its other sides. The regions in the
+Each macro has a 40 um keep-out in front of its pin face and 20 um on its other sides. The merge macro
+stands 20 um off the core's east edge, so its east keep-out is a routing channel of 30 um with the die
+margin, and the 20 um west of its west keep-out is kept free of cells as well. The wires between the east's
+upper and lower halves pass there, and with the macro flush on the edge the global route overflowed by 42
+tracks (run ``merge-channel``). The reply pins sit on the east edge below the merge macro, facing its pins
+and the output logic. The regions in the
 table were the first placement's guides and gave the densities shown. They are no longer applied: with them
 the global route needed 1.36 million tracks and detailed routing did not converge, and without them it needed
 0.68 million and routed clean, with the placed setup slack up from 1.13 to 1.71 ns (run
@@ -614,7 +619,7 @@ From the west edge to the middle the placement follows the data flow. The captur
 the west edge by the sample pins, the weight banks fill the south-west corner, the lanes lie above them, and
 the correlators take the band from the lanes to the middle of the core under the history row. The registers
 of the history wrappers line the pin faces of the three history macros. At the east end the merge and output
-surround ``u_merge`` with the reply pins just above it, and the CRC unit lies between the candidate row and
+surround ``u_merge`` with the reply pins just below it, and the CRC unit lies between the candidate row and
 ``u_merge``. The CSR and the APB bridge sit at the south edge by the APB pins.
 
 The back end of the history does not follow the plan. The slicers and the candidate manager share the
