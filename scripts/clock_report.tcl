@@ -1,5 +1,7 @@
 # core_clk insertion delay and skew at every sink, and port registers against the mean, at three corners
-# Run in OpenROAD: DEF names the layout, SPEF its parasitics (placement estimates without it), OUT the report.
+# Run in OpenROAD: DEF names the layout, SPEF its parasitics (one file, or the slow, typical and fast
+# ones in that order; placement estimates without it), OUT the report. SINKS, if set, takes each
+# sink's latency at every corner.
 
 set targets {
     insertion_ns 2.7
@@ -41,9 +43,17 @@ if {[catch {read_def $::env(DEF)} message]} { fail_now "cannot read $::env(DEF):
 set ::clock_tree_built 1
 read_sdc $sdc(func)
 if {[info exists ::env(SPEF)] && $::env(SPEF) ne ""} {
-    if {![file exists $::env(SPEF)]} { fail_now "no parasitics $::env(SPEF)" }
-    foreach corner {slow typical fast} { read_spef -corner $corner $::env(SPEF) }
-    set wires "extracted parasitics $::env(SPEF)"
+    set files $::env(SPEF)
+    if {[llength $files] == 1} { set files [lrepeat 3 $files] }
+    if {[llength $files] != 3} { fail_now "SPEF names [llength $files] files, one or three expected" }
+    foreach corner {slow typical fast} file $files {
+        if {![file exists $file]} { fail_now "no parasitics $file" }
+        read_spef -corner $corner $file
+    }
+    set wires "extracted parasitics [lindex $files 0]"
+    if {[llength [lsort -unique $files]] > 1} {
+        set wires "extracted parasitics: [join [lmap corner {slow typical fast} file $files { string cat "$corner $file" }] {, }]"
+    }
 } else {
     source $platform/setRC.tcl
     estimate_parasitics -placement
@@ -66,11 +76,11 @@ set port_cells {}
 foreach cell [get_fanout -from $ports_in -endpoints_only -only_cells] { dict set port_cells [get_full_name $cell] 1 }
 foreach cell [get_fanin -to $ports_out -startpoints_only -only_cells] { dict set port_cells [get_full_name $cell] 1 }
 
-proc latency {pin corner} {
+proc latency {pin corner {clock core_clk}} {
     sta::redirect_string_begin
     report_arrival -scene $corner -digits 6 $pin
     set text [sta::redirect_string_end]
-    if {![regexp {\(core_clk \^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late]} { return "" }
+    if {![regexp "\\($clock \\^\\) r (\[-0-9.\]+):(\[-0-9.\]+)" $text -> early late]} { return "" }
     expr {($early + $late) / 2.0}
 }
 
@@ -84,6 +94,7 @@ foreach corner {slow typical fast} {
         dict set times $pin $time
     }
     if {$unread} { lappend failures "$corner: $unread sinks have no core_clk arrival" }
+    dict set corner_times $corner $times
     set ranked [lsort -real -stride 2 -index 1 $times]
     lassign [lrange $ranked 0 1] first_pin first
     lassign [lrange $ranked end-1 end] last_pin last
@@ -110,6 +121,54 @@ foreach corner {slow typical fast} {
     if {abs($worst_port) > $port_spread_ns} {
         lappend failures [format "%s: port register %s is %+.3f ns from the mean, over %.1f ns" $corner [get_full_name $worst_port_pin] $worst_port $port_spread_ns]
     }
+}
+
+# apb_clk
+# Its tree from the port, level by level, and the latency at its sinks. No SRAM and no target of
+# the specification is on this clock, so these lines are figures only.
+set apb_sinks [all_registers -clock apb_clk -rise_clock apb_clk -edge_triggered -clock_pins]
+set apb_sinks [lmap pin $apb_sinks { if {[get_property [$pin instance] ref_name] eq $clock_gate_cell} continue; set pin }]
+if {[llength $apb_sinks] < 10} { fail_now "only [llength $apb_sinks] apb_clk sinks found" }
+set level 0
+set nets [get_nets apb_clk]
+while {[llength $nets]} {
+    incr level
+    set next {}
+    set cells {}
+    foreach net $nets {
+        foreach load [get_pins -of_objects $net -filter "direction == input"] {
+            set cell [$load instance]
+            set outputs [get_pins -of_objects $cell -filter "direction == output"]
+            if {![llength $outputs] || ![sta::is_clock [lindex $outputs 0]]} continue
+            dict incr cells [get_property $cell ref_name]
+            lappend next [get_nets -of_objects [lindex $outputs 0]]
+        }
+    }
+    if {[llength $next]} {
+        lappend lines [format "apb_clk  tree level %d: %s" $level [join [lmap {cell count} $cells { string cat "$count $cell" }] ", "]]
+    }
+    set nets $next
+}
+foreach corner {slow typical fast} {
+    set times [lmap pin $apb_sinks { latency $pin $corner apb_clk }]
+    if {"" in $times} { fail_now "$corner: an apb_clk sink has no arrival" }
+    set first [tcl::mathfunc::min {*}$times]
+    set last [tcl::mathfunc::max {*}$times]
+    lappend lines [format "%-8s apb_clk sinks %4d  insertion %.3f ns  earliest %.3f ns  skew %.3f ns  mean %.3f ns" \
+        $corner [llength $times] $last $first [expr {$last - $first}] [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]]
+}
+
+# Every core_clk sink at each corner
+if {[info exists ::env(SINKS)] && $::env(SINKS) ne ""} {
+    set file [open $::env(SINKS) w]
+    puts $file [format "%-7s %-8s %-8s %-8s %s" kind slow typical fast sink]
+    foreach pin [lsort -command {apply {{a b} { string compare [get_full_name $a] [get_full_name $b] }}} $sinks] {
+        set row [lmap corner {slow typical fast} {
+            if {![dict exists $corner_times $corner $pin]} { string cat - } else { format %.3f [dict get $corner_times $corner $pin] }
+        }]
+        puts $file [format "%-7s %-8s %-8s %-8s %s" [expr {[dict get $is_macro $pin] ? "macro" : "flop"}] {*}$row [get_full_name $pin]]
+    }
+    close $file
 }
 
 set file [open $::env(OUT) w]
