@@ -138,18 +138,18 @@ check-targets-test:
 layout-checks: clock-report gated-share scan-shift floorplan-final
 	@$(MAKE) --no-print-directory check-targets
 
-# Sign-off of the whole block from a clean checkout: the flow to GDS, the feed points of the
+# Sign-off of the whole block from a clean checkout: the flow to GDS and the views, the feed points of the
 # supply, the sign-off command and our own checks, among them the four-state reset run, in which no
 # control output may stay unknown once reset has acted. Every part runs, and any failure fails the target.
 SIGNOFF_OUT ?= build/signoff/full
 SIGNOFF_FLAGS ?=
-signoff: $(BLOCK_DIR)/gds.stamp
+signoff: $(BLOCK_DIR)/gds.stamp views
 	@python3 scripts/power_sources.py $(FINAL).def signoff/$(DESIGN).power.toml
 	@failed=0; \
 	mkdir -p $(dir $(SIGNOFF_OUT)); \
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT) -D block=$(BLOCK_DIR) $(SIGNOFF_FLAGS) > $(SIGNOFF_OUT).log 2>&1 \
 	    || failed=$$((failed + 1)); tail -n 1 $(SIGNOFF_OUT).log; \
-	for check in clock-report gated-share scan-shift floorplan-final check-targets bench4-reset; do \
+	for check in clock-report gated-share scan-shift floorplan-final check-targets bench4-reset check-views; do \
 	    $(MAKE) --no-print-directory $$check || failed=$$((failed + 1)); \
 	done; \
-	echo "signoff: $$failed of 7 parts failed"; test $$failed -eq 0
+	echo "signoff: $$failed of 8 parts failed"; test $$failed -eq 0

@@ -32,7 +32,7 @@ view_inputs_clock = $(VIEW_COMMON) scripts/clock_report.tcl $(VIEWS)/layout.stam
 view_inputs_power = $(VIEW_COMMON) scripts/power_grid_report.tcl scripts/power_sources.py scripts/drop_map.py $(VIEWS)/layout.stamp
 view_inputs = $(view_inputs_$(firstword $(subst _, ,$(1))))
 
-.PHONY: views views-update
+.PHONY: views views-update check-views check-views-test
 
 views: $(BLOCK_DIR)/gds.stamp $(VIEW_STAGES:%=$(VIEWS)/%.stamp)
 	@echo "views of $(DESIGN) in $(VIEWS):"
@@ -106,3 +106,37 @@ $(VIEWS)/power.stamp: $(VIEWS)/power.inputs
 	    $(VIEWS)/drop_map.png >> $(VIEWS)/power_grid.txt
 	@touch $(VIEWS)/power.done
 	@cp $< $@
+
+# Own check of the timing views: each corner's Liberty view against flat timing of the routed layout
+# with the same parasitics and constraints, within 10 ps or 1% of each figure, whichever is more
+VIEW_CHECK := $(BLOCK_DIR)/checks/views
+view_flat = CORNER=$(1) SIDE=flat SDC=$(VIEW_SDC) TABLE=$(VIEW_CHECK)/$(1).flat.txt DEF=$(VIEW_LAYOUT).def \
+	SPEF=$(VIEWS)/$(DESIGN).$(1).spef $(OPENROAD) -threads $(THREADS) -exit -no_init scripts/check_timing_views.tcl \
+	> $(VIEW_CHECK)/$(1).flat.log 2>&1
+# view_check: corner, Liberty view, name of the report and log
+view_check = CORNER=$(1) SIDE=view SDC=$(VIEW_SDC) TABLE=$(VIEW_CHECK)/$(3).view.txt LEF=$(VIEW_LEF) LIB=$(2) \
+	NETLIST=$(VIEWS)/$(DESIGN).v FLAT_TABLE=$(VIEW_CHECK)/$(1).flat.txt REPORT=$(VIEW_CHECK)/$(3).txt \
+	$(OPENROAD) -exit -no_init scripts/check_timing_views.tcl > $(VIEW_CHECK)/$(3).log 2>&1
+
+check-views: views
+	@rm -rf $(VIEW_CHECK)
+	@mkdir -p $(VIEW_CHECK)
+	@failed=0; \
+	$(foreach corner,$(VIEW_CORNERS),\
+	    if $(call view_flat,$(corner)) && $(call view_check,$(corner),$(call view_lib,$(corner)),$(corner)); \
+	    then :; else failed=$$((failed + 1)); fi; \
+	    grep -h -s -E '^(FAIL|check_timing_views)' $(VIEW_CHECK)/$(corner).flat.log $(VIEW_CHECK)/$(corner).log;) \
+	echo "check_views: $$failed of 3 corners failed"; test $$failed -eq 0
+
+# One output of the fast view made 50 ps late, and a view that is missing: the check must fail on both
+check-views-test: views
+	@mkdir -p $(VIEW_CHECK)
+	@$(call view_flat,fast) || { grep FAIL $(VIEW_CHECK)/fast.flat.log; echo "no flat timing of the layout"; exit 1; }
+	@python3 scripts/spoil_view.py $(call view_lib,fast) $(VIEW_CHECK)/spoiled.lib rpl_tvalid 50
+	@if $(call view_check,fast,$(VIEW_CHECK)/spoiled.lib,spoiled); then echo "check_timing_views passed a view 50 ps off"; exit 1; fi
+	@grep -q '^FAIL fast: rpl_tvalid late core_clk differs by +' $(VIEW_CHECK)/spoiled.txt || \
+	    { echo "check_timing_views failed for another reason"; exit 1; }
+	@if $(call view_check,fast,$(VIEW_CHECK)/missing.lib,missing); then echo "check_timing_views passed a missing view"; exit 1; fi
+	@grep -q '^check_timing_views: could not run' $(VIEW_CHECK)/missing.log || { echo "check_timing_views failed for another reason"; exit 1; }
+	@grep -h '^FAIL' $(VIEW_CHECK)/spoiled.txt $(VIEW_CHECK)/missing.log
+	@echo "check_timing_views fails on a view 50 ps off and on a missing view, as it must"
