@@ -63,3 +63,20 @@ reason = "the tester holds both resets inactive while it shifts, and the synchro
 # The kit's extra DRC rules run on one core and would take the whole run over an hour at this size
 [decks]
 extra_rules = false
+
+# Hand-off views, committed as make views writes them from the routed layout
+[[rebuilt]]
+committed = "views/msr_top.lef"
+built = "$block/views/msr_top.lef"
+
+[[rebuilt]]
+committed = "views/msr_top_slow_1p08V_125C.lib"
+built = "$block/views/msr_top_slow_1p08V_125C.lib"
+
+[[rebuilt]]
+committed = "views/msr_top_typ_1p20V_25C.lib"
+built = "$block/views/msr_top_typ_1p20V_25C.lib"
+
+[[rebuilt]]
+committed = "views/msr_top_fast_1p32V_m40C.lib"
+built = "$block/views/msr_top_fast_1p32V_m40C.lib"
