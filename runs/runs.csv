@@ -18,3 +18,4 @@ full-signoff-2,2026-12-20,bc98147,signoff,1.204,0.000,0.059,,0,1483830,
 full-signoff-3,2026-12-20,f1b998d,signoff,0.855,0.000,0.040,,0,1501893,77080
 routed-repair,2026-12-20,c2a6e02,droute,0.851,0.000,0.040,42,0,1501935,
 full-signoff-4,2026-12-20,8a81a44,signoff,0.851,0.000,0.040,42,0,1501935,77086
+hand-off-views,2026-12-20,806ee33,views,,,,,,,
