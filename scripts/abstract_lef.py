@@ -110,9 +110,11 @@ def main():
         direction, gate, diffusion = antenna[name][0], float(antenna[name][1]), float(antenna[name][2])
         added = []
         for keyword, ours in (("ANTENNAGATEAREA", gate), ("ANTENNADIFFAREA", diffusion)):
+            # Figures given by layer are what the net has reached up to that layer, so the largest
+            # is the whole net's.
             stated = [float(value) for value in re.findall(r"^\s*%s ([\d.]+)" % keyword, "\n".join(body), re.M)]
-            if stated and abs(sum(stated) - ours) > AREA_TOLERANCE:
-                failures.append("%s: %s %.4f in the abstract, %.4f from the cells" % (name, keyword, sum(stated), ours))
+            if stated and abs(max(stated) - ours) > AREA_TOLERANCE:
+                failures.append("%s: %s %.4f in the abstract, %.4f from the cells" % (name, keyword, max(stated), ours))
             elif not stated and ours > 0:
                 if keyword == "ANTENNAGATEAREA":
                     added.append("    ANTENNAMODEL OXIDE1 ;")
