@@ -76,7 +76,7 @@ CHECKS      := $(BLOCK_DIR)/checks
 FINAL       := $(BLOCK_DIR)/final/$(DESIGN).final
 run_openroad = $(1) $(OPENROAD) -exit -no_init $(2) > $(3) 2>&1
 
-.PHONY: clock-report clock-report-test gated-share gated-share-test scan-shift scan-shift-test \
+.PHONY: signoff-extra-drc clock-report clock-report-test gated-share gated-share-test scan-shift scan-shift-test \
 	floorplan-final check-targets check-targets-test layout-checks signoff
 
 clock-report: $(BLOCK_DIR)/final.stamp
@@ -159,6 +159,13 @@ check-targets-test:
 
 layout-checks: clock-report gated-share scan-shift floorplan-final
 	@$(MAKE) --no-print-directory check-targets
+
+# The kit's extra DRC rules, which the whole run leaves out at this size, on the routed GDS alone.
+# They take over an hour: run in the background.
+EXTRA_DRC_OUT ?= build/signoff/extra-drc
+signoff-extra-drc: $(BLOCK_DIR)/gds.stamp
+	signoff run signoff/$(DESIGN).extra.toml --only drc -j 2 -D block=$(BLOCK_DIR) --out $(EXTRA_DRC_OUT) > $(EXTRA_DRC_OUT).log 2>&1; \
+	    status=$$?; tail -n 3 $(EXTRA_DRC_OUT).log; exit $$status
 
 # Sign-off of the whole block from a clean checkout: the flow to GDS and the views, the feed points of the
 # supply, the sign-off command and our own checks, among them the four-state reset run, in which no
