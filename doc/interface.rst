@@ -329,8 +329,10 @@ While the core domain is in reset:
 * every APB access completes with ``apb_pslverr`` and no effect, and an access waiting for the core is
   ended with ``apb_pslverr``,
 * after the release, the bridge accepts new accesses once it has seen the core's acknowledge low for three
-  cycles. The release reaches the bridge through four ``apb_clk`` stages, so an access that starts in the
-  first few ``apb_clk`` cycles after ``core_rst_n`` rises still completes with ``apb_pslverr`` and data 0.
+  cycles. The release reaches the bridge through four ``apb_clk`` stages, so an access whose setup phase
+  is on one of the first four ``apb_clk`` rising edges after ``core_rst_n`` rises still completes with
+  ``apb_pslverr`` and data 0. One set up on the sixth edge or later is taken, and on the fifth either
+  outcome is allowed, since a synchroniser may take an extra cycle.
 
 After a core reset the registers hold their reset values, both weight tables are zero and table 0 is
 active, all candidates and pending replies are gone, and the merge table is cleared before the first reply

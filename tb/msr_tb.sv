@@ -1149,6 +1149,33 @@ module msr_tb;
     end
   endtask
 
+  // R2-1: the release of a core reset reaches the bridge through four apb_clk stages. Writes set up on the
+  // first four edges after core_rst_n rises are refused, and one on the sixth lands.
+  task automatic core_release_edges();
+    logic [31:0] data;
+    logic error;
+    bit aborted;
+    for (int edge_index = 1; edge_index <= 6; edge_index++) begin
+      if (edge_index == 5)
+        continue;
+      @(negedge apb_clk);
+      core_rst_n = 1'b0;
+      settle_apb(4);
+      @(posedge apb_clk);
+      #1.3;
+      core_rst_n = 1'b1;
+      repeat (edge_index - 1) @(posedge apb_clk);
+      @(negedge apb_clk);
+      apb_transfer(1'b1, thresh_address(1), 32'h0000_0300 + 32'(edge_index), 4'hF, 3'b000, 1'b1, data, error,
+                   aborted);
+      if (error != (edge_index <= 4))
+        fail($sformatf("write set up on apb_clk edge %0d after a core reset ended with pslverr %b", edge_index, error));
+      settle_apb(SETTLE_APB_CYCLES);
+      read_check(thresh_address(1), error ? 32'h0 : 32'h0000_0300 + 32'(edge_index),
+                 $sformatf("THRESH[1] after a write on apb_clk edge %0d after a core reset", edge_index));
+    end
+  endtask
+
   task automatic test_reset();
     check_latency = 1'b1;
     run_case("reset");
@@ -1159,6 +1186,7 @@ module msr_tb;
     sweep_core_reset(1'b0, 1.5 * core_period_ns, -100.3, 299.7, 6.5);
     core_release_access();
     core_reset_last_cycle_access();
+    core_release_edges();
     read_check(ADDR_ID, ID_VALUE, "ID after the reset sweeps");
   endtask
 
