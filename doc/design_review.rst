@@ -5,7 +5,9 @@ Design review
 The architecture plan was reviewed against the requirements alone by reviewers who had no part in it. They
 worked concrete cases through the plan and reported only faults they could show. A second review of the plan
 added the cases R2-1 to R2-4. Each row gives the failing case, its severity, the fix now in the specification,
-and the test or run that covers it. Tests are runs of the testbench ``msr_tb`` (``+test=NAME``).
+and the test or run that covers it. Tests are runs of the testbench ``msr_tb`` (``+test=NAME``). A fault
+named beside a test is a patch in ``tests/faults/`` that undoes the fix, and the sign-off faults check
+requires that test to fail with the patch applied.
 
 .. list-table::
    :header-rows: 1
@@ -23,7 +25,7 @@ and the test or run that covers it. Tests are runs of the testbench ``msr_tb`` (
      - Each domain sees the other's reset through its own reset synchroniser. While the core is in reset the
        bridge drops its request and ends every access with ``apb_pslverr``.
      - ``reset``: core reset before, during and after each phase of an access, and an access in the first cycle
-       after the release
+       after the release (fault ``dr1_bridge_ignores_core_reset``)
    * - DR-2
      - A one-sided reset clears the crossing's held fields while the other side samples them, so a read
        returns 0 with no error or a write lands half cleared.
@@ -31,13 +33,14 @@ and the test or run that covers it. Tests are runs of the testbench ``msr_tb`` (
      - The held address, data, strobe and direction registers and the core's read data register have no reset.
        A request that reached the core completes once, as written.
      - ``apb_reset``: APB reset swept across the acknowledge window and the capture edge, register contents
-       checked afterwards
+       checked afterwards; ``reset``: reads swept across a core reset (fault ``dr2_crossing_fields_reset``)
    * - DR-3
      - A core reset in mid-reply leaves a reply without ``rpl_tlast``, and the sink joins it to the next one.
      - serious
      - ``core_rst_n`` is the stream's ARESETn; the sink resets with it and discards the cut reply (integration
        notes).
-     - ``backpressure``: core reset in mid-reply under backpressure, then a whole reply
+     - ``backpressure``: core reset in mid-reply under backpressure, then a whole reply (fault
+       ``dr3_stream_kept_in_reset``)
    * - DR-4
      - With 7 beams, beam 6 has no history macro; with 4, one macro and slicer serve nothing.
      - serious
@@ -50,7 +53,8 @@ and the test or run that covers it. Tests are runs of the testbench ``msr_tb`` (
      - serious
      - Shared passes of up to four candidates, earliest deadline first, a load bound of 8 per slicer, ages in
        16-bit snapshot numbers, and an overwritten chunk counted and never decoded.
-     - ``load``: candidates beyond the bound dropped and counted, every admitted reply decoded
+     - ``load``: candidates beyond the bound dropped and counted, every admitted reply decoded (fault
+       ``dr5_no_load_bound``)
    * - DR-6
      - Six copies of one reply through one serial CRC unit reach the merge after the deadline, so a sidelobe copy
        can be sent.
@@ -64,13 +68,14 @@ and the test or run that covers it. Tests are runs of the testbench ``msr_tb`` (
      - serious
      - Correction trials run on every 112-bit candidate and accept only DF 17 or 18; a weak bit 0 continues
        to bit 111.
-     - ``correct``: an error in each DF bit, alone and paired
+     - ``correct``: an error in each DF bit, alone and paired (fault ``dr7_trials_on_df17_only``)
    * - DR-8
      - A weight write just after a commit lands in the table about to go live.
      - serious
      - The flip happens at the first cycle with no broadcast, the commit's write completes only after it, and
        every commit needs a full table.
-     - ``registers`` and ``commit``: commit then an immediate weight write, stream running and paused
+     - ``registers`` and ``commit``: commit then an immediate weight write, stream running and paused (fault
+       ``dr8_commit_before_flip``)
    * - DR-9
      - The west region holds lanes, weights, correlators, the APB block and the history logic at well over 60%.
      - serious
@@ -120,20 +125,21 @@ and the test or run that covers it. Tests are runs of the testbench ``msr_tb`` (
      - serious
      - Each cross-domain reset synchroniser feeds a two-stage synchroniser on the receiving clock, and only
        that registered level reaches the handshake logic.
-     - ``reset`` and ``apb_reset``; crossing check at sign-off
+     - ``reset`` and ``apb_reset``, with the refused and taken accesses after a core reset's release timed to
+       the apb_clk edge (fault ``r2_1_raw_reset_levels``); crossing check at sign-off
    * - R2-2
      - The plan accepts only a zero syndrome, so an error-free DF4 reply from 0x4840D6 is dropped.
      - serious
      - A table per downlink format gives length, accepted syndrome and address source.
-     - ``formats``: DF4 from 0x4840D6 leaves with that address
+     - ``formats``: DF4 from 0x4840D6 leaves with that address (fault ``r2_2_zero_syndrome_only``)
    * - R2-3
      - A DF11 reply with a weak bit 0 is read to bit 111 and misses the 1,200-cycle limit by thousands of cycles.
      - serious
      - A reply whose bit 0 is 0 is checked as 56 bits at bit 55; a weak bit 0 also continues to bit 111, used
        only if it corrects to DF 17 or 18.
-     - ``formats``: DF11 with a weak bit 0
+     - ``formats``: DF11 with a weak bit 0 (fault ``r2_3_weak_bit0_long_only``)
    * - R2-4
      - A reply whose first copy reaches the merge after its deadline is discarded.
      - serious
      - A copy is discarded only if its reply was already sent; a first copy after its deadline is sent at once.
-     - ``merge`` with a short deadline
+     - ``merge`` with a short deadline (fault ``r2_4_late_first_copy_dropped``)

@@ -77,3 +77,44 @@ reason = "the tester holds both resets inactive while it shifts, and the synchro
 # The kit's extra DRC rules run on one core and would take the whole run over an hour at this size
 [decks]
 extra_rules = false
+
+# Serious review findings whose fix lies in the RTL, each undone by a patch that the bench must catch
+[[fault]]
+patch = "tests/faults/dr1_bridge_ignores_core_reset.patch"
+fails = "bench:run/test=reset"
+
+[[fault]]
+patch = "tests/faults/dr2_crossing_fields_reset.patch"
+fails = "bench:run/test=reset"
+
+[[fault]]
+patch = "tests/faults/dr3_stream_kept_in_reset.patch"
+fails = "bench:run/test=backpressure"
+
+[[fault]]
+patch = "tests/faults/dr5_no_load_bound.patch"
+fails = "bench:run/test=load"
+
+[[fault]]
+patch = "tests/faults/dr7_trials_on_df17_only.patch"
+fails = "bench:run/test=correct"
+
+[[fault]]
+patch = "tests/faults/dr8_commit_before_flip.patch"
+fails = "bench:run/test=registers"
+
+[[fault]]
+patch = "tests/faults/r2_1_raw_reset_levels.patch"
+fails = "bench:run/test=reset"
+
+[[fault]]
+patch = "tests/faults/r2_2_zero_syndrome_only.patch"
+fails = "bench:run/test=formats"
+
+[[fault]]
+patch = "tests/faults/r2_3_weak_bit0_long_only.patch"
+fails = "bench:run/test=formats"
+
+[[fault]]
+patch = "tests/faults/r2_4_late_first_copy_dropped.patch"
+fails = "bench:run/test=merge"
