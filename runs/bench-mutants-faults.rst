@@ -68,6 +68,10 @@ reset added to the bridge's held fields by the same patch changes no outcome in 
 that part alone applied, all 12 runs passed. Its hazard, fields cleared bit by bit while the core samples
 them, needs real delays, and no check of ours covers it.
 
+The APB monitor's rule that ``apb_pslverr`` is high only in an access phase was also seen to fail: with
+a bridge that leaves ``apb_pslverr`` set after ``apb_pready`` falls, the registers run stopped with
+"apb_pready 0, apb_pslverr 1 outside an access phase (psel 0, penable 0)".
+
 Structure was run on a DEF written from the synthesized netlist of commit 47e839a (run
 ``rtl-structure-2``): 19 unread inputs, ``apb_pprot`` and ``apb_pwdata[31:16]``, all allowed. Its only
 other misses were the scan ports, which are stitched after placement. The final netlist, gate-level
