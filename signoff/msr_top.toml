@@ -94,3 +94,44 @@ built = "$block/views/msr_top_typ_1p20V_25C.lib"
 [[rebuilt]]
 committed = "views/msr_top_fast_1p32V_m40C.lib"
 built = "$block/views/msr_top_fast_1p32V_m40C.lib"
+
+# Serious review findings whose fix lies in the RTL, each undone by a patch that the bench must catch
+[[fault]]
+patch = "tests/faults/dr1_bridge_ignores_core_reset.patch"
+fails = "bench:run/test=reset"
+
+[[fault]]
+patch = "tests/faults/dr2_crossing_fields_reset.patch"
+fails = "bench:run/test=reset"
+
+[[fault]]
+patch = "tests/faults/dr3_stream_kept_in_reset.patch"
+fails = "bench:run/test=backpressure"
+
+[[fault]]
+patch = "tests/faults/dr5_no_load_bound.patch"
+fails = "bench:run/test=load"
+
+[[fault]]
+patch = "tests/faults/dr7_trials_on_df17_only.patch"
+fails = "bench:run/test=correct"
+
+[[fault]]
+patch = "tests/faults/dr8_commit_before_flip.patch"
+fails = "bench:run/test=registers"
+
+[[fault]]
+patch = "tests/faults/r2_1_raw_reset_levels.patch"
+fails = "bench:run/test=reset"
+
+[[fault]]
+patch = "tests/faults/r2_2_zero_syndrome_only.patch"
+fails = "bench:run/test=formats"
+
+[[fault]]
+patch = "tests/faults/r2_3_weak_bit0_long_only.patch"
+fails = "bench:run/test=formats"
+
+[[fault]]
+patch = "tests/faults/r2_4_late_first_copy_dropped.patch"
+fails = "bench:run/test=merge"
