@@ -488,9 +488,9 @@ Size
 
 The architecture plan estimated about 32,000 placed cells, 8,600 of them flops, and sized the first
 floorplan from that. The frozen RTL is about twice as large, and the plan is corrected to what it
-synthesizes to: 62,240 standard cells with 13,865 flops, which placement brings to about 77,000 with the
-clock tree, the scan control trees and the port, repair and hold buffers (run ``full-signoff-4``). The
-outline in the next section was recomputed from those cells. Nothing was padded or cut to reach either
+synthesizes to: 62,462 standard cells with 13,866 flops, which placement brings to 76,259 with the clock
+tree, the scan control trees and the port, repair and hold buffers (run ``full-signoff-5``). The outline in
+the next section was recomputed from the cells of the frozen RTL. Nothing was padded or cut to reach either
 figure.
 
 .. list-table:: Planned and measured size
@@ -504,10 +504,10 @@ figure.
      - 8,600
      -
      - 32,000
-   * - corrected plan and measurement (run ``full-signoff-4``)
-     - 13,865
-     - 62,240
-     - 77,086
+   * - corrected plan and measurement (run ``full-signoff-5``)
+     - 13,866
+     - 62,462
+     - 76,259
 
 Synthesis flattens the block, so the table below counts each cell with the unit named in its instance
 name. A cell that synthesis or layout named after no unit is counted with the unit of the net it drives,
@@ -517,20 +517,20 @@ final layout.
 
 .. include:: tables/units.rst
 
-The datapath of the west half (lanes, correlators, weight banks and capture) holds 6,540 flops and 26,621
+The datapath of the west half (lanes, correlators, weight banks and capture) holds 6,540 flops and 26,755
 cells, and the 64-sample delay lines alone are 3,072 of the correlators' flops. Most of the excess over the
-estimate lies behind it. The candidate manager, the CRC unit and the merge hold 5,163 flops and 24,876 cells,
+estimate lies behind it. The candidate manager, the CRC unit and the merge hold 5,163 flops and 25,187 cells,
 40% of the block, because the estimate left out the candidate manager's entry table, the merge's pending list
 of 16 replies and the CRC unit's record buffer. The logic per flop is also higher than planned, 3.5 other
 cells per flop against 2.7, most of it in the lanes' multipliers and adders at about 20 cells per flop.
 
-Layout adds 14,846 cells (24%): 4,168 in the clock tree, 1,494 in the scan control trees, and the port,
+Layout adds 13,797 cells (22%): 3,848 in the clock tree, 1,755 in the scan control trees, and the port,
 repair and hold buffers, which the last column counts with the unit that they serve.
 
 ``NUM_BEAMS`` stays 6. The history memory map serves five or six beams, and five would save only 5.2% of
 the cells (run ``num-beams``) for one beam less of the panel's coverage. The locked limits set 64,000 cells,
-twice the estimate, and sign-off's size check, which allows 1.5 times that after synthesis, passes (run
-``full-signoff-4``).
+twice the estimate. Sign-off's size check allows 1.5 times that after synthesis and counts 59,953 cells
+without buffers and ties, so it passes (run ``full-signoff-5``).
 
 Floorplan
 =========
@@ -571,7 +571,7 @@ Later RTL changes need a reason from a report, a review or a failing test, and k
      - south edge, flush east, MX (pins face north), 20 um apart
      - 
    * - ``u_merge``
-     - east side at mid-height, 20 um off the core's east edge, R0
+     - east side at mid-height, 20 um off the core's east edge, R0 (pins face south)
      - 
    * - history band: wrappers, writer, slicers
      - under the history keep-out, as wide as the history row, at least 120 um high
@@ -593,43 +593,82 @@ Later RTL changes need a reason from a report, a review or a failing test, and k
      - 
 
 Each macro has a 40 um keep-out in front of its pin face and 20 um on its other sides. The merge macro
-stands 20 um off the core's east edge, so its east keep-out is a routing channel of 30 um with the die
-margin, and the 20 um west of its west keep-out is kept free of cells as well. The wires between the east's
-upper and lower halves pass there, and with the macro flush on the edge the global route overflowed by 42
-tracks (run ``merge-channel``). The reply pins sit on the east edge below the merge macro, facing its pins
-and the output logic. The regions in the
-table were the first placement's guides and gave the densities shown. They are no longer applied: with them
-the global route needed 1.36 million tracks and detailed routing did not converge, and without them it needed
-0.68 million and routed clean, with the placed setup slack up from 1.13 to 1.71 ns (run
-``placement-without-regions``). Pins sit on Metal2 (north and south edges) and Metal3 (east and west edges).
+stands 20 um off the core's east edge, so its east keep-out and the die margin form a routing channel of
+30 um, and a further 20 um west of its west keep-out is kept free of cells. The wires between the upper and
+lower halves of the east side pass round the macro there. With the macro flush on the edge the global
+route overflowed by 42 tracks (run ``merge-channel``).
+
+The reply pins and ``irq`` sit on the east edge below the merge macro, between the keep-out of the
+candidate macros and the one in front of the merge macro's pins, where the output registers are placed.
+With these pins above the macro, placement drew reply data registers north of it, and their wires filled
+the channel east of the macro.
+
+The regions in the table were the first placement's guides and gave the densities shown. They are no longer
+applied: with them the global route needed 1.36 million tracks and detailed routing did not converge, and
+without them it needed 0.68 million and routed clean, with the placed setup slack up from 1.13 to 1.71 ns
+(run ``placement-without-regions``). Pins sit on Metal2 (north and south edges) and Metal3 (east and west
+edges).
+
+The closing layout has 1.490 mm2 of cells (run ``full-signoff-5``) against the 1.356 mm2 that the outline
+was sized from, because layout adds the trees and buffers of the size table.
+
+.. list-table:: Closing layout (run ``full-signoff-5``)
+   :header-rows: 1
+
+   * - Figure
+     - Value
+   * - utilisation, cells and macros over the core
+     - 56.2%
+   * - global route overflow
+     - 0 tracks
+   * - wire length
+     - 4.58 m
+   * - setup slack, slow corner
+     - +1.680 ns
+   * - hold slack, fast corner
+     - +0.074 ns
 
 Placement by unit
 -----------------
 
 The picture shows where each unit of the size table ended up in the final layout, with the macros
 outlined. It is drawn by ``scripts/unit_picture.py`` (``make unit-picture``), which colours every placed cell
-by the same mapping from instance names to units as the size table.
+by the same mapping from instance names to units as the size table. The distances below are between the
+centres of the units' placed cells in the same layout.
 
 .. figure:: images/units.png
    :width: 100%
 
-   Placed cells by unit, run ``full-signoff-4``
+   Placed cells by unit, run ``full-signoff-5``
 
-From the west edge to the middle the placement follows the data flow. The capture's sample registers sit at
-the west edge by the sample pins, the weight banks fill the south-west corner, the lanes lie above them, and
-the correlators take the band from the lanes to the middle of the core under the history row. The registers
-of the history wrappers line the pin faces of the three history macros. At the east end the merge and output
-surround ``u_merge`` with the reply pins just below it, and the CRC unit lies between the candidate row and
-``u_merge``. The CSR and the APB bridge sit at the south edge by the APB pins.
+The front end follows the data flow from the west edge. The capture's sample registers line the west edge
+by the sample pins. The lanes lie round the weight banks in the west half, lane 0 to the south-west of the
+banks, lanes 1 and 2 along the west edge and lanes 3 to 5 to the north and north-east, each with its
+operand registers from the broadcast. The CSR lies among the weight banks, and the APB bridge at the south
+edge by the APB pins. The correlators take the room round the lanes: beams 0 and 1 along the south edge,
+beam 2 in the band under the history row, and beams 3 to 5 in the middle of the core, on the way to the
+candidate manager. Each correlator's centre lies 320 to 620 um from its own lane's. The registers of the
+history wrappers line the pin faces of the three history macros, and the writer sits at the east end of
+the row.
 
-The back end of the history does not follow the plan. The slicers and the candidate manager share the
-north-east quarter, east of the history row, so each slicer's centre lies 950 to 1,400 um east of the macro
-that it reads, and the candidate manager's centre about 1,100 um north of the candidate macros. The wrappers
-register both sides of every macro, so each of these long runs has a whole cycle, and the block closes with
-0.851 ns of setup slack (run ``full-signoff-4``). With the region guides of the table, which held these units
-under the history row and in the centre, detailed routing did not converge. The six correlators also mix
-over the centre instead of lying beside their own lanes, and a correlator's centre lies up to about 960 um
-from its lane's (beam 1).
+The back end fills the east half. The candidate manager keeps the entries of each slicer 160 to 270 um
+east of that slicer. The CRC unit lies between ``u_cand1`` and ``u_merge``, and the registers of the merge
+wrapper line the pin face of ``u_merge``. The merge and output take the strip along the east edge from the
+candidate row to the north edge, with the pending list in the north-east corner and the reply registers
+at the east edge by the reply pins. The capture's snapshot counter and time base are placed with their
+readers rather than with the capture. The counter sits in the north-east corner beside the correlators'
+``first_q`` registers, and the time base north of ``u_cand0`` beside the candidate manager's
+``tag_latch``.
+
+The readers of the history do not follow the plan. The three slicers are stacked from south to north east
+of the history row's east end, in the reverse order of their macros. Slicer 2 lies about 480 um east of
+``u_hist2``, slicer 1 about 700 um east of ``u_hist1``, and slicer 0 about 1,200 um east and 570 um south
+of ``u_hist0``. The candidate manager's own logic lies about 930 um north of the pin face of the candidate
+macros that hold its records. The wrappers register both sides of every macro, so each of these long runs
+has a whole cycle. The worst setup path of the closing layout runs from lane 0's operand register in the
+broadcast to the lane's ``product_q``, not along one of these runs (run ``full-signoff-5``). With the region
+guides of the table, which held these units under the history row and in the centre, detailed routing did
+not converge (run ``placement-without-regions``).
 
 Power grid
 ==========
