@@ -66,3 +66,16 @@ Setup and hold are sign-off's figures. The worst setup path of run ``full-signof
 ``rpl_tready`` pin to ``u_merge_out.rpl_tdata[15]``; with the channel that path keeps 4.0 ns at the fast
 corner and the worst at the slow corner is now an SRAM read (``u_hist2.u_macro/A_DOUT[27]``). Routing, DRC, LVS and the rest of sign-off were not
 run on this layout; the RTL change that follows puts a new layout through the whole run.
+
+After the APB change
+--------------------
+
+The same floorplan with the RTL of commit bbb35ec (the APB bridge reads ``apb_penable``; one register more,
+62,462 cells after synthesis) ended global routing 90 tracks over, again in the channel east of the merge
+macro. The reply pins then sat on the east edge above the macro, and the placer had split the 64
+``u_merge_out.rpl_tdata`` registers between the output logic at the macro's pin face (36 of them, y = 605 to
+730 um) and the pins (28, y = 922 to 990 um), so their wires and the gated clocks of their branches crossed
+the macro's height in the channel. With the reply pins below the macro, at its pin face, the overflow fell to
+one track at the macro's west end, and keeping 20 um more west of the west keep-out free of cells cleared it.
+That layout, with global route overflow 0 and no detailed route violation, is the one of run
+``full-signoff-5``.
