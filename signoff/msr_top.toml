@@ -135,3 +135,11 @@ fails = "bench:run/test=formats"
 [[fault]]
 patch = "tests/faults/r2_4_late_first_copy_dropped.patch"
 fails = "bench:run/test=merge"
+
+# The snapshot counter's reset shows only in four states: two-state runs start it from zeros, and every
+# snapshot number is relative, so the mutation check cannot see it (mutant 10)
+[[fault]]
+name = "cap_snap_not_reset"
+patch = "tests/faults/cap_snap_not_reset.patch"
+command = "make bench4-reset"
+says = "BENCH FAIL"
