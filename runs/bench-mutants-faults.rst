@@ -76,3 +76,18 @@ Structure was run on a DEF written from the synthesized netlist of commit 47e839
 ``rtl-structure-2``): 19 unread inputs, ``apb_pprot`` and ``apb_pwdata[31:16]``, all allowed. Its only
 other misses were the scan ports, which are stitched after placement. The final netlist, gate-level
 simulation, crossings and equivalence with the new bridge register were not run here.
+
+Mutant 10 in four states
+------------------------
+
+The mutation check simulates in two states from zeros, where a counter without its reset value behaves as
+one that is reset. The four-state reset run does not: with ``cap_snap <= '1`` taken out of the reset branch
+the first snapshot number after a reset stays unknown, and the run fails::
+
+    BENCH FAIL reset at 415883.7 ns, core cycle 41588: case reset: CRC_FAILED reads 0, expected 1
+
+So the reset value now has a test. The fault ``cap_snap_not_reset`` plants that change and expects the
+four-state reset run (``make bench4-reset``) to fail. Run ``cap-fault`` (``signoff run --only faults``,
+commit e522967's tree) caught all 11 faults. Mutant 10 still counts as a survivor of the mutation check,
+whose draw and simulator are sign-off's.
+
