@@ -3,16 +3,16 @@ msr_top,bench_cycles,129932
 msr_top,bench_decode_latency_cycles,921
 msr_top,bench_late_copies,0
 msr_top,bench_lost_snapshots,0
-msr_top,cell_area_um2,1.50189e+06
+msr_top,cell_area_um2,1.48997e+06
 msr_top,core_area_um2,4.10307e+06
 msr_top,die_area_um2,4.19311e+06
 msr_top,excepted_endpoints,296
 msr_top,exceptions,16
-msr_top,hold_slack_ns,0.040318
+msr_top,hold_slack_ns,0.074488
 msr_top,max_delays_ns,10
 msr_top,period_ns,10
-msr_top,power_mw,23.9521
-msr_top,setup_slack_ns,0.855231
-msr_top,synth_cells,62240
-msr_top,timed_endpoints,60131
-msr_top,wire_length_um,4.84761e+06
+msr_top,power_mw,23.3072
+msr_top,setup_slack_ns,1.68023
+msr_top,synth_cells,62462
+msr_top,timed_endpoints,60150
+msr_top,wire_length_um,4.58215e+06
