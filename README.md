@@ -16,7 +16,16 @@ layout coloured by unit.*
 
 ## Status
 
-@@STATUS@@
+**Release 1.0 candidate, signed off by the sign-off command.** The whole run from a clean clone,
+`full-signoff-5` (`make signoff SIGNOFF_FLAGS=--record` on commit 3393662), ended
+`SIGNOFF PASS msr_top: 30 passed; not applicable: lock, frozen, levels, record`, with `signoff/pending`
+empty. Every own check of `make signoff` passed but one: the check of the timing views fails on a single
+figure at each corner (the `smp_valid` hold), where the Liberty views are 16 to 38 ps more cautious than
+sign-off's timer (see below), so `make signoff` reports 1 of 8 parts failed. The figures below are from run
+`full-signoff-5` (`runs/full-signoff-5.rst`); the layout, the views and the GDS rebuild byte for byte from
+the committed files.
+
+@@RELEASE@@
 
 | Target (requirements) | Measured | Run | State |
 |---|---|---|---|
@@ -25,9 +34,9 @@ layout coloured by unit.*
 | Hold 50 ps, also at the fast corner | worst hold slack +0.074 ns over every corner and mode (fast corner) | `full-signoff-5` | met |
 | Modes func and shift | slack, sdc, constrained and exceptions pass in both | `full-signoff-5` | met |
 | Port budgets 4.0, 4.5 and 10 ns | sdc 23 of 23 | `full-signoff-5` | met |
-| core_clk insertion at most 2.7 ns, skew within 0.6 ns | sign-off 2.278 ns and 0.300 ns; own report at every sink, macros included, @@OWNCLOCK@@ | `full-signoff-5` | met |
+| core_clk insertion at most 2.7 ns, skew within 0.6 ns | sign-off 2.278 ns and 0.300 ns; own report at every sink, macros included, 2.206 and 0.421 ns at the slow corner | `full-signoff-5` | met |
 | Port registers within 0.2 ns of their mean (our aim; sign-off allows 0.5) | 0.143 ns at the slow corner | `full-signoff-5` | met |
-| At least 75% of flops behind clock gates | @@GATED@@ | `full-signoff-5` | met |
+| At least 75% of flops behind clock gates | 88.5% (12,271 of 13,866) | `full-signoff-5` | met |
 | Starting utilization 53% | 52.9%, frozen core 2,478.24 x 1,655.64 um, die 4,193,115 um2 (locked goal) | `full-signoff-5` | met |
 | Static IR drop at most 3% per rail | VDD 1.51% (18.2 mV), VSS 1.55% (18.6 mV), fed at the assumed TopMetal2 crossings | `full-signoff-5` | met |
 | Global route without overflow | 0 tracks | `full-signoff-5` | met |
@@ -35,9 +44,9 @@ layout coloured by unit.*
 | Decode within 1,200 cycles of the last chip | 921 cycles, worst isolated reply | bench `workload`, `full-signoff-5` | met |
 | No lost snapshots, no late copies | 0 and 0 | bench `workload`, `full-signoff-5` | met |
 | About 32,000 placed cells (architecture estimate); corrected plan 62,000 cells after synthesis and about 76,000 placed | 62,462 standard cells and 13,866 flops after synthesis, 76,259 placed | `full-signoff-5` | estimate missed 2.4 times, plan corrected in the specification |
-| Bench, coverage, mutants, faults | 12 runs pass; 98.6% of lines, 97.7% of branches; mutants 27 of 30 and 20 of 20; the review's 10 faults all caught | `full-signoff-5` | met |
-| Hand-off views agree with the routed block | @@VIEWS@@ | `full-signoff-5` | met |
-| Sign-off (`signoff run`) | @@VERDICT@@ | `full-signoff-5` | @@SIGNED@@ |
+| Bench, coverage, mutants, faults | 12 runs pass; 98.6% of lines, 97.7% of branches; mutants 27 of 30 and 20 of 20; the review's 10 faults all caught, and the cap_snap fault by the four-state reset run | `full-signoff-5` | met |
+| Hand-off views agree with the routed block | LEF and Liberty rebuilt equal (rebuilt 4 of 4); 549 of 550 figures a corner within 10 ps or 1%, `smp_valid` hold 37.9 / 25.7 / 16.4 ps cautious at slow / typical / fast | `full-signoff-5` | missed on one figure |
+| Sign-off (`signoff run`) | SIGNOFF PASS: 30 passed, none open | `full-signoff-5` | signed off |
 
 The plan's cell estimate left out the candidate manager's entries, the merge's pending list and the CRC
 unit's record buffer, and those three units hold 40% of the cells. The specification's Size section gives
@@ -67,10 +76,15 @@ Open weaknesses, each with its reason:
 - The Metal1 rails under the Metal5 straps (every 14th row) reach the grid only through the strap, which
   joins each by one four-cut via at the core's centre. Those rails carry the worst drop at their west ends
   (VDD at y = 945 um). The drop stays within the limit at 1.51%, and the power-grid report shows the map.
-- Three mutants survive and no test can catch them: `cap_snap` never reset (no output shows a snapshot
-  number, and the bench may not reach inside the design), and two slot-table cases that need more than 45
-  busy slots, which the design never has (specification, Candidates). No bench assertion bounds the
-  occupancy, for the same reason (`runs/bench-mutants-faults.rst`).
+- The own check of the timing views fails on the `smp_valid` hold at every corner: the views ask 37.9,
+  25.7 and 16.4 ps more hold than flat timing gives. The timer that writes them and sign-off's timer give
+  the `sg13g2_a22oi_1` on that path different delays (0.102 against 0.135 ns), as they treat its
+  conditional arcs differently. The error is on the safe side for the top. A second writer was further off
+  (`runs/full-signoff-5.rst`).
+- Three mutants survive the mutation check. `cap_snap` never reset is invisible in two states, but the
+  four-state reset run catches it, and it is planted as the fault `cap_snap_not_reset`. The two slot-table
+  cases need more than 45 busy slots, which the design never has (specification, Candidates). The bench
+  sees only the ports, so no bench assertion bounds the occupancy (`runs/bench-mutants-faults.rst`).
 - The DR-2 fault is caught only in its core half; the bridge half needs real delays. R2-1's metastability
   hazard is not simulated, only its stage count.
 - The twelve bench runs take 45 to 50 s inside sign-off on this machine, over the 40 s guide (34 s alone).
