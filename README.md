@@ -16,16 +16,17 @@ layout coloured by unit.*
 
 ## Status
 
-**Release 1.0 candidate, signed off by the sign-off command.** The whole run from a clean clone,
-`full-signoff-5` (`make signoff SIGNOFF_FLAGS=--record` on commit 3393662), ended
-`SIGNOFF PASS msr_top: 30 passed; not applicable: lock, frozen, levels, record`, with `signoff/pending`
-empty. Every own check of `make signoff` passed but one: the check of the timing views fails on a single
-figure at each corner (the `smp_valid` hold), where the Liberty views are 16 to 38 ps more cautious than
-sign-off's timer (see below), so `make signoff` reports 1 of 8 parts failed. The figures below are from run
-`full-signoff-5` (`runs/full-signoff-5.rst`); the layout, the views and the GDS rebuild byte for byte from
-the committed files.
+**Release 1.0 is commit bc25a1c (tag `v1.0`), signed off.** In a fresh clone of that commit, `make signoff`
+(run `full-signoff-6`) and `signoff run signoff/msr_top.toml --release` (run `release-1.0`) both ended
+`SIGNOFF PASS msr_top: 32 passed; not applicable: frozen, levels`, with `signoff/pending` empty, eleven
+planted faults caught and every figure within 2% of the record of run `full-signoff-5`
+(`runs/release-1.0.rst`). Later commits change only documents and run records.
 
-@@RELEASE@@
+Every own check of `make signoff` passes but one: the check of the timing views fails on a single figure at
+each corner (the `smp_valid` hold), where the Liberty views ask 16 to 38 ps more hold than sign-off's timer
+gives, so `make signoff` reports 1 of 8 parts failed. The figures below are from run `full-signoff-5`
+(`make signoff SIGNOFF_FLAGS=--record` in a clean clone of commit 3393662, `runs/full-signoff-5.rst`), whose
+layout, views and GDS rebuild unchanged at the release commit.
 
 | Target (requirements) | Measured | Run | State |
 |---|---|---|---|
@@ -44,9 +45,9 @@ the committed files.
 | Decode within 1,200 cycles of the last chip | 921 cycles, worst isolated reply | bench `workload`, `full-signoff-5` | met |
 | No lost snapshots, no late copies | 0 and 0 | bench `workload`, `full-signoff-5` | met |
 | About 32,000 placed cells (architecture estimate); corrected plan 62,000 cells after synthesis and about 76,000 placed | 62,462 standard cells and 13,866 flops after synthesis, 76,259 placed | `full-signoff-5` | estimate missed 2.4 times, plan corrected in the specification |
-| Bench, coverage, mutants, faults | 12 runs pass; 98.6% of lines, 97.7% of branches; mutants 27 of 30 and 20 of 20; the review's 10 faults all caught, and the cap_snap fault by the four-state reset run | `full-signoff-5` | met |
+| Bench, coverage, mutants, faults | 12 runs pass; 98.6% of lines, 97.7% of branches; mutants 27 of 30 and 20 of 20; the review's 10 faults and the cap_snap fault all caught | `full-signoff-5`, faults in `release-1.0` | met |
 | Hand-off views agree with the routed block | LEF and Liberty rebuilt equal (rebuilt 4 of 4); 549 of 550 figures a corner within 10 ps or 1%, `smp_valid` hold 37.9 / 25.7 / 16.4 ps cautious at slow / typical / fast | `full-signoff-5` | missed on one figure |
-| Sign-off (`signoff run`) | SIGNOFF PASS: 30 passed, none open | `full-signoff-5` | signed off |
+| Sign-off (`signoff run`), whole and at the release bars | SIGNOFF PASS: 32 passed, none open | `full-signoff-6`, `release-1.0` | signed off |
 
 The plan's cell estimate left out the candidate manager's entries, the merge's pending list and the CRC
 unit's record buffer, and those three units hold 40% of the cells. The specification's Size section gives
@@ -64,7 +65,8 @@ phase that has had its `apb_pready` never starts the same access again (commit b
 Sign-off and our own checks do not cover these:
 
 - The kit's extra DRC rules, which the whole run leaves out at this size, ran once on the release GDS in a
-  configuration of their own (`make signoff-extra-drc`): @@EXTRA@@
+  configuration of their own (`make signoff-extra-drc`), 862 rules with the main ones, and found no marker
+  (run `extra-drc`, `runs/extra-drc.rst`).
 - The kit's density rules were not run. The block holds filler cells only and leaves density fill to the top.
 - Glitch power is left out of the power figure (activity from a run without cell delays), and the inside of
   the SRAM macros is the kit's.
