@@ -136,7 +136,9 @@ It runs the model's self-tests and an elaboration check of the beam count (5 and
 two jobs side by side: `signoff run --only lock,design,bench,coverage,mutants`, and synthesis with the layout
 through placement, its checks in both modes, an equivalence proof of the stitched netlist against the RTL,
 `signoff run --early` on the stitched layout and the floorplan and scan check (also shown to fail on a
-flipped macro). Other targets:
+flipped macro). In a clean clone of commit 6149845, with an empty HOME as CI has it, `.ci/run` took 9 minutes
+with little else running on this machine (it took 23 to 25 minutes with the two jobs one after the other).
+Other targets:
 
 | Target | Does |
 |---|---|
