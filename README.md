@@ -137,7 +137,8 @@ two jobs side by side: `signoff run --only lock,design,bench,coverage,mutants`, 
 through placement, its checks in both modes, an equivalence proof of the stitched netlist against the RTL,
 `signoff run --early` on the stitched layout and the floorplan and scan check (also shown to fail on a
 flipped macro). In a clean clone of commit 6149845, with an empty HOME as CI has it, `.ci/run` took 9 minutes
-with little else running on this machine (it took 23 to 25 minutes with the two jobs one after the other).
+with little else running on this machine. Earlier clean-clone runs, with the two jobs one after the other and
+other runs going, took 23 to 25 minutes, so the two figures are not measured alike.
 Other targets:
 
 | Target | Does |
