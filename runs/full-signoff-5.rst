@@ -103,7 +103,7 @@ typical and fast corners than flat timing of the routed block gives::
 The worst hold path from ``smp_valid`` runs through ``_072199_`` (``sg13g2_a22oi_1``) to
 ``u_capture.cap_data[78]``. The timer that writes the views gives that cell 0.102 ns on the path, and
 sign-off's timer 0.135 ns, with the same input slew (0.137 ns) and load (5 fF); the cell's arcs carry
-when-conditions, which the two timers treat differently. The view errs on the safe side, since a top that
+when-conditions, the likely source of the difference. The view errs on the safe side, since a top that
 times with it asks for 38 ps more hold at that pin than the block needs. A second writer, OpenSTA's
 ``write_timing_model`` from the same layout, gave scalar checks that missed flat timing by over 200 ps on
 setup, so the views stay as written and the check stays failed, as a listed miss.

@@ -80,8 +80,8 @@ Open weaknesses, each with its reason:
   (VDD at y = 945 um). The drop stays within the limit at 1.51%, and the power-grid report shows the map.
 - The own check of the timing views fails on the `smp_valid` hold at every corner: the views ask 37.9,
   25.7 and 16.4 ps more hold than flat timing gives. The timer that writes them and sign-off's timer give
-  the `sg13g2_a22oi_1` on that path different delays (0.102 against 0.135 ns), as they treat its
-  conditional arcs differently. The error is on the safe side for the top. A second writer was further off
+  the `sg13g2_a22oi_1` on that path different delays (0.102 against 0.135 ns) at the same slew and load;
+  its arcs carry when-conditions, the likely source. The error is on the safe side for the top. A second writer was further off
   (`runs/full-signoff-5.rst`).
 - Three mutants survive the mutation check. `cap_snap` never reset is invisible in two states, but the
   four-state reset run catches it, and it is planted as the fault `cap_snap_not_reset`. The two slot-table
