@@ -994,6 +994,15 @@ module cand_mgr
     end
   end
 
+  // At most 45 slots are ever busy (24 entries, 4 queued jobs, 1 in the CRC unit and 16 pending
+  // replies), so the full-group tests above slot 47 never act. Every simulation checks the bound.
+  always_ff @(posedge clk) begin
+    if (rst_n) begin
+      assert ($countones(slot_busy) <= 45)
+        else $error("cand_mgr: %0d candidate slots busy, more than 45", $countones(slot_busy));
+    end
+  end
+
   // Events
 
   always_ff @(posedge clk or negedge rst_n) begin
