@@ -163,6 +163,8 @@ its own bound:
 A rejected job and a copy that loses a merge free their slot at once, and the merge takes no copy while all
 16 pending places are taken. Since a detection takes the lowest free slot, slots 45 to 127 are never used
 and ``DROPPED_NO_SLOT`` cannot count. The memory still holds the 128 records that the requirements give.
+An assertion beside the slot table checks the bound of 45 at every clock edge out of reset, in every
+simulation run. It is not synthesized.
 
 Record layout
 -------------

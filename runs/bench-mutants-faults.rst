@@ -91,3 +91,18 @@ four-state reset run (``make bench4-reset``) to fail. Run ``cap-fault`` (``signo
 commit e522967's tree) caught all 11 faults. Mutant 10 still counts as a survivor of the mutation check,
 whose draw and simulator are sign-off's.
 
+Occupancy assertion
+-------------------
+
+The bench sees only the ports, so the bound of 45 busy slots is checked by an assertion in the candidate
+manager, beside the slot table, in every simulation run (commit 1cd47ff). Synthesis ignores it, and the
+netlist is byte-identical to that of run ``full-signoff-5``. With the bound set to 8 in a scratch copy the
+four-state load run failed::
+
+    ERROR: rtl/cand_mgr.sv:1002: cand_mgr: 9 candidate slots busy, more than 45
+
+Run ``occ-mut`` (``signoff run --only design,bench,coverage,mutants`` on commit 1cd47ff) drew the same
+mutants and left the same three: 27 of 30 and 20 of 20, coverage 98.6% of lines and 97.7% of branches. The
+two slot-table mutants (24 and 30) stay unreachable, since the assertion holds in every run and they act
+only above 47 busy slots.
+
