@@ -4,8 +4,9 @@ The kit's extra DRC rules on the release GDS
 Run ``extra-drc``: ``signoff run signoff/msr_top.extra.toml --only drc`` (``make signoff-extra-drc``) on
 the GDS of the release layout. The whole run leaves the kit's extra rules out at this size, so this second
 configuration turns them on and runs the drc check alone. It read the GDS that the flow wrote at commit
-eeca87f; the same layout rebuilt at the release commit bc25a1c has a byte-identical DEF and a GDS of
-identical content (compared shape by shape with KLayout's layout diff; only the file's time stamp differs).
+eeca87f; the same layout rebuilt at commits bc25a1c and 7f85ea2 (release 1.0) has a byte-identical DEF and
+a GDS of identical content (compared shape by shape with KLayout's layout diff; only the file's time stamp
+differs).
 
 It took 2 hours 51 minutes, most of it in the extra rules, which run flat on one core (9,757 s and 8.3 GB).
 It ended::

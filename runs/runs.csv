@@ -22,5 +22,5 @@ merge-channel,2026-12-20,8c77904,droute,1.733,0.000,0.080,0,0,1495416,
 hand-off-views,2026-12-20,806ee33,views,,,,,,,
 full-signoff-5,2026-12-21,3393662,signoff,1.680,0.000,0.074,0,0,1489965,76259
 full-signoff-6,2026-12-21,bc25a1c,signoff,1.680,0.000,0.074,0,0,1489965,76259
-release-1.0,2026-12-21,bc25a1c,signoff,1.680,0.000,0.074,0,0,1489965,76259
+release-candidate-1,2026-12-21,bc25a1c,signoff,1.680,0.000,0.074,0,0,1489965,76259
 extra-drc,2026-12-21,eeca87f,drc,,,,,0,,

@@ -1,11 +1,11 @@
-Release 1.0: the whole run and the release bars
-===============================================
+A release candidate: the whole run and the release bars
+=======================================================
 
-Runs ``full-signoff-6`` and ``release-1.0``, both in one fresh clone of commit bc25a1c, which adds the
+Runs ``full-signoff-6`` and ``release-candidate-1``, both in one fresh clone of commit bc25a1c, which adds the
 record of run ``full-signoff-5`` and the fault ``cap_snap_not_reset`` to the tree of that run. ``make gds
 views`` rebuilt the layout and the views, byte for byte the same DEF, LEF and Liberty as in run
 ``full-signoff-5`` (the GDS differs only in its time stamp). Then ``make signoff`` (``full-signoff-6``) and
-``signoff run signoff/msr_top.toml --release`` (``release-1.0``) ran side by side on that build, in 53 and 47
+``signoff run signoff/msr_top.toml --release`` (``release-candidate-1``) ran side by side on that build, in 53 and 47
 minutes. Both ended::
 
     SIGNOFF PASS msr_top: 32 passed; not applicable: frozen, levels
@@ -32,3 +32,7 @@ record gives the cause. It stays in ``make signoff`` as a listed miss.
 
 Left out by both runs: the kit's extra DRC rules (run on their own, see the README), its density rules,
 glitch power and the inside of the SRAM macros.
+
+The occupancy assertion that issue 7 asked for came after this pair of runs (commit 1cd47ff), so release
+1.0 was signed off again on the commit that holds it (``runs/release-1.0.rst``).
+

@@ -16,11 +16,12 @@ layout coloured by unit.*
 
 ## Status
 
-**Release 1.0 is commit bc25a1c (tag `v1.0`), signed off.** In a fresh clone of that commit, `make signoff`
-(run `full-signoff-6`) and `signoff run signoff/msr_top.toml --release` (run `release-1.0`) both ended
-`SIGNOFF PASS msr_top: 32 passed; not applicable: frozen, levels`, with `signoff/pending` empty, eleven
-planted faults caught and every figure within 2% of the record of run `full-signoff-5`
-(`runs/release-1.0.rst`). Later commits change only documents and run records.
+**Release 1.0 is commit 7f85ea2 (tag `v1.0`), signed off.** In a fresh clone of that commit, `make signoff`
+(run `full-signoff-7`) and `signoff run signoff/msr_top.toml --release` (run `release-1.0`) both ended
+`@@V7@@`, with `signoff/pending` empty, eleven planted faults caught and every figure within 2% of the
+record of run `full-signoff-5` (`runs/release-1.0.rst`). Later commits change only documents and run
+records. An earlier pair of runs signed off commit bc25a1c the same way (`runs/release-candidate-1.rst`);
+7f85ea2 adds the assertion on the candidate slots, which synthesis ignores.
 
 Every own check of `make signoff` passes but one: the check of the timing views fails on a single figure at
 each corner (the `smp_valid` hold), where the Liberty views ask 16 to 38 ps more hold than sign-off's timer
@@ -47,7 +48,7 @@ layout, views and GDS rebuild unchanged at the release commit.
 | About 32,000 placed cells (architecture estimate); corrected plan 62,000 cells after synthesis and about 76,000 placed | 62,462 standard cells and 13,866 flops after synthesis, 76,259 placed | `full-signoff-5` | estimate missed 2.4 times, plan corrected in the specification |
 | Bench, coverage, mutants, faults | 12 runs pass; 98.6% of lines, 97.7% of branches; mutants 27 of 30 and 20 of 20; the review's 10 faults and the cap_snap fault all caught | `full-signoff-5`, faults in `release-1.0` | met |
 | Hand-off views agree with the routed block | LEF and Liberty rebuilt equal (rebuilt 4 of 4); 549 of 550 figures a corner within 10 ps or 1%, `smp_valid` hold 37.9 / 25.7 / 16.4 ps cautious at slow / typical / fast | `full-signoff-5` | missed on one figure |
-| Sign-off (`signoff run`), whole and at the release bars | SIGNOFF PASS: 32 passed, none open | `full-signoff-6`, `release-1.0` | signed off |
+| Sign-off (`signoff run`), whole and at the release bars | SIGNOFF PASS: 32 passed, none open | `full-signoff-7`, `release-1.0` | signed off |
 
 The plan's cell estimate left out the candidate manager's entries, the merge's pending list and the CRC
 unit's record buffer, and those three units hold 40% of the cells. The specification's Size section gives
@@ -58,7 +59,9 @@ against the locked 64,000 cells passes.
 RTL freeze: the RTL of commit 2a6d338 was frozen, and its outline is a core of 2,478.24 x 1,655.64 um inside
 a die of 2,498.40 x 1,678.32 um, fixed in the flow's settings and held by the locked limits. One change
 followed, with the structure report as its reason: the APB bridge reads `apb_penable`, so that an access
-phase that has had its `apb_pready` never starts the same access again (commit bbb35ec).
+phase that has had its `apb_pready` never starts the same access again (commit bbb35ec). The assertion on the
+candidate slots (commit 1cd47ff) changes no gate: the netlist and the layout are byte-identical to run
+`full-signoff-5`'s.
 
 ### Left out, and still open
 
@@ -85,8 +88,9 @@ Open weaknesses, each with its reason:
   (`runs/full-signoff-5.rst`).
 - Three mutants survive the mutation check. `cap_snap` never reset is invisible in two states, but the
   four-state reset run catches it, and it is planted as the fault `cap_snap_not_reset`. The two slot-table
-  cases need more than 45 busy slots, which the design never has (specification, Candidates). The bench
-  sees only the ports, so no bench assertion bounds the occupancy (`runs/bench-mutants-faults.rst`).
+  cases need more than 45 busy slots, which the design never has (specification, Candidates); an
+  assertion beside the slot table checks that bound in every simulation run
+  (`runs/bench-mutants-faults.rst`).
 - The DR-2 fault is caught only in its core half; the bridge half needs real delays. R2-1's metastability
   hazard is not simulated, only its stage count.
 - The twelve bench runs take 45 to 50 s inside sign-off on this machine, over the 40 s guide (34 s alone).
