@@ -140,8 +140,8 @@ It runs the model's self-tests and an elaboration check of the beam count (5 and
 two jobs side by side: `signoff run --only lock,design,bench,coverage,mutants`, and synthesis with the layout
 through placement, its checks in both modes, an equivalence proof of the stitched netlist against the RTL,
 `signoff run --early` on the stitched layout and the floorplan and scan check (also shown to fail on a
-flipped macro). In a clean clone of commit 6149845, with an empty HOME as CI has it, `.ci/run` took 9 minutes
-with little else running on this machine. Earlier clean-clone runs, with the two jobs one after the other and
+flipped macro). In a clean clone of commit 7f85ea2, with an empty HOME as CI has it, `.ci/run` passed in 9.5 minutes
+with one layout build beside it on this machine (9 minutes at 6149845 with little else running). Earlier clean-clone runs, with the two jobs one after the other and
 other runs going, took 23 to 25 minutes, so the two figures are not measured alike.
 Other targets:
 
