@@ -18,7 +18,7 @@ layout coloured by unit.*
 
 **Release 1.0 is commit 7f85ea2 (tag `v1.0`), signed off.** In a fresh clone of that commit, `make signoff`
 (run `full-signoff-7`) and `signoff run signoff/msr_top.toml --release` (run `release-1.0`) both ended
-`@@V7@@`, with `signoff/pending` empty, eleven planted faults caught and every figure within 2% of the
+`SIGNOFF PASS msr_top: 32 passed; not applicable: frozen, levels`, with `signoff/pending` empty, eleven planted faults caught and every figure within 2% of the
 record of run `full-signoff-5` (`runs/release-1.0.rst`). Later commits change only documents and run
 records. An earlier pair of runs signed off commit bc25a1c the same way (`runs/release-candidate-1.rst`);
 7f85ea2 adds the assertion on the candidate slots, which synthesis ignores.
