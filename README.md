@@ -16,12 +16,15 @@ layout coloured by unit.*
 
 ## Status
 
-**Release 1.0 is commit 7f85ea2 (tag `v1.0`), signed off.** In a fresh clone of that commit, `make signoff`
-(run `full-signoff-7`) and `signoff run signoff/msr_top.toml --release` (run `release-1.0`) both ended
-`SIGNOFF PASS msr_top: 32 passed; not applicable: frozen, levels`, with `signoff/pending` empty, eleven planted faults caught and every figure within 2% of the
-record of run `full-signoff-5` (`runs/release-1.0.rst`). Later commits change only documents and run
-records. An earlier pair of runs signed off commit bc25a1c the same way (`runs/release-candidate-1.rst`);
-7f85ea2 adds the assertion on the candidate slots, which synthesis ignores.
+**Release 1.0 is commit 7f85ea2. Sign-off passes, and one own check of `make signoff` is
+open, so the block is not signed off by the requirements' definition.** In a fresh clone of that commit,
+`make signoff` (run `full-signoff-7`) and `signoff run signoff/msr_top.toml --release` (run `release-1.0`)
+both ended `SIGNOFF PASS msr_top: 32 passed; not applicable: frozen, levels`, with eleven planted faults
+caught and every figure within 2% of the record of run `full-signoff-5` (`runs/release-1.0.rst`). The same
+`make signoff` ended `signoff: 1 of 8 parts failed`: the own check of the timing views, which now stands in
+`signoff/pending` as the row `check_views`. An earlier pair of runs passed sign-off on commit bc25a1c the
+same way (`runs/release-candidate-1.rst`); 7f85ea2 adds the assertion on the candidate slots, which
+synthesis ignores.
 
 Every own check of `make signoff` passes but one: the check of the timing views fails on a single figure at
 each corner (the `smp_valid` hold), where the Liberty views ask 16 to 38 ps more hold than sign-off's timer
@@ -48,7 +51,7 @@ layout, views and GDS rebuild unchanged at the release commit.
 | About 32,000 placed cells (architecture estimate); corrected plan 62,000 cells after synthesis and about 76,000 placed | 62,462 standard cells and 13,866 flops after synthesis, 76,259 placed | `full-signoff-5` | estimate missed 2.4 times, plan corrected in the specification |
 | Bench, coverage, mutants, faults | 12 runs pass; 98.6% of lines, 97.7% of branches; mutants 27 of 30 and 20 of 20; the review's 10 faults and the cap_snap fault all caught | `full-signoff-5`, faults in `release-1.0` | met |
 | Hand-off views agree with the routed block | LEF and Liberty rebuilt equal (rebuilt 4 of 4); 549 of 550 figures a corner within 10 ps or 1%, `smp_valid` hold 37.9 / 25.7 / 16.4 ps cautious at slow / typical / fast | `full-signoff-5` | missed on one figure |
-| Sign-off (`signoff run`), whole and at the release bars | SIGNOFF PASS: 32 passed, none open | `full-signoff-7`, `release-1.0` | signed off |
+| Sign-off (`signoff run`), whole and at the release bars | SIGNOFF PASS: 32 passed, none open | `full-signoff-7`, `release-1.0` | passes |
 
 The plan's cell estimate left out the candidate manager's entries, the merge's pending list and the CRC
 unit's record buffer, and those three units hold 40% of the cells. The specification's Size section gives
