@@ -14,3 +14,9 @@ proc tree_options {max_skew} {
 proc route_options {seconds} {
     list -droute_time_limit $seconds
 }
+
+# Each input of a gate timed on its own, as the cells' Liberty arcs are. By default laypnr times inputs
+# whose edges come from one clock edge as switching together, which sign-off's timer does not.
+proc time_inputs_alone {} {
+    set_joint_inputs 0
+}
