@@ -26,3 +26,4 @@ release-candidate-1,2026-12-21,bc25a1c,signoff,1.680,0.000,0.074,0,0,1489965,762
 extra-drc,2026-12-21,eeca87f,drc,,,,,0,,
 full-signoff-7,2026-12-21,7f85ea2,signoff,1.680,0.000,0.074,0,0,1489965,76259
 release-1.0,2026-12-21,7f85ea2,signoff,1.680,0.000,0.074,0,0,1489965,76259
+views-inputs-alone,2026-12-21,8493c14,views,,,,,,,

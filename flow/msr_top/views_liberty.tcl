@@ -22,5 +22,8 @@ set ::clock_tree_built 1
 read_sdc $::env(VIEW_SDC)
 read_spef $out/$design.$corner.spef
 
+# Arcs as the top's timer reads the cells, one input switching at a time
+time_inputs_alone
+
 write_timing_model -library_name $::env(LIBRARY) -cell_name $design $out/$::env(LIBRARY).raw.lib
 close [open $out/liberty_$corner.done w]
