@@ -20,3 +20,14 @@ proc route_options {seconds} {
 proc time_inputs_alone {} {
     set_joint_inputs 0
 }
+
+# The router's check of the wiring as it stands, with the nets of each marker; it routes nothing
+proc check_routing {report} {
+    detailed_route -check_only -output_drc $report -verbose 0
+}
+
+# Options of the detailed router in a metal-only change: antenna faults are cured by metal bridges
+# alone, so that no cell is added
+proc metal_only_route_options {} {
+    list -bridge_antennas
+}
