@@ -4,6 +4,7 @@ include tools/tools.mk
 include flow/flow.mk
 include flow/views.mk
 include tb/bench.mk
+include eco/eco.mk
 
 .DEFAULT_GOAL := place
 
@@ -167,18 +168,50 @@ signoff-extra-drc: $(BLOCK_DIR)/gds.stamp
 	signoff run signoff/$(DESIGN).extra.toml --only drc -j 2 -D block=$(BLOCK_DIR) --out $(EXTRA_DRC_OUT) > $(EXTRA_DRC_OUT).log 2>&1; \
 	    status=$$?; tail -n 3 $(EXTRA_DRC_OUT).log; exit $$status
 
-# Sign-off of the whole block from a clean checkout: the flow to GDS and the views, the feed points of the
-# supply, the sign-off command and our own checks, among them the four-state reset run, in which no
-# control output may stay unknown once reset has acted. Every part runs, and any failure fails the target.
+# Metal1 rails reach the grid at least once a TopMetal1 pitch, as the power-grid report of the views measures
+# them: a target of the 1.1 ECO, which the 1.0 layout misses
+rail_gap_check = grep -E '^(VDD|VSS) .* rails,' $(1) && grep -qx 'Rail gaps: PASS' $(1)
+
+check-rail-gaps: views
+	@$(call rail_gap_check,$(VIEWS)/power_grid.txt) || { echo "check_rail_gaps: FAIL"; exit 1; }
+	@echo "check_rail_gaps: pass"
+
+# The 1.0 layout's report, whose rails under the Metal5 straps hang on one via, and a missing report
+check-rail-gaps-test: views
+	@if $(call rail_gap_check,$(VIEWS)/power_grid.txt); then echo "check_rail_gaps passed the 1.0 layout"; exit 1; fi
+	@grep -q '^VDD .* to an end 1239.120 .* FAIL$$' $(VIEWS)/power_grid.txt || { echo "check_rail_gaps failed for another reason"; exit 1; }
+	@if { $(call rail_gap_check,$(VIEWS)/missing.txt); } 2> /dev/null; then echo "check_rail_gaps passed a missing report"; exit 1; fi
+	@echo "check_rail_gaps fails on the 1.0 layout and on a missing report, as it must"
+
+# Sign-off from a clean checkout: the flow to GDS and the views of release 1.0, the ECO of release 1.1 with
+# its GDS and views, the feed points of the supply, both sign-off runs side by side and our own checks of
+# each layout, among them the four-state reset run, in which no control output may stay unknown once reset
+# has acted. Every part runs, and any failure fails the target.
 SIGNOFF_OUT ?= build/signoff/full
 SIGNOFF_FLAGS ?=
-signoff: $(BLOCK_DIR)/gds.stamp views
+ECO_SIGNOFF_CONFIG := signoff/$(DESIGN).eco.toml
+ECO_SIGNOFF_OUT ?= build/signoff/eco
+ECO_SIGNOFF_FLAGS ?= $(SIGNOFF_FLAGS)
+OWN_CHECKS := clock-report gated-share scan-shift floorplan-final check-targets bench4-reset check-views
+ECO_OWN_CHECKS := $(OWN_CHECKS) check-rail-gaps
+
+signoff: $(BLOCK_DIR)/gds.stamp views eco-gds eco-views
 	@python3 scripts/power_sources.py $(FINAL).def signoff/$(DESIGN).power.toml
-	@failed=0; \
-	mkdir -p $(dir $(SIGNOFF_OUT)); \
-	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT) -D block=$(BLOCK_DIR) $(SIGNOFF_FLAGS) > $(SIGNOFF_OUT).log 2>&1 \
-	    || failed=$$((failed + 1)); tail -n 1 $(SIGNOFF_OUT).log; \
-	for check in clock-report gated-share scan-shift floorplan-final check-targets bench4-reset check-views; do \
+	@mkdir -p $(dir $(SIGNOFF_OUT)) $(dir $(ECO_SIGNOFF_OUT))
+	@failed=0; eco_failed=0; \
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT) -D block=$(BLOCK_DIR) $(SIGNOFF_FLAGS) \
+	    > $(SIGNOFF_OUT).log 2>&1 & base=$$!; \
+	signoff run $(ECO_SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --out $(ECO_SIGNOFF_OUT) -D base=$(BLOCK_DIR) -D block=$(ECO_DIR) \
+	    $(ECO_SIGNOFF_FLAGS) > $(ECO_SIGNOFF_OUT).log 2>&1 & eco=$$!; \
+	wait $$base || failed=$$((failed + 1)); wait $$eco || eco_failed=$$((eco_failed + 1)); \
+	tail -n 1 $(SIGNOFF_OUT).log; \
+	for check in $(OWN_CHECKS); do \
 	    $(MAKE) --no-print-directory $$check || failed=$$((failed + 1)); \
 	done; \
-	echo "signoff: $$failed of 8 parts failed"; test $$failed -eq 0
+	echo "signoff of release 1.0: $$failed of 8 parts failed"; \
+	tail -n 1 $(ECO_SIGNOFF_OUT).log; \
+	for check in $(ECO_OWN_CHECKS); do \
+	    $(ECO_MAKE) $$check || eco_failed=$$((eco_failed + 1)); \
+	done; \
+	echo "signoff of the 1.1 ECO: $$eco_failed of 9 parts failed"; \
+	echo "signoff: $$((failed + eco_failed)) of 17 parts failed"; test $$((failed + eco_failed)) -eq 0

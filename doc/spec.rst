@@ -682,6 +682,33 @@ block's power pins. Over each SRAM a macro grid of Metal5 straps (2 um at 20 um)
 the payload top. The static drop must stay within 3% on each rail when the grid is fed at the crossings
 of the top's TopMetal2 straps with our TopMetal1 pins, at the pitch given in the integration notes.
 
+Rails under the Metal5 straps (release 1.1)
+-------------------------------------------
+
+The grid generator joins a rail to a TopMetal1 strap of its net by a stack of Via1 to TopVia1 at each
+crossing, except where a Metal5 strap lies on the rail. There the Metal5 strap takes the crossing, and the
+rail under it keeps only the four-cut via to that strap that the generator places at the middle of each
+rail segment. In release 1.0 that leaves 31 VDD and 32 VSS rails, one in every 14 rows of each net,
+hanging up to 1,239 um from a single via. Those rails carry the block's worst static drop at their ends.
+
+Release 1.1 mends this with a metal-only ECO on the routed 1.0 database (``eco/msr_top/rail_vias.tcl``).
+At each crossing of such a rail with a TopMetal1 strap of its net it places the stack that the other rails
+have there below TopVia1: Via1 to Via4, 1 x 10 cuts each, with 4.0 x 0.44 um plates on Metal1 to Metal4.
+The stack lands on the Metal5 strap, which already meets the TopMetal1 strap at that point through its
+own TopVia1. That makes 776 stacks on VDD and 831 on VSS, 11 to 33 on a rail depending on how the SRAMs
+cut it, and the longest stretch of any rail between two vias falls to one TopMetal1 pitch (75.6 um).
+No cell is added, moved or resized, and the pins and the outline stay.
+
+The plates on Metal2 to Metal4 go into columns that already hold the stacks of the other rails of the
+same net, six in every 14 rows, so signal routing there already steps round plates of this size, and the
+ECO adds one more in each band. Wires that cross the new plates must move. With the stacks in place, the
+router's check of the 1.0 database marks 3,017 spacing faults and shorts on 2,046 signal nets (2.7% of
+the nets), mostly short Metal2 and Metal3 runs and their vias over the rail. Those nets lose their
+wiring and are routed again from new global routes. The router may also move a neighbouring wire by a
+track to make way, which sign-off counts among the rerouted nets. The power-grid report of the views
+measures the longest stretch of each net's rails between two vias to the grid, and from the last via to
+a rail's end, against the limit of one TopMetal1 pitch.
+
 Verification
 ============
 

@@ -114,6 +114,67 @@ foreach net {VDD VSS} volts [list $supply 0.0] {
 }
 lappend lines ""
 
+# Rail connections
+# Every Metal1 rail should reach the grid at least once a TopMetal1 pitch. For each rail the report gives
+# the longest stretch between two of its vias up to the grid, and the stretch from its last via to its end.
+set rail_gap_limit $top_strap_pitch
+lappend lines "Metal1 rails and their vias to the grid (longest stretch between two vias, and from the last via to a rail's end, in um)"
+foreach net {VDD VSS} {
+    set rails {}
+    set vias {}
+    foreach wire [[$block findNet $net] getSWires] {
+        foreach box [$wire getWires] {
+            if {[$box isVia]} {
+                set via [$box getTechVia]
+                if {$via eq "NULL"} { set via [$box getBlockVia] }
+                if {[[$via getBottomLayer] getName] eq "Metal1"} {
+                    lappend vias [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+                }
+            } elseif {[[$box getTechLayer] getName] eq "Metal1" && [$box getWireShapeType] eq "FOLLOWPIN"} {
+                lappend rails [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+            }
+        }
+    }
+    if {![llength $rails]} { fail_now "$net has no Metal1 rail" }
+    set between 0
+    set between_at ""
+    set end 0
+    set end_at ""
+    set unconnected 0
+    set connections 0
+    foreach rail $rails {
+        lassign $rail x0 y0 x1 y1
+        set xs {}
+        foreach via $vias {
+            lassign $via x y
+            if {$y >= $y0 && $y <= $y1 && $x >= $x0 && $x <= $x1} { lappend xs $x }
+        }
+        set xs [lsort -integer -unique $xs]
+        incr connections [llength $xs]
+        if {![llength $xs]} {
+            incr unconnected
+            continue
+        }
+        foreach a [lrange $xs 0 end-1] b [lrange $xs 1 end] {
+            if {$b - $a > $between} {
+                set between [expr {$b - $a}]
+                set between_at "y = [um [expr {($y0 + $y1) / 2}]] from x = [um $a] to [um $b]"
+            }
+        }
+        foreach stretch [list [expr {[lindex $xs 0] - $x0}] [expr {$x1 - [lindex $xs end]}]] {
+            if {$stretch > $end} {
+                set end $stretch
+                set end_at "y = [um [expr {($y0 + $y1) / 2}]]"
+            }
+        }
+    }
+    set state [expr {$unconnected == 0 && [um $between] <= $rail_gap_limit && [um $end] <= $rail_gap_limit ? "PASS" : "FAIL"}]
+    lappend lines [format "%-4s %4d rails, %5d vias, %d rails without one; between vias %s (%s); to an end %s (%s); limit %s: %s" \
+        $net [llength $rails] $connections $unconnected [um $between] $between_at [um $end] $end_at $rail_gap_limit $state]
+    lappend rail_states $state
+}
+lappend lines "Rail gaps: [expr {"FAIL" in $rail_states ? "FAIL" : "PASS"}]" ""
+
 # Power without activity from a workload: 0.1 toggles a cycle at the inputs, propagated
 set_power_activity -input -activity 0.1 -duty 0.5
 sta::redirect_string_begin
