@@ -76,8 +76,20 @@ Sign-off and our own checks do not cover these:
 - The kit's density rules were not run. The block holds filler cells only and leaves density fill to the top.
 - Glitch power is left out of the power figure (activity from a run without cell delays), and the inside of
   the SRAM macros is the kit's.
-- The equivalence of the final netlist rests on 20,000 random cycles for 682 of 43,023 compare points
-  (correlator partial sums), not on a full proof.
+- Equivalence is proved in part. Three checks compare netlists, each in functional mode (`scan_en` and
+  `scan_mode` at 0, scan outputs not compared). Sign-off's `equiv` proves the final netlist, which it writes
+  from the routed layout, equal to the synthesized netlist in full: 101 of 101 outputs, the next state,
+  clock and reset of 13,866 of 13,866 registers and 1,324 of 1,324 SRAM inputs, with no point undecided.
+  Sign-off's `rtl` compares the same final netlist with the RTL. It proves the outputs, clocks, resets, SRAM
+  inputs and 13,184 registers' next states; the other 682 of 43,023 compare points rest on 64 random runs of
+  20,000 cycles with no difference. They are registers fed by arithmetic that synthesis rebuilt: the
+  correlators' partial sums and scores (434), the lanes' products and magnitudes (217), the CRC unit's scores
+  and syndrome (11), the slicers' confidences (12), four CSR read-data bits and four candidate-manager
+  registers (`points.txt` of the check). In CI the equivalence checker proves the stitched netlist, after the
+  scan swap and the first placement, equal to the RTL, with registers free and the SRAMs compared at their
+  pins. So the final netlist equals the synthesized one by proof, and the RTL by proof everywhere but those
+  682 points. The synthesized netlist itself is not compared with the RTL by a check of its own.
+  (Figures of run `full-signoff-7`.)
 
 Open weaknesses, each with its reason:
 
