@@ -26,4 +26,8 @@ release-candidate-1,2026-12-21,bc25a1c,signoff,1.680,0.000,0.074,0,0,1489965,762
 extra-drc,2026-12-21,eeca87f,drc,,,,,0,,
 full-signoff-7,2026-12-21,7f85ea2,signoff,1.680,0.000,0.074,0,0,1489965,76259
 release-1.0,2026-12-21,7f85ea2,signoff,1.680,0.000,0.074,0,0,1489965,76259
-views-inputs-alone,2026-12-21,8493c14,views,,,,,,,
+views-inputs-alone,2026-12-21,3d0853b,views,,,,,,,
+release-with-row,2026-12-21,5d12b3e,signoff,1.680,0.000,0.074,0,0,1489965,76259
+full-signoff-8,2026-12-21,3d0853b,signoff,1.680,0.000,0.074,0,0,1489965,76259
+eco-trial,2026-12-21,1b26784,signoff,1.573,0.000,0.074,0,0,1489965,76259
+full-signoff-9,2026-12-21,98f4a6f,signoff,1.573,0.000,0.074,0,0,1489965,76259

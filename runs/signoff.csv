@@ -16,3 +16,20 @@ msr_top,setup_slack_ns,1.68023
 msr_top,synth_cells,62462
 msr_top,timed_endpoints,60150
 msr_top,wire_length_um,4.58215e+06
+msr_top-eco,bench_cycles,129932
+msr_top-eco,bench_decode_latency_cycles,921
+msr_top-eco,bench_late_copies,0
+msr_top-eco,bench_lost_snapshots,0
+msr_top-eco,cell_area_um2,1.48997e+06
+msr_top-eco,core_area_um2,4.10307e+06
+msr_top-eco,die_area_um2,4.19311e+06
+msr_top-eco,excepted_endpoints,296
+msr_top-eco,exceptions,16
+msr_top-eco,hold_slack_ns,0.074487
+msr_top-eco,max_delays_ns,10
+msr_top-eco,period_ns,10
+msr_top-eco,power_mw,23.3181
+msr_top-eco,setup_slack_ns,1.57294
+msr_top-eco,synth_cells,62462
+msr_top-eco,timed_endpoints,60150
+msr_top-eco,wire_length_um,4.58169e+06

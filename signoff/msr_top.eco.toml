@@ -23,6 +23,8 @@ keep = ["ports", "netlist", "clock_tree", "placement", "base_layers", "pins", "p
 layers = ["TopVia1", "TopMetal1", "TopVia2", "TopMetal2"]
 reason = "a metal-only ECO: via stacks on the supply rails, and the signal nets in their way routed again"
 
+# Targets of the ECO: less drop than release 1.0's worst rail (VSS, 1.547% in run full-signoff-5), and no
+# cell touched. The rerouted nets are only recorded.
 [[goal]]
 figure = "ir_drop_pct"
 max = 1.546

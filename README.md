@@ -12,46 +12,63 @@ in IHP SG13G2 at 100 MHz at the slow corner (1.08 V, 125 C), with six SRAM macro
 *Routed layout of run `full-signoff-5` (`make picture`): history macros along the north edge, candidate
 macros on the south edge, the merge table on the east side with a routing channel east of it and the reply
 pins below it, TopMetal1 power straps north-south. The specification's floorplan section shows the same
-layout coloured by unit.*
+layout coloured by unit. Release 1.1 adds only via stacks under the TopMetal1 straps, too small to see here.*
 
 ## Status
 
-**Release 1.0 is commit 7f85ea2. Sign-off passes, and one own check of `make signoff` is
-open, so the block is not signed off by the requirements' definition.** In a fresh clone of that commit,
-`make signoff` (run `full-signoff-7`) and `signoff run signoff/msr_top.toml --release` (run `release-1.0`)
-both ended `SIGNOFF PASS msr_top: 32 passed; not applicable: frozen, levels`, with eleven planted faults
-caught and every figure within 2% of the record of run `full-signoff-5` (`runs/release-1.0.rst`). The same
-`make signoff` ended `signoff: 1 of 8 parts failed`: the own check of the timing views, which now stands in
-`signoff/pending` as the row `check_views`. An earlier pair of runs passed sign-off on commit bc25a1c the
-same way (`runs/release-candidate-1.rst`); 7f85ea2 adds the assertion on the candidate slots, which
-synthesis ignores.
+**Release 1.1 is being released: its layout passes sign-off and every own check.** It is a metal-only ECO on the routed layout of release 1.0
+(`eco/msr_top/rail_vias.tcl`, `make eco`): 1,607 via stacks tie the Metal1 rails under the Metal5 straps to
+the grid at every TopMetal1 strap of their net, and the 2,046 signal nets in their way are routed again. No
+pin or cell changes. In a fresh clone, `make signoff` builds both layouts and ran both sign-off
+configurations and every own check of each (run `full-signoff-9`, clean clone of commit 98f4a6f):
 
-Every own check of `make signoff` passes but one: the check of the timing views fails on a single figure at
-each corner (the `smp_valid` hold), where the Liberty views ask 16 to 38 ps more hold than sign-off's timer
-gives, so `make signoff` reports 1 of 8 parts failed. The figures below are from run `full-signoff-5`
-(`make signoff SIGNOFF_FLAGS=--record` in a clean clone of commit 3393662, `runs/full-signoff-5.rst`), whose
-layout, views and GDS rebuild unchanged at the release commit.
+    SIGNOFF PASS msr_top: 32 passed; not applicable: frozen, levels
+    signoff of release 1.0: 0 of 8 parts failed
+    SIGNOFF PASS msr_top-eco: 32 passed; not applicable: levels, record
+    signoff of the 1.1 ECO: 0 of 9 parts failed
 
-| Target (requirements) | Measured | Run | State |
+That run recorded the ECO's figures in `runs/signoff.csv` (`runs/full-signoff-9.rst`). The release runs,
+`make signoff` and `signoff run signoff/msr_top.eco.toml --release` on the commit that holds that record,
+follow. `signoff/pending` is empty. The ECO's own record is `runs/eco-rail-vias.rst`.
+
+Earlier releases stay buildable: `make gds views` builds the layout of releases 1.0 and 1.0.1, which the ECO
+starts from, and their commits rebuild them as they were.
+
+- Release 1.0.1 is commit 3d0853b: the same layout with Liberty views that time each gate input on its own,
+  as sign-off's timer does, which closed the one own check that failed in 1.0 (`runs/views-inputs-alone.rst`).
+  `make signoff` in a fresh clone ended `SIGNOFF PASS msr_top: 32 passed; not applicable: frozen, levels` and
+  `signoff: 0 of 8 parts failed` (run `full-signoff-8`, `runs/full-signoff-8.rst`).
+- Release 1.0 is commit 7f85ea2. Its `make signoff` ended with sign-off passing and the own check of the
+  timing views failing on the `smp_valid` hold (runs `full-signoff-7` and `release-1.0`), so by the
+  requirements' definition it was not signed off.
+
+The tags `v1.0`, `v1.0.1` and `v1.1` name these commits in the checkout where they were made. The figures
+below are from run `full-signoff-9` for release 1.1, and from run `full-signoff-5` (`make signoff
+SIGNOFF_FLAGS=--record` in a clean clone of commit 3393662, `runs/full-signoff-5.rst`) for the layout of
+releases 1.0 and 1.0.1, which rebuilds unchanged at both release commits and in run `full-signoff-9`.
+
+| Target (requirements) | Release 1.0 and 1.0.1 | Release 1.1 | State |
 |---|---|---|---|
-| core_clk 100 MHz at the slow corner, 0.3 ns setup uncertainty, 5% OCV | worst setup slack +1.680 ns | `full-signoff-5` | met |
-| apb_clk 50 MHz, 0.6 ns setup uncertainty | within the slack above | `full-signoff-5` | met |
-| Hold 50 ps, also at the fast corner | worst hold slack +0.074 ns over every corner and mode (fast corner) | `full-signoff-5` | met |
-| Modes func and shift | slack, sdc, constrained and exceptions pass in both | `full-signoff-5` | met |
-| Port budgets 4.0, 4.5 and 10 ns | sdc 23 of 23 | `full-signoff-5` | met |
-| core_clk insertion at most 2.7 ns, skew within 0.6 ns | sign-off 2.278 ns and 0.300 ns; own report at every sink, macros included, 2.206 and 0.421 ns at the slow corner | `full-signoff-5` | met |
-| Port registers within 0.2 ns of their mean (our aim; sign-off allows 0.5) | 0.143 ns at the slow corner | `full-signoff-5` | met |
-| At least 75% of flops behind clock gates | 88.5% (12,271 of 13,866) | `full-signoff-5` | met |
-| Starting utilization 53% | 52.9%, frozen core 2,478.24 x 1,655.64 um, die 4,193,115 um2 (locked goal) | `full-signoff-5` | met |
-| Static IR drop at most 3% per rail | VDD 1.51% (18.2 mV), VSS 1.55% (18.6 mV), fed at the assumed TopMetal2 crossings | `full-signoff-5` | met |
-| Global route without overflow | 0 tracks | `full-signoff-5` | met |
-| Full scan | 8 chains, 7 on core_clk balanced within 0.1%, 1 on apb_clk (80 flops); all eight shifted in gate-level simulation | `full-signoff-5` | met |
-| Decode within 1,200 cycles of the last chip | 921 cycles, worst isolated reply | bench `workload`, `full-signoff-5` | met |
-| No lost snapshots, no late copies | 0 and 0 | bench `workload`, `full-signoff-5` | met |
-| About 32,000 placed cells (architecture estimate); corrected plan 62,000 cells after synthesis and about 76,000 placed | 62,462 standard cells and 13,866 flops after synthesis, 76,259 placed | `full-signoff-5` | estimate missed 2.4 times, plan corrected in the specification |
-| Bench, coverage, mutants, faults | 12 runs pass; 98.6% of lines, 97.7% of branches; mutants 27 of 30 and 20 of 20; the review's 10 faults and the cap_snap fault all caught | `full-signoff-5`, faults in `release-1.0` | met |
-| Hand-off views agree with the routed block | LEF and Liberty rebuilt equal (rebuilt 4 of 4); 549 of 550 figures a corner within 10 ps or 1%, `smp_valid` hold 37.9 / 25.7 / 16.4 ps cautious at slow / typical / fast | `full-signoff-5` | missed on one figure |
-| Sign-off (`signoff run`), whole and at the release bars | SIGNOFF PASS: 32 passed, none open | `full-signoff-7`, `release-1.0` | passes |
+| core_clk 100 MHz at the slow corner, 0.3 ns setup uncertainty, 5% OCV | worst setup slack +1.680 ns | +1.573 ns | met |
+| apb_clk 50 MHz, 0.6 ns setup uncertainty | within the slack above | same | met |
+| Hold 50 ps, also at the fast corner | worst hold slack +0.074 ns over every corner and mode (fast corner) | same | met |
+| Modes func and shift | slack, sdc, constrained and exceptions pass in both | same | met |
+| Port budgets 4.0, 4.5 and 10 ns | sdc 23 of 23 | same | met |
+| core_clk insertion at most 2.7 ns, skew within 0.6 ns | sign-off 2.278 ns and 0.300 ns; own report at every sink, macros included, 2.206 and 0.421 ns at the slow corner | sign-off 2.276 and 0.309 ns; own report 2.209 and 0.425 ns at the slow corner | met |
+| Port registers within 0.2 ns of their mean (our aim; sign-off allows 0.5) | 0.143 ns at the slow corner | same | met |
+| At least 75% of flops behind clock gates | 88.5% (12,271 of 13,866) | same | met |
+| Starting utilization 53% | 52.9%, frozen core 2,478.24 x 1,655.64 um, die 4,193,115 um2 (locked goal) | same | met |
+| Static IR drop at most 3% per rail | VDD 1.51% (18.2 mV), VSS 1.55% (18.6 mV), fed at the assumed TopMetal2 crossings | VDD 0.053% (0.63 mV), VSS 0.030% (0.37 mV) | met |
+| Metal1 rail from a via to the grid at most one TopMetal1 pitch (75.6 um; target of the 1.1 ECO) | 1,239.1 um on the rails under the Metal5 straps | 75.6 um | met in 1.1 |
+| Metal-only ECO: no cell added, removed, moved or resized | | 0, 0, 0 and 0; 2,081 nets rerouted (2,046 in the way, 33 neighbours moved by the router, VDD and VSS) | met |
+| Global route without overflow | 0 tracks | incremental route of the moved nets only | met |
+| Full scan | 8 chains, 7 on core_clk balanced within 0.1%, 1 on apb_clk (80 flops); all eight shifted in gate-level simulation | same chains, shifted again on the 1.1 netlist | met |
+| Decode within 1,200 cycles of the last chip | 921 cycles, worst isolated reply | same | met |
+| No lost snapshots, no late copies | 0 and 0 | same | met |
+| About 32,000 placed cells (architecture estimate); corrected plan 62,000 cells after synthesis and about 76,000 placed | 62,462 standard cells and 13,866 flops after synthesis, 76,259 placed | same | estimate missed 2.4 times, plan corrected in the specification |
+| Bench, coverage, mutants, faults | 12 runs pass; 98.6% of lines, 97.7% of branches; mutants 27 of 30 and 20 of 20; the review's 10 faults and the cap_snap fault all caught | same | met |
+| Hand-off views agree with the routed block | 1.0.1: LEF and Liberty rebuilt equal (rebuilt 4 of 4); all 550 figures a corner within 1.4 ps (1.0 missed on the `smp_valid` hold by 38 ps) | the same for the 1.1 views; LEF unchanged from 1.0 | met |
+| Sign-off (`signoff run`), whole and at the release bars | SIGNOFF PASS: 32 passed, none open (`full-signoff-8`) | SIGNOFF PASS: 32 passed, record written (`full-signoff-9`) | met |
 
 The plan's cell estimate left out the candidate manager's entries, the merge's pending list and the CRC
 unit's record buffer, and those three units hold 40% of the cells. The specification's Size section gives
@@ -93,14 +110,16 @@ Sign-off and our own checks do not cover these:
 
 Open weaknesses, each with its reason:
 
-- The Metal1 rails under the Metal5 straps (every 14th row) reach the grid only through the strap, which
-  joins each by one four-cut via at the core's centre. Those rails carry the worst drop at their west ends
-  (VDD at y = 945 um). The drop stays within the limit at 1.51%, and the power-grid report shows the map.
-- The own check of the timing views fails on the `smp_valid` hold at every corner: the views ask 37.9,
-  25.7 and 16.4 ps more hold than flat timing gives. The timer that writes them and sign-off's timer give
-  the `sg13g2_a22oi_1` on that path different delays (0.102 against 0.135 ns) at the same slew and load;
-  its arcs carry when-conditions, the likely source. The error is on the safe side for the top. A second writer was further off
-  (`runs/full-signoff-5.rst`).
+- In release 1.0 the Metal1 rails under the Metal5 straps (every 14th row) hang up to 1,239 um from one
+  via and carry the worst drop, 1.55%. Release 1.1 mends this (`runs/eco-rail-vias.rst`).
+- In the ECO the router moved 33 signal nets that were not in the stacks' way, each by a track or a short
+  jog, to clear its last markers; holding them did not stop it. The rerouted nets cost the worst setup path
+  107 ps (+1.573 ns left) and move two figures of the slow Liberty view beyond the view check's margin
+  against 1.0.1, on `scan_in[1]` (integration notes, Views).
+- Two inputs of one gate that switch together, such as `smp_valid` and `smp_data[78]` at
+  `sg13g2_a22oi_1` `_072199_`, are faster than any Liberty-based timer shows, by up to 38 ps on that path.
+  Sign-off and the views read one input at a time; the top's hold uncertainty of 50 ps covers the
+  difference (`runs/views-inputs-alone.rst`).
 - Three mutants survive the mutation check. `cap_snap` never reset is invisible in two states, but the
   four-state reset run catches it, and it is planted as the fault `cap_snap_not_reset`. The two slot-table
   cases need more than 45 busy slots, which the design never has (specification, Candidates); an
@@ -114,11 +133,13 @@ Open weaknesses, each with its reason:
 
 ## Hand-off
 
-`make views` writes the views that the payload top integrates from into `build/msr_top/views/`: the merged
-GDS, a LEF abstract with antenna figures on every pin, Liberty for the slow, typical and fast corners (each
+The views of release 1.1 come from `make eco-views` into `build/msr_top-eco/views/`, and its LEF and Liberty
+are committed in `views/eco/`; those of releases 1.0 and 1.0.1 from `make views`, as below, committed in
+`views/`. Either target writes the merged GDS, a LEF abstract with antenna figures on every pin, Liberty for the slow, typical and fast corners (each
 from a session with that corner alone), the netlist with and without supply pins, SPEF for each corner, a
-stand-alone SDC for each mode, the clock report and the power-grid report with its drop map. The LEF and the
-three Liberty files are committed in `views/`, and sign-off holds them equal to the ones just built.
+stand-alone SDC for each mode, the clock report and the power-grid report with its drop map and the longest
+stretch of any rail between vias to the grid (`make check-rail-gaps` judges it in release 1.1). Sign-off
+holds the committed LEF and Liberty equal to the ones just built.
 `make check-views` times the ports from each Liberty view against flat timing of the routed block and fails
 beyond 10 ps or 1%. The integration notes (`doc/integration.rst`) give the pins, clock insertion, port
 budgets, supply feed points, layer use, antenna figures, resets and scan chains.
@@ -135,7 +156,8 @@ budgets, supply feed points, layer use, antenna figures, resets and scan chains.
 | `tb/` | self-checking testbench `msr_tb` (12 runs) |
 | `constraints/` | SDC of the functional and scan shift modes |
 | `flow/` | layout flow: Tcl library, the block's stage scripts and the hand-off views |
-| `views/` | committed LEF and Liberty views (written by `make views`) |
+| `eco/` | the ECO of release 1.1 on the routed database, and its make rules |
+| `views/` | committed LEF and Liberty views of release 1.0.1 (written by `make views`), and of release 1.1 in `views/eco/` |
 | `tools/` | everything that names the synthesis, layout, simulation and equivalence tools (see `tools/README.rst`) |
 | `scripts/` | own checks (floorplan, clock report, gated share, scan shift, timing views, targets), pictures and the documents' tables |
 | `signoff/` | sign-off configurations, locked limits and the pending list |
@@ -168,7 +190,8 @@ Other targets:
 | `make gds` | the layout to the merged GDS |
 | `make views` | the hand-off views (`make views-update` copies the LEF and Liberty into `views/`) |
 | `make check-views` | the timing views against flat timing of the routed block (`check-views-test` shows it failing on an altered view) |
-| `make signoff` | the flow to GDS, the views, the whole sign-off run and our own checks of the routed block (clock report, gated share, scan shift through all eight chains, floorplan, the other targets, the four-state reset run, the timing views); `SIGNOFF_FLAGS=--record` records the figures |
+| `make signoff` | the flow to GDS and the views of release 1.0.1, the ECO of release 1.1 with its GDS and views, both sign-off runs side by side and our own checks of each layout (clock report, gated share, scan shift through all eight chains, floorplan, the other targets, the four-state reset run, the timing views, and the rail gaps for 1.1); `SIGNOFF_FLAGS=--record` records the figures, `ECO_SIGNOFF_FLAGS` sets the ECO's run alone |
+| `make eco`, `make eco-views` | the ECO of release 1.1 on the routed 1.0 database, and its GDS and views (`make eco-views-update` copies its LEF and Liberty into `views/eco/`) |
 | `make signoff-extra-drc` | the kit's extra DRC rules on the routed GDS (over an hour) |
 | `make picture`, `make unit-picture` | the layout picture above, and the specification's picture by unit |
 | `make unit-table RUN=NAME`, `make pin-table RUN=NAME` | the specification's table of cells by unit and the integration notes' pin tables, from run NAME's layout |
