@@ -40,9 +40,11 @@ already meets the TopMetal1 strap through its TopVia1::
 The 1,607 stacks sit on 31 VDD and 32 VSS rails, 11 to 33 on each. With the stacks in place the router's
 check marked 3,017 faults (1,997 shorts, 374 metal and 545 cut spacings, 101 cut shorts), 1,842 of them on
 Metal2, on 2,046 signal nets, 167 of them clock nets. Those nets lost their wiring and were routed again
-from new global routes. The router then moved 33 neighbouring nets as well, each by a track or a short jog,
-to clear its last 28 markers. Holding them (dont_touch, and handing every other net to the router as one
-to route first) changed nothing, so they stand among the rerouted nets. Antenna faults on the new routes
+from new global routes. The incremental global route left 30 tracks of overflow after its first pass and
+cleared them by rerouting the nets around them, and the detailed router's first pass left 28 markers. In
+clearing those, the routers also moved 33 neighbouring nets, each by a track or a short jog. Holding them
+(dont_touch, and handing every other net to the router as one to route first) changed nothing, so they
+stand among the rerouted nets. Antenna faults on the new routes
 were cured by metal bridges only (2 jumpers). No cell was added, removed, moved or resized.
 
 Results

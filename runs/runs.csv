@@ -31,3 +31,5 @@ release-with-row,2026-12-21,5d12b3e,signoff,1.680,0.000,0.074,0,0,1489965,76259
 full-signoff-8,2026-12-21,3d0853b,signoff,1.680,0.000,0.074,0,0,1489965,76259
 eco-trial,2026-12-21,1b26784,signoff,1.573,0.000,0.074,0,0,1489965,76259
 full-signoff-9,2026-12-21,98f4a6f,signoff,1.573,0.000,0.074,0,0,1489965,76259
+full-signoff-10,2026-12-21,7510b50,signoff,1.573,0.000,0.074,0,0,1489965,76259
+release-1.1,2026-12-21,7510b50,signoff,1.573,0.000,0.074,0,0,1489965,76259

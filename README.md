@@ -16,20 +16,24 @@ layout coloured by unit. Release 1.1 adds only via stacks under the TopMetal1 st
 
 ## Status
 
-**Release 1.1 is being released: its layout passes sign-off and every own check.** It is a metal-only ECO on the routed layout of release 1.0
+**Release 1.1 is commit 7510b50, signed off.** It is a metal-only ECO on the routed layout of release 1.0
 (`eco/msr_top/rail_vias.tcl`, `make eco`): 1,607 via stacks tie the Metal1 rails under the Metal5 straps to
 the grid at every TopMetal1 strap of their net, and the 2,046 signal nets in their way are routed again. No
-pin or cell changes. In a fresh clone, `make signoff` builds both layouts and ran both sign-off
-configurations and every own check of each (run `full-signoff-9`, clean clone of commit 98f4a6f):
+pin or cell changes. In a fresh clone of commit 98f4a6f, `make signoff` built both layouts and ran both
+sign-off configurations and every own check of each (run `full-signoff-9`, `runs/full-signoff-9.rst`):
 
     SIGNOFF PASS msr_top: 32 passed; not applicable: frozen, levels
     signoff of release 1.0: 0 of 8 parts failed
     SIGNOFF PASS msr_top-eco: 32 passed; not applicable: levels, record
     signoff of the 1.1 ECO: 0 of 9 parts failed
+    signoff: 0 of 17 parts failed
 
-That run recorded the ECO's figures in `runs/signoff.csv` (`runs/full-signoff-9.rst`). The release runs,
-`make signoff` and `signoff run signoff/msr_top.eco.toml --release` on the commit that holds that record,
-follow. `signoff/pending` is empty. The ECO's own record is `runs/eco-rail-vias.rst`.
+That run recorded the ECO's figures in `runs/signoff.csv`. Commit 7510b50 adds that record and documents.
+In a fresh clone of it, `signoff run signoff/msr_top.eco.toml --release` ended `SIGNOFF PASS msr_top-eco: 33 passed; not applicable: levels` (run
+`release-1.1`), and `make signoff` passed sign-off of the base layout and every own check of both (run
+`full-signoff-10`). Its ECO sign-off run failed only on the planted faults, whose copies of the project
+filled the disk while three runs went side by side; the release run, made again alone, caught all eleven
+(`runs/release-1.1.rst`). `signoff/pending` is empty. The ECO's own record is `runs/eco-rail-vias.rst`.
 
 Earlier releases stay buildable: `make gds views` builds the layout of releases 1.0 and 1.0.1, which the ECO
 starts from, and their commits rebuild them as they were.
@@ -43,7 +47,7 @@ starts from, and their commits rebuild them as they were.
   requirements' definition it was not signed off.
 
 The tags `v1.0`, `v1.0.1` and `v1.1` name these commits in the checkout where they were made. The figures
-below are from run `full-signoff-9` for release 1.1, and from run `full-signoff-5` (`make signoff
+below are from run `full-signoff-9` for release 1.1 (the same in `release-1.1`), and from run `full-signoff-5` (`make signoff
 SIGNOFF_FLAGS=--record` in a clean clone of commit 3393662, `runs/full-signoff-5.rst`) for the layout of
 releases 1.0 and 1.0.1, which rebuilds unchanged at both release commits and in run `full-signoff-9`.
 
@@ -61,14 +65,14 @@ releases 1.0 and 1.0.1, which rebuilds unchanged at both release commits and in 
 | Static IR drop at most 3% per rail | VDD 1.51% (18.2 mV), VSS 1.55% (18.6 mV), fed at the assumed TopMetal2 crossings | VDD 0.053% (0.63 mV), VSS 0.030% (0.37 mV) | met |
 | Metal1 rail from a via to the grid at most one TopMetal1 pitch (75.6 um; target of the 1.1 ECO) | 1,239.1 um on the rails under the Metal5 straps | 75.6 um | met in 1.1 |
 | Metal-only ECO: no cell added, removed, moved or resized | | 0, 0, 0 and 0; 2,081 nets rerouted (2,046 in the way, 33 neighbours moved by the router, VDD and VSS) | met |
-| Global route without overflow | 0 tracks | incremental route of the moved nets only | met |
+| Global route without overflow | 0 tracks | the incremental route of the 2,046 nets left 30 tracks of overflow after its first pass and cleared them by rerouting the nets around them; the global router accepts no overflow unless told to | met |
 | Full scan | 8 chains, 7 on core_clk balanced within 0.1%, 1 on apb_clk (80 flops); all eight shifted in gate-level simulation | same chains, shifted again on the 1.1 netlist | met |
 | Decode within 1,200 cycles of the last chip | 921 cycles, worst isolated reply | same | met |
 | No lost snapshots, no late copies | 0 and 0 | same | met |
 | About 32,000 placed cells (architecture estimate); corrected plan 62,000 cells after synthesis and about 76,000 placed | 62,462 standard cells and 13,866 flops after synthesis, 76,259 placed | same | estimate missed 2.4 times, plan corrected in the specification |
 | Bench, coverage, mutants, faults | 12 runs pass; 98.6% of lines, 97.7% of branches; mutants 27 of 30 and 20 of 20; the review's 10 faults and the cap_snap fault all caught | same | met |
 | Hand-off views agree with the routed block | 1.0.1: LEF and Liberty rebuilt equal (rebuilt 4 of 4); all 550 figures a corner within 1.4 ps (1.0 missed on the `smp_valid` hold by 38 ps) | the same for the 1.1 views; LEF unchanged from 1.0 | met |
-| Sign-off (`signoff run`), whole and at the release bars | SIGNOFF PASS: 32 passed, none open (`full-signoff-8`) | SIGNOFF PASS: 32 passed, record written (`full-signoff-9`) | met |
+| Sign-off (`signoff run`), whole and at the release bars | SIGNOFF PASS: 32 passed, none open (`full-signoff-8`) | SIGNOFF PASS: 32 passed (`full-signoff-9`); SIGNOFF PASS at the release bars, 33 passed (`release-1.1`) | signed off |
 
 The plan's cell estimate left out the candidate manager's entries, the merge's pending list and the CRC
 unit's record buffer, and those three units hold 40% of the cells. The specification's Size section gives
@@ -87,9 +91,10 @@ candidate slots (commit 1cd47ff) changes no gate: the netlist and the layout are
 
 Sign-off and our own checks do not cover these:
 
-- The kit's extra DRC rules, which the whole run leaves out at this size, ran once on the release GDS in a
-  configuration of their own (`make signoff-extra-drc`), 862 rules with the main ones, and found no marker
-  (run `extra-drc`, `runs/extra-drc.rst`).
+- The kit's extra DRC rules, which the whole run leaves out at this size, ran once on the GDS of release 1.0
+  in a configuration of their own (`make signoff-extra-drc`), 862 rules with the main ones, and found no
+  marker (run `extra-drc`, `runs/extra-drc.rst`). They were not run on the GDS of release 1.1, whose new via
+  stacks copy the stacks that the 1.0 GDS has at every other rail.
 - The kit's density rules were not run. The block holds filler cells only and leaves density fill to the top.
 - Glitch power is left out of the power figure (activity from a run without cell delays), and the inside of
   the SRAM macros is the kit's.
@@ -112,8 +117,8 @@ Open weaknesses, each with its reason:
 
 - In release 1.0 the Metal1 rails under the Metal5 straps (every 14th row) hang up to 1,239 um from one
   via and carry the worst drop, 1.55%. Release 1.1 mends this (`runs/eco-rail-vias.rst`).
-- In the ECO the router moved 33 signal nets that were not in the stacks' way, each by a track or a short
-  jog, to clear its last markers; holding them did not stop it. The rerouted nets cost the worst setup path
+- In the ECO the routers moved 33 signal nets that were not in the stacks' way, each by a track or a short
+  jog, to clear the last overflow and markers; holding them did not stop it. The rerouted nets cost the worst setup path
   107 ps (+1.573 ns left) and move two figures of the slow Liberty view beyond the view check's margin
   against 1.0.1, on `scan_in[1]` (integration notes, Views).
 - Two inputs of one gate that switch together, such as `smp_valid` and `smp_data[78]` at
