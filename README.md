@@ -64,7 +64,7 @@ releases 1.0 and 1.0.1, which rebuilds unchanged at both release commits and in 
 | Starting utilization 53% | 52.9%, frozen core 2,478.24 x 1,655.64 um, die 4,193,115 um2 (locked goal) | same | met |
 | Static IR drop at most 3% per rail | VDD 1.51% (18.2 mV), VSS 1.55% (18.6 mV), fed at the assumed TopMetal2 crossings | VDD 0.053% (0.63 mV), VSS 0.030% (0.37 mV) | met |
 | Metal1 rail from a via to the grid at most one TopMetal1 pitch (75.6 um; target of the 1.1 ECO) | 1,239.1 um on the rails under the Metal5 straps | 75.6 um | met in 1.1 |
-| Metal-only ECO: no cell added, removed, moved or resized | | 0, 0, 0 and 0; 2,081 nets rerouted (2,046 in the way, 33 neighbours moved by the router, VDD and VSS) | met |
+| Metal-only ECO: no cell added, removed, moved or resized | | 0, 0, 0 and 0; 2,081 nets rerouted (2,046 in the way, 33 neighbours moved by the routers, VDD and VSS) | met |
 | Global route without overflow | 0 tracks | the incremental route of the 2,046 nets left 30 tracks of overflow after its first pass and cleared them by rerouting the nets around them; the global router accepts no overflow unless told to | met |
 | Full scan | 8 chains, 7 on core_clk balanced within 0.1%, 1 on apb_clk (80 flops); all eight shifted in gate-level simulation | same chains, shifted again on the 1.1 netlist | met |
 | Decode within 1,200 cycles of the last chip | 921 cycles, worst isolated reply | same | met |
