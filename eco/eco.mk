@@ -10,7 +10,7 @@ inputs_eco = $(FLOW_COMMON) tools/layout_hooks.tcl $(ECO_STAGE) $(BLOCK_DIR)/fin
 # make in the ECO's folder, with its routed database taken as built
 ECO_MAKE = $(MAKE) --no-print-directory BLOCK_DIR=$(ECO_DIR) NETLIST=$(NETLIST) -o $(ECO_DIR)/final.stamp
 
-.PHONY: eco eco-gds eco-views eco-views-update
+.PHONY: eco eco-gds eco-views eco-views-update eco-extra-drc
 
 eco: $(ECO_DIR)/final.stamp
 
@@ -40,3 +40,12 @@ eco-views-update: eco-views
 	@mkdir -p views/eco
 	@cp $(ECO_DIR)/views/$(DESIGN).lef $(foreach corner,$(VIEW_CORNERS),$(ECO_DIR)/views/$(DESIGN)_$(corner_name_$(corner)).lib) views/eco/
 	@git status --short views/eco
+
+# The kit's extra DRC rules on the ECO's GDS, as signoff-extra-drc runs them on the 1.0 GDS (about three
+# hours on one core). The configuration names the synthesized netlist under the block's folder, which the
+# ECO shares with 1.0.
+ECO_EXTRA_DRC_OUT ?= build/signoff/extra-drc-eco
+eco-extra-drc: $(ECO_DIR)/final.stamp
+	@ln -sfn $(abspath $(BLOCK_DIR)/synth) $(ECO_DIR)/synth
+	@mkdir -p $(dir $(ECO_EXTRA_DRC_OUT))
+	@$(ECO_MAKE) signoff-extra-drc EXTRA_DRC_OUT=$(ECO_EXTRA_DRC_OUT)
