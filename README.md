@@ -33,7 +33,10 @@ In a fresh clone of it, `signoff run signoff/msr_top.eco.toml --release` ended `
 `release-1.1`), and `make signoff` passed sign-off of the base layout and every own check of both (run
 `full-signoff-10`). Its ECO sign-off run failed only on the planted faults, whose copies of the project
 filled the disk while three runs went side by side; the release run, made again alone, caught all eleven
-(`runs/release-1.1.rst`). `signoff/pending` is empty. The ECO's own record is `runs/eco-rail-vias.rst`.
+(`runs/release-1.1.rst`). Run `full-signoff-11`, `make signoff` in a fresh clone of commit 0eecc2c (release 1.1
+with run records and one make target added), ended with both sign-off runs at SIGNOFF PASS (`msr_top`: 32
+passed; `msr_top-eco`: 33 passed) and `signoff: 0 of 17 parts failed` (`runs/full-signoff-11.rst`).
+`signoff/pending` is empty. The ECO's own record is `runs/eco-rail-vias.rst`.
 
 Earlier releases stay buildable: `make gds views` builds the layout of releases 1.0 and 1.0.1, which the ECO
 starts from, and their commits rebuild them as they were.
