@@ -34,3 +34,4 @@ full-signoff-9,2026-12-21,98f4a6f,signoff,1.573,0.000,0.074,0,0,1489965,76259
 full-signoff-10,2026-12-21,7510b50,signoff,1.573,0.000,0.074,0,0,1489965,76259
 release-1.1,2026-12-21,7510b50,signoff,1.573,0.000,0.074,0,0,1489965,76259
 full-signoff-11,2026-12-21,0eecc2c,signoff,1.573,0.000,0.074,0,0,1489965,76259
+extra-drc-1.1,2026-12-21,0eecc2c,drc,,,,,,,

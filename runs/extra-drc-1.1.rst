@@ -1,0 +1,27 @@
+The kit's extra DRC rules on the GDS of release 1.1: not finished
+=================================================================
+
+Run ``extra-drc-1.1``: ``make eco-extra-drc``, which runs ``signoff run signoff/msr_top.extra.toml --only drc``
+on the GDS of the 1.1 ECO (DEF sha256 a38b239d..., the layout of runs ``full-signoff-9`` and ``-11``), in the
+same configuration that run ``extra-drc`` used on the 1.0 GDS. It was started from the files of commit 0eecc2c,
+which adds the target, and ran from 10:40 to 13:51, while run ``full-signoff-11`` took twelve
+of the machine's fifteen cores beside it. It ended::
+
+    ERROR drc          2 of 3 items passed, 11466 s
+            error run: klayout had not finished after 180 minutes (patience = 3 triples every time-out)
+            note: black boxes, not checked inside: RM_IHPSG13_1P_1024x32_c2_bm_bist, RM_IHPSG13_1P_256x64_c2_bm_bist, RM_IHPSG13_1P_512x64_c2_bm_bist (the kit's)
+            note: density was not checked
+    SIGNOFF FAIL msr_top (not signed off): 0 passed; failed: drc; not run: ...
+
+The two items that passed compare the GDS with the database (no shape missing, no cell different). The
+deck run itself timed out, so this run says nothing about the extra rules on the 1.1 GDS: it is not a pass.
+The main rules (front end, back end, wells) are part of every whole run and passed on the same GDS in
+runs ``full-signoff-9`` and ``-11``.
+
+The extra rules run flat on one core. On the 1.0 GDS they took 9,757 s (163 minutes, run ``extra-drc``), under
+the default time-out of 180 minutes; the 1.1 GDS has 1,607 more via stacks of ten cuts on four cut layers,
+and the machine was loaded. ``signoff/msr_top.extra.toml`` now sets ``patience = 3``, which gives the deck
+nine hours. A run with it (``make eco-extra-drc``, output in ``build/signoff/extra-drc-eco2``) was started at
+13:45 and had not ended when this record was written; a stop of the session ends it.
+
+Open: the kit's extra DRC rules on the 1.1 GDS, about three hours on a quiet machine.

@@ -96,8 +96,11 @@ Sign-off and our own checks do not cover these:
 
 - The kit's extra DRC rules, which the whole run leaves out at this size, ran once on the GDS of release 1.0
   in a configuration of their own (`make signoff-extra-drc`), 862 rules with the main ones, and found no
-  marker (run `extra-drc`, `runs/extra-drc.rst`). They were not run on the GDS of release 1.1, whose new via
-  stacks copy the stacks that the 1.0 GDS has at every other rail.
+  marker (run `extra-drc`, `runs/extra-drc.rst`). On the GDS of release 1.1 (`make eco-extra-drc`, run
+  `extra-drc-1.1`, `runs/extra-drc-1.1.rst`) the deck had not ended after the default 180 minutes, with a
+  whole sign-off run beside it, and the check failed on that time-out: the extra rules on the 1.1 GDS are
+  open. The configuration now triples the time-outs. The main rules passed on that GDS in every whole run,
+  and its new via stacks copy the stacks that the 1.0 GDS has at every other rail.
 - The kit's density rules were not run. The block holds filler cells only and leaves density fill to the top.
 - Glitch power is left out of the power figure (activity from a run without cell delays), and the inside of
   the SRAM macros is the kit's.
@@ -200,7 +203,7 @@ Other targets:
 | `make check-views` | the timing views against flat timing of the routed block (`check-views-test` shows it failing on an altered view) |
 | `make signoff` | the flow to GDS and the views of release 1.0.1, the ECO of release 1.1 with its GDS and views, both sign-off runs side by side and our own checks of each layout (clock report, gated share, scan shift through all eight chains, floorplan, the other targets, the four-state reset run, the timing views, and the rail gaps for 1.1); `SIGNOFF_FLAGS=--record` records the figures, `ECO_SIGNOFF_FLAGS` sets the ECO's run alone |
 | `make eco`, `make eco-views` | the ECO of release 1.1 on the routed 1.0 database, and its GDS and views (`make eco-views-update` copies its LEF and Liberty into `views/eco/`) |
-| `make signoff-extra-drc` | the kit's extra DRC rules on the routed GDS (over an hour) |
+| `make signoff-extra-drc`, `make eco-extra-drc` | the kit's extra DRC rules on the routed GDS of release 1.0 and of the 1.1 ECO (about three hours each, on one core) |
 | `make picture`, `make unit-picture` | the layout picture above, and the specification's picture by unit |
 | `make unit-table RUN=NAME`, `make pin-table RUN=NAME` | the specification's table of cells by unit and the integration notes' pin tables, from run NAME's layout |
 | `python3 model/gen_cases.py` | regenerates `tests/cases/` |
