@@ -2,19 +2,24 @@
 # changes: its stamp holds the digest of its scripts, constraints and the previous stage's stamp.
 
 DESIGN    ?= msr_top
-BLOCK_DIR ?= build/$(DESIGN)
+# A grade is the same block at another clock (GRADE=g125), with its own constraints, settings over
+# the block's and build folder
+GRADE     ?=
+GRADE_NAME := $(DESIGN)$(if $(GRADE),_$(GRADE))
+GRADE_SETUP := $(if $(GRADE),flow/$(GRADE_NAME)/setup.tcl)
+BLOCK_DIR ?= build/$(GRADE_NAME)
 RTL_FILES ?= rtl/files.f
-FUNC_SDC  := constraints/$(DESIGN).func.sdc
-SHIFT_SDC := constraints/$(DESIGN).shift.sdc
+FUNC_SDC  := constraints/$(GRADE_NAME).func.sdc
+SHIFT_SDC := constraints/$(GRADE_NAME).shift.sdc
 SYNTH_DIR := $(BLOCK_DIR)/synth
 NETLIST   := $(SYNTH_DIR)/$(DESIGN).synth.v
 STAGE_DIR := flow/$(DESIGN)
 PORT_TIMING := /opt/signoff/sdc.tcl
 
-export DESIGN BLOCK_DIR NETLIST
+export DESIGN BLOCK_DIR NETLIST GRADE_SETUP
 
 RTL_SOURCES = $(shell sed -e 's/\#.*//' -e 's,//.*,,' $(RTL_FILES) 2>/dev/null)
-FLOW_COMMON := flow/lib.tcl $(STAGE_DIR)/setup.tcl $(FUNC_SDC) $(PORT_TIMING)
+FLOW_COMMON := flow/lib.tcl $(STAGE_DIR)/setup.tcl $(GRADE_SETUP) $(FUNC_SDC) $(PORT_TIMING)
 
 inputs_synth     = tools/synth.tcl tools/tools.mk scripts/cell_counts.py $(RTL_FILES) $(RTL_SOURCES) $(FUNC_SDC) $(PORT_TIMING)
 inputs_floorplan = $(FLOW_COMMON) $(STAGE_DIR)/floorplan.tcl $(BLOCK_DIR)/synth.stamp

@@ -24,7 +24,7 @@ VIEW_LEF  := $(VIEWS)/$(DESIGN).lef
 VIEW_LIBS := $(foreach corner,$(VIEW_CORNERS),$(call view_lib,$(corner)))
 VIEW_SDC  := $(VIEWS)/timing_view.sdc
 
-VIEW_COMMON := flow/lib.tcl tools/layout_hooks.tcl $(STAGE_DIR)/setup.tcl $(FUNC_SDC) $(PORT_TIMING)
+VIEW_COMMON := flow/lib.tcl tools/layout_hooks.tcl $(STAGE_DIR)/setup.tcl $(GRADE_SETUP) $(FUNC_SDC) $(PORT_TIMING)
 view_inputs_layout = $(VIEW_COMMON) $(STAGE_DIR)/views_layout.tcl scripts/abstract_lef.py $(BLOCK_DIR)/final.stamp
 view_inputs_liberty = $(VIEW_COMMON) $(STAGE_DIR)/views_liberty.tcl $(VIEWS)/layout.stamp
 view_inputs_sdc = $(VIEW_COMMON) $(SHIFT_SDC) $(STAGE_DIR)/views_sdc.tcl $(VIEWS)/layout.stamp

@@ -100,6 +100,65 @@ foreach iterm $enable_loads { $iterm connect $enable_net }
 set enable_buffers [buffer_tree $enable_net $scan_buffer $tree_fanout]
 puts "clock: scan_en drives [llength $enable_loads] pins through $enable_buffers buffers"
 
+# Core reset
+# Placement repair leaves the synchronised core reset as a chain of 40 buffers and inverters to
+# the 14,000 reset pins, which misses recovery at 8 ns. Where reset_tree is set, the chain after
+# the synchroniser's scan bypass mux is taken out and built again as a tree, with the pins that
+# took the reset inverted on a tree of their own behind one inverter.
+proc reset_leaves {net parity} {
+    set leaves {}
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set inst [$iterm getInst]
+        set cell [[$inst getMaster] getName]
+        if {![regexp {^sg13g2_(buf|inv)_} $cell]} {
+            lappend leaves [list $iterm $parity]
+            continue
+        }
+        set output [$inst findITerm [expr {[string match *inv* $cell] ? "Y" : "X"}]]
+        set next [$output getNet]
+        lappend leaves {*}[reset_leaves $next [expr {$parity ^ [string match *inv* $cell]}]]
+        odb::dbInst_destroy $inst
+        odb::dbNet_destroy $next
+    }
+    return $leaves
+}
+
+if {$reset_tree} {
+    set net [[[[block] findInst {u_core_reset.second_stage$_DFF_PN0_}] findITerm Q] getNet]
+    set reset_root ""
+    for {set depth 0} {$depth < 8 && $reset_root eq ""} {incr depth} {
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} continue
+            set cell [[[$iterm getInst] getMaster] getName]
+            if {[string match sg13g2_mux2_* $cell]} { set reset_root [[[$iterm getInst] findITerm X] getNet] }
+            if {[regexp {^sg13g2_buf_} $cell]} { set net [[[$iterm getInst] findITerm X] getNet] }
+            if {[regexp {^sg13g2_inv_} $cell]} { set net [[[$iterm getInst] findITerm Y] getNet] }
+        }
+    }
+    if {$reset_root eq ""} { error "the core reset synchroniser's bypass mux was not found" }
+    set plain {}
+    set inverted {}
+    foreach leaf [reset_leaves $reset_root 0] {
+        lassign $leaf iterm parity
+        if {$parity} { lappend inverted $iterm } else { lappend plain $iterm }
+    }
+    foreach iterm $plain { $iterm connect $reset_root }
+    set reset_buffers [buffer_tree $reset_root $scan_buffer $tree_fanout]
+    if {[llength $inverted]} {
+        set inverter [odb::dbInst_create [block] [[ord::get_db] findMaster sg13g2_inv_4] core_reset_inverter]
+        set inverted_net [odb::dbNet_create [block] core_reset_inverted]
+        [$inverter findITerm A] connect $reset_root
+        [$inverter findITerm Y] connect $inverted_net
+        foreach iterm $inverted { $iterm connect $inverted_net }
+        lassign [location_of [lindex $inverted 0]] x y
+        $inverter setLocation $x $y
+        $inverter setPlacementStatus PLACED
+        incr reset_buffers [buffer_tree $inverted_net $scan_buffer $tree_fanout]
+    }
+    puts "clock: the core reset drives [llength $plain] pins, and [llength $inverted] inverted, through $reset_buffers buffers"
+}
+
 global_connect
 detailed_placement
 
@@ -109,7 +168,7 @@ detailed_placement
 # Reading the constraints again puts the clock back on its port.
 set_dont_touch [get_cells $trunk_buffers]
 set_dont_touch [get_nets $trunk_nets]
-create_clock -name core_clk -period 10.0 [get_pins [lindex $trunk_buffers end]/X]
+create_clock -name core_clk -period $core_period [get_pins [lindex $trunk_buffers end]/X]
 estimate_parasitics -placement
 clock_tree_synthesis -sink_clustering_size $tree_fanout -sink_clustering_max_diameter $tree_cluster_span \
     {*}[tree_options $tree_max_skew]
@@ -120,6 +179,161 @@ detailed_placement
 set ::clock_tree_built 1
 read_constraints func
 estimate_parasitics -placement
+
+# Macro clock schedule
+# Where a macro's read data is captured at the end of the cycle in which the macro is clocked and
+# its clock-to-output takes nearly all of that cycle, the macro's clock pin is taken off its leaf
+# and driven by a buffer of its own from a net higher up its branch, so that it leads the capture
+# registers by at least the planned time. The macro's input pins lose as much of their cycle.
+proc clock_arrival {pin} { get_property [get_pins $pin] arrival_max_rise }
+
+proc capture_arrival {name} {
+    set arrivals {}
+    foreach data [get_fanout -from [get_pins $name/A_DOUT*] -endpoints_only -flat] {
+        set register [get_full_name [get_property $data instance]]
+        lappend arrivals [clock_arrival $register/CLK]
+    }
+    if {![llength $arrivals]} { error "no register captures the read data of $name" }
+    tcl::mathfunc::min {*}$arrivals
+}
+
+# The one clock gate in front of every register that captures a macro's read data, if there is one
+proc capture_gate {name} {
+    set gates {}
+    foreach data [get_fanout -from [get_pins $name/A_DOUT*] -endpoints_only -flat] {
+        set register [get_full_name [get_property $data instance]]
+        set inst [[block] findInst $register]
+        if {$inst eq "NULL"} { set inst [[block] findInst [string map {\[ \\\[ \] \\\]} $register]] }
+        set net [[$inst findITerm CLK] getNet]
+        set gate ""
+        for {set depth 0} {$depth < 8 && $gate eq ""} {incr depth} {
+            set driver [net_driver $net]
+            if {$driver eq "" || [string match "*dbBTerm*" $driver]} break
+            set driver_inst [$driver getInst]
+            if {[[$driver_inst getMaster] getName] eq $::clock_gate_cell} { set gate $driver_inst; break }
+            set net [[$driver_inst findITerm A] getNet]
+        }
+        if {$gate eq ""} { return "" }
+        if {$gate ni $gates} { lappend gates $gate }
+    }
+    if {[llength $gates] != 1} { return "" }
+    return [lindex $gates 0]
+}
+
+# The capture registers are clocked later by about delay ns, by a cell in front of their clock gate,
+# since the lead that the skew target leaves grows by as much: routed, they sat 0.12 to 0.15 ns
+# before the latest register.
+proc delay_capture {name delay} {
+    set gate [capture_gate $name]
+    if {$gate eq ""} {
+        puts "clock: the registers that capture $name are not behind one clock gate, so their clock stays"
+        return
+    }
+    set gate_name [plain_name $gate]
+    set gate_clock [$gate findITerm CLK]
+    set upstream [$gate_clock getNet]
+    set before [capture_arrival $name]
+    set cell_delay [odb::dbInst_create [block] [[ord::get_db] findMaster [lindex $::capture_delay_cells 0]] ${gate_name}_clock_delay]
+    set delay_net [odb::dbNet_create [block] ${gate_name}_clock_delay_net]
+    $delay_net setSigType CLOCK
+    $gate_clock disconnect
+    $gate_clock connect $delay_net
+    [$cell_delay findITerm X] connect $delay_net
+    [$cell_delay findITerm A] connect $upstream
+    lassign [location_of $gate_clock] x y
+    $cell_delay setLocation $x $y
+    $cell_delay setPlacementStatus PLACED
+
+    set chosen ""
+    set error 0.0
+    foreach cell $::capture_delay_cells {
+        $cell_delay swapMaster [[ord::get_db] findMaster $cell]
+        estimate_parasitics -placement
+        set added [expr {[capture_arrival $name] - $before}]
+        if {$chosen eq "" || abs($added - $delay) < $error} {
+            set chosen $cell
+            set error [expr {abs($added - $delay)}]
+        }
+    }
+    $cell_delay swapMaster [[ord::get_db] findMaster $chosen]
+    estimate_parasitics -placement
+    puts [format "clock: the registers that capture %s move from %.3f to %.3f ns behind %s" \
+        $name $before [capture_arrival $name] $chosen]
+}
+
+proc lead_macro_clock {inst lead} {
+    set name [plain_name $inst]
+    set clock_pin [$inst findITerm A_CLK]
+    set leaf [$clock_pin getNet]
+    set capture [capture_arrival $name]
+
+    # Nets up the branch, each with the arrival at its driver
+    set branch {}
+    set net $leaf
+    while {$net ne "NULL"} {
+        set driver [net_driver $net]
+        if {$driver eq "" || [string match "*dbBTerm*" $driver]} break
+        set driver_inst [$driver getInst]
+        set input [$driver_inst findITerm A]
+        if {$input eq "NULL" || [$net getName] in $::trunk_nets} break
+        lappend branch [list $net [clock_arrival [plain_name $driver_inst]/[[$driver getMTerm] getName]]]
+        set net [$input getNet]
+    }
+
+    set master [[ord::get_db] findMaster [lindex $::macro_clock_buffers 0]]
+    set buffer [odb::dbInst_create [block] $master ${name}_clock_lead]
+    set lead_net [odb::dbNet_create [block] ${name}_clock_lead_net]
+    $lead_net setSigType CLOCK
+    $clock_pin disconnect
+    $clock_pin connect $lead_net
+    [$buffer findITerm X] connect $lead_net
+    set pin_box [$clock_pin getBBox]
+    $buffer setLocation [expr {([$pin_box xMin] + [$pin_box xMax] - [$master getWidth]) / 2}] \
+        [expr {[$pin_box yMin] - [um $::pin_face_keepout] / 2}]
+    $buffer setPlacementStatus PLACED
+
+    # Climb one net at a time, and at each try the buffers from strongest to weakest, keeping the
+    # net and buffer whose lead comes closest to the planned one without passing it by more than
+    # the tolerance, since the lead adds to the skew at every sink
+    set input [$buffer findITerm A]
+    set best [list [lindex $branch 0 0] [lindex $::macro_clock_buffers 0] -1.0]
+    set limit [expr {$lead + $::macro_clock_tolerance}]
+    foreach entry [lrange $branch 1 end] {
+        $input disconnect
+        $input connect [lindex $entry 0]
+        set shortest ""
+        foreach cell $::macro_clock_buffers {
+            $buffer swapMaster [[ord::get_db] findMaster $cell]
+            estimate_parasitics -placement
+            set this [expr {$capture - [clock_arrival $name/A_CLK]}]
+            if {$shortest eq "" || $this < $shortest} { set shortest $this }
+            if {$this <= $limit && abs($this - $lead) < abs([lindex $best 2] - $lead)} {
+                set best [list [lindex $entry 0] $cell $this]
+            }
+        }
+        if {$shortest > $limit} break
+    }
+    lassign $best net cell
+    $input disconnect
+    $input connect $net
+    $buffer swapMaster [[ord::get_db] findMaster $cell]
+    if {![llength [lmap iterm [$leaf getITerms] { if {[$iterm isInputSignal]} { set iterm } else continue }]]} {
+        set old [[net_driver $leaf] getInst]
+        odb::dbInst_destroy $old
+        odb::dbNet_destroy $leaf
+    }
+    estimate_parasitics -placement
+    set arrival [clock_arrival $name/A_CLK]
+    puts [format "clock: %s clocked at %.3f ns by %s, its capture registers from %.3f ns, lead %.3f ns (planned %.3f)" \
+        $name $arrival $cell $capture [expr {$capture - $arrival}] $lead]
+}
+
+foreach {master lead} $macro_clock_lead {
+    foreach inst [instances_of $master] {
+        delay_capture [plain_name $inst] $capture_clock_delay
+        lead_macro_clock $inst $lead
+    }
+}
 repair_design
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin

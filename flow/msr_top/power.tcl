@@ -41,4 +41,63 @@ add_pdn_connect -grid sram -layers {Metal5 TopMetal1}
 
 pdngen
 
+# Rails under the Metal5 straps
+# pdngen joins such a rail to the grid only through the few cuts to the strap above it, at the
+# core's centre. Where rail_stacks is set, each crossing of such a rail with a TopMetal1 strap of
+# its net gets the Via1 to Via4 stack that the other rails have there, landing on the Metal5 strap,
+# which meets the TopMetal1 strap at that point. Release 1.1 added the same stacks by ECO.
+proc rail_shapes {net} {
+    set rails {}
+    set straps {}
+    set joins {}
+    foreach wire [$net getSWires] {
+        foreach box [$wire getWires] {
+            if {[$box isVia]} {
+                set via [$box getTechVia]
+                if {$via eq "NULL"} { set via [$box getBlockVia] }
+                if {[[$via getBottomLayer] getName] eq "Metal1"} {
+                    lappend joins [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+                }
+                continue
+            }
+            set layer [[$box getTechLayer] getName]
+            if {$layer eq "Metal1" && [$box getWireShapeType] eq "FOLLOWPIN"} {
+                lappend rails [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+            } elseif {$layer eq "TopMetal1" && [$box getWireShapeType] eq "STRIPE"} {
+                lappend straps [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+            }
+        }
+    }
+    list $rails $straps $joins
+}
+
+if {$rail_stacks} {
+    set stack [lmap name $rail_stack_vias { [block] findVia $name }]
+    if {"NULL" in $stack} { error "the grid has none of the vias $rail_stack_vias" }
+    foreach net_name {VDD VSS} {
+        set net [[block] findNet $net_name]
+        lassign [rail_shapes $net] rails straps joins
+        set wire [odb::dbSWire_create $net ROUTED]
+        set count 0
+        foreach rail $rails {
+            lassign $rail rail_x0 rail_y0 rail_x1 rail_y1
+            set y [expr {($rail_y0 + $rail_y1) / 2}]
+            foreach strap $straps {
+                lassign $strap strap_x0 strap_y0 strap_x1 strap_y1
+                if {$strap_x0 < $rail_x0 || $strap_x1 > $rail_x1 || $y < $strap_y0 || $y > $strap_y1} continue
+                set joined 0
+                foreach join $joins {
+                    lassign $join join_x join_y
+                    if {$join_y >= $rail_y0 && $join_y <= $rail_y1 && $join_x >= $strap_x0 && $join_x <= $strap_x1} { set joined 1; break }
+                }
+                if {$joined} continue
+                set x [expr {($strap_x0 + $strap_x1) / 2}]
+                foreach via $stack { odb::dbSBox_create $wire $via $x $y STRIPE }
+                incr count
+            }
+        }
+        puts "power: $count rail stacks added on $net_name"
+    }
+}
+
 save_stage power

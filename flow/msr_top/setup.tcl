@@ -28,6 +28,7 @@ set cell_lib_fast $platform/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
 set cell_lib_typical $platform/lib/sg13g2_stdcell_typ_1p20V_25C.lib
 set macro_libs_fast [lmap master $macro_masters { string cat $kit/sg13g2_sram/lib/${master}_fast_1p32V_m55C.lib }]
 set macro_libs_typical [lmap master $macro_masters { string cat $kit/sg13g2_sram/lib/${master}_typ_1p20V_25C.lib }]
+set core_period 10.0
 set sdc(func) constraints/msr_top.func.sdc
 set sdc(shift) constraints/msr_top.shift.sdc
 
@@ -61,6 +62,11 @@ set top_strap_width 4.0
 set top_strap_pitch 75.6
 set macro_strap_width 2.0
 set macro_strap_pitch 20.0
+# Stacks from the rails under the Metal5 straps to the TopMetal1 straps, built with the grid. Release
+# 1.0 has none, and release 1.1 adds them by ECO.
+set rail_stacks 0
+set rail_stack_vias {via1_2_4000_440_1_10_410_410 via2_3_4000_440_1_10_410_410 via3_4_4000_440_1_10_410_410
+    via4_5_4000_440_1_10_410_410}
 
 # Scan
 set plain_flop sg13g2_dfrbpq_1
@@ -98,6 +104,16 @@ set tree_max_skew 0.25
 # A leaf cluster spans at most this many um. Wider, one took in registers on both sides of the
 # merge macro, and its net went round the macro with a slew of 318 ps at the typical corner.
 set tree_cluster_span 100.0
+# Macros whose clock leads their capture registers, with the lead in ns: none at 100 MHz
+set macro_clock_lead {}
+set macro_clock_buffers {sg13g2_buf_8 sg13g2_buf_4 sg13g2_buf_2 sg13g2_buf_1 sg13g2_dlygate4sd1_1}
+# Cells that may delay the clock of a macro's capture registers, and the delay, none at 100 MHz
+set capture_delay_cells {sg13g2_buf_4 sg13g2_buf_2 sg13g2_buf_1 sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1}
+set capture_clock_delay 0.0
+# A macro's lead may pass the planned one by this much
+set macro_clock_tolerance 0.03
+# The core reset's fanout is rebuilt as a tree before the clock tree: not needed at 100 MHz
+set reset_tree 0
 # Hold is repaired to this margin at the fast corner, as paths into the SRAMs needed
 set hold_margin 0.1
 # and on the extracted routes to this one. At 0.1 ns that took 1,930 buffers for 58 endpoints.
@@ -118,3 +134,8 @@ set antenna_cell sg13g2_antennanp
 set antenna_margin 10
 set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 set route_time_limit 3600
+
+# Settings of a grade, over these
+if {[info exists ::env(GRADE_SETUP)] && $::env(GRADE_SETUP) ne ""} {
+    source $::env(GRADE_SETUP)
+}
