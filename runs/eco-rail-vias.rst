@@ -94,8 +94,9 @@ The worst setup path is the same in both, from lane 0's broadcast operand ``op_e
 ``product_q[15]``. Three of its nets were rerouted round the new plates and carry 3 to 6 fF more, so it
 lost 107 ps of its 1.68 ns.
 
-The drop maps of the power-grid report (vectorless power; blue is no drop, red the worst of each map) show
-the change. In 1.0 the worst drop lies along the rails under the Metal5 straps (worst 236.9 mV on VDD):
+The drop maps of the power-grid report (vectorless power) show the change. Both share one linear scale,
+from blue at 0 to red at 240 mV, and the bar under them is labelled in mV. In 1.0 the worst drop lies
+along the rails under the Metal5 straps (worst 236.9 mV on VDD):
 
 .. image:: ../doc/images/drop_map_1.0.png
 
@@ -103,7 +104,9 @@ In 1.1 it follows the power density of the lanes at the west side (worst 6.8 mV 
 
 .. image:: ../doc/images/drop_map_1.1.png
 
-Both pictures are written by ``scripts/drop_map.py`` in ``make views`` and ``make eco-views``.
+Both pictures are written by ``scripts/drop_map.py`` from the voltages of ``make views`` and ``make
+eco-views``, rebuilt with the 125 MHz grade's commit. The 1.0 and 1.1 layouts are the ones of the
+releases (DEF sha256 40cbd610 and a38b239d).
 
 The views
 ---------

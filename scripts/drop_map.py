@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Picture of the static drop at the cells' supply pins: VDD above, VSS below, one colour scale."""
+"""Picture of the static drop at the cells' supply pins: VDD above, VSS below, one fixed scale in mV."""
 
 import os
 import re
@@ -14,16 +14,66 @@ STEP = 7.56
 ZOOM = 2
 GAP = 12
 BAR = 16
+TICK = 5
 BACKGROUND = (48, 48, 48)
+WHITE = (255, 255, 255)
+BLACK = (0, 0, 0)
+
+# One scale for every layout, so that the maps of two releases compare. A drop above full scale is
+# drawn red.
+FULL_SCALE_MV = 240.0
+
+# 5 x 7 glyphs, one number per row, most significant bit on the left
+GLYPHS = {
+    "0": (0x0E, 0x11, 0x13, 0x15, 0x19, 0x11, 0x0E),
+    "1": (0x04, 0x0C, 0x04, 0x04, 0x04, 0x04, 0x0E),
+    "2": (0x0E, 0x11, 0x01, 0x02, 0x04, 0x08, 0x1F),
+    "3": (0x1F, 0x02, 0x04, 0x02, 0x01, 0x11, 0x0E),
+    "4": (0x02, 0x06, 0x0A, 0x12, 0x1F, 0x02, 0x02),
+    "5": (0x1F, 0x10, 0x1E, 0x01, 0x01, 0x11, 0x0E),
+    "6": (0x06, 0x08, 0x10, 0x1E, 0x11, 0x11, 0x0E),
+    "7": (0x1F, 0x01, 0x02, 0x04, 0x08, 0x08, 0x08),
+    "8": (0x0E, 0x11, 0x11, 0x0E, 0x11, 0x11, 0x0E),
+    "9": (0x0E, 0x11, 0x11, 0x0F, 0x01, 0x02, 0x0C),
+    ".": (0x00, 0x00, 0x00, 0x00, 0x00, 0x0C, 0x0C),
+    "m": (0x00, 0x00, 0x1A, 0x15, 0x15, 0x11, 0x11),
+    "V": (0x11, 0x11, 0x11, 0x11, 0x11, 0x0A, 0x04),
+    "D": (0x1C, 0x12, 0x11, 0x11, 0x11, 0x12, 0x1C),
+    "S": (0x0F, 0x10, 0x10, 0x0E, 0x01, 0x01, 0x1E),
+    " ": (0x00,) * 7,
+}
+TEXT_ZOOM = 2
+TEXT_HEIGHT = 7 * TEXT_ZOOM
+MARGIN = 8
+
+
+def text_width(text):
+    return (6 * len(text) - 1) * TEXT_ZOOM
+
+
+def draw_text(image, text, x, y):
+    """Black text with its top left corner at pixel (x, y)."""
+    for index, char in enumerate(text):
+        rows = GLYPHS[char]
+        bits = numpy.array([[(row >> (4 - column)) & 1 for column in range(5)] for row in rows], dtype=bool)
+        bits = bits.repeat(TEXT_ZOOM, axis=0).repeat(TEXT_ZOOM, axis=1)
+        left = x + 6 * TEXT_ZOOM * index
+        image[y:y + bits.shape[0], left:left + bits.shape[1]][bits] = BLACK
 
 
 def read_drops(path, volts):
     points = []
-    with open(path) as file:
-        next(file)
-        for line in file:
-            fields = line.strip().split(",")
-            points.append((float(fields[3]), float(fields[4]), abs(float(fields[5]) - volts)))
+    try:
+        with open(path) as file:
+            next(file, None)
+            for number, line in enumerate(file, 2):
+                fields = line.strip().split(",")
+                try:
+                    points.append((float(fields[3]), float(fields[4]), abs(float(fields[5]) - volts)))
+                except (IndexError, ValueError):
+                    sys.exit("drop_map: line %d of %s is not a pin voltage" % (number, path))
+    except OSError as error:
+        sys.exit("drop_map: cannot read %s (%s)" % (path, error.strerror))
     if not points:
         sys.exit("drop_map: no pin voltages in %s" % path)
     return numpy.array(points)
@@ -47,6 +97,32 @@ def panel(points, width, height, scale):
     image = colours(worst / scale)
     image[worst < 0] = BACKGROUND
     return image.repeat(ZOOM, axis=0).repeat(ZOOM, axis=1)
+
+
+def picture(top, bottom, full_scale_mv):
+    """Both panels with their net names on the left, and the colour bar below with ticks in mV."""
+    panel_height, panel_width = top.shape[:2]
+    left = MARGIN + text_width("VDD") + MARGIN
+    right = MARGIN + text_width("mV") + MARGIN
+    bar_top = 2 * panel_height + 2 * GAP
+    height = bar_top + BAR + TICK + 3 + TEXT_HEIGHT + MARGIN
+    image = numpy.full((height, left + panel_width + right, 3), WHITE, dtype=numpy.uint8)
+
+    # Panels
+    for row, (name, data) in enumerate((("VDD", top), ("VSS", bottom))):
+        y = row * (panel_height + GAP)
+        image[y:y + panel_height, left:left + panel_width] = data
+        draw_text(image, name, MARGIN, y + (panel_height - TEXT_HEIGHT) // 2)
+
+    # Colour bar and its ticks, four steps of a quarter of full scale
+    image[bar_top:bar_top + BAR, left:left + panel_width] = colours(numpy.linspace(0.0, 1.0, panel_width))
+    for step in range(5):
+        x = left + round(step * (panel_width - 1) / 4)
+        image[bar_top + BAR:bar_top + BAR + TICK, x - 1:x + 1] = BLACK
+        label = "%g" % (full_scale_mv * step / 4)
+        draw_text(image, label, x - text_width(label) // 2, bar_top + BAR + TICK + 3)
+    draw_text(image, "mV", left + panel_width + MARGIN, bar_top + (BAR - TEXT_HEIGHT) // 2)
+    return image
 
 
 def write_png(path, image):
@@ -78,19 +154,20 @@ def die_size(path):
 
 
 def main():
-    if len(sys.argv) != 6:
-        sys.exit("usage: drop_map.py VDD.csv VSS.csv SUPPLY_V LAYOUT.def OUT.png")
+    if len(sys.argv) not in (6, 7):
+        sys.exit("usage: drop_map.py VDD.csv VSS.csv SUPPLY_V LAYOUT.def OUT.png [FULL_SCALE_MV]")
+    full_scale_mv = float(sys.argv[6]) if len(sys.argv) == 7 else FULL_SCALE_MV
+    if full_scale_mv <= 0:
+        sys.exit("drop_map: full scale must be above 0 mV")
     vdd = read_drops(sys.argv[1], float(sys.argv[3]))
     vss = read_drops(sys.argv[2], 0.0)
     width, height = die_size(sys.argv[4])
-    scale = max(vdd[:, 2].max(), vss[:, 2].max())
-    top = panel(vdd, width, height, scale)
-    bottom = panel(vss, width, height, scale)
-    bar = colours(numpy.linspace(0.0, 1.0, top.shape[1]))[numpy.newaxis, :, :].repeat(BAR, axis=0)
-    space = numpy.full((GAP, top.shape[1], 3), 255, dtype=numpy.uint8)
-    write_png(sys.argv[5], numpy.concatenate([top, space, bottom, space, bar]))
-    print("Drop map %s: VDD above, VSS below, from blue at 0 to red at %.1f mV; grey has no cell pin"
-          % (os.path.basename(sys.argv[5]), scale * 1e3))
+    scale = full_scale_mv * 1e-3
+    image = picture(panel(vdd, width, height, scale), panel(vss, width, height, scale), full_scale_mv)
+    write_png(sys.argv[5], image)
+    print("Drop map %s: VDD above, VSS below, from blue at 0 to red at %g mV and above; worst VDD %.2f mV, "
+          "VSS %.2f mV; grey has no cell pin"
+          % (os.path.basename(sys.argv[5]), full_scale_mv, vdd[:, 2].max() * 1e3, vss[:, 2].max() * 1e3))
 
 
 if __name__ == "__main__":
