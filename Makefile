@@ -183,10 +183,33 @@ check-rail-gaps-test: views
 	@if { $(call rail_gap_check,$(VIEWS)/missing.txt); } 2> /dev/null; then echo "check_rail_gaps passed a missing report"; exit 1; fi
 	@echo "check_rail_gaps fails on the 1.0 layout and on a missing report, as it must"
 
+.PHONY: check-drop-in check-drop-in-test
+
+# The abstract against release 1.1's: same outline, pins and TopMetal1 straps for the top's supply feeds
+RELEASE_LEF := views/eco/$(DESIGN).lef
+
+check-drop-in: views
+	@python3 scripts/compare_lef.py $(RELEASE_LEF) $(VIEWS)/$(DESIGN).lef
+
+# The abstract with rpl_tvalid moved 0.48 um west, and a missing abstract: the comparison must fail on both
+check-drop-in-test: views
+	@awk '/^  PIN rpl_tvalid$$/ { pin = 1 } pin && $$1 == "RECT" { $$2 -= 0.48; $$4 -= 0.48; pin = 0 } { print }' \
+	    $(VIEWS)/$(DESIGN).lef > $(VIEWS)/moved_pin.lef
+	@! cmp -s $(VIEWS)/moved_pin.lef $(VIEWS)/$(DESIGN).lef || { echo "no pin was moved"; exit 1; }
+	@if python3 scripts/compare_lef.py $(VIEWS)/$(DESIGN).lef $(VIEWS)/moved_pin.lef > $(VIEWS)/moved_pin.log; then \
+	    echo "compare_lef passed a moved pin"; exit 1; fi
+	@test "$$(grep -c '^FAIL' $(VIEWS)/moved_pin.log)" -eq 1 && grep -q '^FAIL pin rpl_tvalid: ' $(VIEWS)/moved_pin.log || \
+	    { echo "compare_lef failed for another reason"; exit 1; }
+	@if python3 scripts/compare_lef.py $(RELEASE_LEF) $(VIEWS)/missing.lef > $(VIEWS)/missing_lef.log; then \
+	    echo "compare_lef passed a missing abstract"; exit 1; fi
+	@grep -q '^FAIL cannot read $(VIEWS)/missing.lef' $(VIEWS)/missing_lef.log || { echo "compare_lef failed for another reason"; exit 1; }
+	@grep -h '^FAIL' $(VIEWS)/moved_pin.log $(VIEWS)/missing_lef.log
+	@echo "check_drop_in fails on a moved pin and on a missing LEF, as it must"
+
 # Sign-off from a clean checkout: the flow to GDS and the views of release 1.0, the ECO of release 1.1 with
-# its GDS and views, the feed points of the supply, both sign-off runs side by side and our own checks of
-# each layout, among them the four-state reset run, in which no control output may stay unknown once reset
-# has acted. Every part runs, and any failure fails the target.
+# its GDS and views, the 125 MHz grade with its GDS and views, the feed points of the supply, the three
+# sign-off runs and our own checks of each layout, among them the four-state reset run, in which no control
+# output may stay unknown once reset has acted. Every part runs, and any failure fails the target.
 SIGNOFF_OUT ?= build/signoff/full
 SIGNOFF_FLAGS ?=
 ECO_SIGNOFF_CONFIG := signoff/$(DESIGN).eco.toml
@@ -195,15 +218,45 @@ ECO_SIGNOFF_FLAGS ?= $(SIGNOFF_FLAGS)
 OWN_CHECKS := clock-report gated-share scan-shift floorplan-final check-targets bench4-reset check-views
 ECO_OWN_CHECKS := $(OWN_CHECKS) check-rail-gaps
 
-signoff: $(BLOCK_DIR)/gds.stamp views eco-gds eco-views
+# The 125 MHz grade, made in its own folder; its four-state run takes its period
+G125_DIR := build/$(DESIGN)_g125
+G125_MAKE = $(MAKE) --no-print-directory GRADE=g125 BLOCK_DIR=$(G125_DIR) BENCH_PERIOD_NS=8 BENCH_DIR=$(G125_DIR)/tb
+G125_SIGNOFF_CONFIG := signoff/$(DESIGN)_g125.toml
+G125_SIGNOFF_OUT ?= build/signoff/g125
+G125_SIGNOFF_FLAGS ?= $(SIGNOFF_FLAGS)
+G125_OWN_CHECKS := $(OWN_CHECKS) check-rail-gaps check-drop-in
+
+# Three sign-off runs side by side need about 30 GB of memory and 60 GB of disk; with less free, the
+# grade's run waits for the other two.
+SIGNOFF_MEMORY_GB := 30
+SIGNOFF_DISK_GB := 60
+
+.PHONY: g125-layout
+g125-layout:
+	@$(G125_MAKE) gds views
+
+signoff: $(BLOCK_DIR)/gds.stamp views eco-gds eco-views g125-layout
 	@python3 scripts/power_sources.py $(FINAL).def signoff/$(DESIGN).power.toml
-	@mkdir -p $(dir $(SIGNOFF_OUT)) $(dir $(ECO_SIGNOFF_OUT))
-	@failed=0; eco_failed=0; \
+	@mkdir -p $(dir $(SIGNOFF_OUT)) $(dir $(ECO_SIGNOFF_OUT)) $(dir $(G125_SIGNOFF_OUT))
+	@failed=0; eco_failed=0; g125_failed=0; \
+	memory=$$(awk '/^MemAvailable/ { print int($$2 / 1048576) }' /proc/meminfo); \
+	disk=$$(df -BG --output=avail $(dir $(SIGNOFF_OUT)) | tail -n 1 | tr -dc 0-9); \
+	echo "signoff: $$memory GB of memory and $$disk GB of disk free"; \
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT) -D block=$(BLOCK_DIR) $(SIGNOFF_FLAGS) \
 	    > $(SIGNOFF_OUT).log 2>&1 & base=$$!; \
 	signoff run $(ECO_SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --out $(ECO_SIGNOFF_OUT) -D base=$(BLOCK_DIR) -D block=$(ECO_DIR) \
 	    $(ECO_SIGNOFF_FLAGS) > $(ECO_SIGNOFF_OUT).log 2>&1 & eco=$$!; \
-	wait $$base || failed=$$((failed + 1)); wait $$eco || eco_failed=$$((eco_failed + 1)); \
+	run_g125() { signoff run $(G125_SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --out $(G125_SIGNOFF_OUT) -D block=$(G125_DIR) \
+	    $(G125_SIGNOFF_FLAGS) > $(G125_SIGNOFF_OUT).log 2>&1; }; \
+	if [ "$$memory" -ge $(SIGNOFF_MEMORY_GB) ] && [ "$$disk" -ge $(SIGNOFF_DISK_GB) ]; then \
+	    echo "signoff: the three runs side by side"; run_g125 & g125=$$!; \
+	    wait $$base || failed=$$((failed + 1)); wait $$eco || eco_failed=$$((eco_failed + 1)); \
+	    wait $$g125 || g125_failed=$$((g125_failed + 1)); \
+	else \
+	    echo "signoff: the grade's run after the other two"; \
+	    wait $$base || failed=$$((failed + 1)); wait $$eco || eco_failed=$$((eco_failed + 1)); \
+	    run_g125 || g125_failed=$$((g125_failed + 1)); \
+	fi; \
 	tail -n 1 $(SIGNOFF_OUT).log; \
 	for check in $(OWN_CHECKS); do \
 	    $(MAKE) --no-print-directory $$check || failed=$$((failed + 1)); \
@@ -214,4 +267,9 @@ signoff: $(BLOCK_DIR)/gds.stamp views eco-gds eco-views
 	    $(ECO_MAKE) $$check || eco_failed=$$((eco_failed + 1)); \
 	done; \
 	echo "signoff of the 1.1 ECO: $$eco_failed of 9 parts failed"; \
-	echo "signoff: $$((failed + eco_failed)) of 17 parts failed"; test $$((failed + eco_failed)) -eq 0
+	tail -n 1 $(G125_SIGNOFF_OUT).log; \
+	for check in $(G125_OWN_CHECKS); do \
+	    $(G125_MAKE) $$check || g125_failed=$$((g125_failed + 1)); \
+	done; \
+	echo "signoff of the 125 MHz grade: $$g125_failed of 10 parts failed"; \
+	echo "signoff: $$((failed + eco_failed + g125_failed)) of 27 parts failed"; test $$((failed + eco_failed + g125_failed)) -eq 0
