@@ -31,8 +31,24 @@ pin-table: $(BLOCK_DIR)/final.stamp
 	$(need_run)
 	python3 scripts/pin_table.py --run $(RUN) $(BLOCK_DIR)/final/$(DESIGN).final.def doc/tables/pins.rst
 
-# Continuous integration: the model's self-tests, the bench with coverage and mutants, the layout through
-# global placement with its equivalence proof, the early constraint check and the floorplan check
+# Endpoints within CLASS_SLACK ns of failing at the 125 MHz grade's period, by path class, from the database
+# of a stage of the layout in BLOCK_DIR (CLASS_STAGE=place, or final with its extracted parasitics)
+CLASS_STAGE ?= place
+CLASS_SLACK ?= 0.5
+CLASS_DIR = $(BLOCK_DIR)/classes
+
+.PHONY: timing-classes
+timing-classes: $(BLOCK_DIR)/$(CLASS_STAGE).stamp
+	@mkdir -p $(CLASS_DIR)
+	@STAGE_DB=$(BLOCK_DIR)/$(CLASS_STAGE)/$(DESIGN).$(CLASS_STAGE).odb CLASS_SDC=constraints/$(DESIGN)_g125.func.sdc \
+	    SLACK_MAX=$(CLASS_SLACK) OUT=$(CLASS_DIR)/$(CLASS_STAGE).csv \
+	    $(if $(filter final,$(CLASS_STAGE)),SPEF=$(FINAL).spef) \
+	    $(call pnr_run,scripts/timing_classes.tcl,$(CLASS_DIR)/$(CLASS_STAGE).log)
+	@python3 scripts/timing_classes.py $(CLASS_DIR)/$(CLASS_STAGE).csv --title "$(BLOCK_DIR), stage $(CLASS_STAGE), at 8.0 ns"
+
+# Continuous integration: the model's self-tests, the bench with coverage and mutants, the bench at the
+# 125 MHz grade's period, the layout through global placement with its equivalence proof, the early
+# constraint check and the floorplan check
 SIGNOFF_CONFIG := signoff/$(DESIGN).toml
 SIGNOFF_CORES ?= 8
 
@@ -51,6 +67,7 @@ ci-model:
 
 ci-function:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j $(SIGNOFF_CORES) --out build/signoff/ci-function
+	signoff run $(G125_SIGNOFF_CONFIG) --only design,bench -j $(SIGNOFF_CORES) --out build/signoff/ci-g125
 
 ci-early: layout-ci
 	signoff run $(SIGNOFF_CONFIG) --early $(BLOCK_DIR)/stitch/$(DESIGN).stitch.def -j $(SIGNOFF_CORES) --out build/signoff/ci-early

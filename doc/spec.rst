@@ -709,6 +709,65 @@ track to make way, which sign-off counts among the rerouted nets. The power-grid
 measures the longest stretch of each net's rails between two vias to the grid, and from the last via to
 a rail's end, against the limit of one TopMetal1 pitch.
 
+The 125 MHz grade
+=================
+
+The grade is the same block with ``core_clk`` at 8.0 ns at the slow corner, built from the same RTL in the
+same outline, with the same pins, TopMetal1 straps and rail stacks, so that the payload top can take
+either without a change to its floorplan. Every other limit holds as for 100 MHz: uncertainties, hold at
+the fast corner, ``apb_clk`` at 20 ns, scan shift at 40 ns, the port budgets in nanoseconds, the
+throughput figures in cycles, the drop per rail and the cell ceiling. Crossings and the reset inputs are
+bound by 8.0 ns. The grade has its own design file (``design_g125.json``), constraints for both modes,
+settings over the block's (``flow/msr_top_g125/setup.tcl``) and build folder, chosen by ``GRADE=g125``.
+Its floorplan takes every signal pin from release 1.1's abstract (``views/eco/msr_top.lef``) instead of
+placing the pins afresh, since the grade's own netlist would otherwise order them differently, and
+``make check-drop-in`` compares the grade's abstract with that one.
+
+Synthesis maps the grade against its own constraints. The lane's complex multiply, the worst path of
+release 1.1 (31 to 34 cells), then meets 8.0 ns with 0.3 ns to spare after routing, so the RTL is the
+same for both grades and no pipeline stage is added. A stage in the lane would also move the history
+write from the edge that ends cycle 13 to the one that ends cycle 14 (see Broadcast timing), one cycle
+past the 14 cycles that the requirements allow, unless a register were taken out further on.
+
+History reads
+-------------
+
+A history read is the one path that cannot meet 8.0 ns by logic. The macro's clock to ``A_DOUT`` is 7.25
+to 7.55 ns at the slow corner (7.31 ns at the load of one flop, 7.68 ns with the late derate), the scan flop
+that captures it needs 0.33 ns of setup, and uncertainty takes 0.3 ns. With both clocks arriving together
+the read misses by 0.28 ns, although the data runs from the macro pins straight into the register. Reading
+history only every other cycle would stretch each slicer pass, whose 72 reads set the decode latency
+(921 cycles against the bound of 1,200), so the grade gives the read more of the cycle instead:
+
+* the tree builder first clocks the macros like any register;
+* the registers that capture each history macro's read data are behind one clock gate, and a buffer in
+  front of that gate clocks them about 0.1 ns later (``capture_clock_delay``);
+* each history macro's clock pin is then taken off its leaf and driven by a cell of its own from a net
+  higher up the same branch, chosen with its drive strength so that the macro is clocked about 0.5 ns
+  ahead of its capture registers and never more than 0.53 ns (``macro_clock_lead``).
+
+The tree builder is not asked for this skew: it ignores latencies set on pins, so the clock stage builds
+it after the tree and before timing repair, and measures each step on the placement estimate. Only
+differences along one branch are used, because the estimate's absolute arrivals differ from the routed
+ones by up to 0.3 ns while those differences stay within 0.03 ns.
+
+Routed, the macros lead their capture registers by 0.50 to 0.53 ns at the slow corner and 0.20 to 0.22 ns
+at the fast one, and the clock stays within the 0.6 ns skew target at every sink (0.568 ns at the slow
+corner in our clock report, 0.584 ns on the views' slow SPEF), with the macros the earliest sinks and the
+delayed capture registers the latest. The lead costs the macros' inputs as much
+of their cycle, out of more than 5 ns to spare, and only adds hold margin there, since the macro is now
+clocked before the registers that launch into it. The read data has no hold concern (2.66 ns from clock
+to output at the fast corner). The candidate and merge macros (6.42 to 6.56 and 5.15 to 5.29 ns) keep
+their places in the tree.
+
+Core reset
+----------
+
+At 8.0 ns the release of the synchronised core reset becomes a path to watch. Placement repair leaves it
+as a chain of about 40 buffers and inverters to the 2,846 reset pins, which misses recovery by up to
+0.48 ns once the tree is built. In the grade the clock stage takes that chain out and builds a tree of at
+most eight loads a buffer from the synchroniser's bypass mux, as it does for ``scan_en``.
+
 Verification
 ============
 

@@ -7,6 +7,8 @@ DESIGN    ?= msr_top
 GRADE     ?=
 GRADE_NAME := $(DESIGN)$(if $(GRADE),_$(GRADE))
 GRADE_SETUP := $(if $(GRADE),flow/$(GRADE_NAME)/setup.tcl)
+# The abstract whose pins a grade keeps
+GRADE_PINS := $(if $(GRADE),views/eco/$(DESIGN).lef)
 BLOCK_DIR ?= build/$(GRADE_NAME)
 RTL_FILES ?= rtl/files.f
 FUNC_SDC  := constraints/$(GRADE_NAME).func.sdc
@@ -22,7 +24,7 @@ RTL_SOURCES = $(shell sed -e 's/\#.*//' -e 's,//.*,,' $(RTL_FILES) 2>/dev/null)
 FLOW_COMMON := flow/lib.tcl $(STAGE_DIR)/setup.tcl $(GRADE_SETUP) $(FUNC_SDC) $(PORT_TIMING)
 
 inputs_synth     = tools/synth.tcl tools/tools.mk scripts/cell_counts.py $(RTL_FILES) $(RTL_SOURCES) $(FUNC_SDC) $(PORT_TIMING)
-inputs_floorplan = $(FLOW_COMMON) $(STAGE_DIR)/floorplan.tcl $(BLOCK_DIR)/synth.stamp
+inputs_floorplan = $(FLOW_COMMON) $(STAGE_DIR)/floorplan.tcl $(GRADE_PINS) $(BLOCK_DIR)/synth.stamp
 inputs_scan      = $(FLOW_COMMON) $(STAGE_DIR)/scan.tcl $(BLOCK_DIR)/power.stamp
 inputs_power     = $(FLOW_COMMON) $(STAGE_DIR)/power.tcl $(BLOCK_DIR)/floorplan.stamp
 inputs_global    = $(FLOW_COMMON) $(STAGE_DIR)/global.tcl $(BLOCK_DIR)/scan.stamp

@@ -41,10 +41,13 @@ views: $(BLOCK_DIR)/gds.stamp $(VIEW_STAGES:%=$(VIEWS)/%.stamp)
 	@echo "GDS: $(FINAL_GDS)"
 
 # The committed LEF and Liberty views, from the views just built
+# The committed views: release 1.0's in views/, a grade's in views/GRADE/
+COMMITTED_VIEWS := views$(if $(GRADE),/$(GRADE))
+
 views-update: views
-	@mkdir -p views
-	@cp $(VIEW_LEF) $(VIEW_LIBS) views/
-	@git status --short views
+	@mkdir -p $(COMMITTED_VIEWS)
+	@cp $(VIEW_LEF) $(VIEW_LIBS) $(COMMITTED_VIEWS)/
+	@git status --short $(COMMITTED_VIEWS)
 
 $(VIEW_STAGES:%=$(VIEWS)/%.inputs): $(VIEWS)/%.inputs: FORCE
 	@test -f $(VIEWS)/$*.done || rm -f $(VIEWS)/$*.stamp

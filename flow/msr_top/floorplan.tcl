@@ -128,28 +128,67 @@ create_blockage -region [list [expr {$merge_left - $side_keepout - $merge_west_c
 # they drew half the output registers north, and their wires filled the channel east of the macro.
 # core_clk comes down from the payload clock generator at the north-east corner. The test pins sit
 # east of the history row, away from the clock pin.
-place_pin -pin_name core_clk -layer $pin_layer_vertical -location [list [expr {$die_width - $clock_pin_from_corner}] $die_height] -force_to_die_boundary
-
-set north_pins {core_rst_n scan_en scan_mode}
-set south_pins {apb_clk apb_rst_n apb_psel apb_penable apb_pwrite}
-set west_pins {smp_valid smp_tsync}
-set east_pins {rpl_tvalid rpl_tready rpl_tlast irq}
-foreach bit {0 1 2 3 4 5 6} { lappend north_pins "scan_in\[$bit\]" "scan_out\[$bit\]" }
-lappend south_pins {scan_in[7]} {scan_out[7]}
-foreach port [[block] getBTerms] {
-    set name [$port getName]
-    switch -glob $name {
-        smp_data* { lappend west_pins $name }
-        rpl_tdata* { lappend east_pins $name }
-        apb_paddr* - apb_pwdata* - apb_pstrb* - apb_pprot* - apb_prdata* - apb_pready - apb_pslverr { lappend south_pins $name }
+# A grade keeps the pins of the release whose place it takes: each signal pin goes where that release's
+# abstract has it, on its layer and at its size.
+proc abstract_pins {path} {
+    set file [open $path]
+    set pins {}
+    set name ""
+    set layer ""
+    foreach line [split [read $file] "\n"] {
+        set words [regexp -all -inline {\S+} $line]
+        switch -- [lindex $words 0] {
+            PIN { set name [lindex $words 1]; set layer ""; set use SIGNAL }
+            USE { set use [lindex $words 1] }
+            LAYER { set layer [lindex $words 1] }
+            RECT {
+                if {$name ne "" && $use eq "SIGNAL" && ![dict exists $pins $name]} {
+                    dict set pins $name [list $layer {*}[lrange $words 1 4]]
+                }
+            }
+            END { if {[lindex $words 1] eq $name} { set name "" } }
+        }
     }
+    close $file
+    if {![dict size $pins]} { error "no signal pin in $path" }
+    return $pins
 }
-set west_top [expr {$history_bottom - $pin_face_keepout}]
-set cand_clear [expr {$candidates_top + $pin_face_keepout}]
-set_io_pin_constraint -pin_names $north_pins -region top:[expr {$history_right + 40}]-[expr {$die_width - $clock_pin_from_corner - 40}]
-set_io_pin_constraint -pin_names $west_pins -region left:[expr {$cand_clear}]-[expr {$west_top}]
-set_io_pin_constraint -pin_names $east_pins -region right:[expr {$cand_clear}]-[expr {$merge_bottom - $pin_face_keepout}]
-set_io_pin_constraint -pin_names $south_pins -region bottom:[expr {$core_left}]-[expr {$candidates_left - $side_keepout}]
-place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical -min_distance 2 -min_distance_in_tracks
+
+if {$pin_source ne ""} {
+    set pins [abstract_pins $pin_source]
+    foreach port [[block] getBTerms] {
+        if {[$port getSigType] in {POWER GROUND}} continue
+        set name [$port getName]
+        if {![dict exists $pins $name]} { error "$pin_source has no pin $name" }
+        lassign [dict get $pins $name] layer x0 y0 x1 y1
+        place_pin -pin_name $name -layer $layer -location [list [expr {($x0 + $x1) / 2.0}] [expr {($y0 + $y1) / 2.0}]] \
+            -pin_size [list [expr {$x1 - $x0}] [expr {$y1 - $y0}]]
+    }
+    puts "floorplan: [llength [[block] getBTerms]] pins placed as in $pin_source"
+} else {
+    place_pin -pin_name core_clk -layer $pin_layer_vertical -location [list [expr {$die_width - $clock_pin_from_corner}] $die_height] -force_to_die_boundary
+
+    set north_pins {core_rst_n scan_en scan_mode}
+    set south_pins {apb_clk apb_rst_n apb_psel apb_penable apb_pwrite}
+    set west_pins {smp_valid smp_tsync}
+    set east_pins {rpl_tvalid rpl_tready rpl_tlast irq}
+    foreach bit {0 1 2 3 4 5 6} { lappend north_pins "scan_in\[$bit\]" "scan_out\[$bit\]" }
+    lappend south_pins {scan_in[7]} {scan_out[7]}
+    foreach port [[block] getBTerms] {
+        set name [$port getName]
+        switch -glob $name {
+            smp_data* { lappend west_pins $name }
+            rpl_tdata* { lappend east_pins $name }
+            apb_paddr* - apb_pwdata* - apb_pstrb* - apb_pprot* - apb_prdata* - apb_pready - apb_pslverr { lappend south_pins $name }
+        }
+    }
+    set west_top [expr {$history_bottom - $pin_face_keepout}]
+    set cand_clear [expr {$candidates_top + $pin_face_keepout}]
+    set_io_pin_constraint -pin_names $north_pins -region top:[expr {$history_right + 40}]-[expr {$die_width - $clock_pin_from_corner - 40}]
+    set_io_pin_constraint -pin_names $west_pins -region left:[expr {$cand_clear}]-[expr {$west_top}]
+    set_io_pin_constraint -pin_names $east_pins -region right:[expr {$cand_clear}]-[expr {$merge_bottom - $pin_face_keepout}]
+    set_io_pin_constraint -pin_names $south_pins -region bottom:[expr {$core_left}]-[expr {$candidates_left - $side_keepout}]
+    place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical -min_distance 2 -min_distance_in_tracks
+}
 
 save_stage floorplan

@@ -52,6 +52,8 @@ set clock_pin_from_corner 30.0
 # Pins
 set pin_layer_vertical Metal2
 set pin_layer_horizontal Metal3
+# An abstract whose pin positions are taken as they stand, instead of placing the pins
+set pin_source ""
 
 # Power grid
 set rail_width 0.44

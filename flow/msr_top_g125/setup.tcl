@@ -4,6 +4,10 @@ set sdc(func) constraints/msr_top_g125.func.sdc
 set sdc(shift) constraints/msr_top_g125.shift.sdc
 set core_period 8.0
 
+# Floorplan
+# The pins of release 1.1, so that the grade drops into its place
+set pin_source views/eco/msr_top.lef
+
 # Clock tree
 # The history macros' clock-to-output (7.25 to 7.55 ns at the slow corner) leaves their read data
 # 0.28 ns short of the scan flops that capture it at 8 ns, with ideal clocks at placement. The
