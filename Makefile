@@ -12,7 +12,7 @@ include eco/eco.mk
 picture: $(BLOCK_DIR)/final.stamp
 	DEF=$(BLOCK_DIR)/final/$(DESIGN).final.def IMAGE=$(abspath $(BLOCK_DIR))/layout.png \
 	    QT_QPA_PLATFORM=offscreen openroad -no_init -exit scripts/layout_picture.tcl > $(BLOCK_DIR)/picture.log 2>&1
-	cp $(BLOCK_DIR)/layout.png doc/images/layout.png
+	cp $(BLOCK_DIR)/layout.png doc/images/layout$(if $(GRADE),_$(GRADE)).png
 
 # Figures of the documents, from the synthesized netlist and the routed layout. The tables name the
 # run that built them, given as RUN=NAME.
