@@ -1,6 +1,9 @@
 The kit's extra DRC rules on the GDS of release 1.1: not finished
 =================================================================
 
+First attempt
+-------------
+
 Run ``extra-drc-1.1``: ``make eco-extra-drc``, which runs ``signoff run signoff/msr_top.extra.toml --only drc``
 on the GDS of the 1.1 ECO (DEF sha256 a38b239d..., the layout of runs ``full-signoff-9`` and ``-11``), in the
 same configuration that run ``extra-drc`` used on the 1.0 GDS. It was started from the files of commit 0eecc2c,
@@ -25,3 +28,19 @@ nine hours. A run with it (``make eco-extra-drc``, output in ``build/signoff/ext
 13:45 and had not ended when this record was written; a stop of the session ends it.
 
 Open: the kit's extra DRC rules on the 1.1 GDS, about three hours on a quiet machine.
+
+Second attempt
+--------------
+
+Run ``extra-drc-1.1-patience``: ``make eco-extra-drc`` with ``patience = 3``, started at 14:25 as the first
+run of the next session, on the same GDS (the ECO's DEF rebuilt as sha256 a38b239d..., its build reused).
+It was not alone on the machine for long: from 14:35 the 125 MHz grade's layouts ran beside it at six
+threads, and from 16:30 a whole ``make signoff`` of three layouts and a grade sign-off run. The wells,
+front-end and back-end decks of the same run passed with no marker (655, 1,041 and 967 s). The extra deck
+(``sg13g2_maximal.drc``, one core) started at 14:36 and had written no line of its log when the session
+had to end, after more than five hours of run time, so the stop ended it without a verdict.
+
+Open, with its reason: the kit's extra DRC rules on the 1.1 GDS have still not finished. The deck runs on
+one core and slows down with every run beside it; the next attempt must have the machine to itself, which
+the sessions so far could not give it beside the grade's runs.
+

@@ -37,3 +37,6 @@ full-signoff-11,2026-12-21,0eecc2c,signoff,1.573,0.000,0.074,0,0,1489965,76259
 extra-drc-1.1,2026-12-21,0eecc2c,drc,,,,,,,
 g125-first-timing,2026-12-21,c95a5d6,place,-0.293,-23.123,,,,,
 g125-clock-schedule,2026-12-21,c95a5d6,route,0.124,0.000,0.095,0,0,1498417,
+extra-drc-1.1-patience,2026-12-21,21e7ba3,drc,,,,,,,
+g125-record,2026-12-21,cc49192,signoff,,,,,,,
+full-signoff-12,2026-12-21,215649e,signoff,0.095,0.000,0.081,0,0,1498417,77798

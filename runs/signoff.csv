@@ -33,3 +33,20 @@ msr_top-eco,setup_slack_ns,1.57294
 msr_top-eco,synth_cells,62462
 msr_top-eco,timed_endpoints,60150
 msr_top-eco,wire_length_um,4.58169e+06
+msr_top_g125,bench_cycles,130213
+msr_top_g125,bench_decode_latency_cycles,921
+msr_top_g125,bench_late_copies,0
+msr_top_g125,bench_lost_snapshots,0
+msr_top_g125,cell_area_um2,1.49842e+06
+msr_top_g125,core_area_um2,4.10307e+06
+msr_top_g125,die_area_um2,4.19311e+06
+msr_top_g125,excepted_endpoints,296
+msr_top_g125,exceptions,16
+msr_top_g125,hold_slack_ns,0.081408
+msr_top_g125,max_delays_ns,8
+msr_top_g125,period_ns,8
+msr_top_g125,power_mw,29.1499
+msr_top_g125,setup_slack_ns,0.095072
+msr_top_g125,synth_cells,62667
+msr_top_g125,timed_endpoints,60150
+msr_top_g125,wire_length_um,4.5506e+06

@@ -16,6 +16,28 @@ layout coloured by unit. Release 1.1 adds only via stacks under the TopMetal1 st
 
 ## Status
 
+**Release 1.2, the 125 MHz grade of msr_top, is not signed off yet.** It is the same block with core_clk at
+8.0 ns, in the outline, pins and TopMetal1 straps of release 1.1 (`make check-drop-in` passes), from the same
+RTL, with the rail stacks of 1.1 in its grid from the start (`GRADE=g125`, `signoff/msr_top_g125.toml`,
+specification section The 125 MHz grade). Its layout closes with the history macros clocked about 0.5 ns
+ahead of the registers that capture their read data (`runs/g125-clock-schedule.rst`, after the first timing
+at 8.0 ns by class in `runs/g125-first-timing.rst`). Sign-off passes on it: in a fresh clone of commit 215649e, `make signoff
+G125_SIGNOFF_FLAGS=--record` rebuilt all three layouts, with the DEFs of releases 1.0.1 and 1.1 unchanged
+(sha256 40cbd610 and a38b239d), and ended its three sign-off runs with (run `full-signoff-12`,
+`runs/full-signoff-12.rst`):
+
+    SIGNOFF PASS msr_top: 32 passed; not applicable: frozen, levels
+    SIGNOFF PASS msr_top-eco: 33 passed; not applicable: levels
+    SIGNOFF PASS msr_top_g125: 31 passed; not applicable: frozen, levels, record
+
+The grade's worst setup slack is +0.095 ns (`smp_valid` into `u_capture.cap_snap[15]`), its worst hold
+slack +0.081 ns (fast corner, into the history macro's data pins), and its power on the workload 29.15 mW
+against 23.31 mW for release 1.1. Our own checks of all three layouts (7, 8 and 9 checks) passed in the same
+clone, run by hand with the targets that `make signoff` calls, because the session ended before `make
+signoff` reached them after its last sign-off run; its closing lines are therefore not recorded. Still open
+for release 1.2: the grade's run at the release bars (`signoff run signoff/msr_top_g125.toml --release`,
+which needs the record committed here), a whole `make signoff` to its last line, and the tag `v1.2`.
+
 **Release 1.1 is commit 7510b50, signed off.** It is a metal-only ECO on the routed layout of release 1.0
 (`eco/msr_top/rail_vias.tcl`, `make eco`): 1,607 via stacks tie the Metal1 rails under the Metal5 straps to
 the grid at every TopMetal1 strap of their net, and the 2,046 signal nets in their way are routed again. No
@@ -36,7 +58,7 @@ filled the disk while three runs went side by side; the release run, made again 
 (`runs/release-1.1.rst`). Run `full-signoff-11`, `make signoff` in a fresh clone of commit 0eecc2c (release 1.1
 with run records and one make target added), ended with both sign-off runs at SIGNOFF PASS (`msr_top`: 32
 passed; `msr_top-eco`: 33 passed) and `signoff: 0 of 17 parts failed` (`runs/full-signoff-11.rst`).
-`signoff/pending` is empty. The ECO's own record is `runs/eco-rail-vias.rst`.
+The list of open items is `tb/pending` (it moved there from `signoff/pending` with the lock of the testbench), and it is empty. The ECO's own record is `runs/eco-rail-vias.rst`.
 
 Earlier releases stay buildable: `make gds views` builds the layout of releases 1.0 and 1.0.1, which the ECO
 starts from, and their commits rebuild them as they were.
@@ -54,28 +76,30 @@ below are from run `full-signoff-9` for release 1.1 (the same in `release-1.1`),
 SIGNOFF_FLAGS=--record` in a clean clone of commit 3393662, `runs/full-signoff-5.rst`) for the layout of
 releases 1.0 and 1.0.1, which rebuilds unchanged at both release commits and in run `full-signoff-9`.
 
-| Target (requirements) | Release 1.0 and 1.0.1 | Release 1.1 | State |
-|---|---|---|---|
-| core_clk 100 MHz at the slow corner, 0.3 ns setup uncertainty, 5% OCV | worst setup slack +1.680 ns | +1.573 ns | met |
-| apb_clk 50 MHz, 0.6 ns setup uncertainty | within the slack above | same | met |
-| Hold 50 ps, also at the fast corner | worst hold slack +0.074 ns over every corner and mode (fast corner) | same | met |
-| Modes func and shift | slack, sdc, constrained and exceptions pass in both | same | met |
-| Port budgets 4.0, 4.5 and 10 ns | sdc 23 of 23 | same | met |
-| core_clk insertion at most 2.7 ns, skew within 0.6 ns | sign-off 2.278 ns and 0.300 ns; own report at every sink, macros included, 2.206 and 0.421 ns at the slow corner | sign-off 2.276 and 0.309 ns; own report 2.209 and 0.425 ns at the slow corner | met |
-| Port registers within 0.2 ns of their mean (our aim; sign-off allows 0.5) | 0.143 ns at the slow corner | same | met |
-| At least 75% of flops behind clock gates | 88.5% (12,271 of 13,866) | same | met |
-| Starting utilization 53% | 52.9%, frozen core 2,478.24 x 1,655.64 um, die 4,193,115 um2 (locked goal) | same | met |
-| Static IR drop at most 3% per rail | VDD 1.51% (18.2 mV), VSS 1.55% (18.6 mV), fed at the assumed TopMetal2 crossings | VDD 0.053% (0.63 mV), VSS 0.030% (0.37 mV) | met |
-| Metal1 rail from a via to the grid at most one TopMetal1 pitch (75.6 um; target of the 1.1 ECO) | 1,239.1 um on the rails under the Metal5 straps | 75.6 um | met in 1.1 |
-| Metal-only ECO: no cell added, removed, moved or resized | | 0, 0, 0 and 0; 2,081 nets rerouted (2,046 in the way, 33 neighbours moved by the routers, VDD and VSS) | met |
-| Global route without overflow | 0 tracks | the incremental route of the 2,046 nets left 30 tracks of overflow after its first pass and cleared them by rerouting the nets around them; the global router accepts no overflow unless told to | met |
-| Full scan | 8 chains, 7 on core_clk balanced within 0.1%, 1 on apb_clk (80 flops); all eight shifted in gate-level simulation | same chains, shifted again on the 1.1 netlist | met |
-| Decode within 1,200 cycles of the last chip | 921 cycles, worst isolated reply | same | met |
-| No lost snapshots, no late copies | 0 and 0 | same | met |
-| About 32,000 placed cells (architecture estimate); corrected plan 62,000 cells after synthesis and about 76,000 placed | 62,462 standard cells and 13,866 flops after synthesis, 76,259 placed | same | estimate missed 2.4 times, plan corrected in the specification |
-| Bench, coverage, mutants, faults | 12 runs pass; 98.6% of lines, 97.7% of branches; mutants 27 of 30 and 20 of 20; the review's 10 faults and the cap_snap fault all caught | same | met |
-| Hand-off views agree with the routed block | 1.0.1: LEF and Liberty rebuilt equal (rebuilt 4 of 4); all 550 figures a corner within 1.4 ps (1.0 missed on the `smp_valid` hold by 38 ps) | the same for the 1.1 views; LEF unchanged from 1.0 | met |
-| Sign-off (`signoff run`), whole and at the release bars | SIGNOFF PASS: 32 passed, none open (`full-signoff-8`) | SIGNOFF PASS: 32 passed (`full-signoff-9`); SIGNOFF PASS at the release bars, 33 passed (`release-1.1`) | signed off |
+| Target (requirements) | Release 1.0 and 1.0.1 | Release 1.1 | Release 1.2 (125 MHz grade) | State |
+|---|---|---|---|---|
+| core_clk 100 MHz (the grade 125 MHz) at the slow corner, 0.3 ns setup uncertainty, 5% OCV | worst setup slack +1.680 ns | +1.573 ns | +0.095 ns at 125 MHz (`smp_valid` into `u_capture.cap_snap[15]`); history reads +0.165 ns | met |
+| apb_clk 50 MHz, 0.6 ns setup uncertainty | within the slack above | same | within the slack above | met |
+| Hold 50 ps, also at the fast corner | worst hold slack +0.074 ns over every corner and mode (fast corner) | same | +0.081 ns (fast corner, `u_hist1.data_q[18]` into its macro) | met |
+| Modes func and shift | slack, sdc, constrained and exceptions pass in both | same | slack, sdc, constrained and exceptions pass in both | met |
+| Port budgets 4.0, 4.5 and 10 ns | sdc 23 of 23 | same | sdc 23 of 23; the block keeps 4.0 and 3.5 ns of the 8.0 ns period behind the sample bus and the reply stream | met |
+| core_clk insertion at most 2.7 ns, skew within 0.6 ns | sign-off 2.278 ns and 0.300 ns; own report at every sink, macros included, 2.206 and 0.421 ns at the slow corner | sign-off 2.276 and 0.309 ns; own report 2.209 and 0.425 ns at the slow corner | sign-off 2.430 and 0.315 ns; own report 2.436 and 0.568 ns at the slow corner (0.584 ns on the views' slow SPEF) | met |
+| Port registers within 0.2 ns of their mean (our aim; sign-off allows 0.5) | 0.143 ns at the slow corner | same | 0.100 ns at the slow corner (own report) | met |
+| At least 75% of flops behind clock gates | 88.5% (12,271 of 13,866) | same | 88.5% (12,271 of 13,866) | met |
+| Starting utilization 53% | 52.9%, frozen core 2,478.24 x 1,655.64 um, die 4,193,115 um2 (locked goal) | same | the same outline; the grade's netlist fills 53.0% of it | met |
+| Static IR drop at most 3% per rail | VDD 1.51% (18.2 mV), VSS 1.55% (18.6 mV), fed at the assumed TopMetal2 crossings | VDD 0.053% (0.63 mV), VSS 0.030% (0.37 mV) | VDD 0.058% (0.70 mV), VSS 0.043% (0.52 mV) | met |
+| Metal1 rail from a via to the grid at most one TopMetal1 pitch (75.6 um; target of the 1.1 ECO) | 1,239.1 um on the rails under the Metal5 straps | 75.6 um | 75.6 um, with the stacks in the grid from the start | met in 1.1 |
+| Metal-only ECO: no cell added, removed, moved or resized | | 0, 0, 0 and 0; 2,081 nets rerouted (2,046 in the way, 33 neighbours moved by the routers, VDD and VSS) | not an ECO | met |
+| Global route without overflow | 0 tracks | the incremental route of the 2,046 nets left 30 tracks of overflow after its first pass and cleared them by rerouting the nets around them; the global router accepts no overflow unless told to | 0 tracks | met |
+| Full scan | 8 chains, 7 on core_clk balanced within 0.1%, 1 on apb_clk (80 flops); all eight shifted in gate-level simulation | same chains, shifted again on the 1.1 netlist | the same 8 chains, shifted on the grade's netlist | met |
+| Decode within 1,200 cycles of the last chip | 921 cycles, worst isolated reply | same | 921 cycles, with the bench at 8.0 ns | met |
+| No lost snapshots, no late copies | 0 and 0 | same | 0 and 0 at 8.0 ns | met |
+| About 32,000 placed cells (architecture estimate); corrected plan 62,000 cells after synthesis and about 76,000 placed | 62,462 standard cells and 13,866 flops after synthesis, 76,259 placed | same | 62,667 standard cells and 13,866 flops after synthesis, 77,798 placed | estimate missed 2.4 times, plan corrected in the specification |
+| Bench, coverage, mutants, faults | 12 runs pass; 98.6% of lines, 97.7% of branches; mutants 27 of 30 and 20 of 20; the review's 10 faults and the cap_snap fault all caught | same | 12 runs pass at 8.0 ns; 98.6% of lines, 97.7% of branches; mutants 27 of 30 and 20 of 20; the 11 faults caught | met |
+| Hand-off views agree with the routed block | 1.0.1: LEF and Liberty rebuilt equal (rebuilt 4 of 4); all 550 figures a corner within 1.4 ps (1.0 missed on the `smp_valid` hold by 38 ps) | the same for the 1.1 views; LEF unchanged from 1.0 | LEF equal to 1.1's in outline, pins and straps (`make check-drop-in`); LEF and Liberty rebuilt equal; all 550 figures a corner within 2.2 ps | met |
+| Sign-off (`signoff run`), whole and at the release bars | SIGNOFF PASS: 32 passed, none open (`full-signoff-8`) | SIGNOFF PASS: 32 passed (`full-signoff-9`); SIGNOFF PASS at the release bars, 33 passed (`release-1.1`) | SIGNOFF PASS: 31 passed, record written (`full-signoff-12`); the run at the release bars is not made yet | signed off |
+| Drop-in for release 1.1: outline, pins, layers and TopMetal1 straps of its LEF (grade) | | | `make check-drop-in`: 310 pins and 65 supply shapes equal; fails on a moved pin (`check-drop-in-test`) | met |
+| Power at 125 MHz, beside release 1.1's 23.31 mW (grade) | | 23.31 mW | 29.15 mW on the workload at 125 MHz (typical corner) | reported |
 
 The plan's cell estimate left out the candidate manager's entries, the merge's pending list and the CRC
 unit's record buffer, and those three units hold 40% of the cells. The specification's Size section gives
@@ -99,7 +123,10 @@ Sign-off and our own checks do not cover these:
   marker (run `extra-drc`, `runs/extra-drc.rst`). On the GDS of release 1.1 (`make eco-extra-drc`, run
   `extra-drc-1.1`, `runs/extra-drc-1.1.rst`) the deck had not ended after the default 180 minutes, with a
   whole sign-off run beside it, and the check failed on that time-out: the extra rules on the 1.1 GDS are
-  open. The configuration now triples the time-outs. The main rules passed on that GDS in every whole run,
+  open. The configuration now triples the time-outs. A second attempt with them (run
+  `extra-drc-1.1-patience`) passed the wells, front-end and back-end decks again, but its extra deck had
+  not ended after more than five hours on one core, beside the 125 MHz grade's runs, when the session
+  ended it. It needs the machine to itself. The main rules passed on that GDS in every whole run,
   and its new via stacks copy the stacks that the 1.0 GDS has at every other rail.
 - The kit's density rules were not run. The block holds filler cells only and leaves density fill to the top.
 - Glitch power is left out of the power figure (activity from a run without cell delays), and the inside of
@@ -120,6 +147,13 @@ Sign-off and our own checks do not cover these:
   (Figures of run `full-signoff-7`.)
 
 Open weaknesses, each with its reason:
+
+- The 125 MHz grade closes with little to spare: +0.095 ns of setup at the slow corner, and a skew of 0.568
+  ns at every sink in our clock report (0.584 ns on the views' slow SPEF) against the target of 0.6 ns,
+  because its history macros are clocked about 0.5 ns ahead of their capture registers, which are in turn
+  clocked 0.1 ns late. The clock stage picks the macros' drivers from placement estimates, using only
+  differences along a branch, which came out within 0.03 ns of the routed figures in seven layouts
+  (`runs/g125-clock-schedule.rst`); a change elsewhere in the layout can still move them.
 
 - In release 1.0 the Metal1 rails under the Metal5 straps (every 14th row) hang up to 1,239 um from one
   via and carry the worst drop, 1.55%. Release 1.1 mends this (`runs/eco-rail-vias.rst`).
@@ -164,14 +198,14 @@ budgets, supply feed points, layer use, antenna figures, resets and scan chains.
 | `model/` | bit-accurate reference model, its self-tests and the scenario generator |
 | `tests/cases/` | generated scenarios that the testbench replays |
 | `tests/faults/` | the design review's faults, each a patch that undoes a fix and that the bench must catch |
-| `tb/` | self-checking testbench `msr_tb` (12 runs) |
-| `constraints/` | SDC of the functional and scan shift modes |
-| `flow/` | layout flow: Tcl library, the block's stage scripts and the hand-off views |
+| `tb/` | self-checking testbench `msr_tb` (12 runs) and the list of open items, `tb/pending` |
+| `constraints/` | SDC of the functional and scan shift modes, for msr_top and for the 125 MHz grade |
+| `flow/` | layout flow: Tcl library, the block's stage scripts and the hand-off views; the grade's settings in `flow/msr_top_g125/` |
 | `eco/` | the ECO of release 1.1 on the routed database, and its make rules |
-| `views/` | committed LEF and Liberty views of release 1.0.1 (written by `make views`), and of release 1.1 in `views/eco/` |
+| `views/` | committed LEF and Liberty views of release 1.0.1 (written by `make views`), of release 1.1 in `views/eco/` and of the 125 MHz grade in `views/g125/` |
 | `tools/` | everything that names the synthesis, layout, simulation and equivalence tools (see `tools/README.rst`) |
 | `scripts/` | own checks (floorplan, clock report, gated share, scan shift, timing views, targets), pictures and the documents' tables |
-| `signoff/` | sign-off configurations, locked limits and the pending list |
+| `signoff/` | sign-off configurations (`msr_top`, `msr_top-eco`, `msr_top_g125`) and locked limits |
 | `runs/` | run table (`runs.csv`), sign-off record (`signoff.csv`) and a record of each run that decided something |
 
 ## Building and testing
@@ -185,12 +219,12 @@ The test command, which CI runs through `.ci/run`:
     make ci
 
 It runs the model's self-tests and an elaboration check of the beam count (5 and 6 pass, 4 and 7 stop), then
-two jobs side by side: `signoff run --only lock,design,bench,coverage,mutants`, and synthesis with the layout
-through placement, its checks in both modes, an equivalence proof of the stitched netlist against the RTL,
+two jobs side by side: `signoff run --only lock,design,bench,coverage,mutants` followed by the bench at the
+125 MHz grade's period (`--only design,bench` of `msr_top_g125`), and synthesis with the layout through
+placement, its checks in both modes, an equivalence proof of the stitched netlist against the RTL,
 `signoff run --early` on the stitched layout and the floorplan and scan check (also shown to fail on a
-flipped macro). In a clean clone of commit 7f85ea2, with an empty HOME as CI has it, `.ci/run` passed in 9.5 minutes
-with one layout build beside it on this machine (9 minutes at 6149845 with little else running). Earlier clean-clone runs, with the two jobs one after the other and
-other runs going, took 23 to 25 minutes, so the two figures are not measured alike.
+flipped macro). In a clean clone of commit 215649e, with an empty HOME as CI has it, `.ci/run` passed in 14.0
+minutes, with a whole `make signoff` building beside it on this machine.
 Other targets:
 
 | Target | Does |
@@ -201,8 +235,11 @@ Other targets:
 | `make gds` | the layout to the merged GDS |
 | `make views` | the hand-off views (`make views-update` copies the LEF and Liberty into `views/`) |
 | `make check-views` | the timing views against flat timing of the routed block (`check-views-test` shows it failing on an altered view) |
-| `make signoff` | the flow to GDS and the views of release 1.0.1, the ECO of release 1.1 with its GDS and views, both sign-off runs side by side and our own checks of each layout (clock report, gated share, scan shift through all eight chains, floorplan, the other targets, the four-state reset run, the timing views, and the rail gaps for 1.1); `SIGNOFF_FLAGS=--record` records the figures, `ECO_SIGNOFF_FLAGS` sets the ECO's run alone |
+| `make signoff` | the flow to GDS and the views of release 1.0.1, the ECO of release 1.1 and the 125 MHz grade, each with its GDS and views, their three sign-off runs (side by side when 30 GB of memory and 60 GB of disk are free, else the grade's after the other two) and our own checks of each layout (clock report, gated share, scan shift through all eight chains, floorplan, the other targets, the four-state reset run, the timing views, the rail gaps for 1.1 and the grade, and the drop-in check for the grade); `SIGNOFF_FLAGS=--record` records the figures, `ECO_SIGNOFF_FLAGS` and `G125_SIGNOFF_FLAGS` set one run's alone |
 | `make eco`, `make eco-views` | the ECO of release 1.1 on the routed 1.0 database, and its GDS and views (`make eco-views-update` copies its LEF and Liberty into `views/eco/`) |
+| `make GRADE=g125 ...` | any layout target for the 125 MHz grade, in `build/msr_top_g125/` (`make g125-layout` builds its GDS and views, `make GRADE=g125 views-update` copies its LEF and Liberty into `views/g125/`) |
+| `make check-drop-in` | a layout's LEF against release 1.1's: outline, pins, layers and TopMetal1 straps (`check-drop-in-test` shows it failing on a moved pin) |
+| `make timing-classes` | the endpoints of a stage within 0.5 ns of failing at 8.0 ns, by path class (`CLASS_STAGE=place` or `final`) |
 | `make signoff-extra-drc`, `make eco-extra-drc` | the kit's extra DRC rules on the routed GDS of release 1.0 and of the 1.1 ECO (about three hours each, on one core) |
 | `make picture`, `make unit-picture` | the layout picture above, and the specification's picture by unit |
 | `make unit-table RUN=NAME`, `make pin-table RUN=NAME` | the specification's table of cells by unit and the integration notes' pin tables, from run NAME's layout |
