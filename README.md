@@ -33,8 +33,11 @@ G125_SIGNOFF_FLAGS=--record` rebuilt all three layouts, with the DEFs of release
 The grade's worst setup slack is +0.095 ns (`smp_valid` into `u_capture.cap_snap[15]`), its worst hold
 slack +0.081 ns (fast corner, into the history macro's data pins), and its power on the workload 29.15 mW
 against 23.31 mW for release 1.1. Our own checks of all three layouts (7, 8 and 9 checks) passed in the same
-clone, run by hand with the targets that `make signoff` calls, because the session ended before `make
-signoff` reached them after its last sign-off run; its closing lines are therefore not recorded. Still open
+clone, run by hand with the targets that `make signoff` calls while the grade's sign-off ran, because `make
+signoff` runs them only after its last sign-off run and the session ended before they were through there;
+its closing lines are therefore not recorded. With the grade's run after the other two, as here, the whole
+`make signoff` takes about four hours on this machine: 43 minutes of layouts and views, 100 minutes for
+releases 1.0.1 and 1.1 side by side, 51 for the grade and about 40 for the own checks of all three. Still open
 for release 1.2: the grade's run at the release bars (`signoff run signoff/msr_top_g125.toml --release`,
 which needs the record committed here), a whole `make signoff` to its last line, and the tag `v1.2`.
 
