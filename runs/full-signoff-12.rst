@@ -88,44 +88,18 @@ snapshot counter's enable and increment, 3.02 ns, into ``cap_snap[15]``. The his
 Own checks
 ----------
 
-The session had to end before ``make signoff`` reached its own checks, which it runs after the last sign-off
-run. The same make targets were run by hand in the same clone while the grade's sign-off ran
-(``make <check>``, ``make BLOCK_DIR=build/msr_top-eco ... <check>`` and ``make GRADE=g125 ... <check>``, as
-the ``signoff`` target calls them):
+``make signoff`` ran the own checks of each layout after the last sign-off run and ended::
 
-::
+    SIGNOFF PASS msr_top: 32 passed; not applicable: frozen, levels
+    signoff of release 1.0: 0 of 8 parts failed
+    SIGNOFF PASS msr_top-eco: 33 passed; not applicable: levels
+    signoff of the 1.1 ECO: 0 of 9 parts failed
+    SIGNOFF PASS msr_top_g125: 31 passed; not applicable: frozen, levels, record
+    signoff of the 125 MHz grade: 0 of 10 parts failed
+    signoff: 0 of 27 parts failed
 
-    base clock-report rc=0 | clock_report: 9 passed, 0 failed
-    base gated-share rc=0 | gated_share: 1 passed, 0 failed
-    base scan-shift rc=0 | [tchk] timing checks (report-only, unit 1ps): 0 violation(s) on 0 instance(s)
-    base floorplan-final rc=0 | check_floorplan: 786 passed, 0 failed
-    base check-targets rc=0 | check_targets: 11 passed, 0 failed
-    base bench4-reset rc=0 | bench4 reset: pass
-    base check-views rc=0 | check_views: 0 of 3 corners failed
-    base own checks: 0 of 7 failed
-    eco clock-report rc=0 | clock_report: 9 passed, 0 failed
-    eco gated-share rc=0 | gated_share: 1 passed, 0 failed
-    eco scan-shift rc=0 | [tchk] timing checks (report-only, unit 1ps): 0 violation(s) on 0 instance(s)
-    eco floorplan-final rc=0 | check_floorplan: 786 passed, 0 failed
-    eco check-targets rc=0 | check_targets: 11 passed, 0 failed
-    eco bench4-reset rc=0 | bench4 reset: pass
-    eco check-views rc=0 | check_views: 0 of 3 corners failed
-    eco check-rail-gaps rc=0 | check_rail_gaps: pass
-    eco own checks: 0 of 8 failed
-    g125 clock-report rc=0 | clock_report: 9 passed, 0 failed
-    g125 gated-share rc=0 | gated_share: 1 passed, 0 failed
-    g125 scan-shift rc=0 | [tchk] timing checks (report-only, unit 1ps): 0 violation(s) on 0 instance(s)
-    g125 floorplan-final rc=0 | check_floorplan: 786 passed, 0 failed
-    g125 check-targets rc=0 | check_targets: 11 passed, 0 failed
-    g125 bench4-reset rc=0 | bench4 reset: pass
-    g125 check-views rc=0 | check_views: 0 of 3 corners failed
-    g125 check-rail-gaps rc=0 | check_rail_gaps: pass
-    g125 check-drop-in rc=0 | compare_lef: PASS, same outline, 310 pins and 65 supply shapes
-    g125 own checks: 0 of 9 failed
-
-The grade's run and ``make signoff``'s own closing lines were not reached, so this run is not the whole
-``make signoff`` pass that the grade's release needs. That, and the grade's run at the release bars, are
-open.
+The same checks had also been run by hand in the same clone while the grade's sign-off ran, with the same
+results (7, 8 and 9 checks, none failed). The grade's run at the release bars is open.
 
 Run ``g125-record``
 -------------------

@@ -32,14 +32,18 @@ G125_SIGNOFF_FLAGS=--record` rebuilt all three layouts, with the DEFs of release
 
 The grade's worst setup slack is +0.095 ns (`smp_valid` into `u_capture.cap_snap[15]`), its worst hold
 slack +0.081 ns (fast corner, into the history macro's data pins), and its power on the workload 29.15 mW
-against 23.31 mW for release 1.1. Our own checks of all three layouts (7, 8 and 9 checks) passed in the same
-clone, run by hand with the targets that `make signoff` calls while the grade's sign-off ran, because `make
-signoff` runs them only after its last sign-off run and the session ended before they were through there;
-its closing lines are therefore not recorded. With the grade's run after the other two, as here, the whole
-`make signoff` takes about four hours on this machine: 43 minutes of layouts and views, 100 minutes for
-releases 1.0.1 and 1.1 side by side, 51 for the grade and about 40 for the own checks of all three. Still open
-for release 1.2: the grade's run at the release bars (`signoff run signoff/msr_top_g125.toml --release`,
-which needs the record committed here), a whole `make signoff` to its last line, and the tag `v1.2`.
+against 23.31 mW for release 1.1. `make signoff` then ran the own checks of each layout and ended:
+
+    signoff of release 1.0: 0 of 8 parts failed
+    signoff of the 1.1 ECO: 0 of 9 parts failed
+    signoff of the 125 MHz grade: 0 of 10 parts failed
+    signoff: 0 of 27 parts failed
+
+With the grade's run after the other two, as here, the whole `make signoff` took 223 minutes on this
+machine: 43 minutes of layouts and views, 100 minutes for releases 1.0.1 and 1.1 side by side, 51 for the
+grade and about 40 for the own checks of all three. Still open for release 1.2: the grade's run at the
+release bars (`signoff run signoff/msr_top_g125.toml --release`, which needs the record committed here) and
+the tag `v1.2`.
 
 **Release 1.1 is commit 7510b50, signed off.** It is a metal-only ECO on the routed layout of release 1.0
 (`eco/msr_top/rail_vias.tcl`, `make eco`): 1,607 via stacks tie the Metal1 rails under the Metal5 straps to
