@@ -1,5 +1,5 @@
-The kit's extra DRC rules on the GDS of release 1.1: not finished
-=================================================================
+The kit's extra DRC rules on the GDS of release 1.1: no marker
+==============================================================
 
 First attempt
 -------------
@@ -40,7 +40,51 @@ front-end and back-end decks of the same run passed with no marker (655, 1,041 a
 (``sg13g2_maximal.drc``, one core) started at 14:36 and had written no line of its log when the session
 had to end, after more than five hours of run time, so the stop ended it without a verdict.
 
-Open, with its reason: the kit's extra DRC rules on the 1.1 GDS have still not finished. The deck runs on
-one core and slows down with every run beside it; the next attempt must have the machine to itself, which
-the sessions so far could not give it beside the grade's runs.
+The deck runs on one core and slows down with every run beside it, so the next attempt was made with the
+machine to itself.
 
+
+Third attempt
+-------------
+
+Run ``extra-drc-1.1-alone``: ``make eco-extra-drc`` (``patience = 3``) in the working tree at commit b64d4e9,
+started at 20:28 as the first run of a session. The target first rebuilt the layout of release 1.0 and the
+ECO on it (DEF sha256 40cbd610... and a38b239d..., as in every run since ``full-signoff-8``), and wrote the
+ECO's GDS afresh. The deck runs began at 20:43. The wells, front-end and back-end decks ran beside the extra
+deck and ended by 21:22; from then on the extra deck ran alone on the machine until 00:09, when the grade's
+run at the release bars (run ``release-1.2``) was started beside it, so its last hour shared the machine. It
+ended::
+
+    PASS  drc          3 of 3 items passed, 16822 s
+            note: black boxes, not checked inside: RM_IHPSG13_1P_1024x32_c2_bm_bist, RM_IHPSG13_1P_256x64_c2_bm_bist, RM_IHPSG13_1P_512x64_c2_bm_bist (the kit's)
+            note: density was not checked
+
+and the extra deck's own log::
+
+    Number of DRC errors for maximum rule set: 0
+    ... KLayout DRC run for maximum ruleSet completed in 16078.59 seconds
+
+.. list-table::
+   :header-rows: 1
+
+   * - Deck
+     - Rules (categories in its report)
+     - Markers
+   * - wells
+     - 9
+     - 0
+   * - front end
+     - 41
+     - 0
+   * - back end
+     - 540
+     - 0
+   * - extra rules (maximal set)
+     - 272
+     - 0
+
+The extra deck took 268 minutes and 8.2 GB, against 163 minutes on the 1.0 GDS (run ``extra-drc``); the
+1.1 GDS has the 1,607 via stacks more, and the deck shared the machine for its last hour. No marker was
+found on any deck, so nothing needed a fix: the kit's extra rules pass on the GDS of release 1.1. As on
+1.0, the SRAM macros are the kit's and were not checked inside, and the density rules were not run (the
+block leaves fill to the top).

@@ -125,16 +125,12 @@ candidate slots (commit 1cd47ff) changes no gate: the netlist and the layout are
 
 Sign-off and our own checks do not cover these:
 
-- The kit's extra DRC rules, which the whole run leaves out at this size, ran once on the GDS of release 1.0
-  in a configuration of their own (`make signoff-extra-drc`), 862 rules with the main ones, and found no
-  marker (run `extra-drc`, `runs/extra-drc.rst`). On the GDS of release 1.1 (`make eco-extra-drc`, run
-  `extra-drc-1.1`, `runs/extra-drc-1.1.rst`) the deck had not ended after the default 180 minutes, with a
-  whole sign-off run beside it, and the check failed on that time-out: the extra rules on the 1.1 GDS are
-  open. The configuration now triples the time-outs. A second attempt with them (run
-  `extra-drc-1.1-patience`) passed the wells, front-end and back-end decks again, but its extra deck had
-  not ended after more than five hours on one core, beside the 125 MHz grade's runs, when the session
-  ended it. It needs the machine to itself. The main rules passed on that GDS in every whole run,
-  and its new via stacks copy the stacks that the 1.0 GDS has at every other rail.
+- The kit's extra DRC rules, which the whole run leaves out at this size, run in a configuration of their
+  own. On the GDS of release 1.0 (`make signoff-extra-drc`, run `extra-drc`, `runs/extra-drc.rst`) and on
+  the GDS of release 1.1 (`make eco-extra-drc`, run `extra-drc-1.1-alone`, `runs/extra-drc-1.1.rst`) they
+  found no marker: 272 extra rules and 590 main ones, about three hours on one core for 1.0 and four and a
+  half for 1.1. Two earlier attempts on the 1.1 GDS ran out of time beside other runs. They have not been
+  run on the 125 MHz grade's GDS, whose main rules pass in every whole run.
 - The kit's density rules were not run. The block holds filler cells only and leaves density fill to the top.
 - Glitch power is left out of the power figure (activity from a run without cell delays), and the inside of
   the SRAM macros is the kit's.
@@ -247,7 +243,7 @@ Other targets:
 | `make GRADE=g125 ...` | any layout target for the 125 MHz grade, in `build/msr_top_g125/` (`make g125-layout` builds its GDS and views, `make GRADE=g125 views-update` copies its LEF and Liberty into `views/g125/`) |
 | `make check-drop-in` | a layout's LEF against release 1.1's: outline, pins, layers and TopMetal1 straps (`check-drop-in-test` shows it failing on a moved pin) |
 | `make timing-classes` | the endpoints of a stage within 0.5 ns of failing at 8.0 ns, by path class (`CLASS_STAGE=place` or `final`) |
-| `make signoff-extra-drc`, `make eco-extra-drc` | the kit's extra DRC rules on the routed GDS of release 1.0 and of the 1.1 ECO (about three hours each, on one core) |
+| `make signoff-extra-drc`, `make eco-extra-drc` | the kit's extra DRC rules on the routed GDS of release 1.0 and of the 1.1 ECO (on one core: about three hours for 1.0, four and a half for 1.1) |
 | `make picture`, `make unit-picture` | the layout picture above, and the specification's picture by unit |
 | `make unit-table RUN=NAME`, `make pin-table RUN=NAME` | the specification's table of cells by unit and the integration notes' pin tables, from run NAME's layout |
 | `python3 model/gen_cases.py` | regenerates `tests/cases/` |
