@@ -41,3 +41,4 @@ extra-drc-1.1-patience,2026-12-21,21e7ba3,drc,,,,,,,
 g125-record,2026-12-21,cc49192,signoff,,,,,,,
 full-signoff-12,2026-12-21,215649e,signoff,0.095,0.000,0.081,0,0,1498417,77798
 extra-drc-1.1-alone,2026-12-22,b64d4e9,drc,,,,,0,,
+release-1.2,2026-12-22,b64d4e9,signoff,0.095,0.000,0.081,0,0,1498417,77798

@@ -16,34 +16,41 @@ layout coloured by unit. Release 1.1 adds only via stacks under the TopMetal1 st
 
 ## Status
 
-**Release 1.2, the 125 MHz grade of msr_top, is not signed off yet.** It is the same block with core_clk at
-8.0 ns, in the outline, pins and TopMetal1 straps of release 1.1 (`make check-drop-in` passes), from the same
-RTL, with the rail stacks of 1.1 in its grid from the start (`GRADE=g125`, `signoff/msr_top_g125.toml`,
-specification section The 125 MHz grade). Its layout closes with the history macros clocked about 0.5 ns
-ahead of the registers that capture their read data (`runs/g125-clock-schedule.rst`, after the first timing
-at 8.0 ns by class in `runs/g125-first-timing.rst`). Sign-off passes on it: in a fresh clone of commit 215649e, `make signoff
+**Release 1.2, the 125 MHz grade of msr_top, is commit b64d4e9, signed off.** It is the same block with
+core_clk at 8.0 ns, in the outline, pins and TopMetal1 straps of release 1.1 (`make check-drop-in` passes),
+from the same RTL, with the rail stacks of 1.1 in its grid from the start (`GRADE=g125`,
+`signoff/msr_top_g125.toml`, specification section The 125 MHz grade). Its layout closes with the history
+macros clocked about 0.5 ns ahead of the registers that capture their read data
+(`runs/g125-clock-schedule.rst`, after the first timing at 8.0 ns by class in `runs/g125-first-timing.rst`).
+In a fresh clone of commit b64d4e9, `make g125-layout` rebuilt the grade (DEF sha256 c02f4ddb) and
+`signoff run signoff/msr_top_g125.toml --release` ended (run `release-1.2`, `runs/release-1.2.rst`):
+
+    SIGNOFF PASS msr_top_g125: 32 passed; not applicable: frozen, levels
+
+with the release bars on, all eleven planted faults caught and the record of run `full-signoff-12` met
+(19 of 19 figures). The grade's own checks in the same clone: 0 of 9 failed. The whole sign-off of the
+three layouts is run `full-signoff-12` (`runs/full-signoff-12.rst`): in a fresh clone of commit 215649e
+(b64d4e9 adds only documents, the record file, the grade's layout picture and its file name in `make
+picture`), `make signoff
 G125_SIGNOFF_FLAGS=--record` rebuilt all three layouts, with the DEFs of releases 1.0.1 and 1.1 unchanged
-(sha256 40cbd610 and a38b239d), and ended its three sign-off runs with (run `full-signoff-12`,
-`runs/full-signoff-12.rst`):
+(sha256 40cbd610 and a38b239d), and ended:
 
     SIGNOFF PASS msr_top: 32 passed; not applicable: frozen, levels
     SIGNOFF PASS msr_top-eco: 33 passed; not applicable: levels
     SIGNOFF PASS msr_top_g125: 31 passed; not applicable: frozen, levels, record
-
-The grade's worst setup slack is +0.095 ns (`smp_valid` into `u_capture.cap_snap[15]`), its worst hold
-slack +0.081 ns (fast corner, into the history macro's data pins), and its power on the workload 29.15 mW
-against 23.31 mW for release 1.1. `make signoff` then ran the own checks of each layout and ended:
 
     signoff of release 1.0: 0 of 8 parts failed
     signoff of the 1.1 ECO: 0 of 9 parts failed
     signoff of the 125 MHz grade: 0 of 10 parts failed
     signoff: 0 of 27 parts failed
 
-With the grade's run after the other two, as here, the whole `make signoff` took 223 minutes on this
+The grade's worst setup slack is +0.095 ns (`smp_valid` into `u_capture.cap_snap[15]`), its worst hold
+slack +0.081 ns (fast corner, `u_hist1.data_q[18]` into the history macro's data pins), and its power on
+the workload 29.15 mW against 23.31 mW for release 1.1 (runs `full-signoff-12` and `release-1.2`).
+With the grade's run after the other two, as there, the whole `make signoff` took 223 minutes on this
 machine: 43 minutes of layouts and views, 100 minutes for releases 1.0.1 and 1.1 side by side, 51 for the
-grade and about 40 for the own checks of all three. Still open for release 1.2: the grade's run at the
-release bars (`signoff run signoff/msr_top_g125.toml --release`, which needs the record committed here) and
-the tag `v1.2`.
+grade and about 40 for the own checks of all three. The grade's run at the release bars took 75 minutes,
+with the extra DRC deck of run `extra-drc-1.1-alone` beside it on one core for its first hour.
 
 **Release 1.1 is commit 7510b50, signed off.** It is a metal-only ECO on the routed layout of release 1.0
 (`eco/msr_top/rail_vias.tcl`, `make eco`): 1,607 via stacks tie the Metal1 rails under the Metal5 straps to
@@ -78,8 +85,10 @@ starts from, and their commits rebuild them as they were.
   timing views failing on the `smp_valid` hold (runs `full-signoff-7` and `release-1.0`), so by the
   requirements' definition it was not signed off.
 
-The tags `v1.0`, `v1.0.1` and `v1.1` name these commits in the checkout where they were made. The figures
-below are from run `full-signoff-9` for release 1.1 (the same in `release-1.1`), and from run `full-signoff-5` (`make signoff
+The tags `v1.0`, `v1.0.1`, `v1.1` and `v1.2` name these commits in the checkout where they were made; a
+clone of the branch alone does not carry them. The figures
+below are from run `full-signoff-12` for release 1.2 (the same in `release-1.2`, commit b64d4e9), from run
+`full-signoff-9` for release 1.1 (the same in `release-1.1`), and from run `full-signoff-5` (`make signoff
 SIGNOFF_FLAGS=--record` in a clean clone of commit 3393662, `runs/full-signoff-5.rst`) for the layout of
 releases 1.0 and 1.0.1, which rebuilds unchanged at both release commits and in run `full-signoff-9`.
 
@@ -104,7 +113,7 @@ releases 1.0 and 1.0.1, which rebuilds unchanged at both release commits and in 
 | About 32,000 placed cells (architecture estimate); corrected plan 62,000 cells after synthesis and about 76,000 placed | 62,462 standard cells and 13,866 flops after synthesis, 76,259 placed | same | 62,667 standard cells and 13,866 flops after synthesis, 77,798 placed | estimate missed 2.4 times, plan corrected in the specification |
 | Bench, coverage, mutants, faults | 12 runs pass; 98.6% of lines, 97.7% of branches; mutants 27 of 30 and 20 of 20; the review's 10 faults and the cap_snap fault all caught | same | 12 runs pass at 8.0 ns; 98.6% of lines, 97.7% of branches; mutants 27 of 30 and 20 of 20; the 11 faults caught | met |
 | Hand-off views agree with the routed block | 1.0.1: LEF and Liberty rebuilt equal (rebuilt 4 of 4); all 550 figures a corner within 1.4 ps (1.0 missed on the `smp_valid` hold by 38 ps) | the same for the 1.1 views; LEF unchanged from 1.0 | LEF equal to 1.1's in outline, pins and straps (`make check-drop-in`); LEF and Liberty rebuilt equal; all 550 figures a corner within 2.2 ps | met |
-| Sign-off (`signoff run`), whole and at the release bars | SIGNOFF PASS: 32 passed, none open (`full-signoff-8`) | SIGNOFF PASS: 32 passed (`full-signoff-9`); SIGNOFF PASS at the release bars, 33 passed (`release-1.1`) | SIGNOFF PASS: 31 passed, record written (`full-signoff-12`); the run at the release bars is not made yet | signed off |
+| Sign-off (`signoff run`), whole and at the release bars | SIGNOFF PASS: 32 passed, none open (`full-signoff-8`) | SIGNOFF PASS: 32 passed (`full-signoff-9`); SIGNOFF PASS at the release bars, 33 passed (`release-1.1`) | SIGNOFF PASS: 31 passed, record written (`full-signoff-12`); SIGNOFF PASS at the release bars, 32 passed (`release-1.2`) | signed off |
 | Drop-in for release 1.1: outline, pins, layers and TopMetal1 straps of its LEF (grade) | | | `make check-drop-in`: 310 pins and 65 supply shapes equal; fails on a moved pin (`check-drop-in-test`) | met |
 | Power at 125 MHz, beside release 1.1's 23.31 mW (grade) | | 23.31 mW | 29.15 mW on the workload at 125 MHz (typical corner) | reported |
 
