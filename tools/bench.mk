@@ -2,9 +2,9 @@
 
 BENCH4_LIST := $(BENCH_DIR)/fourstate.f
 
-$(BENCH4_LIST): rtl/files.f tb/files.f
+$(BENCH4_LIST): $(RTL_FILES) tb/files.f
 	@mkdir -p $(BENCH_DIR)
-	{ echo +define+FUNCTIONAL; cat rtl/files.f tb/files.f; printf '%s\n' $(BENCH_SRAMS); } > $@
+	{ echo +define+FUNCTIONAL; cat $(RTL_FILES) tb/files.f; printf '%s\n' $(BENCH_SRAMS); } > $@
 
 bench4-%: $(BENCH4_LIST)
 	@$(call sim_run,$(BENCH4_LIST),msr_tb,$(BENCH_SEED)) --threads $(BENCH_THREADS) --build-threads $(BENCH_THREADS) --timescale 1ns/1ps \
