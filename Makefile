@@ -46,9 +46,10 @@ timing-classes: $(BLOCK_DIR)/$(CLASS_STAGE).stamp
 	    $(call pnr_run,scripts/timing_classes.tcl,$(CLASS_DIR)/$(CLASS_STAGE).log)
 	@python3 scripts/timing_classes.py $(CLASS_DIR)/$(CLASS_STAGE).csv --title "$(BLOCK_DIR), stage $(CLASS_STAGE), at 8.0 ns"
 
-# Continuous integration: the model's self-tests, the bench with coverage and mutants, the bench at the
-# 125 MHz grade's period, the layout through global placement with its equivalence proof, the early
-# constraint check and the floorplan check
+# Continuous integration: the model's self-tests, the bench with coverage and mutants on release 1.0's RTL
+# and on release 1.3's, the bench at the 125 MHz grade's period, and for release 1.0 and release 1.3 the
+# layout through global placement with its equivalence proof, the early constraint check and the
+# floorplan check
 SIGNOFF_CONFIG := signoff/$(DESIGN).toml
 SIGNOFF_CORES ?= 8
 
@@ -61,6 +62,8 @@ ci: ci-model ci-beams
 	@echo "ci: 6 passed, 0 failed"
 
 ci-layout: layout-ci ci-early ci-floorplan
+	@$(LP_MAKE) layout-ci check-floorplan check-floorplan-test
+	signoff run $(LP_SIGNOFF_CONFIG) --early $(LP_DIR)/stitch/$(DESIGN).stitch.def -j $(SIGNOFF_CORES) --out build/signoff/ci-early-lp
 
 ci-model:
 	python3 model/test_model.py
@@ -68,6 +71,7 @@ ci-model:
 ci-function:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j $(SIGNOFF_CORES) --out build/signoff/ci-function
 	signoff run $(G125_SIGNOFF_CONFIG) --only design,bench -j $(SIGNOFF_CORES) --out build/signoff/ci-g125
+	signoff run $(LP_SIGNOFF_CONFIG) --only design,bench,coverage,mutants -j $(SIGNOFF_CORES) --out build/signoff/ci-lp
 
 ci-early: layout-ci
 	signoff run $(SIGNOFF_CONFIG) --early $(BLOCK_DIR)/stitch/$(DESIGN).stitch.def -j $(SIGNOFF_CORES) --out build/signoff/ci-early
@@ -182,7 +186,8 @@ layout-checks: clock-report gated-share scan-shift floorplan-final
 # They take over an hour: run in the background.
 EXTRA_DRC_OUT ?= build/signoff/extra-drc
 signoff-extra-drc: $(BLOCK_DIR)/gds.stamp
-	signoff run signoff/$(DESIGN).extra.toml --only drc -j 2 -D block=$(BLOCK_DIR) --out $(EXTRA_DRC_OUT) > $(EXTRA_DRC_OUT).log 2>&1; \
+	@mkdir -p $(dir $(EXTRA_DRC_OUT))
+	signoff run signoff/$(GRADE_NAME).extra.toml --only drc -j 2 -D block=$(BLOCK_DIR) --out $(EXTRA_DRC_OUT) > $(EXTRA_DRC_OUT).log 2>&1; \
 	    status=$$?; tail -n 3 $(EXTRA_DRC_OUT).log; exit $$status
 
 # Metal1 rails reach the grid at least once a TopMetal1 pitch, as the power-grid report of the views measures
@@ -199,6 +204,35 @@ check-rail-gaps-test: views
 	@grep -q '^VDD .* to an end 1239.120 .* FAIL$$' $(VIEWS)/power_grid.txt || { echo "check_rail_gaps failed for another reason"; exit 1; }
 	@if { $(call rail_gap_check,$(VIEWS)/missing.txt); } 2> /dev/null; then echo "check_rail_gaps passed a missing report"; exit 1; fi
 	@echo "check_rail_gaps fails on the 1.0 layout and on a missing report, as it must"
+
+.PHONY: check-spares check-spares-test
+
+# Spare cells of a layout that has them (release 1.3), listed by type and position
+check_spares = $(call run_openroad,DEF=$(1) OUT=$(2),scripts/check_spares.tcl,$(3))
+
+check-spares: $(BLOCK_DIR)/final.stamp
+	@mkdir -p $(CHECKS)
+	@$(call check_spares,$(FINAL).def,$(CHECKS)/spares.txt,$(CHECKS)/spares.log); status=$$?; \
+	    grep -E '^(spares|FAIL|check_spares)' $(CHECKS)/spares.log; exit $$status
+
+# One spare NOR taken out, one spare inverter's output put on the smp_valid net, and a missing layout:
+# the check must fail on each
+check-spares-test: $(BLOCK_DIR)/final.stamp
+	@mkdir -p $(CHECKS)
+	@nor=$$(grep -m 1 -oE '^ *- spare_[0-9]+_[0-9]+_nor2 ' $(FINAL).def | tr -d ' -'); \
+	    inv=$$(grep -m 1 -oE '^ *- spare_[0-9]+_[0-9]+_inv ' $(FINAL).def | tr -d ' -'); \
+	    test -n "$$nor" && test -n "$$inv" || { echo "no spare NOR or inverter in $(FINAL).def"; exit 1; }; \
+	    sed -E -e "/^ *- $$nor /d" -e "s/ \( $$nor [A-Z_0-9]+ \)//g" \
+	        -e "s/^( *- smp_valid \( PIN smp_valid \))/\1 ( $$inv Y )/" $(FINAL).def > $(CHECKS)/spares_spoiled.def; \
+	    if $(call check_spares,$(CHECKS)/spares_spoiled.def,$(CHECKS)/spares_spoiled.txt,$(CHECKS)/spares_spoiled.log); then \
+	        echo "check_spares passed a missing spare and a loaded one"; exit 1; fi; \
+	    grep -q "^FAIL $$nor is missing" $(CHECKS)/spares_spoiled.log && grep -q "^FAIL $$inv/Y drives " $(CHECKS)/spares_spoiled.log || \
+	        { echo "check_spares failed for another reason"; exit 1; }
+	@if $(call check_spares,$(CHECKS)/missing.def,$(CHECKS)/spares_missing.txt,$(CHECKS)/spares_missing.log); then \
+	    echo "check_spares passed a missing layout"; exit 1; fi
+	@grep -q '^FAIL no layout $(CHECKS)/missing.def' $(CHECKS)/spares_missing.log || { echo "check_spares failed for another reason"; exit 1; }
+	@grep -h '^FAIL' $(CHECKS)/spares_spoiled.log $(CHECKS)/spares_missing.log
+	@echo "check_spares fails on a missing spare, a loaded spare output and a missing layout, as it must"
 
 .PHONY: check-drop-in check-drop-in-test
 
@@ -223,10 +257,11 @@ check-drop-in-test: views
 	@grep -h '^FAIL' $(VIEWS)/moved_pin.log $(VIEWS)/missing_lef.log
 	@echo "check_drop_in fails on a moved pin and on a missing LEF, as it must"
 
-# Sign-off from a clean checkout: the flow to GDS and the views of release 1.0, the ECO of release 1.1 with
-# its GDS and views, the 125 MHz grade with its GDS and views, the feed points of the supply, the three
-# sign-off runs and our own checks of each layout, among them the four-state reset run, in which no control
-# output may stay unknown once reset has acted. Every part runs, and any failure fails the target.
+# Sign-off from a clean checkout: the flow to GDS and the views of release 1.3 (the low-power base) and of
+# the 125 MHz grade, the feed points of the supply, both sign-off runs and our own checks of each layout,
+# among them the four-state reset run, in which no control output may stay unknown once reset has acted.
+# Every part runs, and any failure fails the target. make signoff-1.1 does the same for release 1.0 and
+# its 1.1 ECO.
 SIGNOFF_OUT ?= build/signoff/full
 SIGNOFF_FLAGS ?=
 ECO_SIGNOFF_CONFIG := signoff/$(DESIGN).eco.toml
@@ -243,37 +278,70 @@ G125_SIGNOFF_OUT ?= build/signoff/g125
 G125_SIGNOFF_FLAGS ?= $(SIGNOFF_FLAGS)
 G125_OWN_CHECKS := $(OWN_CHECKS) check-rail-gaps check-drop-in
 
-# Three sign-off runs side by side need about 30 GB of memory and 60 GB of disk; with less free, the
-# grade's run waits for the other two.
-SIGNOFF_MEMORY_GB := 30
-SIGNOFF_DISK_GB := 60
+# Release 1.3, the low-power base with spare cells, made in its own folder from its own file list
+LP_DIR := build/$(DESIGN)_lp
+LP_MAKE = $(MAKE) --no-print-directory GRADE=lp BLOCK_DIR=$(LP_DIR) BENCH_DIR=$(LP_DIR)/tb
+LP_SIGNOFF_CONFIG := signoff/$(DESIGN)_lp.toml
+LP_SIGNOFF_OUT ?= build/signoff/lp
+LP_SIGNOFF_FLAGS ?= $(SIGNOFF_FLAGS)
+LP_OWN_CHECKS := $(OWN_CHECKS) check-rail-gaps check-drop-in check-spares
 
-.PHONY: g125-layout
+# Two sign-off runs side by side need about 20 GB of memory and 40 GB of disk; with less free, they run
+# one after the other.
+SIGNOFF_MEMORY_GB := 20
+SIGNOFF_DISK_GB := 40
+
+.PHONY: g125-layout g125-extra-drc lp-layout signoff-1.1
 g125-layout:
 	@$(G125_MAKE) gds views
 
-signoff: $(BLOCK_DIR)/gds.stamp views eco-gds eco-views g125-layout
-	@python3 scripts/power_sources.py $(FINAL).def signoff/$(DESIGN).power.toml
-	@mkdir -p $(dir $(SIGNOFF_OUT)) $(dir $(ECO_SIGNOFF_OUT)) $(dir $(G125_SIGNOFF_OUT))
-	@failed=0; eco_failed=0; g125_failed=0; \
+# The kit's extra DRC rules on the grade's GDS (about four and a half hours on one core)
+G125_EXTRA_DRC_OUT ?= build/signoff/extra-drc-g125
+g125-extra-drc:
+	@$(G125_MAKE) signoff-extra-drc EXTRA_DRC_OUT=$(G125_EXTRA_DRC_OUT)
+
+lp-layout:
+	@$(LP_MAKE) gds views
+
+# Two sign-off runs, side by side when memory and disk allow: configuration, output and -D options of each
+define signoff_pair
 	memory=$$(awk '/^MemAvailable/ { print int($$2 / 1048576) }' /proc/meminfo); \
-	disk=$$(df -BG --output=avail $(dir $(SIGNOFF_OUT)) | tail -n 1 | tr -dc 0-9); \
+	disk=$$(df -BG --output=avail $(dir $(2)) | tail -n 1 | tr -dc 0-9); \
 	echo "signoff: $$memory GB of memory and $$disk GB of disk free"; \
-	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT) -D block=$(BLOCK_DIR) $(SIGNOFF_FLAGS) \
-	    > $(SIGNOFF_OUT).log 2>&1 & base=$$!; \
-	signoff run $(ECO_SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --out $(ECO_SIGNOFF_OUT) -D base=$(BLOCK_DIR) -D block=$(ECO_DIR) \
-	    $(ECO_SIGNOFF_FLAGS) > $(ECO_SIGNOFF_OUT).log 2>&1 & eco=$$!; \
-	run_g125() { signoff run $(G125_SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --out $(G125_SIGNOFF_OUT) -D block=$(G125_DIR) \
-	    $(G125_SIGNOFF_FLAGS) > $(G125_SIGNOFF_OUT).log 2>&1; }; \
-	if [ "$$memory" -ge $(SIGNOFF_MEMORY_GB) ] && [ "$$disk" -ge $(SIGNOFF_DISK_GB) ]; then \
-	    echo "signoff: the three runs side by side"; run_g125 & g125=$$!; \
-	    wait $$base || failed=$$((failed + 1)); wait $$eco || eco_failed=$$((eco_failed + 1)); \
-	    wait $$g125 || g125_failed=$$((g125_failed + 1)); \
-	else \
-	    echo "signoff: the grade's run after the other two"; \
-	    wait $$base || failed=$$((failed + 1)); wait $$eco || eco_failed=$$((eco_failed + 1)); \
-	    run_g125 || g125_failed=$$((g125_failed + 1)); \
+	signoff run $(1) -j $(SIGNOFF_CORES) --out $(2) $(3) > $(2).log 2>&1 & first=$$!; \
+	if [ "$$memory" -lt $(SIGNOFF_MEMORY_GB) ] || [ "$$disk" -lt $(SIGNOFF_DISK_GB) ]; then \
+	    echo "signoff: one run after the other"; wait $$first; first_status=$$?; \
 	fi; \
+	signoff run $(4) -j $(SIGNOFF_CORES) --out $(5) $(6) > $(5).log 2>&1; second_status=$$?; \
+	test -n "$$first_status" || { wait $$first; first_status=$$?; }
+endef
+
+signoff: lp-layout g125-layout
+	@python3 scripts/power_sources.py $(LP_DIR)/final/$(DESIGN).final.def signoff/$(DESIGN).power.toml
+	@mkdir -p $(dir $(LP_SIGNOFF_OUT)) $(dir $(G125_SIGNOFF_OUT))
+	@lp_failed=0; g125_failed=0; first_status=; \
+	$(call signoff_pair,$(LP_SIGNOFF_CONFIG),$(LP_SIGNOFF_OUT),-D block=$(LP_DIR) $(LP_SIGNOFF_FLAGS),$\
+	    $(G125_SIGNOFF_CONFIG),$(G125_SIGNOFF_OUT),-D block=$(G125_DIR) $(G125_SIGNOFF_FLAGS)); \
+	test $$first_status -eq 0 || lp_failed=1; test $$second_status -eq 0 || g125_failed=1; \
+	tail -n 1 $(LP_SIGNOFF_OUT).log; \
+	for check in $(LP_OWN_CHECKS); do \
+	    $(LP_MAKE) $$check || lp_failed=$$((lp_failed + 1)); \
+	done; \
+	echo "signoff of release 1.3: $$lp_failed of 11 parts failed"; \
+	tail -n 1 $(G125_SIGNOFF_OUT).log; \
+	for check in $(G125_OWN_CHECKS); do \
+	    $(G125_MAKE) $$check || g125_failed=$$((g125_failed + 1)); \
+	done; \
+	echo "signoff of the 125 MHz grade: $$g125_failed of 10 parts failed"; \
+	echo "signoff: $$((lp_failed + g125_failed)) of 21 parts failed"; test $$((lp_failed + g125_failed)) -eq 0
+
+signoff-1.1: $(BLOCK_DIR)/gds.stamp views eco-gds eco-views
+	@python3 scripts/power_sources.py $(FINAL).def signoff/$(DESIGN).power.toml
+	@mkdir -p $(dir $(SIGNOFF_OUT)) $(dir $(ECO_SIGNOFF_OUT))
+	@failed=0; eco_failed=0; first_status=; \
+	$(call signoff_pair,$(SIGNOFF_CONFIG),$(SIGNOFF_OUT),-D block=$(BLOCK_DIR) $(SIGNOFF_FLAGS),$\
+	    $(ECO_SIGNOFF_CONFIG),$(ECO_SIGNOFF_OUT),-D base=$(BLOCK_DIR) -D block=$(ECO_DIR) $(ECO_SIGNOFF_FLAGS)); \
+	test $$first_status -eq 0 || failed=1; test $$second_status -eq 0 || eco_failed=1; \
 	tail -n 1 $(SIGNOFF_OUT).log; \
 	for check in $(OWN_CHECKS); do \
 	    $(MAKE) --no-print-directory $$check || failed=$$((failed + 1)); \
@@ -284,9 +352,40 @@ signoff: $(BLOCK_DIR)/gds.stamp views eco-gds eco-views g125-layout
 	    $(ECO_MAKE) $$check || eco_failed=$$((eco_failed + 1)); \
 	done; \
 	echo "signoff of the 1.1 ECO: $$eco_failed of 9 parts failed"; \
-	tail -n 1 $(G125_SIGNOFF_OUT).log; \
-	for check in $(G125_OWN_CHECKS); do \
-	    $(G125_MAKE) $$check || g125_failed=$$((g125_failed + 1)); \
-	done; \
-	echo "signoff of the 125 MHz grade: $$g125_failed of 10 parts failed"; \
-	echo "signoff: $$((failed + eco_failed + g125_failed)) of 27 parts failed"; test $$((failed + eco_failed + g125_failed)) -eq 0
+	echo "signoff-1.1: $$((failed + eco_failed)) of 17 parts failed"; test $$((failed + eco_failed)) -eq 0
+
+# Power of a routed layout on the workload by class, unit, clock gate and register, from the power and
+# activity of a sign-off run (by default the 1.1 ECO's run of make signoff). RUN names that sign-off run.
+SIGNOFF_RUN ?= $(ECO_SIGNOFF_OUT)
+BREAKDOWN_DEF ?= $(ECO_DIR)/final/$(DESIGN).final.def
+BREAKDOWN_OUT ?= build/power-breakdown/$(RUN).rst
+BREAKDOWN_TEST := build/power-breakdown/spoiled
+breakdown = python3 scripts/power_breakdown.py --run $(or $(RUN),test) $(1) $(BREAKDOWN_DEF) $(2) $(GDS_LEFS)
+
+.PHONY: power-breakdown power-breakdown-test
+
+power-breakdown:
+	@test -n "$(RUN)" || { echo "$@: name the sign-off run that wrote $(SIGNOFF_RUN), as RUN=NAME"; exit 1; }
+	@mkdir -p $(dir $(BREAKDOWN_OUT))
+	@$(call breakdown,$(SIGNOFF_RUN),$(BREAKDOWN_OUT))
+
+# The power table cut short, the activity missing, and a clock power 1% off sign-off's: each must fail
+power-breakdown-test:
+	@rm -rf $(BREAKDOWN_TEST) && mkdir -p $(BREAKDOWN_TEST)/short/power $(BREAKDOWN_TEST)/short/activity \
+	    $(BREAKDOWN_TEST)/silent/power $(BREAKDOWN_TEST)/clock/power $(BREAKDOWN_TEST)/clock/activity
+	@head -n 100000 $(SIGNOFF_RUN)/power/instances.tsv > $(BREAKDOWN_TEST)/short/power/instances.tsv
+	@for case in short silent clock; do cp $(SIGNOFF_RUN)/report.json $(BREAKDOWN_TEST)/$$case/; done
+	@for case in silent clock; do ln -s $(abspath $(SIGNOFF_RUN))/power/instances.tsv $(BREAKDOWN_TEST)/$$case/power/; done
+	@for case in short clock; do ln -s $(abspath $(SIGNOFF_RUN))/activity/activity.tcl $(BREAKDOWN_TEST)/$$case/activity/; done
+	@sed -i -E 's/("clock_power_mw": )[0-9.]+/\17.9/' $(BREAKDOWN_TEST)/clock/report.json
+	@grep -q '"clock_power_mw": 7.9,' $(BREAKDOWN_TEST)/clock/report.json || { echo "no clock power was changed"; exit 1; }
+	@for case in short silent clock; do \
+	    if $(call breakdown,$(BREAKDOWN_TEST)/$$case,$(BREAKDOWN_TEST)/$$case.rst) > $(BREAKDOWN_TEST)/$$case.log 2>&1; then \
+	        echo "power_breakdown passed the $$case input"; exit 1; fi; \
+	done
+	@grep -q '^power_breakdown: [0-9]* instances of the layout have no power in ' $(BREAKDOWN_TEST)/short.log && \
+	    grep -q '^power_breakdown: cannot read .*/activity/activity.tcl (no such file)' $(BREAKDOWN_TEST)/silent.log && \
+	    grep -q "^power_breakdown: clock network 7.8[0-9]* mW differs from sign-off's clock_power_mw 7.9000 mW" \
+	    $(BREAKDOWN_TEST)/clock.log || { echo "power_breakdown failed for another reason"; exit 1; }
+	@cat $(BREAKDOWN_TEST)/short.log $(BREAKDOWN_TEST)/silent.log $(BREAKDOWN_TEST)/clock.log
+	@echo "power_breakdown fails on a short power table, a missing activity file and a clock power off sign-off's, as it must"

@@ -672,6 +672,85 @@ broadcast to the lane's ``product_q``, not along one of these runs (run ``full-s
 guides of the table, which held these units under the history row and in the centre, detailed routing did
 not converge (run ``placement-without-regions``).
 
+Spare cells (release 1.3)
+-------------------------
+
+The low-power base carries spare cells, so that a later change of logic can be made in metal alone. They
+stand in 162 groups on a grid of 132.5 um over the core (18 columns by 12 rows), and a grid point is left
+out where its group would touch a macro's keep-out or a placement blockage. Each group is one row of
+cells 35.52 um long. In the first routed layout of the base, half of the core outside the keep-outs lies
+within 71 um of a group and 99% within 161 um, measured along the routing directions.
+
+.. list-table:: Spare cells
+   :header-rows: 1
+
+   * - Spare
+     - Cell
+     - In the block
+   * - two-input NAND
+     - sg13g2_nand2_1
+     - 162
+   * - two-input NOR
+     - sg13g2_nor2_1
+     - 162
+   * - inverter
+     - sg13g2_inv_1
+     - 162
+   * - buffer
+     - sg13g2_buf_2
+     - 162
+   * - multiplexer
+     - sg13g2_mux2_1
+     - 162
+   * - AND-OR-invert
+     - sg13g2_a21oi_1
+     - 162
+   * - scan flop
+     - sg13g2_sdfrbpq_1
+     - 162
+   * - tie low and tie high, one each per group
+     - sg13g2_tielo, sg13g2_tiehi
+     - 324
+   * - clock gate, with its enable flop and two ties
+     - sg13g2_slgcp_1
+     - 8
+
+The 1,134 spares are 1.45% of the 78,380 placed cells, fill excluded, and the groups and gates add 1,490
+cells in all. Every input of a logic spare sits on its group's tie-low net, and every output is left open.
+The logic spares and all the ties are marked dont_touch, so that repair does not remove them as dead
+logic, and filler and routing leave them in place.
+
+The spare flops are added after global placement and before the chains are stitched, and they are
+stitched into the ``core_clk`` chains like any other scan flop. They carry no dont_touch, because the tree
+builder must drive their clock pins. Each flop has its data input tied low, its reset tied high and its
+scan enable on ``scan_en``. The flops take their clock from a spare clock gate (sg13g2_slgcp_1) in each
+of 4 x 2 regions of the core, 12 to 27 flops per gate, since one gate for the whole core would hang a
+single subtree over 2.5 mm. ``scan_en`` opens the gates for shift. In function every gate is shut, so the
+spare flops draw no clock power, and only the eight gates' clock pins switch at full rate. A gate's
+enable comes from an enable flop of its own, a scan flop behind the same gate with its data input tied
+low, which loads 0 at its first clock edge at the latest and keeps the gate shut from then on. We do not
+tie the enable low directly. With ``scan_en`` held at 0 the timer then reads the gate's output as a
+constant, and the checks of the first placement failed on every spare flop unclocked and on the scan
+inputs after them unconstrained.
+
+The spares count in the block's power and in its gated share like every other cell. In the first routed
+layout 13,130 of the 14,036 flops (93.5%) are behind a clock gate, the spare and enable flops included.
+
+A metal-only change takes the nearest group that has the cells it needs. ``make GRADE=lp check-spares``
+lists every spare with its type and position. In the database the spare and its tie lose their
+dont_touch first, because the layout tool does not connect a pin of a dont_touch cell. The inputs are
+then moved from the tie net to the new signals and the output is connected to its loads, so that only
+wires and vias change. A spare flop gets its data and reset the same way. Its clock stays on the
+region's spare gate, and the change moves that gate's enable from the enable flop to the gate's own
+tie-high net (which opens the gate for every spare flop of the region) or to an enable of the new logic.
+The scan connections stay, so the chains keep their order and length.
+
+The check fails when the count of any spare type differs from 162, when a group lacks a member, when an
+input of a logic spare is on anything but a spare tie or its output drives a load, and when a spare flop
+is connected to anything beyond its ties, its place in a chain, its gate's clock and ``scan_en``. A
+gate must take its clock from the ``core_clk`` tree and its enable from its own enable flop. After a
+metal-only change the check fails on the spares that the change used, which lists them.
+
 Power grid
 ==========
 

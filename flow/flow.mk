@@ -10,9 +10,11 @@ GRADE_SETUP := $(if $(GRADE),flow/$(GRADE_NAME)/setup.tcl)
 # The abstract whose pins a grade keeps
 GRADE_PINS := $(if $(GRADE),views/eco/$(DESIGN).lef)
 BLOCK_DIR ?= build/$(GRADE_NAME)
-RTL_FILES ?= rtl/files.f
-FUNC_SDC  := constraints/$(GRADE_NAME).func.sdc
-SHIFT_SDC := constraints/$(GRADE_NAME).shift.sdc
+# A base with RTL of its own (GRADE=lp, release 1.3) has its file list in rtl/GRADE; a grade without
+# constraints of its own takes the block's
+RTL_FILES ?= $(or $(if $(GRADE),$(wildcard rtl/$(GRADE)/files.f)),rtl/files.f)
+FUNC_SDC  := $(firstword $(wildcard constraints/$(GRADE_NAME).func.sdc) constraints/$(DESIGN).func.sdc)
+SHIFT_SDC := $(firstword $(wildcard constraints/$(GRADE_NAME).shift.sdc) constraints/$(DESIGN).shift.sdc)
 SYNTH_DIR := $(BLOCK_DIR)/synth
 NETLIST   := $(SYNTH_DIR)/$(DESIGN).synth.v
 STAGE_DIR := flow/$(DESIGN)
@@ -24,22 +26,28 @@ RTL_SOURCES = $(shell sed -e 's/\#.*//' -e 's,//.*,,' $(RTL_FILES) 2>/dev/null)
 FLOW_COMMON := flow/lib.tcl $(STAGE_DIR)/setup.tcl $(GRADE_SETUP) $(FUNC_SDC) $(PORT_TIMING)
 
 inputs_synth     = tools/synth.tcl tools/tools.mk scripts/cell_counts.py $(RTL_FILES) $(RTL_SOURCES) $(FUNC_SDC) $(PORT_TIMING)
-inputs_floorplan = $(FLOW_COMMON) $(STAGE_DIR)/floorplan.tcl $(GRADE_PINS) $(BLOCK_DIR)/synth.stamp
-inputs_scan      = $(FLOW_COMMON) $(STAGE_DIR)/scan.tcl $(BLOCK_DIR)/power.stamp
-inputs_power     = $(FLOW_COMMON) $(STAGE_DIR)/power.tcl $(BLOCK_DIR)/floorplan.stamp
-inputs_global    = $(FLOW_COMMON) $(STAGE_DIR)/global.tcl $(BLOCK_DIR)/scan.stamp
-inputs_stitch    = $(FLOW_COMMON) $(STAGE_DIR)/stitch.tcl $(BLOCK_DIR)/global.stamp
-inputs_place     = $(FLOW_COMMON) $(STAGE_DIR)/place.tcl $(BLOCK_DIR)/stitch.stamp
-inputs_report    = $(FLOW_COMMON) $(STAGE_DIR)/report.tcl $(BLOCK_DIR)/place.stamp
-inputs_clock     = $(FLOW_COMMON) $(STAGE_DIR)/clock.tcl $(BLOCK_DIR)/place.stamp
-inputs_groute    = $(FLOW_COMMON) $(STAGE_DIR)/groute.tcl $(BLOCK_DIR)/clock.stamp
-inputs_droute    = $(FLOW_COMMON) $(STAGE_DIR)/droute.tcl $(BLOCK_DIR)/groute.stamp
-inputs_final     = $(FLOW_COMMON) $(STAGE_DIR)/final.tcl $(BLOCK_DIR)/droute.stamp
+inputs_floorplan = $(FLOW_COMMON) $(call stage_script,floorplan) $(GRADE_PINS) $(BLOCK_DIR)/synth.stamp
+inputs_scan      = $(FLOW_COMMON) $(call stage_script,scan) $(BLOCK_DIR)/power.stamp
+inputs_power     = $(FLOW_COMMON) $(call stage_script,power) $(BLOCK_DIR)/floorplan.stamp
+inputs_global    = $(FLOW_COMMON) $(call stage_script,global) $(GRADE_SCRIPTS) $(BLOCK_DIR)/scan.stamp
+inputs_stitch    = $(FLOW_COMMON) $(call stage_script,stitch) $(BLOCK_DIR)/global.stamp
+inputs_place     = $(FLOW_COMMON) $(call stage_script,place) $(BLOCK_DIR)/stitch.stamp
+inputs_report    = $(FLOW_COMMON) $(call stage_script,report) $(BLOCK_DIR)/place.stamp
+inputs_clock     = $(FLOW_COMMON) $(call stage_script,clock) $(BLOCK_DIR)/place.stamp
+inputs_groute    = $(FLOW_COMMON) $(call stage_script,groute) $(BLOCK_DIR)/clock.stamp
+inputs_droute    = $(FLOW_COMMON) $(call stage_script,droute) $(BLOCK_DIR)/groute.stamp
+inputs_final     = $(FLOW_COMMON) $(call stage_script,final) $(BLOCK_DIR)/droute.stamp
 inputs_gds       = flow/gds_merge.py $(BLOCK_DIR)/final.stamp
-inputs_verify    = $(FLOW_COMMON) $(SHIFT_SDC) $(STAGE_DIR)/verify.tcl $(BLOCK_DIR)/stitch.stamp
+inputs_verify    = $(FLOW_COMMON) $(SHIFT_SDC) $(call stage_script,verify) $(BLOCK_DIR)/stitch.stamp
 inputs_equiv     = tools/equiv.sh tools/tools.mk $(RTL_FILES) $(RTL_SOURCES) $(BLOCK_DIR)/stitch.stamp
 
 LAYOUT_STAGES := floorplan power scan global stitch place report clock groute droute final gds verify equiv
+
+# A grade may run a stage through a script of its own in its folder, named after the stage. Its other
+# scripts (the spare cells of release 1.3) are inputs of the global placement stage, which adds them.
+GRADE_SCRIPTS := $(if $(GRADE),$(filter-out flow/$(GRADE_NAME)/setup.tcl $(LAYOUT_STAGES:%=flow/$(GRADE_NAME)/%.tcl),\
+	$(wildcard flow/$(GRADE_NAME)/*.tcl)))
+stage_script = $(firstword $(if $(GRADE),$(wildcard flow/$(GRADE_NAME)/$(1).tcl)) $(STAGE_DIR)/$(1).tcl)
 
 .PHONY: synth floorplan place report clock route gds layout-ci check-floorplan check-floorplan-test FORCE
 FORCE:
@@ -73,7 +81,7 @@ $(BLOCK_DIR)/%.stamp: $(BLOCK_DIR)/%.inputs
 	@rm -rf $(BLOCK_DIR)/$*
 	@mkdir -p $(BLOCK_DIR)/$*
 	@echo "stage $* of $(DESIGN), log in $(BLOCK_DIR)/$*/$*.log"
-	@$(call pnr_run,$(STAGE_DIR)/$*.tcl,$(BLOCK_DIR)/$*/$*.log); \
+	@$(call pnr_run,$(call stage_script,$*),$(BLOCK_DIR)/$*/$*.log); \
 	    test -f $(BLOCK_DIR)/$*/$*.done || { tail -30 $(BLOCK_DIR)/$*/$*.log; echo "stage $* failed"; exit 1; }
 	@if grep -E '$(PNR_UNMATCHED)' $(BLOCK_DIR)/$*/$*.log; then echo "stage $*: a constraint or command matched nothing"; exit 1; fi
 	@cp $< $@

@@ -10,7 +10,7 @@ BENCH_SECONDS := 40
 BENCH_SRAM_DIR := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
 BENCH_SRAMS := $(addprefix $(BENCH_SRAM_DIR)/,RM_IHPSG13_1P_core_behavioral_bm_bist.v \
 	RM_IHPSG13_1P_1024x32_c2_bm_bist.v RM_IHPSG13_1P_512x64_c2_bm_bist.v RM_IHPSG13_1P_256x64_c2_bm_bist.v)
-BENCH_SOURCES = $(shell cat rtl/files.f tb/files.f 2>/dev/null)
+BENCH_SOURCES = $(shell cat $(RTL_FILES) tb/files.f 2>/dev/null)
 BENCH_EXE := $(BENCH_DIR)/verilator/Vmsr_tb
 
 # A run passes on exit 0 with BENCH PASS as the last line of its own, before the simulator's closing report
@@ -21,12 +21,12 @@ bench_passed = test $$? -eq 0 && ! grep -q 'BENCH FAIL' $(1) && test "$$(grep -v
 bench-build: $(BENCH_EXE)
 
 # The executable takes the time at which the build started, so that a source saved during the build is rebuilt
-$(BENCH_EXE): rtl/files.f tb/files.f $(BENCH_SOURCES)
+$(BENCH_EXE): $(RTL_FILES) tb/files.f $(BENCH_SOURCES)
 	@mkdir -p $(BENCH_DIR)
 	@touch $(BENCH_DIR)/verilator.start
 	verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -j $(BENCH_THREADS) +define+FUNCTIONAL \
 		--top-module msr_tb -Mdir $(BENCH_DIR)/verilator -o Vmsr_tb \
-		-f rtl/files.f -f tb/files.f $(BENCH_SRAMS) > $(BENCH_DIR)/verilator.log 2>&1 \
+		-f $(RTL_FILES) -f tb/files.f $(BENCH_SRAMS) > $(BENCH_DIR)/verilator.log 2>&1 \
 		|| { tail -n 30 $(BENCH_DIR)/verilator.log; exit 1; }
 	@touch -r $(BENCH_DIR)/verilator.start $@
 
