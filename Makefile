@@ -18,10 +18,14 @@ picture: $(BLOCK_DIR)/final.stamp
 # run that built them, given as RUN=NAME.
 need_run = @test -n "$(RUN)" || { echo "$@: name the run that built $(BLOCK_DIR), as RUN=NAME"; exit 1; }
 
-.PHONY: unit-picture unit-table pin-table
+.PHONY: unit-picture unit-table pin-table spare-picture
 
 unit-picture: $(BLOCK_DIR)/final.stamp
 	python3 scripts/unit_picture.py $(BLOCK_DIR)/final/$(DESIGN).final.def doc/images/units.png $(GDS_LEFS)
+
+# The spare cells of release 1.3 marked over its placement
+spare-picture: $(BLOCK_DIR)/final.stamp
+	$(PYTHON_EXE) scripts/spare_picture.py $(BLOCK_DIR)/final/$(DESIGN).final.def doc/images/spares$(if $(GRADE),_$(GRADE)).png $(GDS_LEFS)
 
 unit-table: $(BLOCK_DIR)/final.stamp
 	$(need_run)

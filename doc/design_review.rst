@@ -4,7 +4,8 @@ Design review
 
 The architecture plan was reviewed against the requirements alone by reviewers who had no part in it. They
 worked concrete cases through the plan and reported only faults they could show. A second review of the plan
-added the cases R2-1 to R2-4. Each row gives the failing case, its severity, the fix now in the specification,
+added the cases R2-1 to R2-4, and the review of the plan for release 1.3, the low-power base with spare cells,
+the cases PR-1 to PR-5. Each row gives the failing case, its severity, the fix now in the specification,
 and the test or run that covers it. Tests are runs of the testbench ``msr_tb`` (``+test=NAME``). A fault
 named beside a test is a patch in ``tests/faults/`` that undoes the fix, and the sign-off faults check
 requires that test to fail with the patch applied.
@@ -143,3 +144,45 @@ requires that test to fail with the patch applied.
      - serious
      - A copy is discarded only if its reply was already sent; a first copy after its deadline is sent at once.
      - ``merge`` with a short deadline (fault ``r2_4_late_first_copy_dropped``)
+   * - PR-1
+     - A rewritten module behind a define in the new design file never reaches synthesis, the equivalence
+       proof, the testbench or the four-state runs, which read one file list without defines, and a fault
+       patch shared by several configurations would patch code that the other builds compile out.
+     - serious
+     - Release 1.3 has its own file list (``rtl/lp/files.f``) with each changed module in a file of its own
+       under ``rtl/lp/``, read by synthesis, equivalence, both benches and ``design_lp.json``; its physical
+       changes sit in ``flow/msr_top_lp/setup.tcl``, and its faults have their own patches in
+       ``tests/faults/lp``.
+     - sign-off's rtl check and the four-state reset run of release 1.3; the DEFs of releases 1.1 and 1.2
+       rebuilt unchanged from the same commit
+   * - PR-2
+     - The locked bench catches 27 of 30 mutants against a bar of 26, extra benches do not count at the
+       release bars, and a power-saving enable stuck open changes no output, so one more survivor whose
+       proof does not settle blocks the release.
+     - serious
+     - The mutation check on the locked bench runs on every RTL change before its layout, and each new
+       clock gate keeps the register's own conditions behind it, so that an enable left open is provably the
+       old behaviour.
+     - the mutation figures of each RTL change in the run record ``power-1.3-changes``
+   * - PR-3
+     - Spare scan flops cannot be both stitched and unloaded, and a dont_touch flop stops the tree builder.
+     - serious
+     - Spare flops are created after global placement and before stitching, without dont_touch, and
+       stitched; the spare check accepts scan connections as their only ones.
+     - ``make GRADE=lp check-spares`` (and ``check-spares-test``) and the scan shift through every chain
+   * - PR-4
+     - About 160 spare scan flops clocked in every cycle would cost about 0.35 mW, a tenth of the saving.
+     - minor
+     - Spare flops sit behind spare clock gates that ``scan_en`` opens for shift and that are shut in
+       function. Each gate's enable comes from a flop behind it whose data input is tied low, since a gate
+       tied shut makes the timer read its flops as unclocked.
+     - the power by unit of the closing run, spares as a unit
+   * - PR-5
+     - Placement cannot judge changes to the clock tree, its gates or its leaves, the largest class, nor
+       their skew and fast-corner hold.
+     - minor
+     - Changes to the tree are judged after the clock stage or at global route with the workload's
+       activity; changes to enables alone at placement. Release 1.3 changes enables and adds gates only, and
+       its power was judged on routed layouts with sign-off's power.
+     - the run records ``power-1.3-changes`` and the closing run
+
