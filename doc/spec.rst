@@ -466,7 +466,8 @@ indications. The reset behaviour of each domain is in the interface specificatio
 Clock gates (sg13g2_slgcp_1 behind ``clock_gate``, test enable on ``scan_en``) sit on each lane's datapath,
 each 8-entry segment of each delay line, and each word of each weight table, at most 64 flops each.
 Synthesis infers gates with the same cell for the other enabled registers. Port registers (capture,
-reply stream, ``irq``) are never gated, so that their clock arrivals stay close to the mean.
+reply stream, ``irq``) are never gated in releases 1.0 to 1.2, so that their clock arrivals stay close to the
+mean. Release 1.3 gates the capture and reply data registers as well (see Release 1.3, the low-power base).
 
 The ``core_clk`` pin sits on the north edge within 50 um of the north-east corner, while most sinks (lanes,
 correlators, history) are in the west. A trunk on Metal4 and Metal5 with double width and spacing carries the
@@ -678,7 +679,7 @@ Spare cells (release 1.3)
 The low-power base carries spare cells, so that a later change of logic can be made in metal alone. They
 stand in 162 groups on a grid of 132.5 um over the core (18 columns by 12 rows), and a grid point is left
 out where its group would touch a macro's keep-out or a placement blockage. Each group is one row of
-cells 35.52 um long. In the first routed layout of the base, half of the core outside the keep-outs lies
+cells 35.52 um long. In an early routed layout of the base, half of the core outside the keep-outs lies
 within 71 um of a group and 99% within 161 um, measured along the routing directions.
 
 .. list-table:: Spare cells
@@ -715,7 +716,7 @@ within 71 um of a group and 99% within 161 um, measured along the routing direct
      - sg13g2_slgcp_1
      - 8
 
-The 1,134 spares are 1.45% of the 78,380 placed cells, fill excluded, and the groups and gates add 1,490
+The 1,134 spares are 1.43% of the 79,521 placed cells of release 1.3, fill excluded (run ``lp-signoff-1``), and the groups and gates add 1,490
 cells in all. Every input of a logic spare sits on its group's tie-low net, and every output is left open.
 The logic spares and all the ties are marked dont_touch, so that repair does not remove them as dead
 logic, and filler and routing leave them in place.
@@ -733,8 +734,10 @@ tie the enable low directly. With ``scan_en`` held at 0 the timer then reads the
 constant, and the checks of the first placement failed on every spare flop unclocked and on the scan
 inputs after them unconstrained.
 
-The spares count in the block's power and in its gated share like every other cell. In the first routed
-layout 13,130 of the 14,036 flops (93.5%) are behind a clock gate, the spare and enable flops included.
+The spares count in the block's power and in its gated share like every other cell. In the committed
+layout of release 1.3 (run ``lp-signoff-1``) 13,629 of the 14,036 flops (97.1%) are behind a clock gate, the spare and enable flops included.
+On the workload the spare cells draw 0.014 mW, and the tree below their gates 0.012 mW (run record
+``power-1.3-changes``).
 
 A metal-only change takes the nearest group that has the cells it needs. ``make GRADE=lp check-spares``
 lists every spare with its type and position. In the database the spare and its tie lose their
@@ -846,6 +849,120 @@ At 8.0 ns the release of the synchronised core reset becomes a path to watch. Pl
 as a chain of about 40 buffers and inverters to the 2,846 reset pins, which misses recovery by up to
 0.48 ns once the tree is built. In the grade the clock stage takes that chain out and builds a tree of at
 most eight loads a buffer from the synchroniser's bypass mux, as it does for ``scan_en``.
+
+Release 1.3, the low-power base
+===============================
+
+Release 1.3 is a new base of the block at 100 MHz that draws less power on the same workload, in the outline,
+pins and TopMetal1 straps of release 1.1, with spare cells for later metal-only changes (see Spare cells
+under Floorplan). Its function, registers, constraints and port timing are those of release 1.1. It has its
+own design file (``design_lp.json``), RTL file list (``rtl/lp/files.f``), settings over the block's
+(``flow/msr_top_lp/setup.tcl``) and build folder, chosen by ``GRADE=lp``. Each module that it changes is a
+copy under ``rtl/lp/`` with the same module name, so that synthesis, the equivalence proof, the testbench,
+the four-state runs and sign-off all read the same sources, while release 1.1 and the 125 MHz grade keep
+theirs. Faults that undo a review fix in a changed module have their own patches under ``tests/faults/lp``.
+Like the grade, the base takes its pins from release 1.1's abstract and builds the rail stacks with the
+grid.
+
+Where the power goes
+--------------------
+
+Release 1.1 draws 23.32 mW on the workload at the typical corner (run ``full-signoff-12``), and the run
+record ``power-1.1-breakdown`` splits it by class, unit, clock gate and register. Two findings dominate.
+1,595 of the 13,866 flops have no clock gate and draw 6.47 mW, 57% of the registers' power, although most of
+them hold the same value for thousands of cycles (finding B5). The clock tree above the gates runs at full
+rate and draws 5.93 mW, and about half of its sinks are those ungated flops (B2). The gated flops draw
+only 0.40 uW each against 4.1 uW for an ungated one.
+
+Synthesis infers a clock gate only for a set of enough bits with one enable. Registers written bit by bit or
+entry by entry (slot flags, ages of pending replies) and registers loaded in a block with others that load
+every cycle therefore stay ungated, and so do the registers that the specification kept ungated on purpose
+(the capture and reply-stream registers, see Clocks, resets and test).
+
+Clock enables
+-------------
+
+Release 1.3 puts those registers behind explicit ``clock_gate`` instances. Each gate's enable is the OR of
+the conditions under which the old code could change the register, and the code behind the gate keeps its
+own conditions unchanged, so the register holds exactly the values that it held before, and a gate left
+open behaves as release 1.1 did. The testbench, the model's outputs and the decode latency are unchanged
+(921 cycles, 0 lost, 0 late).
+
+.. list-table:: Clock enables of release 1.3, with the power of their registers on the workload (sign-off
+   runs ``full-signoff-12`` and ``lp-signoff-1``)
+   :header-rows: 1
+
+   * - Unit
+     - Registers
+     - Gated while
+     - 1.1 (mW)
+     - 1.3 (mW)
+   * - capture
+     - sample register, snapshot number, time tag and time base
+     - a snapshot is accepted, or ``smp_tsync``
+     - 0.754
+     - 0.094
+   * - lanes and correlators
+     - magnitude, oldest snapshot number, fill count
+     - a sum is ready, a magnitude arrives (and the line is not full)
+     - 0.787
+     - 0.074
+   * - history writer
+     - published snapshot number
+     - a write lands
+     - 0.056
+     - 0.005
+   * - candidate manager
+     - slot flags, entry and list flags, detection flags
+     - an admission, a release, or a change of that slicer's entries or list
+     - 1.253
+     - 0.016
+   * - slicers and CRC unit
+     - read counts and addresses, decision flags, trial outcome and flips
+     - a command or read, a decision, a state of the CRC unit
+     - 0.678
+     - 0.021
+   * - merge
+     - ages of pending replies, due and list flags, staging and reply data
+     - a place takes a reply or counts its age, a list change, a fill, a beat put on the stream
+     - 1.472
+     - 0.029
+
+The registers of the table drew 5.00 mW and draw 0.24 mW, with 0.1 mW in their 59 new gates. With about
+1,200 fewer sinks, the clock tree above the gates needs 420 buffers instead of 527 and draws 4.50 mW instead
+of 5.77 mW. In all the block draws 17.42 mW on the workload against 23.32 mW (run record
+``power-1.3-changes``), and 97.1% of its flops are behind clock gates.
+
+The port registers are now gated too. The tree builder balances the gated capture and reply-stream
+registers against the others, and sign-off's clock check holds them near the mean arrival like any port
+register: sign-off places the port registers within 0.069 ns of the mean arrival (run ``lp-signoff-1``).
+
+Left as in release 1.1
+----------------------
+
+* The correlator delay lines (3,072 flops, 1.40 mW, finding B9) shift on every snapshot. A write pointer
+  would clock one entry instead of 64, but the correlator reads 32 taps of the line in every alignment,
+  so each tap would need a 64-way multiplexer of 8 bits, and per-entry gates would put 64 gate clock pins
+  per lane on the full-rate tree. Neither is smaller than the shift.
+* The lane arithmetic (B10) is clocked in the eight element cycles of each snapshot and its data change in
+  a quarter to a third of them, so its gates are already as narrow as the data.
+* The clock tree keeps the block's settings, and shrinks with the ungated flops that left it.
+* The 96 weight word gates (B3) never open in the workload and cost 0.15 mW with their buffers. A gate per
+  bank above them would save about 0.1 mW. The candidate arbiter's return registers (about 0.05 mW) would
+  need a scan enable port on the arbiter. Both are left for a later release.
+
+Glitch power is not in sign-off's figure, since its activity comes from a simulation without delays. None
+of these changes trades counted power for glitches: they change clocks, not data paths.
+
+Routing
+-------
+
+The netlists of the base left global routes a track over capacity in single gcells at the merge macro's
+north-west corner and along the 20 um channel east of it, where the router reports free tracks on every
+such edge. The base places with routability-driven global placement, keeps back fewer Metal2 and Metal4
+tracks (30% and 10% instead of 40% and 15%), and starts detailed routing from a global route with at most
+20 tracks of such overflow, where the block accepts none. Detailed routing must still end without a
+violation.
 
 Verification
 ============

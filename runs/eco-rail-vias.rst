@@ -95,8 +95,9 @@ The worst setup path is the same in both, from lane 0's broadcast operand ``op_e
 lost 107 ps of its 1.68 ns.
 
 The drop maps of the power-grid report (vectorless power) show the change. Both share one linear scale,
-from blue at 0 to red at 240 mV, and the bar under them is labelled in mV. In 1.0 the worst drop lies
-along the rails under the Metal5 straps (worst 236.9 mV on VDD):
+from blue at 0 to red at the 3% limit (36 mV at 1.20 V), with any drop over the limit in magenta, and the
+bar under them is labelled in mV. In 1.0 the worst drop lies along the rails under the Metal5 straps
+(worst 236.9 mV on VDD, over the limit on those rails in this vectorless figure):
 
 .. image:: ../doc/images/drop_map_1.0.png
 
@@ -105,7 +106,8 @@ In 1.1 it follows the power density of the lanes at the west side (worst 6.8 mV 
 .. image:: ../doc/images/drop_map_1.1.png
 
 Both pictures are written by ``scripts/drop_map.py`` from the voltages of ``make views`` and ``make
-eco-views``, rebuilt with the 125 MHz grade's commit. The 1.0 and 1.1 layouts are the ones of the
+eco-views``, drawn again on this scale from the views of run ``full-signoff-12``, beside
+``drop_map_g125.png`` for the 125 MHz grade and ``drop_map_1.3.png`` for release 1.3 (run ``lp-signoff-1``). The 1.0 and 1.1 layouts are the ones of the
 releases (DEF sha256 40cbd610 and a38b239d).
 
 The views

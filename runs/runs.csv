@@ -42,3 +42,7 @@ g125-record,2026-12-21,cc49192,signoff,,,,,,,
 full-signoff-12,2026-12-21,215649e,signoff,0.095,0.000,0.081,0,0,1498417,77798
 extra-drc-1.1-alone,2026-12-22,b64d4e9,drc,,,,,0,,
 release-1.2,2026-12-22,b64d4e9,signoff,0.095,0.000,0.081,0,0,1498417,77798
+power-1.1-breakdown,2026-12-22,215649e,power,,,,,,,
+lp-power2,2026-12-22,8a5f01c,power,1.148,0.000,0.093,0,0,,
+lp-signoff-1,2026-12-22,11daf10,signoff,1.880,0.000,0.076,18,0,1536129,79521
+rebuild-1.1,2026-12-22,db3b8d2,gds,,,,,,,
