@@ -25,8 +25,9 @@ UNITS = [
 ]
 UNIT_OF_KEY = {key: unit for unit, keys in UNITS for key in keys}
 CLOCK_TREE = "clock tree"
+SPARES = "spare cells"
 OTHER = "other"
-UNIT_ORDER = [unit for unit, _ in UNITS] + [CLOCK_TREE, OTHER]
+UNIT_ORDER = [unit for unit, _ in UNITS] + [SPARES, CLOCK_TREE, OTHER]
 
 CLASSES = ["clock network", "sequential", "combinational", "macros"]
 SIGNOFF_FIGURES = {
@@ -127,6 +128,8 @@ def register_of(name):
 
 
 def unit_of_name(name):
+    if name.startswith("spare_"):
+        return SPARES
     key = units.unit_key(name)
     if key is None:
         return None
