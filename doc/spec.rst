@@ -894,7 +894,7 @@ open behaves as release 1.1 did. The testbench, the model's outputs and the deco
 
    * - Unit
      - Registers
-     - Gated while
+     - Gate open when
      - 1.1 (mW)
      - 1.3 (mW)
    * - capture

@@ -18,7 +18,7 @@ by unit.*
 
 ## Status
 
-**Release 1.3, the low-power base of msr_top at 100 MHz, passes a whole sign-off but is not yet released.**
+**Release 1.3, the low-power base of msr_top at 100 MHz, passes sign-off at the release bars (commit db3b8d2); its clean-clone `make signoff` with the grade has not run yet.**
 It puts clock gates on the registers that release 1.1 clocked in every cycle while their data hardly change,
 and carries 162 groups of spare cells for later metal-only changes, in the outline, pins and TopMetal1
 straps of release 1.1 (`GRADE=lp`, `signoff/msr_top_lp.toml`, specification section Release 1.3, the
@@ -30,7 +30,13 @@ sha256 c11e633c) and `signoff run signoff/msr_top_lp.toml --record` ended (run `
 
     SIGNOFF PASS msr_top_lp: 31 passed; not applicable: frozen, levels, record
 
-Its own checks in the same clone passed: 0 of 11 parts failed, with the sign-off run. RELEASE_LINE Still
+Its own checks in the same clone passed: 0 of 11 parts failed, with the sign-off run. In a fresh clone of commit db3b8d2 (which adds documents, the record and
+the pictures), `signoff run signoff/msr_top_lp.toml --release` on the rebuilt layout (same DEF) ended (run
+`release-1.3`, `runs/release-1.3.rst`):
+
+    SIGNOFF PASS msr_top_lp: 32 passed; not applicable: frozen, levels
+
+with all eleven faults caught and the record of `lp-signoff-1` met (19 of 19). Still
 open for release 1.3: `make signoff` of 1.3 and the grade together from a clean clone, the kit's extra DRC
 rules on the 1.3 GDS, and the tag `v1.3` (see Left out, and still open).
 
@@ -133,7 +139,7 @@ releases 1.0 and 1.0.1, which rebuilds unchanged at both release commits and in 
 | About 32,000 placed cells (architecture estimate); corrected plan 62,000 cells after synthesis and about 76,000 placed | 62,462 standard cells and 13,866 flops after synthesis, 76,259 placed | same | 62,667 standard cells and 13,866 flops after synthesis, 77,798 placed | 62,492 standard cells and 13,866 flops after synthesis, 79,521 placed with 1,490 spare-group cells | estimate missed 2.4 times, plan corrected in the specification |
 | Bench, coverage, mutants, faults | 12 runs pass; 98.6% of lines, 97.7% of branches; mutants 27 of 30 and 20 of 20; the review's 10 faults and the cap_snap fault all caught | same | 12 runs pass at 8.0 ns; 98.6% of lines, 97.7% of branches; mutants 27 of 30 and 20 of 20; the 11 faults caught | 12 runs pass; 98.6% of lines, 95.6% of branches; mutants 28 of 30 and 20 of 20; the 11 faults caught, 7 of them with patches of their own | met |
 | Hand-off views agree with the routed block | 1.0.1: LEF and Liberty rebuilt equal (rebuilt 4 of 4); all 550 figures a corner within 1.4 ps (1.0 missed on the `smp_valid` hold by 38 ps) | the same for the 1.1 views; LEF unchanged from 1.0 | LEF equal to 1.1's in outline, pins and straps (`make check-drop-in`); LEF and Liberty rebuilt equal; all 550 figures a corner within 2.2 ps | LEF and Liberty rebuilt equal (rebuilt 4 of 4); all 550 figures a corner within 2.1 ps | met |
-| Sign-off (`signoff run`), whole and at the release bars | SIGNOFF PASS: 32 passed, none open (`full-signoff-8`) | SIGNOFF PASS: 32 passed (`full-signoff-9`); SIGNOFF PASS at the release bars, 33 passed (`release-1.1`) | SIGNOFF PASS: 31 passed, record written (`full-signoff-12`); SIGNOFF PASS at the release bars, 32 passed (`release-1.2`) | SIGNOFF PASS: 31 passed, record written (`lp-signoff-1`); RELEASE_CELL | signed off |
+| Sign-off (`signoff run`), whole and at the release bars | SIGNOFF PASS: 32 passed, none open (`full-signoff-8`) | SIGNOFF PASS: 32 passed (`full-signoff-9`); SIGNOFF PASS at the release bars, 33 passed (`release-1.1`) | SIGNOFF PASS: 31 passed, record written (`full-signoff-12`); SIGNOFF PASS at the release bars, 32 passed (`release-1.2`) | SIGNOFF PASS: 31 passed, record written (`lp-signoff-1`); SIGNOFF PASS at the release bars, 32 passed (`release-1.3`) | signed off |
 | Drop-in for release 1.1: outline, pins, layers and TopMetal1 straps of its LEF (grade and 1.3) | | | `make check-drop-in`: 310 pins and 65 supply shapes equal; fails on a moved pin (`check-drop-in-test`) | `make check-drop-in`: 310 pins and 65 supply shapes equal | met |
 | Power on the workload: the grade at 125 MHz beside release 1.1's 23.31 mW; release 1.3 at most 18.6 mW | | 23.31 mW | 29.15 mW on the workload at 125 MHz (typical corner) | 17.42 mW on the workload at 100 MHz, goal at most 18.6 mW (sign-off's goals check) | met for 1.3; reported for the grade |
 
