@@ -47,3 +47,4 @@ lp-power2,2026-12-22,8a5f01c,power,1.148,0.000,0.093,0,0,,
 lp-signoff-1,2026-12-22,11daf10,signoff,1.880,0.000,0.076,18,0,1536129,79521
 rebuild-1.1,2026-12-22,db3b8d2,gds,,,,,,,
 release-1.3,2026-12-22,db3b8d2,signoff,1.880,0.000,0.076,18,0,1536129,79521
+extra-drc-g125,2026-12-22,8a5f01c,drc,,,,,0,,

@@ -165,7 +165,8 @@ Sign-off and our own checks do not cover these:
   the GDS of release 1.1 (`make eco-extra-drc`, run `extra-drc-1.1-alone`, `runs/extra-drc-1.1.rst`) they
   found no marker: 272 extra rules and 590 main ones, about three hours on one core for 1.0 and four and a
   half for 1.1. Two earlier attempts on the 1.1 GDS ran out of time beside other runs. On the 125 MHz grade's
-  GDS they run as `make g125-extra-drc` (run `extra-drc-g125`): EXTRA_DRC_G125. They have not been run on
+  GDS, `make g125-extra-drc` found no marker either (run `extra-drc-g125`, `runs/extra-drc-g125.rst`, 284
+  minutes on one core). They have not been run on
   the GDS of release 1.3, whose main rules pass in its whole run.
 - The kit's density rules were not run. The block holds filler cells only and leaves density fill to the top.
 - Glitch power is left out of the power figure (activity from a run without cell delays), and the inside of
