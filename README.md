@@ -290,11 +290,13 @@ The test command, which CI runs through `.ci/run`:
 
 It runs the model's self-tests and an elaboration check of the beam count (5 and 6 pass, 4 and 7 stop), then
 two jobs side by side: `signoff run --only lock,design,bench,coverage,mutants` followed by the bench at the
-125 MHz grade's period (`--only design,bench` of `msr_top_g125`), and synthesis with the layout through
+125 MHz grade's period (`--only design,bench` of `msr_top_g125`) and `--only design,bench,coverage,mutants` of
+release 1.3 (`msr_top_lp`), and, for release 1.0 and for release 1.3, synthesis with the layout through
 placement, its checks in both modes, an equivalence proof of the stitched netlist against the RTL,
 `signoff run --early` on the stitched layout and the floorplan and scan check (also shown to fail on a
-flipped macro). In a clean clone of commit 215649e, with an empty HOME as CI has it, `.ci/run` passed in 14.0
-minutes, with a whole `make signoff` building beside it on this machine.
+flipped macro). In a clean clone of commit 5a12f00, with an empty HOME as CI has it, `.ci/run` passed in 24.9
+minutes (`ci: 6 passed, 0 failed`) on this machine, with only the extra DRC deck of run `extra-drc-g125`
+beside it on one core.
 Other targets:
 
 | Target | Does |
