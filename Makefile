@@ -295,7 +295,7 @@ LP_OWN_CHECKS := $(OWN_CHECKS) check-rail-gaps check-drop-in check-spares
 SIGNOFF_MEMORY_GB := 20
 SIGNOFF_DISK_GB := 40
 
-.PHONY: g125-layout g125-extra-drc lp-layout signoff-1.1
+.PHONY: g125-layout g125-extra-drc lp-layout lp-extra-drc signoff-1.1
 g125-layout:
 	@$(G125_MAKE) gds views
 
@@ -306,6 +306,11 @@ g125-extra-drc:
 
 lp-layout:
 	@$(LP_MAKE) gds views
+
+# The kit's extra DRC rules on release 1.3's GDS (about five hours on one core)
+LP_EXTRA_DRC_OUT ?= build/signoff/extra-drc-lp
+lp-extra-drc:
+	@$(LP_MAKE) signoff-extra-drc EXTRA_DRC_OUT=$(LP_EXTRA_DRC_OUT)
 
 # Two sign-off runs, side by side when memory and disk allow: configuration, output and -D options of each
 define signoff_pair

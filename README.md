@@ -315,7 +315,7 @@ Other targets:
 | `make power-breakdown RUN=NAME` | the power of a sign-off run's layout by class, unit, clock gate and register (`SIGNOFF_RUN`, `BREAKDOWN_DEF`; `power-breakdown-test` shows it failing on spoiled inputs) |
 | `make check-drop-in` | a layout's LEF against release 1.1's: outline, pins, layers and TopMetal1 straps (`check-drop-in-test` shows it failing on a moved pin) |
 | `make timing-classes` | the endpoints of a stage within 0.5 ns of failing at 8.0 ns, by path class (`CLASS_STAGE=place` or `final`) |
-| `make signoff-extra-drc`, `make eco-extra-drc`, `make g125-extra-drc` | the kit's extra DRC rules on the routed GDS of release 1.0, of the 1.1 ECO and of the 125 MHz grade (on one core: about three hours for 1.0, four and a half for 1.1) |
+| `make signoff-extra-drc`, `make eco-extra-drc`, `make g125-extra-drc`, `make lp-extra-drc` | the kit's extra DRC rules on the routed GDS of release 1.0, of the 1.1 ECO, of the 125 MHz grade and of release 1.3 (on one core: about three hours for 1.0, four and a half to five for 1.1 and the grade) |
 | `make picture`, `make unit-picture` | the layout picture above, and the specification's picture by unit |
 | `make unit-table RUN=NAME`, `make pin-table RUN=NAME` | the specification's table of cells by unit and the integration notes' pin tables, from run NAME's layout |
 | `python3 model/gen_cases.py` | regenerates `tests/cases/` |
