@@ -48,3 +48,5 @@ lp-signoff-1,2026-12-22,11daf10,signoff,1.880,0.000,0.076,18,0,1536129,79521
 rebuild-1.1,2026-12-22,db3b8d2,gds,,,,,,,
 release-1.3,2026-12-22,db3b8d2,signoff,1.880,0.000,0.076,18,0,1536129,79521
 extra-drc-g125,2026-12-22,8a5f01c,drc,,,,,0,,
+full-signoff-13,2026-12-22,d469e73,signoff,1.880,0.000,0.076,18,0,1536129,79521
+extra-drc-lp,2026-12-22,d469e73,drc,,,,,0,,

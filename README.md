@@ -18,7 +18,7 @@ by unit.*
 
 ## Status
 
-**Release 1.3, the low-power base of msr_top at 100 MHz, passes sign-off at the release bars (commit db3b8d2); its clean-clone `make signoff` with the grade has not run yet.**
+**Release 1.3, the low-power base of msr_top at 100 MHz, is commit d469e73, signed off: at the release bars (run `release-1.3`, layout of commit db3b8d2) and by `make signoff` with the grade in a clean clone of d469e73 (run `full-signoff-13`).**
 It puts clock gates on the registers that release 1.1 clocked in every cycle while their data hardly change,
 and carries 162 groups of spare cells for later metal-only changes, in the outline, pins and TopMetal1
 straps of release 1.1 (`GRADE=lp`, `signoff/msr_top_lp.toml`, specification section Release 1.3, the
@@ -36,9 +36,20 @@ the pictures), `signoff run signoff/msr_top_lp.toml --release` on the rebuilt la
 
     SIGNOFF PASS msr_top_lp: 32 passed; not applicable: frozen, levels
 
-with all eleven faults caught and the record of `lp-signoff-1` met (19 of 19). Still
-open for release 1.3: `make signoff` of 1.3 and the grade together from a clean clone, the kit's extra DRC
-rules on the 1.3 GDS, and the tag `v1.3` (see Left out, and still open).
+with all eleven faults caught and the record of `lp-signoff-1` met (19 of 19). In a clean clone of commit
+d469e73 with an empty HOME, `make signoff SIGNOFF_CORES=7` rebuilt both layouts with their DEFs unchanged
+(1.3: c11e633c, the grade: c02f4ddb), ran both sign-off runs side by side and every own check of each, and
+ended in 126 minutes (run `full-signoff-13`, `runs/full-signoff-13.rst`):
+
+    SIGNOFF PASS msr_top_lp: 32 passed; not applicable: frozen, levels
+    signoff of release 1.3: 0 of 11 parts failed
+    SIGNOFF PASS msr_top_g125: 32 passed; not applicable: frozen, levels
+    signoff of the 125 MHz grade: 0 of 10 parts failed
+    signoff: 0 of 21 parts failed
+
+The kit's extra DRC rules found no marker on the 1.3 GDS (run `extra-drc-lp`, `runs/extra-drc-lp.rst`).
+The tag `v1.3` names commit d469e73 in the checkout where it was made. Still open for release 1.3: see
+Left out, and still open.
 
 
 **Release 1.2, the 125 MHz grade of msr_top, is commit b64d4e9, signed off.** It is the same block with
@@ -110,9 +121,10 @@ starts from, and their commits rebuild them as they were.
   timing views failing on the `smp_valid` hold (runs `full-signoff-7` and `release-1.0`), so by the
   requirements' definition it was not signed off.
 
-The tags `v1.0`, `v1.0.1`, `v1.1` and `v1.2` name these commits in the checkout where they were made; a
+The tags `v1.0`, `v1.0.1`, `v1.1`, `v1.2` and `v1.3` name these commits in the checkout where they were made; a
 clone of the branch alone does not carry them. The figures
-below are from run `lp-signoff-1` for release 1.3 (commit 11daf10, own checks in the same clone), from run
+below are from run `lp-signoff-1` for release 1.3 (commit 11daf10, own checks in the same clone; the same
+in `release-1.3`, commit db3b8d2, and in `full-signoff-13`, commit d469e73), from run
 `full-signoff-12` for release 1.2 (the same in `release-1.2`, commit b64d4e9), from run
 `full-signoff-9` for release 1.1 (the same in `release-1.1`), and from run `full-signoff-5` (`make signoff
 SIGNOFF_FLAGS=--record` in a clean clone of commit 3393662, `runs/full-signoff-5.rst`) for the layout of
@@ -166,8 +178,8 @@ Sign-off and our own checks do not cover these:
   found no marker: 272 extra rules and 590 main ones, about three hours on one core for 1.0 and four and a
   half for 1.1. Two earlier attempts on the 1.1 GDS ran out of time beside other runs. On the 125 MHz grade's
   GDS, `make g125-extra-drc` found no marker either (run `extra-drc-g125`, `runs/extra-drc-g125.rst`, 284
-  minutes on one core). They have not been run on
-  the GDS of release 1.3, whose main rules pass in its whole run.
+  minutes on one core), and on release 1.3's GDS `make lp-extra-drc` found none (run `extra-drc-lp`,
+  `runs/extra-drc-lp.rst`, 217 minutes on one core, commit d469e73). The density rules are left to the top.
 - The kit's density rules were not run. The block holds filler cells only and leaves density fill to the top.
 - Glitch power is left out of the power figure (activity from a run without cell delays), and the inside of
   the SRAM macros is the kit's.
@@ -186,19 +198,17 @@ Sign-off and our own checks do not cover these:
   682 points. The synthesized netlist itself is not compared with the RTL by a check of its own.
   (Figures of run `full-signoff-7`.)
 
-Open for release 1.3, with what stands in for each until it is done:
+Release 1.3: how long its runs take, and what is still open:
 
-- `make signoff` now builds and signs off release 1.3 and the 125 MHz grade together, and has not yet run
-  from a clean clone. The 1.3 part ran as run `lp-signoff-1` (its layout, sign-off and own checks in a
-  fresh clone of commit 11daf10), and the grade's inputs have not changed since run `full-signoff-12`.
-  From its parts the whole should take about two hours on this machine: layouts and views 14 minutes each,
-  the two sign-off runs side by side about an hour (54 minutes for 1.3 alone in `lp-signoff-1`, 51 for the
-  grade in `full-signoff-12`), and about 10 minutes of own checks for each layout.
+- `make signoff` builds and signs off release 1.3 and the 125 MHz grade together. From a clean clone it
+  took 126 minutes on this machine with seven cores for each sign-off run (run `full-signoff-13`): layouts
+  and views about 20 minutes, the two sign-off runs side by side about 80 minutes, and own checks about 25.
 - Release 1.1 stays buildable as `make eco`, and `make signoff-1.1` signs off releases 1.0.1 and 1.1 as
   `make signoff` did before (two runs side by side, about 100 minutes, and 30 minutes of own checks). At
   this release's head (commit db3b8d2) `make eco-gds` rebuilt both layouts with their DEFs unchanged
   (sha256 40cbd610 and a38b239d, `runs/lp-signoff-1.rst`); `make signoff-1.1` itself has not run there.
-- The tag `v1.3` is not set, since release 1.3 has not yet passed all of the above.
+  To sign off release 1.1 again: `make signoff-1.1` (add `SIGNOFF_FLAGS=--release` and
+  `ECO_SIGNOFF_FLAGS=--release` for the release bars).
 
 Open weaknesses, each with its reason:
 
@@ -315,7 +325,7 @@ Other targets:
 | `make power-breakdown RUN=NAME` | the power of a sign-off run's layout by class, unit, clock gate and register (`SIGNOFF_RUN`, `BREAKDOWN_DEF`; `power-breakdown-test` shows it failing on spoiled inputs) |
 | `make check-drop-in` | a layout's LEF against release 1.1's: outline, pins, layers and TopMetal1 straps (`check-drop-in-test` shows it failing on a moved pin) |
 | `make timing-classes` | the endpoints of a stage within 0.5 ns of failing at 8.0 ns, by path class (`CLASS_STAGE=place` or `final`) |
-| `make signoff-extra-drc`, `make eco-extra-drc`, `make g125-extra-drc`, `make lp-extra-drc` | the kit's extra DRC rules on the routed GDS of release 1.0, of the 1.1 ECO, of the 125 MHz grade and of release 1.3 (on one core: about three hours for 1.0, four and a half to five for 1.1 and the grade) |
+| `make signoff-extra-drc`, `make eco-extra-drc`, `make g125-extra-drc`, `make lp-extra-drc` | the kit's extra DRC rules on the routed GDS of release 1.0, of the 1.1 ECO, of the 125 MHz grade and of release 1.3 (on one core: about three hours for 1.0, four and a half to five for 1.1 and the grade, three and a half for 1.3) |
 | `make picture`, `make unit-picture` | the layout picture above, and the specification's picture by unit |
 | `make unit-table RUN=NAME`, `make pin-table RUN=NAME` | the specification's table of cells by unit and the integration notes' pin tables, from run NAME's layout |
 | `python3 model/gen_cases.py` | regenerates `tests/cases/` |
