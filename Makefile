@@ -36,7 +36,8 @@ pin-table: $(BLOCK_DIR)/final.stamp
 	python3 scripts/pin_table.py --run $(RUN) $(BLOCK_DIR)/final/$(DESIGN).final.def doc/tables/pins.rst
 
 # Endpoints within CLASS_SLACK ns of failing at the 125 MHz grade's period, by path class, from the database
-# of a stage of the layout in BLOCK_DIR (CLASS_STAGE=place, or final with its extracted parasitics)
+# of a stage of the layout in BLOCK_DIR (CLASS_STAGE=place with ideal clocks, clock or groute with the
+# built tree and placement parasitics, or final with its extracted parasitics)
 CLASS_STAGE ?= place
 CLASS_SLACK ?= 0.5
 CLASS_DIR = $(BLOCK_DIR)/classes
@@ -46,7 +47,7 @@ timing-classes: $(BLOCK_DIR)/$(CLASS_STAGE).stamp
 	@mkdir -p $(CLASS_DIR)
 	@STAGE_DB=$(BLOCK_DIR)/$(CLASS_STAGE)/$(DESIGN).$(CLASS_STAGE).odb CLASS_SDC=constraints/$(DESIGN)_g125.func.sdc \
 	    SLACK_MAX=$(CLASS_SLACK) OUT=$(CLASS_DIR)/$(CLASS_STAGE).csv \
-	    $(if $(filter final,$(CLASS_STAGE)),SPEF=$(FINAL).spef) \
+	    $(if $(filter final,$(CLASS_STAGE)),SPEF=$(FINAL).spef) $(if $(filter clock groute,$(CLASS_STAGE)),PROPAGATED=1) \
 	    $(call pnr_run,scripts/timing_classes.tcl,$(CLASS_DIR)/$(CLASS_STAGE).log)
 	@python3 scripts/timing_classes.py $(CLASS_DIR)/$(CLASS_STAGE).csv --title "$(BLOCK_DIR), stage $(CLASS_STAGE), at 8.0 ns"
 
@@ -290,12 +291,20 @@ LP_SIGNOFF_OUT ?= build/signoff/lp
 LP_SIGNOFF_FLAGS ?= $(SIGNOFF_FLAGS)
 LP_OWN_CHECKS := $(OWN_CHECKS) check-rail-gaps check-drop-in check-spares
 
+# Release 1.4, release 1.3's base at the 125 MHz grade's clock, made in its own folder from its own file list
+G125LP_DIR := build/$(DESIGN)_g125-lp
+G125LP_MAKE = $(MAKE) --no-print-directory GRADE=g125-lp BLOCK_DIR=$(G125LP_DIR) BENCH_PERIOD_NS=8 BENCH_DIR=$(G125LP_DIR)/tb
+G125LP_SIGNOFF_CONFIG := signoff/$(DESIGN)_g125-lp.toml
+G125LP_SIGNOFF_OUT ?= build/signoff/g125-lp
+G125LP_SIGNOFF_FLAGS ?= $(SIGNOFF_FLAGS)
+G125LP_OWN_CHECKS := $(LP_OWN_CHECKS)
+
 # Two sign-off runs side by side need about 20 GB of memory and 40 GB of disk; with less free, they run
 # one after the other.
 SIGNOFF_MEMORY_GB := 20
 SIGNOFF_DISK_GB := 40
 
-.PHONY: g125-layout g125-extra-drc lp-layout lp-extra-drc signoff-1.1
+.PHONY: g125-layout g125-extra-drc lp-layout lp-extra-drc g125-lp-layout g125-lp-extra-drc signoff-1.1 signoff-1.2
 g125-layout:
 	@$(G125_MAKE) gds views
 
@@ -312,6 +321,14 @@ LP_EXTRA_DRC_OUT ?= build/signoff/extra-drc-lp
 lp-extra-drc:
 	@$(LP_MAKE) signoff-extra-drc EXTRA_DRC_OUT=$(LP_EXTRA_DRC_OUT)
 
+g125-lp-layout:
+	@$(G125LP_MAKE) gds views
+
+# The kit's extra DRC rules on release 1.4's GDS (about five hours on one core)
+G125LP_EXTRA_DRC_OUT ?= build/signoff/extra-drc-g125-lp
+g125-lp-extra-drc:
+	@$(G125LP_MAKE) signoff-extra-drc EXTRA_DRC_OUT=$(G125LP_EXTRA_DRC_OUT)
+
 # Two sign-off runs, side by side when memory and disk allow: configuration, output and -D options of each
 define signoff_pair
 	memory=$$(awk '/^MemAvailable/ { print int($$2 / 1048576) }' /proc/meminfo); \
@@ -325,24 +342,37 @@ define signoff_pair
 	test -n "$$first_status" || { wait $$first; first_status=$$?; }
 endef
 
-signoff: lp-layout g125-layout
+signoff: lp-layout g125-lp-layout
 	@python3 scripts/power_sources.py $(LP_DIR)/final/$(DESIGN).final.def signoff/$(DESIGN).power.toml
-	@mkdir -p $(dir $(LP_SIGNOFF_OUT)) $(dir $(G125_SIGNOFF_OUT))
-	@lp_failed=0; g125_failed=0; first_status=; \
+	@mkdir -p $(dir $(LP_SIGNOFF_OUT)) $(dir $(G125LP_SIGNOFF_OUT))
+	@lp_failed=0; g125lp_failed=0; first_status=; \
 	$(call signoff_pair,$(LP_SIGNOFF_CONFIG),$(LP_SIGNOFF_OUT),-D block=$(LP_DIR) $(LP_SIGNOFF_FLAGS),$\
-	    $(G125_SIGNOFF_CONFIG),$(G125_SIGNOFF_OUT),-D block=$(G125_DIR) $(G125_SIGNOFF_FLAGS)); \
-	test $$first_status -eq 0 || lp_failed=1; test $$second_status -eq 0 || g125_failed=1; \
+	    $(G125LP_SIGNOFF_CONFIG),$(G125LP_SIGNOFF_OUT),-D block=$(G125LP_DIR) $(G125LP_SIGNOFF_FLAGS)); \
+	test $$first_status -eq 0 || lp_failed=1; test $$second_status -eq 0 || g125lp_failed=1; \
 	tail -n 1 $(LP_SIGNOFF_OUT).log; \
 	for check in $(LP_OWN_CHECKS); do \
 	    $(LP_MAKE) $$check || lp_failed=$$((lp_failed + 1)); \
 	done; \
 	echo "signoff of release 1.3: $$lp_failed of 11 parts failed"; \
+	tail -n 1 $(G125LP_SIGNOFF_OUT).log; \
+	for check in $(G125LP_OWN_CHECKS); do \
+	    $(G125LP_MAKE) $$check || g125lp_failed=$$((g125lp_failed + 1)); \
+	done; \
+	echo "signoff of release 1.4: $$g125lp_failed of 11 parts failed"; \
+	echo "signoff: $$((lp_failed + g125lp_failed)) of 22 parts failed"; test $$((lp_failed + g125lp_failed)) -eq 0
+
+# Release 1.2, the 125 MHz grade of release 1.1's RTL, built and signed off alone
+signoff-1.2: g125-layout
+	@python3 scripts/power_sources.py $(G125_DIR)/final/$(DESIGN).final.def signoff/$(DESIGN).power.toml
+	@mkdir -p $(dir $(G125_SIGNOFF_OUT))
+	@failed=0; \
+	signoff run $(G125_SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --out $(G125_SIGNOFF_OUT) -D block=$(G125_DIR) $(G125_SIGNOFF_FLAGS) \
+	    > $(G125_SIGNOFF_OUT).log 2>&1 || failed=1; \
 	tail -n 1 $(G125_SIGNOFF_OUT).log; \
 	for check in $(G125_OWN_CHECKS); do \
-	    $(G125_MAKE) $$check || g125_failed=$$((g125_failed + 1)); \
+	    $(G125_MAKE) $$check || failed=$$((failed + 1)); \
 	done; \
-	echo "signoff of the 125 MHz grade: $$g125_failed of 10 parts failed"; \
-	echo "signoff: $$((lp_failed + g125_failed)) of 21 parts failed"; test $$((lp_failed + g125_failed)) -eq 0
+	echo "signoff-1.2: $$failed of 10 parts failed"; test $$failed -eq 0
 
 signoff-1.1: $(BLOCK_DIR)/gds.stamp views eco-gds eco-views
 	@python3 scripts/power_sources.py $(FINAL).def signoff/$(DESIGN).power.toml

@@ -11,10 +11,14 @@ GRADE_SETUP := $(if $(GRADE),flow/$(GRADE_NAME)/setup.tcl)
 GRADE_PINS := $(if $(GRADE),views/eco/$(DESIGN).lef)
 BLOCK_DIR ?= build/$(GRADE_NAME)
 # A base with RTL of its own (GRADE=lp, release 1.3) has its file list in rtl/GRADE; a grade without
-# constraints of its own takes the block's
-RTL_FILES ?= $(or $(if $(GRADE),$(wildcard rtl/$(GRADE)/files.f)),rtl/files.f)
-FUNC_SDC  := $(firstword $(wildcard constraints/$(GRADE_NAME).func.sdc) constraints/$(DESIGN).func.sdc)
-SHIFT_SDC := $(firstword $(wildcard constraints/$(GRADE_NAME).shift.sdc) constraints/$(DESIGN).shift.sdc)
+# constraints of its own takes the block's. Release 1.4 compiles release 1.3's RTL unchanged.
+RTL_GRADE := $(if $(filter g125-lp,$(GRADE)),lp,$(GRADE))
+RTL_FILES ?= $(or $(if $(RTL_GRADE),$(wildcard rtl/$(RTL_GRADE)/files.f)),rtl/files.f)
+# Release 1.4 (GRADE=g125-lp) is release 1.3's base at the 125 MHz grade's clock, so it takes the grade's
+# constraints
+CONSTRAINT_NAME := $(DESIGN)$(if $(GRADE),_$(if $(filter g125-lp,$(GRADE)),g125,$(GRADE)))
+FUNC_SDC  := $(firstword $(wildcard constraints/$(CONSTRAINT_NAME).func.sdc) constraints/$(DESIGN).func.sdc)
+SHIFT_SDC := $(firstword $(wildcard constraints/$(CONSTRAINT_NAME).shift.sdc) constraints/$(DESIGN).shift.sdc)
 SYNTH_DIR := $(BLOCK_DIR)/synth
 NETLIST   := $(SYNTH_DIR)/$(DESIGN).synth.v
 STAGE_DIR := flow/$(DESIGN)
@@ -26,7 +30,7 @@ RTL_SOURCES = $(shell sed -e 's/\#.*//' -e 's,//.*,,' $(RTL_FILES) 2>/dev/null)
 FLOW_COMMON := flow/lib.tcl $(STAGE_DIR)/setup.tcl $(GRADE_SETUP) $(FUNC_SDC) $(PORT_TIMING)
 
 inputs_synth     = tools/synth.tcl tools/tools.mk scripts/cell_counts.py $(RTL_FILES) $(RTL_SOURCES) $(FUNC_SDC) $(PORT_TIMING)
-inputs_floorplan = $(FLOW_COMMON) $(call stage_script,floorplan) $(GRADE_PINS) $(BLOCK_DIR)/synth.stamp
+inputs_floorplan = $(FLOW_COMMON) $(call stage_script,floorplan) $(GRADE_FLOORPLAN) $(GRADE_PINS) $(BLOCK_DIR)/synth.stamp
 inputs_scan      = $(FLOW_COMMON) $(call stage_script,scan) $(BLOCK_DIR)/power.stamp
 inputs_power     = $(FLOW_COMMON) $(call stage_script,power) $(BLOCK_DIR)/floorplan.stamp
 inputs_global    = $(FLOW_COMMON) $(call stage_script,global) $(GRADE_SCRIPTS) $(BLOCK_DIR)/scan.stamp
@@ -45,8 +49,11 @@ LAYOUT_STAGES := floorplan power scan global stitch place report clock groute dr
 
 # A grade may run a stage through a script of its own in its folder, named after the stage. Its other
 # scripts (the spare cells of release 1.3) are inputs of the global placement stage, which adds them.
+# Release 1.4 adds the spare cells of release 1.3 with the same script, and its floorplan script runs
+# the block's first.
+GRADE_FLOORPLAN := $(if $(filter g125-lp,$(GRADE)),$(STAGE_DIR)/floorplan.tcl)
 GRADE_SCRIPTS := $(if $(GRADE),$(filter-out flow/$(GRADE_NAME)/setup.tcl $(LAYOUT_STAGES:%=flow/$(GRADE_NAME)/%.tcl),\
-	$(wildcard flow/$(GRADE_NAME)/*.tcl)))
+	$(wildcard flow/$(GRADE_NAME)/*.tcl))) $(if $(filter g125-lp,$(GRADE)),flow/$(DESIGN)_lp/spares.tcl)
 stage_script = $(firstword $(if $(GRADE),$(wildcard flow/$(GRADE_NAME)/$(1).tcl)) $(STAGE_DIR)/$(1).tcl)
 
 .PHONY: synth floorplan place report clock route gds layout-ci check-floorplan check-floorplan-test FORCE

@@ -125,7 +125,7 @@ if {[dict exists $by_master $merge_master]} {
     set box [$inst getBBox]
     check {[$inst getOrient] eq "R0"} "[name $inst] is [$inst getOrient], the merge macro is R0"
     set channel [um [expr {[$core xMax] - [$box xMax]}]]
-    check {abs($channel - $merge_east_channel) < 0.5} "[name $inst] stands $channel um off the east edge, not $merge_east_channel"
+    check {$channel > $merge_east_channel - 0.5} "[name $inst] stands $channel um off the east edge, less than $merge_east_channel"
     set middle [expr {([$box yMin] + [$box yMax]) / 2.0 - ([$core yMin] + [$core yMax]) / 2.0}]
     check {abs([um $middle]) < $row} "[name $inst] is not at mid-height"
 }

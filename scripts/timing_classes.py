@@ -10,6 +10,7 @@ CLASSES = [
     ("reset release", lambda row: re.match(r"u_(core|apb)_reset", row["start"])),
     ("macro reads", lambda row: ".u_macro/" in row["start"]),
     ("port paths", lambda row: "/" not in row["start"] or "/" not in row["end"]),
+    ("clock-gate enables", lambda row: row["end"].endswith("/GATE")),
     ("crossings", lambda row: "-" not in (row["start_clock"], row["end_clock"]) and row["start_clock"] != row["end_clock"]),
     ("lane complex multiply", lambda row: re.search(r"u_lane\.product_", row["end"])),
     ("lane accumulator", lambda row: re.search(r"u_lane\.sum_", row["end"])),

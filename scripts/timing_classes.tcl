@@ -5,7 +5,7 @@ source flow/lib.tcl
 
 read_timing_views
 read_db $::env(STAGE_DB)
-if {[info exists ::env(SPEF)]} { set ::clock_tree_built 1 }
+if {[info exists ::env(SPEF)] || [info exists ::env(PROPAGATED)]} { set ::clock_tree_built 1 }
 read_sdc $::env(CLASS_SDC)
 set_wire_parasitics
 if {[info exists ::env(SPEF)]} {
