@@ -52,9 +52,9 @@ timing-classes: $(BLOCK_DIR)/$(CLASS_STAGE).stamp
 	@python3 scripts/timing_classes.py $(CLASS_DIR)/$(CLASS_STAGE).csv --title "$(BLOCK_DIR), stage $(CLASS_STAGE), at 8.0 ns"
 
 # Continuous integration: the model's self-tests, the bench with coverage and mutants on release 1.0's RTL
-# and on release 1.3's, the bench at the 125 MHz grade's period, and for release 1.0 and release 1.3 the
-# layout through global placement with its equivalence proof, the early constraint check and the
-# floorplan check
+# and on release 1.3's, the bench at the 125 MHz grade's period on the RTL of releases 1.2 and 1.4, for
+# release 1.0 and release 1.3 the layout through global placement with its equivalence proof, the early
+# constraint check and the floorplan check, and the floorplan check of release 1.4's placement
 SIGNOFF_CONFIG := signoff/$(DESIGN).toml
 SIGNOFF_CORES ?= 8
 
@@ -69,6 +69,7 @@ ci: ci-model ci-beams
 ci-layout: layout-ci ci-early ci-floorplan
 	@$(LP_MAKE) layout-ci check-floorplan check-floorplan-test
 	signoff run $(LP_SIGNOFF_CONFIG) --early $(LP_DIR)/stitch/$(DESIGN).stitch.def -j $(SIGNOFF_CORES) --out build/signoff/ci-early-lp
+	@$(G125LP_MAKE) check-floorplan check-floorplan-test
 
 ci-model:
 	python3 model/test_model.py
@@ -77,6 +78,7 @@ ci-function:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j $(SIGNOFF_CORES) --out build/signoff/ci-function
 	signoff run $(G125_SIGNOFF_CONFIG) --only design,bench -j $(SIGNOFF_CORES) --out build/signoff/ci-g125
 	signoff run $(LP_SIGNOFF_CONFIG) --only design,bench,coverage,mutants -j $(SIGNOFF_CORES) --out build/signoff/ci-lp
+	signoff run $(G125LP_SIGNOFF_CONFIG) --only design,bench -j $(SIGNOFF_CORES) --out build/signoff/ci-g125-lp
 
 ci-early: layout-ci
 	signoff run $(SIGNOFF_CONFIG) --early $(BLOCK_DIR)/stitch/$(DESIGN).stitch.def -j $(SIGNOFF_CORES) --out build/signoff/ci-early

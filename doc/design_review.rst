@@ -5,7 +5,8 @@ Design review
 The architecture plan was reviewed against the requirements alone by reviewers who had no part in it. They
 worked concrete cases through the plan and reported only faults they could show. A second review of the plan
 added the cases R2-1 to R2-4, and the review of the plan for release 1.3, the low-power base with spare cells,
-the cases PR-1 to PR-5. Each row gives the failing case, its severity, the fix now in the specification,
+the cases PR-1 to PR-5, and the review of the plan for release 1.4, the 125 MHz grade of that base, the
+cases GR-1 to GR-5. Each row gives the failing case, its severity, the fix now in the specification,
 and the test or run that covers it. Tests are runs of the testbench ``msr_tb`` (``+test=NAME``). A fault
 named beside a test is a patch in ``tests/faults/`` that undoes the fix, and the sign-off faults check
 requires that test to fail with the patch applied.
@@ -185,4 +186,41 @@ requires that test to fail with the patch applied.
        activity; changes to enables alone at placement. Release 1.3 changes enables and adds gates only, and
        its power was judged on routed layouts with sign-off's power.
      - the run records ``power-1.3-changes`` and the closing run
-
+   * - GR-1
+     - Placement times with ideal clocks, but the built tree clocks a gate about 0.5 ns before its
+       registers, and release 1.3 put whole enable cones (30 cells and more) in front of gates, so an enable
+       at +0.1 ns at placement would miss by about 0.4 ns after the tree.
+     - serious
+     - The first timing by class is written after the clock stage as well as at placement, with a class of
+       its own for clock-gate enables, and enables are judged after the clock stage.
+     - run record ``g125-lp-first-timing`` (enables at +0.381 ns after the clock stage, none within 0.5 ns
+       at placement)
+   * - GR-2
+     - The plan carried the grade's macro clock lead and capture delay but not the core reset tree, without
+       which recovery missed by up to 0.48 ns at 46 endpoints once the tree was built.
+     - serious
+     - Release 1.4 carries the grade's whole clock stage, the reset tree included
+       (``flow/msr_top_g125-lp/setup.tcl``).
+     - run record ``g125-lp-first-timing`` (no reset endpoint within 0.5 ns after the clock stage);
+       sign-off's slack check of the closing run (recovery +0.296 ns)
+   * - GR-3
+     - The snapshot counter's fault patches release 1.3's copy of the module and runs at 10 ns, so a 1.4
+       copy of that module would go untested.
+     - serious
+     - Every fault of a module that release 1.4 copies gets a patch on that copy, run on 1.4's build at 8.0
+       ns. Release 1.4 copies no module, since the counter does not bind, so its configuration runs 1.3's
+       patches, and ``cap_snap_not_reset`` runs the four-state reset at 8.0 ns in 1.4's build folder.
+     - sign-off's faults check of ``msr_top_g125-lp``
+   * - GR-4
+     - The global route stage stops on overflow above its limit, so a limit of 0 leaves no routed database
+       to judge after a miss.
+     - minor
+     - The limit stayed at release 1.3's 20 until a layout reached 0, then was set to 0.
+     - run record ``g125-lp-channel`` (19, 1 and 0 tracks)
+   * - GR-5
+     - A ``tb/pending`` row for a surviving mutant, while the bars are met, fails the whole run and the
+       release.
+     - minor
+     - Survivors go into the run record with the case that would catch them, and a row is added only for a
+       missed bar.
+     - sign-off's mutants check of the closing run with ``tb/pending`` empty

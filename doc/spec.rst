@@ -964,6 +964,46 @@ tracks (30% and 10% instead of 40% and 15%), and starts detailed routing from a 
 20 tracks of such overflow, where the block accepts none. Detailed routing must still end without a
 violation.
 
+Release 1.4, the 125 MHz grade of the low-power base
+====================================================
+
+Release 1.4 is release 1.3 with ``core_clk`` at 8.0 ns: the same RTL, clock gates and spare cells, the
+constraints and clock schedule of the 125 MHz grade, and the outline, pins and TopMetal1 straps of release
+1.1. Every limit of the grade holds for it. It has its own design file (``design_g125-lp.json``), settings
+(``flow/msr_top_g125-lp/setup.tcl``), build folder and sign-off configuration (``msr_top_g125-lp``), chosen
+by ``GRADE=g125-lp``, and reads release 1.3's file list, so that the inputs and layouts of releases 1.1 to
+1.3 do not change.
+
+Timing at 8.0 ns
+----------------
+
+The first timing of 1.3's RTL at 8.0 ns (run record ``g125-lp-first-timing``) leaves the history reads as
+the one class that needs the clock schedule, as in the grade (see History reads). The snapshot counter,
+which limited release 1.2 at +0.095 ns, sits behind its own clock gate in 1.3, so ``smp_valid`` reaches it
+only as the gate's enable and its data pin sees the increment alone. It keeps more than 0.5 ns, so the RTL
+is not changed for it. The clock-gate enables that 1.3 added show only once the tree is built, where each
+gate is clocked ahead of its registers. The worst, the candidate manager's flag gates, keep 0.38 ns after
+the clock stage.
+
+The clock stage is the grade's: the history macros lead their capture registers by about 0.5 ns, the
+capture registers are clocked about 0.1 ns late, and the core reset is built as a tree. The lead is derived
+on this layout's tree, as for the grade, from arrivals along each macro's own branch. The history reads then
+bound setup (+0.118 ns at the slow corner in run ``g125-lp-signoff-1``), and the same lead bounds the skew
+(0.574 ns at the slow corner in our clock report, 0.584 ns on the views' slow SPEF), whose earliest sink is
+a history macro and whose latest is a delayed capture register. On the routed layout the three history
+branches lie up to 0.08 ns apart, which the placement estimate does not show, so a longer lead for the
+slowest read would widen the skew as much.
+
+Merge channel
+-------------
+
+Release 1.3 put each of the merge unit's 16 pending places behind a clock gate of its own. The places'
+registers lie on both sides of the merge macro, next to their readers, so each gated tree crosses the
+macro's height, and in 1.3's floorplan they filled the 20 um channel east of it (run record
+``g125-lp-channel``). Release 1.4 stands the merge macro 40 um off the core's east edge and takes the rows
+out of the whole channel, so global routing ends without overflow and the block's limit of none holds.
+
+
 Verification
 ============
 

@@ -50,3 +50,7 @@ release-1.3,2026-12-22,db3b8d2,signoff,1.880,0.000,0.076,18,0,1536129,79521
 extra-drc-g125,2026-12-22,8a5f01c,drc,,,,,0,,
 full-signoff-13,2026-12-22,d469e73,signoff,1.880,0.000,0.076,18,0,1536129,79521
 extra-drc-lp,2026-12-22,d469e73,drc,,,,,0,,
+g125-lp-first-timing,2026-12-22,f7e7a7c,groute,0.144,0.000,0.100,19,,,
+g125-lp-channel-30,2026-12-22,f7e7a7c,groute,0.115,0.000,0.100,1,,,
+g125-lp-channel-40,2026-12-22,aac3f49,droute,0.079,0.000,0.100,0,0,,
+g125-lp-signoff-1,2026-12-22,aac3f49,signoff,0.118,0.000,0.078,0,0,1523637,79496

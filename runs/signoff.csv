@@ -50,6 +50,23 @@ msr_top_g125,setup_slack_ns,0.095072
 msr_top_g125,synth_cells,62667
 msr_top_g125,timed_endpoints,60150
 msr_top_g125,wire_length_um,4.5506e+06
+msr_top_g125-lp,bench_cycles,130213
+msr_top_g125-lp,bench_decode_latency_cycles,921
+msr_top_g125-lp,bench_late_copies,0
+msr_top_g125-lp,bench_lost_snapshots,0
+msr_top_g125-lp,cell_area_um2,1.52364e+06
+msr_top_g125-lp,core_area_um2,4.10307e+06
+msr_top_g125-lp,die_area_um2,4.19311e+06
+msr_top_g125-lp,excepted_endpoints,296
+msr_top_g125-lp,exceptions,16
+msr_top_g125-lp,hold_slack_ns,0.078383
+msr_top_g125-lp,max_delays_ns,8
+msr_top_g125-lp,period_ns,8
+msr_top_g125-lp,power_mw,20.7389
+msr_top_g125-lp,setup_slack_ns,0.118447
+msr_top_g125-lp,synth_cells,62475
+msr_top_g125-lp,timed_endpoints,60624
+msr_top_g125-lp,wire_length_um,4.57751e+06
 msr_top_lp,bench_cycles,129932
 msr_top_lp,bench_decode_latency_cycles,921
 msr_top_lp,bench_late_copies,0
