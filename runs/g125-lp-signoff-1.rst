@@ -110,5 +110,6 @@ since both bars are met (review finding GR-5).
 Not run here
 ------------
 
-The release bars (``--release``) were not on in this run; the clean-clone ``make signoff`` runs them. The
+The release bars (``--release``) were not on in this run. They were on in the clean-clone ``make signoff``
+of run ``full-signoff-14`` (commit 5b7abeb), which passed them on the same DEF. The
 kit's extra DRC rules are a run of their own, and density rules are left to the top.

@@ -54,3 +54,5 @@ g125-lp-first-timing,2026-12-22,f7e7a7c,groute,0.144,0.000,0.100,19,,,
 g125-lp-channel-30,2026-12-22,f7e7a7c,groute,0.115,0.000,0.100,1,,,
 g125-lp-channel-40,2026-12-22,aac3f49,droute,0.079,0.000,0.100,0,0,,
 g125-lp-signoff-1,2026-12-22,aac3f49,signoff,0.118,0.000,0.078,0,0,1523637,79496
+rebuild-14,2026-12-22,5b7abeb,final,,,,,,,
+full-signoff-14,2026-12-22,5b7abeb,signoff,0.118,0.000,0.078,0,0,1523637,79496

@@ -7,16 +7,50 @@ removes copies seen in neighbouring beams, and sends each reply as three beats o
 APB4 port on its own clock sets weights and thresholds and reads counters. It is hardened as one flat block
 in IHP SG13G2 at 100 MHz at the slow corner (1.08 V, 125 C), with six SRAM macros, full scan and clock gating.
 
-![Routed msr_top, release 1.3](doc/images/layout_lp.png)
+![Routed msr_top, release 1.4](doc/images/layout_g125-lp.png)
 
-*Routed layout of release 1.3, the low-power base (run `lp-signoff-1`, `make GRADE=lp picture`): history
-macros along the north edge, candidate macros on the south edge, the merge table on the east side with a
-routing channel east of it and the reply pins below it, TopMetal1 power straps north-south. Its 162 groups
-of spare cells are marked in `doc/images/spares_lp.png` (`make GRADE=lp spare-picture`). The layout of
-releases 1.0 to 1.1 is `doc/images/layout.png`, and the specification's floorplan section shows it coloured
-by unit.*
+*Routed layout of release 1.4, the 125 MHz grade of the low-power base (run `g125-lp-signoff-1`, `make
+GRADE=g125-lp picture`): history macros along the north edge, candidate macros on the south edge, the merge
+table on the east side with a 40 um routing channel east of it and the reply pins below it, TopMetal1 power
+straps north-south. Its 162 groups of spare cells are marked in `doc/images/spares_g125-lp.png`. The layouts
+of release 1.3 and of releases 1.0 to 1.1 are `doc/images/layout_lp.png` and `doc/images/layout.png`, and
+the specification's floorplan section shows the latter coloured by unit.*
 
 ## Status
+
+**Release 1.4, the 125 MHz grade of the low-power base, is commit 5b7abeb, signed off: whole on its layout
+(run `g125-lp-signoff-1`, layout of commit aac3f49) and at the release bars by `make signoff` in a clean clone
+of commit 5b7abeb (run `full-signoff-14`).** It is release 1.3's RTL, clock gates and spare cells with the
+clock schedule of release 1.2 (history macros clocked about 0.5 ns ahead of their capture registers, core
+reset built as a tree), in the outline, pins and TopMetal1 straps of release 1.1 (`GRADE=g125-lp`,
+`signoff/msr_top_g125-lp.toml`, which includes the grade's locked limits; specification section Release
+1.4). Its first timing at 8.0 ns by class is `runs/g125-lp-first-timing.rst`: the snapshot counter that
+limited release 1.2 no longer binds, so the RTL is 1.3's unchanged. Its merge channel is 40 um wide, which
+takes global routing from 19 tracks of overflow to none (`runs/g125-lp-channel.rst`), and its clock
+schedule on the new tree is `runs/g125-lp-clock-schedule.rst`. On the layout (DEF sha256 f8b2e207),
+`signoff run signoff/msr_top_g125-lp.toml --record` ended (run `g125-lp-signoff-1`,
+`runs/g125-lp-signoff-1.rst`):
+
+    SIGNOFF PASS msr_top_g125-lp: 31 passed; not applicable: frozen, levels, record
+
+with 20.74 mW on the workload (goal at most 22.5 mW; release 1.2 draws 29.15 mW), worst setup slack +0.118 ns
+(goal at least +0.10 ns; a history read, `u_hist0.u_macro` into `u_hist0.rd_data[25]`), worst hold slack
++0.078 ns (fast corner), and our own checks 0 of 10 failed. In a clean clone of commit 5b7abeb with an empty
+HOME, `make signoff SIGNOFF_CORES=7 G125LP_SIGNOFF_FLAGS=--release` rebuilt both layouts with their DEFs
+unchanged (1.3: c11e633c, 1.4: f8b2e207), ran release 1.3's sign-off whole and release 1.4's at the release
+bars side by side, then every own check of each, and ended in 58 minutes (run `full-signoff-14`,
+`runs/full-signoff-14.rst`):
+
+    SIGNOFF PASS msr_top_lp: 32 passed; not applicable: frozen, levels
+    signoff of release 1.3: 0 of 11 parts failed
+    SIGNOFF PASS msr_top_g125-lp: 32 passed; not applicable: frozen, levels
+    signoff of release 1.4: 0 of 11 parts failed
+    signoff: 0 of 22 parts failed
+
+Release 1.4's run there had the release bars on, caught all eleven faults and met the record of
+`g125-lp-signoff-1` (19 of 19). At the same commit the layouts of releases 1.2, 1.0.1 and 1.1 rebuilt with
+their DEFs unchanged (c02f4ddb, 40cbd610 and a38b239d, run `rebuild-14`). Still open for release 1.4: see
+Left out, and still open.
 
 **Release 1.3, the low-power base of msr_top at 100 MHz, is commit d469e73, signed off: at the release bars (run `release-1.3`, layout of commit db3b8d2) and by `make signoff` with the grade in a clean clone of d469e73 (run `full-signoff-13`).**
 It puts clock gates on the registers that release 1.1 clocked in every cycle while their data hardly change,
@@ -121,39 +155,40 @@ starts from, and their commits rebuild them as they were.
   timing views failing on the `smp_valid` hold (runs `full-signoff-7` and `release-1.0`), so by the
   requirements' definition it was not signed off.
 
-The tags `v1.0`, `v1.0.1`, `v1.1`, `v1.2` and `v1.3` name these commits in the checkout where they were made; a
+The tags `v1.0`, `v1.0.1`, `v1.1`, `v1.2`, `v1.3` and `v1.4` name these commits in the checkout where they were made; a
 clone of the branch alone does not carry them. The figures
-below are from run `lp-signoff-1` for release 1.3 (commit 11daf10, own checks in the same clone; the same
+below are from run `g125-lp-signoff-1` for release 1.4 (layout of commit aac3f49, own checks on the same
+layout), from run `lp-signoff-1` for release 1.3 (commit 11daf10, own checks in the same clone; the same
 in `release-1.3`, commit db3b8d2, and in `full-signoff-13`, commit d469e73), from run
 `full-signoff-12` for release 1.2 (the same in `release-1.2`, commit b64d4e9), from run
 `full-signoff-9` for release 1.1 (the same in `release-1.1`), and from run `full-signoff-5` (`make signoff
 SIGNOFF_FLAGS=--record` in a clean clone of commit 3393662, `runs/full-signoff-5.rst`) for the layout of
 releases 1.0 and 1.0.1, which rebuilds unchanged at both release commits and in run `full-signoff-9`.
 
-| Target (requirements) | Release 1.0 and 1.0.1 | Release 1.1 | Release 1.2 (125 MHz grade) | Release 1.3 (low-power base) | State |
-|---|---|---|---|---|---|
-| core_clk 100 MHz (the grade 125 MHz) at the slow corner, 0.3 ns setup uncertainty, 5% OCV | worst setup slack +1.680 ns | +1.573 ns | +0.095 ns at 125 MHz (`smp_valid` into `u_capture.cap_snap[15]`); history reads +0.165 ns | +1.880 ns (history read, `u_hist2.u_macro` into `u_hist2.rd_data[27]`) | met |
-| apb_clk 50 MHz, 0.6 ns setup uncertainty | within the slack above | same | within the slack above | within the slack above | met |
-| Hold 50 ps, also at the fast corner | worst hold slack +0.074 ns over every corner and mode (fast corner) | same | +0.081 ns (fast corner, `u_hist1.data_q[18]` into its macro) | +0.076 ns (fast corner, `u_cand_mgr.g_slicer[0].g_entry[3].level_q[0]` into `g_slicer[0].u_slicer.member_beam_sel[0]`) | met |
-| Modes func and shift | slack, sdc, constrained and exceptions pass in both | same | slack, sdc, constrained and exceptions pass in both | slack, sdc, constrained and exceptions pass in both | met |
-| Port budgets 4.0, 4.5 and 10 ns | sdc 23 of 23 | same | sdc 23 of 23; the block keeps 4.0 and 3.5 ns of the 8.0 ns period behind the sample bus and the reply stream | sdc 23 of 23 | met |
-| core_clk insertion at most 2.7 ns, skew within 0.6 ns | sign-off 2.278 ns and 0.300 ns; own report at every sink, macros included, 2.206 and 0.421 ns at the slow corner | sign-off 2.276 and 0.309 ns; own report 2.209 and 0.425 ns at the slow corner | sign-off 2.430 and 0.315 ns; own report 2.436 and 0.568 ns at the slow corner (0.584 ns on the views' slow SPEF) | sign-off 2.337 and 0.217 ns; own report 2.275 and 0.361 ns at the slow corner, macros and spare flops included | met |
-| Port registers within 0.2 ns of their mean (our aim; sign-off allows 0.5) | 0.143 ns at the slow corner | same | 0.100 ns at the slow corner (own report) | 0.071 ns at the slow corner (own report), with the capture and reply data registers now gated | met |
-| At least 75% of flops behind clock gates | 88.5% (12,271 of 13,866) | same | 88.5% (12,271 of 13,866) | 97.1% (13,629 of 14,036, the 170 spare and enable flops included) | met |
-| Starting utilization 53% | 52.9%, frozen core 2,478.24 x 1,655.64 um, die 4,193,115 um2 (locked goal) | same | the same outline; the grade's netlist fills 53.0% of it | the same outline | met |
-| Static IR drop at most 3% per rail | VDD 1.51% (18.2 mV), VSS 1.55% (18.6 mV), fed at the assumed TopMetal2 crossings | VDD 0.053% (0.63 mV), VSS 0.030% (0.37 mV) | VDD 0.058% (0.70 mV), VSS 0.043% (0.52 mV) | VDD and VSS at most 0.028% (0.34 mV) | met |
-| Metal1 rail from a via to the grid at most one TopMetal1 pitch (75.6 um; target of the 1.1 ECO) | 1,239.1 um on the rails under the Metal5 straps | 75.6 um | 75.6 um, with the stacks in the grid from the start | 75.6 um, with the stacks in the grid from the start | met in 1.1 |
-| Metal-only ECO: no cell added, removed, moved or resized | | 0, 0, 0 and 0; 2,081 nets rerouted (2,046 in the way, 33 neighbours moved by the routers, VDD and VSS) | not an ECO | not an ECO | met |
-| Global route without overflow | 0 tracks | the incremental route of the 2,046 nets left 30 tracks of overflow after its first pass and cleared them by rerouting the nets around them; the global router accepts no overflow unless told to | 0 tracks | 18 tracks, one on each of 18 gcell edges beside the merge macro, with free tracks on each by the router's count; detailed routing starts from up to 20 and ends with no violation | met in 1.0 to 1.2; 1.3 starts detailed routing with overflow (listed below) |
-| Full scan | 8 chains, 7 on core_clk balanced within 0.1%, 1 on apb_clk (80 flops); all eight shifted in gate-level simulation | same chains, shifted again on the 1.1 netlist | the same 8 chains, shifted on the grade's netlist | the same 8 chains with the spare flops (1,993 and 1,994 flops on core_clk, 80 on apb_clk), all shifted | met |
-| Decode within 1,200 cycles of the last chip | 921 cycles, worst isolated reply | same | 921 cycles, with the bench at 8.0 ns | 921 cycles | met |
-| No lost snapshots, no late copies | 0 and 0 | same | 0 and 0 at 8.0 ns | 0 and 0 | met |
-| About 32,000 placed cells (architecture estimate); corrected plan 62,000 cells after synthesis and about 76,000 placed | 62,462 standard cells and 13,866 flops after synthesis, 76,259 placed | same | 62,667 standard cells and 13,866 flops after synthesis, 77,798 placed | 62,492 standard cells and 13,866 flops after synthesis, 79,521 placed with 1,490 spare-group cells | estimate missed 2.4 times, plan corrected in the specification |
-| Bench, coverage, mutants, faults | 12 runs pass; 98.6% of lines, 97.7% of branches; mutants 27 of 30 and 20 of 20; the review's 10 faults and the cap_snap fault all caught | same | 12 runs pass at 8.0 ns; 98.6% of lines, 97.7% of branches; mutants 27 of 30 and 20 of 20; the 11 faults caught | 12 runs pass; 98.6% of lines, 95.6% of branches; mutants 28 of 30 and 20 of 20; the 11 faults caught, 7 of them with patches of their own | met |
-| Hand-off views agree with the routed block | 1.0.1: LEF and Liberty rebuilt equal (rebuilt 4 of 4); all 550 figures a corner within 1.4 ps (1.0 missed on the `smp_valid` hold by 38 ps) | the same for the 1.1 views; LEF unchanged from 1.0 | LEF equal to 1.1's in outline, pins and straps (`make check-drop-in`); LEF and Liberty rebuilt equal; all 550 figures a corner within 2.2 ps | LEF and Liberty rebuilt equal (rebuilt 4 of 4); all 550 figures a corner within 2.1 ps | met |
-| Sign-off (`signoff run`), whole and at the release bars | SIGNOFF PASS: 32 passed, none open (`full-signoff-8`) | SIGNOFF PASS: 32 passed (`full-signoff-9`); SIGNOFF PASS at the release bars, 33 passed (`release-1.1`) | SIGNOFF PASS: 31 passed, record written (`full-signoff-12`); SIGNOFF PASS at the release bars, 32 passed (`release-1.2`) | SIGNOFF PASS: 31 passed, record written (`lp-signoff-1`); SIGNOFF PASS at the release bars, 32 passed (`release-1.3`) | signed off |
-| Drop-in for release 1.1: outline, pins, layers and TopMetal1 straps of its LEF (grade and 1.3) | | | `make check-drop-in`: 310 pins and 65 supply shapes equal; fails on a moved pin (`check-drop-in-test`) | `make check-drop-in`: 310 pins and 65 supply shapes equal | met |
-| Power on the workload: the grade at 125 MHz beside release 1.1's 23.31 mW; release 1.3 at most 18.6 mW | | 23.31 mW | 29.15 mW on the workload at 125 MHz (typical corner) | 17.42 mW on the workload at 100 MHz, goal at most 18.6 mW (sign-off's goals check) | met for 1.3; reported for the grade |
+| Target (requirements) | Release 1.0 and 1.0.1 | Release 1.1 | Release 1.2 (125 MHz grade) | Release 1.3 (low-power base) | Release 1.4 (125 MHz, low-power base) | State |
+|---|---|---|---|---|---|---|
+| core_clk 100 MHz (the grade 125 MHz) at the slow corner, 0.3 ns setup uncertainty, 5% OCV | worst setup slack +1.680 ns | +1.573 ns | +0.095 ns at 125 MHz (`smp_valid` into `u_capture.cap_snap[15]`); history reads +0.165 ns | +1.880 ns (history read, `u_hist2.u_macro` into `u_hist2.rd_data[27]`) | +0.118 ns at 125 MHz (history read, `u_hist0.u_macro` into `u_hist0.rd_data[25]`); the sample port keeps over 0.5 ns | met |
+| apb_clk 50 MHz, 0.6 ns setup uncertainty | within the slack above | same | within the slack above | within the slack above | within the slack above | met |
+| Hold 50 ps, also at the fast corner | worst hold slack +0.074 ns over every corner and mode (fast corner) | same | +0.081 ns (fast corner, `u_hist1.data_q[18]` into its macro) | +0.076 ns (fast corner, `u_cand_mgr.g_slicer[0].g_entry[3].level_q[0]` into `g_slicer[0].u_slicer.member_beam_sel[0]`) | +0.078 ns (fast corner, `spare_16_4_flop` into the scan input of `u_merge_out.g_place[3].score_q[8]`) | met |
+| Modes func and shift | slack, sdc, constrained and exceptions pass in both | same | slack, sdc, constrained and exceptions pass in both | slack, sdc, constrained and exceptions pass in both | slack, sdc, constrained and exceptions pass in both | met |
+| Port budgets 4.0, 4.5 and 10 ns | sdc 23 of 23 | same | sdc 23 of 23; the block keeps 4.0 and 3.5 ns of the 8.0 ns period behind the sample bus and the reply stream | sdc 23 of 23 | sdc 23 of 23 | met |
+| core_clk insertion at most 2.7 ns, skew within 0.6 ns | sign-off 2.278 ns and 0.300 ns; own report at every sink, macros included, 2.206 and 0.421 ns at the slow corner | sign-off 2.276 and 0.309 ns; own report 2.209 and 0.425 ns at the slow corner | sign-off 2.430 and 0.315 ns; own report 2.436 and 0.568 ns at the slow corner (0.584 ns on the views' slow SPEF) | sign-off 2.337 and 0.217 ns; own report 2.275 and 0.361 ns at the slow corner, macros and spare flops included | sign-off 2.395 and 0.306 ns; own report 2.398 and 0.574 ns at the slow corner (0.584 ns on the views' slow SPEF), macros and spare flops included | met |
+| Port registers within 0.2 ns of their mean (our aim; sign-off allows 0.5) | 0.143 ns at the slow corner | same | 0.100 ns at the slow corner (own report) | 0.071 ns at the slow corner (own report), with the capture and reply data registers now gated | 0.089 ns at the slow corner (own report); sign-off 0.150 ns | met |
+| At least 75% of flops behind clock gates | 88.5% (12,271 of 13,866) | same | 88.5% (12,271 of 13,866) | 97.1% (13,629 of 14,036, the 170 spare and enable flops included) | 97.1% (13,629 of 14,036, spare and enable flops included) | met |
+| Starting utilization 53% | 52.9%, frozen core 2,478.24 x 1,655.64 um, die 4,193,115 um2 (locked goal) | same | the same outline; the grade's netlist fills 53.0% of it | the same outline | the same outline | met |
+| Static IR drop at most 3% per rail | VDD 1.51% (18.2 mV), VSS 1.55% (18.6 mV), fed at the assumed TopMetal2 crossings | VDD 0.053% (0.63 mV), VSS 0.030% (0.37 mV) | VDD 0.058% (0.70 mV), VSS 0.043% (0.52 mV) | VDD and VSS at most 0.028% (0.34 mV) | VDD 0.038% (0.45 mV), VSS 0.030% (0.36 mV) | met |
+| Metal1 rail from a via to the grid at most one TopMetal1 pitch (75.6 um; target of the 1.1 ECO) | 1,239.1 um on the rails under the Metal5 straps | 75.6 um | 75.6 um, with the stacks in the grid from the start | 75.6 um, with the stacks in the grid from the start | 75.6 um, with the stacks in the grid from the start | met in 1.1 |
+| Metal-only ECO: no cell added, removed, moved or resized | | 0, 0, 0 and 0; 2,081 nets rerouted (2,046 in the way, 33 neighbours moved by the routers, VDD and VSS) | not an ECO | not an ECO | not an ECO | met |
+| Global route without overflow | 0 tracks | the incremental route of the 2,046 nets left 30 tracks of overflow after its first pass and cleared them by rerouting the nets around them; the global router accepts no overflow unless told to | 0 tracks | 18 tracks, one on each of 18 gcell edges beside the merge macro, with free tracks on each by the router's count; detailed routing starts from up to 20 and ends with no violation | 0 tracks, with a 40 um merge channel | met in 1.0 to 1.2 and 1.4; 1.3 starts detailed routing with overflow (listed below) |
+| Full scan | 8 chains, 7 on core_clk balanced within 0.1%, 1 on apb_clk (80 flops); all eight shifted in gate-level simulation | same chains, shifted again on the 1.1 netlist | the same 8 chains, shifted on the grade's netlist | the same 8 chains with the spare flops (1,993 and 1,994 flops on core_clk, 80 on apb_clk), all shifted | the same 8 chains with the spare flops, all shifted | met |
+| Decode within 1,200 cycles of the last chip | 921 cycles, worst isolated reply | same | 921 cycles, with the bench at 8.0 ns | 921 cycles | 921 cycles, with the bench at 8.0 ns | met |
+| No lost snapshots, no late copies | 0 and 0 | same | 0 and 0 at 8.0 ns | 0 and 0 | 0 and 0 at 8.0 ns | met |
+| About 32,000 placed cells (architecture estimate); corrected plan 62,000 cells after synthesis and about 76,000 placed | 62,462 standard cells and 13,866 flops after synthesis, 76,259 placed | same | 62,667 standard cells and 13,866 flops after synthesis, 77,798 placed | 62,492 standard cells and 13,866 flops after synthesis, 79,521 placed with 1,490 spare-group cells | 62,475 standard cells and 13,866 flops after synthesis, 79,496 placed with the spare groups | estimate missed 2.4 times, plan corrected in the specification |
+| Bench, coverage, mutants, faults | 12 runs pass; 98.6% of lines, 97.7% of branches; mutants 27 of 30 and 20 of 20; the review's 10 faults and the cap_snap fault all caught | same | 12 runs pass at 8.0 ns; 98.6% of lines, 97.7% of branches; mutants 27 of 30 and 20 of 20; the 11 faults caught | 12 runs pass; 98.6% of lines, 95.6% of branches; mutants 28 of 30 and 20 of 20; the 11 faults caught, 7 of them with patches of their own | 12 runs pass at 8.0 ns; 98.6% of lines, 95.6% of branches; mutants 28 of 30 and 20 of 20; the 11 faults caught | met |
+| Hand-off views agree with the routed block | 1.0.1: LEF and Liberty rebuilt equal (rebuilt 4 of 4); all 550 figures a corner within 1.4 ps (1.0 missed on the `smp_valid` hold by 38 ps) | the same for the 1.1 views; LEF unchanged from 1.0 | LEF equal to 1.1's in outline, pins and straps (`make check-drop-in`); LEF and Liberty rebuilt equal; all 550 figures a corner within 2.2 ps | LEF and Liberty rebuilt equal (rebuilt 4 of 4); all 550 figures a corner within 2.1 ps | LEF and Liberty rebuilt equal (rebuilt 4 of 4); all 550 figures a corner within 2.9 ps | met |
+| Sign-off (`signoff run`), whole and at the release bars | SIGNOFF PASS: 32 passed, none open (`full-signoff-8`) | SIGNOFF PASS: 32 passed (`full-signoff-9`); SIGNOFF PASS at the release bars, 33 passed (`release-1.1`) | SIGNOFF PASS: 31 passed, record written (`full-signoff-12`); SIGNOFF PASS at the release bars, 32 passed (`release-1.2`) | SIGNOFF PASS: 31 passed, record written (`lp-signoff-1`); SIGNOFF PASS at the release bars, 32 passed (`release-1.3`) | SIGNOFF PASS: 31 passed, record written (`g125-lp-signoff-1`); SIGNOFF PASS at the release bars, 32 passed (`full-signoff-14`) | signed off |
+| Drop-in for release 1.1: outline, pins, layers and TopMetal1 straps of its LEF (grade and 1.3) | | | `make check-drop-in`: 310 pins and 65 supply shapes equal; fails on a moved pin (`check-drop-in-test`) | `make check-drop-in`: 310 pins and 65 supply shapes equal | `make check-drop-in`: 310 pins and 65 supply shapes equal | met |
+| Power on the workload by class (clock network, sequential, combinational, macros, leakage): the grade at 125 MHz beside release 1.1's 23.31 mW; release 1.3 at most 18.6 mW; release 1.4 at most 22.5 mW | | 23.31 mW | 29.15 mW at 125 MHz (typical corner): 9.82, 14.14, 4.86, 0.33, leakage within these | 17.42 mW at 100 MHz: 6.68, 6.59, 3.89, 0.27, 0.02; goal at most 18.6 mW (sign-off's goals check) | 20.74 mW at 125 MHz: 7.56, 8.17, 4.67, 0.33, 0.02; goal at most 22.5 mW (sign-off's goals check) | met for 1.3 and 1.4; reported for the grade |
 
 The plan's cell estimate left out the candidate manager's entries, the merge's pending list and the CRC
 unit's record buffer, and those three units hold 40% of the cells. The specification's Size section gives
@@ -179,7 +214,9 @@ Sign-off and our own checks do not cover these:
   half for 1.1. Two earlier attempts on the 1.1 GDS ran out of time beside other runs. On the 125 MHz grade's
   GDS, `make g125-extra-drc` found no marker either (run `extra-drc-g125`, `runs/extra-drc-g125.rst`, 284
   minutes on one core), and on release 1.3's GDS `make lp-extra-drc` found none (run `extra-drc-lp`,
-  `runs/extra-drc-lp.rst`, 217 minutes on one core, commit d469e73). The density rules are left to the top.
+  `runs/extra-drc-lp.rst`, 217 minutes on one core, commit d469e73). The run on release 1.4's GDS (`make g125-lp-extra-drc`, run
+  `extra-drc-g125-lp`) started at 20:51 and had not ended when this was written. The density rules are
+  left to the top.
 - The kit's density rules were not run. The block holds filler cells only and leaves density fill to the top.
 - Glitch power is left out of the power figure (activity from a run without cell delays), and the inside of
   the SRAM macros is the kit's.
@@ -198,26 +235,31 @@ Sign-off and our own checks do not cover these:
   682 points. The synthesized netlist itself is not compared with the RTL by a check of its own.
   (Figures of run `full-signoff-7`.)
 
-Release 1.3: how long its runs take, and what is still open:
+Releases 1.3 and 1.4: how long their runs take, and what is still open:
 
-- `make signoff` builds and signs off release 1.3 and the 125 MHz grade together. From a clean clone it
-  took 126 minutes on this machine with seven cores for each sign-off run (run `full-signoff-13`): layouts
-  and views about 20 minutes, the two sign-off runs side by side about 80 minutes, and own checks about 25.
+- `make signoff` builds and signs off release 1.3 and release 1.4 together. From a clean clone it took 58
+  minutes on this machine with seven cores for each sign-off run (run `full-signoff-14`): layouts and views
+  about 12 minutes, the two sign-off runs side by side about 36 minutes, and own checks about 10.
+- Release 1.2 stays buildable as `make g125-layout`, and `make signoff-1.2` builds and signs it off alone:
+  its layout and views took 6 minutes at commit 5b7abeb (run `rebuild-14`, DEF sha256 c02f4ddb unchanged),
+  its sign-off run 51 minutes in run `full-signoff-12`, and its own checks about 15 minutes, so about 75
+  minutes in all. `make signoff-1.2` itself has not run; add `G125_SIGNOFF_FLAGS=--release` for the release
+  bars.
 - Release 1.1 stays buildable as `make eco`, and `make signoff-1.1` signs off releases 1.0.1 and 1.1 as
-  `make signoff` did before (two runs side by side, about 100 minutes, and 30 minutes of own checks). At
-  this release's head (commit db3b8d2) `make eco-gds` rebuilt both layouts with their DEFs unchanged
-  (sha256 40cbd610 and a38b239d, `runs/lp-signoff-1.rst`); `make signoff-1.1` itself has not run there.
-  To sign off release 1.1 again: `make signoff-1.1` (add `SIGNOFF_FLAGS=--release` and
-  `ECO_SIGNOFF_FLAGS=--release` for the release bars).
+  `make signoff` did before release 1.3 (two runs side by side, about 100 minutes, and 30 minutes of own
+  checks). At commit 5b7abeb `make gds eco-gds` rebuilt both layouts with their DEFs unchanged (sha256
+  40cbd610 and a38b239d, run `rebuild-14`); `make signoff-1.1` itself has not run since release 1.2. To sign
+  off release 1.1 again: `make signoff-1.1` (add `SIGNOFF_FLAGS=--release` and `ECO_SIGNOFF_FLAGS=--release`
+  for the release bars).
 
 Open weaknesses, each with its reason:
 
 - Release 1.3 starts detailed routing from a global route with up to 20 tracks of overflow (18 in its
-  committed layout), where the block accepts none. Every netlist of the base left one or a few tracks too
-  many in single gcells at the merge macro's north-west corner and along the channel east of it, with free
-  tracks on every such edge by the router's count, and neither fewer tracks held back nor routability-driven
-  placement removed it for every netlist. The detailed route ends with no violation
-  (`runs/power-1.3-changes.rst`, Routing).
+  committed layout), where the block accepts none. The cause, found for release 1.4, is the gated trees of
+  the merge unit's 16 pending places, whose registers lie on both sides of the merge macro and whose trees
+  therefore cross its height in the 20 um channel (`runs/g125-lp-channel.rst`). Release 1.4 widens the
+  channel to 40 um and routes without overflow; release 1.3 keeps its layout (DEF c11e633c), whose detailed
+  route ends with no violation.
 - In two-state simulation a gated register with an asynchronous reset takes its reset value only at its
   first gated edge when the reset is already low at time zero. In release 1.3 this leaves `cap_snap` at 0
   instead of all ones in the testbench's first reset, which no output shows because snapshot numbers are
@@ -227,6 +269,12 @@ Open weaknesses, each with its reason:
   tied low, not from a tie cell: with the gate tied shut the timer reads the spare flops as unclocked, and
   the checks of the first placement fail on them. The gate shuts at the first clock edge at the latest.
 
+- Release 1.4 meets its setup goal of +0.10 ns with +0.118 ns and the skew target with 0.574 ns in our
+  clock report (0.584 ns on the views' slow SPEF), short of the aims of +0.15 ns and 0.55 ns. Both are set by
+  the history macros' lead: a longer lead gives the slowest read (`u_hist0`) more setup and makes its macro
+  an earlier sink by as much, and the routed history branches lie 0.08 ns apart, which the clock stage's
+  placement estimate does not show (`runs/g125-lp-clock-schedule.rst`). Choosing the delay cells on the
+  routed layout, by ECO, was not tried.
 - The 125 MHz grade closes with little to spare: +0.095 ns of setup at the slow corner, and a skew of 0.568
   ns at every sink in our clock report (0.584 ns on the views' slow SPEF) against the target of 0.6 ns,
   because its history macros are clocked about 0.5 ns ahead of their capture registers, which are in turn
@@ -257,8 +305,9 @@ Open weaknesses, each with its reason:
 
 ## Hand-off
 
-The views of release 1.3 come from `make lp-layout` into `build/msr_top_lp/views/`, and its LEF and Liberty
-are committed in `views/lp/`. The views of release 1.1 come from `make eco-views` into `build/msr_top-eco/views/`, and its LEF and Liberty
+The views of release 1.4 come from `make g125-lp-layout` into `build/msr_top_g125-lp/views/`, and its LEF
+and Liberty are committed in `views/g125-lp/`. The views of release 1.3 come from `make lp-layout` into
+`build/msr_top_lp/views/`, and its LEF and Liberty are committed in `views/lp/`. The views of release 1.1 come from `make eco-views` into `build/msr_top-eco/views/`, and its LEF and Liberty
 are committed in `views/eco/`; those of releases 1.0 and 1.0.1 from `make views`, as below, committed in
 `views/`. Either target writes the merged GDS, a LEF abstract with antenna figures on every pin, Liberty for the slow, typical and fast corners (each
 from a session with that corner alone), the netlist with and without supply pins, SPEF for each corner, a
@@ -280,12 +329,12 @@ budgets, supply feed points, layer use, antenna figures, resets and scan chains.
 | `tests/faults/` | the design review's faults, each a patch that undoes a fix and that the bench must catch; release 1.3's own patches in `tests/faults/lp/` |
 | `tb/` | self-checking testbench `msr_tb` (12 runs) and the list of open items, `tb/pending` |
 | `constraints/` | SDC of the functional and scan shift modes, for msr_top and for the 125 MHz grade |
-| `flow/` | layout flow: Tcl library, the block's stage scripts and the hand-off views; the grade's settings in `flow/msr_top_g125/`, release 1.3's settings, global placement stage and spare cells in `flow/msr_top_lp/` |
+| `flow/` | layout flow: Tcl library, the block's stage scripts and the hand-off views; the grade's settings in `flow/msr_top_g125/`, release 1.3's settings, global placement stage and spare cells in `flow/msr_top_lp/`, release 1.4's settings, floorplan and global placement stages in `flow/msr_top_g125-lp/` |
 | `eco/` | the ECO of release 1.1 on the routed database, and its make rules |
-| `views/` | committed LEF and Liberty views of release 1.0.1 (written by `make views`), of release 1.1 in `views/eco/` of the 125 MHz grade in `views/g125/` and of release 1.3 in `views/lp/` |
+| `views/` | committed LEF and Liberty views of release 1.0.1 (written by `make views`), of release 1.1 in `views/eco/` of the 125 MHz grade in `views/g125/`, of release 1.3 in `views/lp/` and of release 1.4 in `views/g125-lp/` |
 | `tools/` | everything that names the synthesis, layout, simulation and equivalence tools (see `tools/README.rst`) |
 | `scripts/` | own checks (floorplan, clock report, gated share, scan shift, timing views, targets), pictures and the documents' tables |
-| `signoff/` | sign-off configurations (`msr_top`, `msr_top-eco`, `msr_top_g125`, `msr_top_lp`, and the extra DRC rules) and locked limits |
+| `signoff/` | sign-off configurations (`msr_top`, `msr_top-eco`, `msr_top_g125`, `msr_top_lp`, `msr_top_g125-lp`, and the extra DRC rules) and locked limits |
 | `runs/` | run table (`runs.csv`), sign-off record (`signoff.csv`) and a record of each run that decided something |
 
 ## Building and testing
@@ -300,13 +349,11 @@ The test command, which CI runs through `.ci/run`:
 
 It runs the model's self-tests and an elaboration check of the beam count (5 and 6 pass, 4 and 7 stop), then
 two jobs side by side: `signoff run --only lock,design,bench,coverage,mutants` followed by the bench at the
-125 MHz grade's period (`--only design,bench` of `msr_top_g125`) and `--only design,bench,coverage,mutants` of
-release 1.3 (`msr_top_lp`), and, for release 1.0 and for release 1.3, synthesis with the layout through
+125 MHz grade's period (`--only design,bench` of `msr_top_g125`), `--only design,bench,coverage,mutants` of
+release 1.3 (`msr_top_lp`) and `--only design,bench` of release 1.4 (`msr_top_g125-lp`), and, for release 1.0 and for release 1.3, synthesis with the layout through
 placement, its checks in both modes, an equivalence proof of the stitched netlist against the RTL,
 `signoff run --early` on the stitched layout and the floorplan and scan check (also shown to fail on a
-flipped macro). In a clean clone of commit 5a12f00, with an empty HOME as CI has it, `.ci/run` passed in 24.9
-minutes (`ci: 6 passed, 0 failed`) on this machine, with only the extra DRC deck of run `extra-drc-g125`
-beside it on one core.
+flipped macro), and the floorplan and scan check of release 1.4's placement.
 Other targets:
 
 | Target | Does |
@@ -317,15 +364,17 @@ Other targets:
 | `make gds` | the layout to the merged GDS |
 | `make views` | the hand-off views (`make views-update` copies the LEF and Liberty into `views/`) |
 | `make check-views` | the timing views against flat timing of the routed block (`check-views-test` shows it failing on an altered view) |
-| `make signoff` | the flow to GDS and the views of release 1.3 and of the 125 MHz grade, their two sign-off runs (side by side when 20 GB of memory and 40 GB of disk are free, else one after the other) and our own checks of each layout (clock report, gated share, scan shift through all eight chains, floorplan, the other targets, the four-state reset run, the timing views, the rail gaps, the drop-in check, and the spare cells of 1.3); `LP_SIGNOFF_FLAGS=--record` records 1.3's figures, `G125_SIGNOFF_FLAGS` the grade's |
+| `make signoff` | the flow to GDS and the views of release 1.3 and of release 1.4, their two sign-off runs (side by side when 20 GB of memory and 40 GB of disk are free, else one after the other) and our own checks of each layout (clock report, gated share, scan shift through all eight chains, floorplan, the other targets, the four-state reset run, the timing views, the rail gaps, the drop-in check and the spare cells); `LP_SIGNOFF_FLAGS` and `G125LP_SIGNOFF_FLAGS` pass flags such as `--record` or `--release` to each |
+| `make signoff-1.2` | the same for the 125 MHz grade of release 1.2 alone (`G125_SIGNOFF_FLAGS`) |
 | `make signoff-1.1` | the same for release 1.0.1 and its 1.1 ECO (`SIGNOFF_FLAGS`, `ECO_SIGNOFF_FLAGS`), as `make signoff` did before release 1.3 |
 | `make eco`, `make eco-views` | the ECO of release 1.1 on the routed 1.0 database, and its GDS and views (`make eco-views-update` copies its LEF and Liberty into `views/eco/`) |
 | `make GRADE=g125 ...` | any layout target for the 125 MHz grade, in `build/msr_top_g125/` (`make g125-layout` builds its GDS and views, `make GRADE=g125 views-update` copies its LEF and Liberty into `views/g125/`) |
+| `make GRADE=g125-lp ...` | any layout target for release 1.4, in `build/msr_top_g125-lp/` from release 1.3's file list (`make g125-lp-layout` builds its GDS and views, `make GRADE=g125-lp views-update` copies its LEF and Liberty into `views/g125-lp/`) |
 | `make GRADE=lp ...` | any layout target for release 1.3, in `build/msr_top_lp/` from `rtl/lp/files.f` (`make lp-layout` builds its GDS and views, `make GRADE=lp views-update` copies its LEF and Liberty into `views/lp/`, `make GRADE=lp check-spares` lists its spare cells and `check-spares-test` shows that check failing) |
 | `make power-breakdown RUN=NAME` | the power of a sign-off run's layout by class, unit, clock gate and register (`SIGNOFF_RUN`, `BREAKDOWN_DEF`; `power-breakdown-test` shows it failing on spoiled inputs) |
 | `make check-drop-in` | a layout's LEF against release 1.1's: outline, pins, layers and TopMetal1 straps (`check-drop-in-test` shows it failing on a moved pin) |
-| `make timing-classes` | the endpoints of a stage within 0.5 ns of failing at 8.0 ns, by path class (`CLASS_STAGE=place` or `final`) |
-| `make signoff-extra-drc`, `make eco-extra-drc`, `make g125-extra-drc`, `make lp-extra-drc` | the kit's extra DRC rules on the routed GDS of release 1.0, of the 1.1 ECO, of the 125 MHz grade and of release 1.3 (on one core: about three hours for 1.0, four and a half to five for 1.1 and the grade, three and a half for 1.3) |
+| `make timing-classes` | the endpoints of a stage within 0.5 ns of failing at 8.0 ns, by path class (`CLASS_STAGE=place` with ideal clocks, `clock` or `groute` with the built tree, or `final`) |
+| `make signoff-extra-drc`, `make eco-extra-drc`, `make g125-extra-drc`, `make lp-extra-drc`, `make g125-lp-extra-drc` | the kit's extra DRC rules on the routed GDS of release 1.0, of the 1.1 ECO, of the 125 MHz grade, of release 1.3 and of release 1.4 (on one core: about three hours for 1.0, four and a half to five for 1.1 and the grade, three and a half for 1.3) |
 | `make picture`, `make unit-picture` | the layout picture above, and the specification's picture by unit |
 | `make unit-table RUN=NAME`, `make pin-table RUN=NAME` | the specification's table of cells by unit and the integration notes' pin tables, from run NAME's layout |
 | `python3 model/gen_cases.py` | regenerates `tests/cases/` |
