@@ -56,5 +56,11 @@ In another fresh clone of the same commit, ``make g125-layout`` rebuilt release 
 gds eco-gds`` releases 1.0.1 and 1.1 in 2 (run ``rebuild-14``), with their DEFs unchanged: c02f4ddb,
 40cbd610 and a38b239d.
 
-Not run here: ``make signoff-1.2`` and ``make signoff-1.1``, and the kit's extra DRC rules, which have runs
-of their own (``extra-drc-g125-lp`` for the 1.4 GDS).
+In that clone ``make signoff-1.2 SIGNOFF_CORES=8`` then signed off release 1.2 on its rebuilt layout in 36
+minutes (run ``signoff-1.2-14``, 22:53 to 23:29)::
+
+    SIGNOFF PASS msr_top_g125: 32 passed; not applicable: frozen, levels
+    signoff-1.2: 0 of 10 parts failed
+
+Not run here: ``make signoff-1.1``, and the kit's extra DRC rules, which have runs of their own
+(``extra-drc-g125-lp`` for the 1.4 GDS).

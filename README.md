@@ -240,11 +240,11 @@ Releases 1.3 and 1.4: how long their runs take, and what is still open:
 - `make signoff` builds and signs off release 1.3 and release 1.4 together. From a clean clone it took 58
   minutes on this machine with seven cores for each sign-off run (run `full-signoff-14`): layouts and views
   about 12 minutes, the two sign-off runs side by side about 36 minutes, and own checks about 10.
-- Release 1.2 stays buildable as `make g125-layout`, and `make signoff-1.2` builds and signs it off alone:
-  its layout and views took 6 minutes at commit 5b7abeb (run `rebuild-14`, DEF sha256 c02f4ddb unchanged),
-  its sign-off run 51 minutes in run `full-signoff-12`, and its own checks about 15 minutes, so about 75
-  minutes in all. `make signoff-1.2` itself has not run; add `G125_SIGNOFF_FLAGS=--release` for the release
-  bars.
+- Release 1.2 stays buildable as `make g125-layout`, and `make signoff-1.2` builds and signs it off alone.
+  In a fresh clone of commit 5b7abeb its layout and views took 6 minutes (run `rebuild-14`, DEF sha256
+  c02f4ddb unchanged), and `make signoff-1.2 SIGNOFF_CORES=8` then took 36 minutes, 30 of them the sign-off
+  run (run `signoff-1.2-14`): `SIGNOFF PASS msr_top_g125: 32 passed; not applicable: frozen, levels` and
+  `signoff-1.2: 0 of 10 parts failed`. Add `G125_SIGNOFF_FLAGS=--release` for the release bars.
 - Release 1.1 stays buildable as `make eco`, and `make signoff-1.1` signs off releases 1.0.1 and 1.1 as
   `make signoff` did before release 1.3 (two runs side by side, about 100 minutes, and 30 minutes of own
   checks). At commit 5b7abeb `make gds eco-gds` rebuilt both layouts with their DEFs unchanged (sha256
