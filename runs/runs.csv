@@ -57,3 +57,4 @@ g125-lp-signoff-1,2026-12-22,aac3f49,signoff,0.118,0.000,0.078,0,0,1523637,79496
 rebuild-14,2026-12-22,5b7abeb,final,,,,,,,
 full-signoff-14,2026-12-22,5b7abeb,signoff,0.118,0.000,0.078,0,0,1523637,79496
 signoff-1.2-14,2026-12-22,5b7abeb,signoff,0.095,0.000,0.081,0,0,1498417,77798
+extra-drc-g125-lp,2026-12-22,aac3f49,drc,,,,,0,,

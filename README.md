@@ -48,7 +48,8 @@ bars side by side, then every own check of each, and ended in 58 minutes (run `f
     signoff: 0 of 22 parts failed
 
 Release 1.4's run there had the release bars on, caught all eleven faults and met the record of
-`g125-lp-signoff-1` (19 of 19). At the same commit the layouts of releases 1.2, 1.0.1 and 1.1 rebuilt with
+`g125-lp-signoff-1` (19 of 19). The kit's extra DRC rules found no marker on the 1.4 GDS (run
+`extra-drc-g125-lp`). At the same commit the layouts of releases 1.2, 1.0.1 and 1.1 rebuilt with
 their DEFs unchanged (c02f4ddb, 40cbd610 and a38b239d, run `rebuild-14`). Still open for release 1.4: see
 Left out, and still open.
 
@@ -214,9 +215,9 @@ Sign-off and our own checks do not cover these:
   half for 1.1. Two earlier attempts on the 1.1 GDS ran out of time beside other runs. On the 125 MHz grade's
   GDS, `make g125-extra-drc` found no marker either (run `extra-drc-g125`, `runs/extra-drc-g125.rst`, 284
   minutes on one core), and on release 1.3's GDS `make lp-extra-drc` found none (run `extra-drc-lp`,
-  `runs/extra-drc-lp.rst`, 217 minutes on one core, commit d469e73). The run on release 1.4's GDS (`make g125-lp-extra-drc`, run
-  `extra-drc-g125-lp`) started at 20:51 and had not ended when this was written. The density rules are
-  left to the top.
+  `runs/extra-drc-lp.rst`, 217 minutes on one core, commit d469e73). On release 1.4's GDS `make g125-lp-extra-drc` found none either
+  (run `extra-drc-g125-lp`, `runs/extra-drc-g125-lp.rst`, 109 minutes on one core, layout of commit aac3f49).
+  The density rules are left to the top.
 - The kit's density rules were not run. The block holds filler cells only and leaves density fill to the top.
 - Glitch power is left out of the power figure (activity from a run without cell delays), and the inside of
   the SRAM macros is the kit's.
