@@ -87,7 +87,9 @@ The tag `v1.3` names commit d469e73 in the checkout where it was made. Still ope
 Left out, and still open.
 
 
-**Release 1.2, the 125 MHz grade of msr_top, is commit b64d4e9, signed off.** It is the same block with
+**Release 1.2, the 125 MHz grade of msr_top, is commit b64d4e9, signed off**, and signed off again alone at
+commit 5b7abeb by `make signoff-1.2` (run `signoff-1.2-14`: `SIGNOFF PASS msr_top_g125: 32 passed`, own
+checks 0 of 9 failed, DEF c02f4ddb unchanged). It is the same block with
 core_clk at 8.0 ns, in the outline, pins and TopMetal1 straps of release 1.1 (`make check-drop-in` passes),
 from the same RTL, with the rail stacks of 1.1 in its grid from the start (`GRADE=g125`,
 `signoff/msr_top_g125.toml`, specification section The 125 MHz grade). Its layout closes with the history
