@@ -18,8 +18,9 @@ The deck's own log ends::
 
 Its report database holds the 272 categories of the extra rules with no marker (no item) in any, and the
 logs of the main rules (front end, back end and wells) show no error. The extra deck ran on one core for
-109 minutes, half the time of release 1.3's run, with runs ``g125-lp-signoff-1`` and ``full-signoff-14`` and
-our own checks beside it.
+109 minutes, half the time of release 1.3's run. More than one other run went beside it at times: runs
+``g125-lp-signoff-1`` and ``full-signoff-14`` (two sign-off runs of seven cores each), our own checks, and
+the layout rebuilds of release 1.3 and of run ``rebuild-14``.
 
 Not run: the kit's density rules (fill is left to the top). The SRAM macros are the kit's and are not checked
 inside, as in every DRC run of the project.

@@ -356,9 +356,9 @@ two jobs side by side: `signoff run --only lock,design,bench,coverage,mutants` f
 release 1.3 (`msr_top_lp`) and `--only design,bench` of release 1.4 (`msr_top_g125-lp`), and, for release 1.0 and for release 1.3, synthesis with the layout through
 placement, its checks in both modes, an equivalence proof of the stitched netlist against the RTL,
 `signoff run --early` on the stitched layout and the floorplan and scan check (also shown to fail on a
-flipped macro), and the floorplan and scan check of release 1.4's placement. In a clean clone of commit
-0ab534a, with an empty HOME as CI has it, `.ci/run` passed in 14.3 minutes (`ci: 6 passed, 0 failed`) on this
-machine, with only the extra DRC deck of run `extra-drc-g125-lp` beside it on one core.
+flipped macro), and the floorplan and scan check of release 1.4's placement. In clean clones of commits
+0ab534a and 9f03919, with an empty HOME as CI has it, `.ci/run` passed in 14.3 minutes each (`ci: 6 passed, 0
+failed`) on this machine, the first with the extra DRC deck of run `extra-drc-g125-lp` beside it on one core.
 Other targets:
 
 | Target | Does |
