@@ -14,6 +14,9 @@ ECO_MAKE = $(MAKE) --no-print-directory BLOCK_DIR=$(ECO_DIR) NETLIST=$(NETLIST) 
 
 eco: $(ECO_DIR)/final.stamp
 
+# Release 1.0 alone has this ECO; the rules are left out in a grade's make, whose release 1.5 ECO
+# (eco/lp_eco.mk) would otherwise share a folder name with it.
+ifeq ($(GRADE),)
 $(ECO_DIR)/final.inputs: $(BLOCK_DIR)/final.stamp FORCE
 	@test -f $(ECO_DIR)/final/final.done || rm -f $(ECO_DIR)/final.stamp
 	@sh flow/stage_hash.sh $@ $(inputs_eco)
@@ -28,6 +31,8 @@ $(ECO_DIR)/final.stamp: $(ECO_DIR)/final.inputs
 	    test -f $(ECO_DIR)/final/final.done || { tail -30 $(ECO_DIR)/final/final.log; echo "the ECO failed"; exit 1; }
 	@grep -E '^(rail vias|detailed route):' $(ECO_DIR)/final/final.log
 	@cp $< $@
+
+endif
 
 eco-gds: $(ECO_DIR)/final.stamp
 	@$(ECO_MAKE) $(ECO_DIR)/gds.stamp

@@ -175,10 +175,43 @@ foreach inst [$block getInsts] {
     }
 }
 
+# Spares that an ECO has taken, one instance name a line in the file that USED names, if given
+set used {}
+if {[info exists ::env(USED)] && $::env(USED) ne ""} {
+    if {[catch {open $::env(USED)} file]} { fail_now "cannot read the list of used spares $::env(USED)" }
+    foreach line [split [read $file] "\n"] {
+        set line [string trim [regsub {#.*} $line ""]]
+        if {$line ne ""} { lappend used $line }
+    }
+    close $file
+    if {![llength $used]} { fail_now "the list of used spares $::env(USED) is empty" }
+    puts "spares used by the ECO, as listed: [llength $used]"
+}
+
+# A used spare is connected to the logic, and every other one is as placed
+proc in_use {inst} {
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isInputSignal]} {
+            lassign [source_of $iterm] source inversions
+            if {$source eq "" || ![is_tie $source low] && ![is_tie $source high]} { return 1 }
+        }
+        if {[$iterm isOutputSignal] && [llength [loads_of [$iterm getNet]]]} { return 1 }
+    }
+    return 0
+}
+foreach inst_name $used {
+    set inst [$block findInst $inst_name]
+    if {$inst eq "NULL" || ![regexp {^spare_([0-9]+_[0-9]+)_([a-z0-9]+)$} $inst_name -> key role] || $role in {tielo tiehi flop}} {
+        lappend failures "$inst_name, listed as used, is no logic spare of the layout"
+    } elseif {![in_use $inst]} {
+        lappend failures "$inst_name is listed as used but is not connected"
+    }
+}
+
 # Logic spares: inputs tied, outputs without a load
 dict for {key group} $groups {
     dict for {role inst} $group {
-        if {$role in {tielo tiehi flop}} continue
+        if {$role in {tielo tiehi flop} || "spare_${key}_$role" in $used} continue
         foreach iterm [$inst getITerms] {
             if {[$iterm isInputSignal]} { require_source $iterm { expr {[is_tie $source low] || [is_tie $source high]} } }
             if {[$iterm isOutputSignal]} {
