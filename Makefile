@@ -5,6 +5,8 @@ include flow/flow.mk
 include flow/views.mk
 include tb/bench.mk
 include eco/eco.mk
+include eco/lp_eco.mk
+include eco/lp_eco_tests.mk
 
 .DEFAULT_GOAL := place
 
@@ -214,8 +216,11 @@ check-rail-gaps-test: views
 
 .PHONY: check-spares check-spares-test
 
-# Spare cells of a layout that has them (release 1.3), listed by type and position
-check_spares = $(call run_openroad,DEF=$(1) OUT=$(2),scripts/check_spares.tcl,$(3))
+# Spare cells of a layout that has them (release 1.3), listed by type and position. After an ECO, the
+# spares that it used are named in SPARES_USED, and every other one must be as placed.
+SPARES_USED ?=
+comma := ,
+check_spares = $(call run_openroad,DEF=$(1) OUT=$(2) USED=$(or $(4),$(SPARES_USED)),scripts/check_spares.tcl,$(3))
 
 check-spares: $(BLOCK_DIR)/final.stamp
 	@mkdir -p $(CHECKS)
@@ -223,11 +228,11 @@ check-spares: $(BLOCK_DIR)/final.stamp
 	    grep -E '^(spares|FAIL|check_spares)' $(CHECKS)/spares.log; exit $$status
 
 # One spare NOR taken out, one spare inverter's output put on the smp_valid net, and a missing layout:
-# the check must fail on each
+# the check must fail on each. After an ECO, so must a list of used spares that leaves one out.
 check-spares-test: $(BLOCK_DIR)/final.stamp
 	@mkdir -p $(CHECKS)
-	@nor=$$(grep -m 1 -oE '^ *- spare_[0-9]+_[0-9]+_nor2 ' $(FINAL).def | tr -d ' -'); \
-	    inv=$$(grep -m 1 -oE '^ *- spare_[0-9]+_[0-9]+_inv ' $(FINAL).def | tr -d ' -'); \
+	@nor=$$(grep -oE '^ *- spare_[0-9]+_[0-9]+_nor2 ' $(FINAL).def | tr -d ' -' | grep -v -x -F -f $(or $(SPARES_USED),/dev/null) | head -n 1); \
+	    inv=$$(grep -oE '^ *- spare_[0-9]+_[0-9]+_inv ' $(FINAL).def | tr -d ' -' | grep -v -x -F -f $(or $(SPARES_USED),/dev/null) | head -n 1); \
 	    test -n "$$nor" && test -n "$$inv" || { echo "no spare NOR or inverter in $(FINAL).def"; exit 1; }; \
 	    sed -E -e "/^ *- $$nor /d" -e "s/ \( $$nor [A-Z_0-9]+ \)//g" \
 	        -e "s/^( *- smp_valid \( PIN smp_valid \))/\1 ( $$inv Y )/" $(FINAL).def > $(CHECKS)/spares_spoiled.def; \
@@ -238,8 +243,15 @@ check-spares-test: $(BLOCK_DIR)/final.stamp
 	@if $(call check_spares,$(CHECKS)/missing.def,$(CHECKS)/spares_missing.txt,$(CHECKS)/spares_missing.log); then \
 	    echo "check_spares passed a missing layout"; exit 1; fi
 	@grep -q '^FAIL no layout $(CHECKS)/missing.def' $(CHECKS)/spares_missing.log || { echo "check_spares failed for another reason"; exit 1; }
+	@if [ -n "$(SPARES_USED)" ]; then \
+	    left=$$(grep -v '^#' $(SPARES_USED) | head -n 1); \
+	    grep -v -x -F "$$left" $(SPARES_USED) > $(CHECKS)/spares_used_short.txt; \
+	    if $(call check_spares,$(FINAL).def,$(CHECKS)/spares_short.txt,$(CHECKS)/spares_short.log,$(CHECKS)/spares_used_short.txt); then \
+	        echo "check_spares passed a used spare that the list leaves out"; exit 1; fi; \
+	    grep -q "^FAIL $$left/[A-Z0-9]* \(drives\|comes from\) " $(CHECKS)/spares_short.log || { echo "check_spares failed for another reason"; exit 1; }; \
+	    grep -h '^FAIL' $(CHECKS)/spares_short.log | head -n 3; fi
 	@grep -h '^FAIL' $(CHECKS)/spares_spoiled.log $(CHECKS)/spares_missing.log
-	@echo "check_spares fails on a missing spare, a loaded spare output and a missing layout, as it must"
+	@echo "check_spares fails on a missing spare, a loaded spare output and a missing layout$(if $(SPARES_USED),$(comma) and on a used spare left off the list), as it must"
 
 .PHONY: check-drop-in check-drop-in-test
 
@@ -264,11 +276,11 @@ check-drop-in-test: views
 	@grep -h '^FAIL' $(VIEWS)/moved_pin.log $(VIEWS)/missing_lef.log
 	@echo "check_drop_in fails on a moved pin and on a missing LEF, as it must"
 
-# Sign-off from a clean checkout: the flow to GDS and the views of release 1.3 (the low-power base) and of
-# the 125 MHz grade, the feed points of the supply, both sign-off runs and our own checks of each layout,
-# among them the four-state reset run, in which no control output may stay unknown once reset has acted.
-# Every part runs, and any failure fails the target. make signoff-1.1 does the same for release 1.0 and
-# its 1.1 ECO.
+# Sign-off from a clean checkout: the flow to GDS and the views of release 1.5 (release 1.3's layout with its
+# functional ECO) and of release 1.4 (the 125 MHz grade of the low-power base), the feed points of the
+# supply, both sign-off runs and our own checks of each layout, among them the four-state reset run, in
+# which no control output may stay unknown once reset has acted. Every part runs, and any failure fails
+# the target. make signoff-1.3, signoff-1.2 and signoff-1.1 do the same for the earlier releases.
 SIGNOFF_OUT ?= build/signoff/full
 SIGNOFF_FLAGS ?=
 ECO_SIGNOFF_CONFIG := signoff/$(DESIGN).eco.toml
@@ -301,12 +313,24 @@ G125LP_SIGNOFF_OUT ?= build/signoff/g125-lp
 G125LP_SIGNOFF_FLAGS ?= $(SIGNOFF_FLAGS)
 G125LP_OWN_CHECKS := $(LP_OWN_CHECKS)
 
+# Release 1.5, the functional ECO on release 1.3's routed database (eco/lp_eco.mk), in its own folder. Its own
+# checks are release 1.3's on the ECO's layout, the spare check with the spares that the ECO used, the
+# tests of both findings, and the equivalence of its netlist with the patched RTL and with release 1.3's
+# netlist.
+LPECO_SIGNOFF_CONFIG := signoff/$(DESIGN)_lp-eco.toml
+LPECO_SIGNOFF_OUT ?= build/signoff/lp-eco
+LPECO_SIGNOFF_FLAGS ?= $(SIGNOFF_FLAGS)
+LPECO_SPARES := eco/$(DESIGN)_lp/spares_used.txt
+LPECO_OWN_CHECKS := $(LP_OWN_CHECKS)
+LPECO_TESTS := lp-eco-fr1-test lp-eco-fr2-test lp-eco-equiv lp-eco-equiv-base
+
 # Two sign-off runs side by side need about 20 GB of memory and 40 GB of disk; with less free, they run
 # one after the other.
 SIGNOFF_MEMORY_GB := 20
 SIGNOFF_DISK_GB := 40
 
-.PHONY: g125-layout g125-extra-drc lp-layout lp-extra-drc g125-lp-layout g125-lp-extra-drc signoff-1.1 signoff-1.2
+.PHONY: g125-layout g125-extra-drc lp-layout lp-extra-drc g125-lp-layout g125-lp-extra-drc lp-eco-layout lp-eco-extra-drc \
+	signoff-1.1 signoff-1.2 signoff-1.3
 g125-layout:
 	@$(G125_MAKE) gds views
 
@@ -326,6 +350,14 @@ lp-extra-drc:
 g125-lp-layout:
 	@$(G125LP_MAKE) gds views
 
+# Release 1.5: release 1.3's layout, the ECO on it, and the ECO's GDS and views
+lp-eco-layout: lp-layout lp-eco-views
+
+# The kit's extra DRC rules on release 1.5's GDS, whose base layers are release 1.3's (about five hours on one core)
+LPECO_EXTRA_DRC_OUT ?= build/signoff/extra-drc-lp-eco
+lp-eco-extra-drc: lp-eco-gds
+	@$(LPECO_MAKE) signoff-extra-drc EXTRA_DRC_OUT=$(LPECO_EXTRA_DRC_OUT)
+
 # The kit's extra DRC rules on release 1.4's GDS (about five hours on one core)
 G125LP_EXTRA_DRC_OUT ?= build/signoff/extra-drc-g125-lp
 g125-lp-extra-drc:
@@ -344,24 +376,40 @@ define signoff_pair
 	test -n "$$first_status" || { wait $$first; first_status=$$?; }
 endef
 
-signoff: lp-layout g125-lp-layout
-	@python3 scripts/power_sources.py $(LP_DIR)/final/$(DESIGN).final.def signoff/$(DESIGN).power.toml
-	@mkdir -p $(dir $(LP_SIGNOFF_OUT)) $(dir $(G125LP_SIGNOFF_OUT))
-	@lp_failed=0; g125lp_failed=0; first_status=; \
-	$(call signoff_pair,$(LP_SIGNOFF_CONFIG),$(LP_SIGNOFF_OUT),-D block=$(LP_DIR) $(LP_SIGNOFF_FLAGS),$\
+signoff: lp-eco-layout g125-lp-layout
+	@python3 scripts/power_sources.py $(LPECO_DIR)/final/$(DESIGN).final.def signoff/$(DESIGN).power.toml
+	@mkdir -p $(dir $(LPECO_SIGNOFF_OUT)) $(dir $(G125LP_SIGNOFF_OUT))
+	@lpeco_failed=0; g125lp_failed=0; first_status=; \
+	$(call signoff_pair,$(LPECO_SIGNOFF_CONFIG),$(LPECO_SIGNOFF_OUT),-D base=$(LP_DIR) -D block=$(LPECO_DIR) $(LPECO_SIGNOFF_FLAGS),$\
 	    $(G125LP_SIGNOFF_CONFIG),$(G125LP_SIGNOFF_OUT),-D block=$(G125LP_DIR) $(G125LP_SIGNOFF_FLAGS)); \
-	test $$first_status -eq 0 || lp_failed=1; test $$second_status -eq 0 || g125lp_failed=1; \
-	tail -n 1 $(LP_SIGNOFF_OUT).log; \
-	for check in $(LP_OWN_CHECKS); do \
-	    $(LP_MAKE) $$check || lp_failed=$$((lp_failed + 1)); \
+	test $$first_status -eq 0 || lpeco_failed=1; test $$second_status -eq 0 || g125lp_failed=1; \
+	tail -n 1 $(LPECO_SIGNOFF_OUT).log; \
+	for check in $(LPECO_OWN_CHECKS); do \
+	    $(LPECO_MAKE) SPARES_USED=$(LPECO_SPARES) $$check || lpeco_failed=$$((lpeco_failed + 1)); \
 	done; \
-	echo "signoff of release 1.3: $$lp_failed of 11 parts failed"; \
+	for check in $(LPECO_TESTS); do \
+	    $(MAKE) --no-print-directory $$check || lpeco_failed=$$((lpeco_failed + 1)); \
+	done; \
+	echo "signoff of release 1.5: $$lpeco_failed of 15 parts failed"; \
 	tail -n 1 $(G125LP_SIGNOFF_OUT).log; \
 	for check in $(G125LP_OWN_CHECKS); do \
 	    $(G125LP_MAKE) $$check || g125lp_failed=$$((g125lp_failed + 1)); \
 	done; \
 	echo "signoff of release 1.4: $$g125lp_failed of 11 parts failed"; \
-	echo "signoff: $$((lp_failed + g125lp_failed)) of 22 parts failed"; test $$((lp_failed + g125lp_failed)) -eq 0
+	echo "signoff: $$((lpeco_failed + g125lp_failed)) of 26 parts failed"; test $$((lpeco_failed + g125lp_failed)) -eq 0
+
+# Release 1.3, the low-power base, built and signed off alone
+signoff-1.3: lp-layout
+	@python3 scripts/power_sources.py $(LP_DIR)/final/$(DESIGN).final.def signoff/$(DESIGN).power.toml
+	@mkdir -p $(dir $(LP_SIGNOFF_OUT))
+	@failed=0; \
+	signoff run $(LP_SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --out $(LP_SIGNOFF_OUT) -D block=$(LP_DIR) $(LP_SIGNOFF_FLAGS) \
+	    > $(LP_SIGNOFF_OUT).log 2>&1 || failed=1; \
+	tail -n 1 $(LP_SIGNOFF_OUT).log; \
+	for check in $(LP_OWN_CHECKS); do \
+	    $(LP_MAKE) $$check || failed=$$((failed + 1)); \
+	done; \
+	echo "signoff-1.3: $$failed of 11 parts failed"; test $$failed -eq 0
 
 # Release 1.2, the 125 MHz grade of release 1.1's RTL, built and signed off alone
 signoff-1.2: g125-layout

@@ -25,6 +25,7 @@ NUM_SLICERS = 3
 DEFAULT_SEED = 1090
 REPOSITORY = pathlib.Path(__file__).resolve().parent.parent
 CASES = REPOSITORY / "tests" / "cases"
+LP_ECO_CASES = REPOSITORY / "eco" / "msr_top_lp" / "cases"
 
 # Panel and beams
 ELEMENT_SPACING = 0.5
@@ -321,8 +322,7 @@ class Deferred:
 
 
 class Scenario:
-    def __init__(self, name, seed, attempt):
-        number = CASE_NAMES.index(name)
+    def __init__(self, name, seed, attempt, number):
         self.name = name
         self.seed = seed
         self.rng = np.random.default_rng([seed, number, attempt, 0])
@@ -973,6 +973,66 @@ def case_collide(s):
     s.checks.append(("no reply is sent unmerged", lambda expected: expected.counters[unmerged] == (True, 0)))
 
 
+def sent_way_steps(result, index, addresses):
+    """The first reply is sent, the second takes the other way of the index, and then the first is late."""
+    steps = []
+    for text in result.trace:
+        if text.startswith("sent ") and addresses[0] in text:
+            steps.append("sent")
+        elif text.startswith("merge ") and addresses[1] in text and " pending in way " in text:
+            steps.append(f"way {text.split()[-1]}")
+        elif "arrives after its reply was sent" in text and addresses[0] in text:
+            steps.append("late")
+    return steps == ["sent", f"way {index ^ 1:02X}", "late"]
+
+
+def case_sent_way(s):
+    """Review finding FR-2: a copy that matches nothing takes an invalid way before a sent one.
+
+    With a zero deadline the first reply on a merge index is sent as soon as it is placed, in the index's own
+    way. A second reply on the index then finds that way sent and the other one unused, and must take the
+    unused one. The first reply's second copy, seen from another direction three samples after the first,
+    then still finds its sent entry and is late. Taking the sent way instead would send the first reply twice.
+    The timing variants may change which copy of the first reply comes first, but not the counts, so the
+    steps are checked in the model's own timing.
+    """
+    s.apb(None, setup_accesses(SEPARATED_WEIGHTS) + [(model.OP_WRITE, model.REG_DEADLINE, 0)])
+    late = model.COUNTER_NAMES.index("LATE_COPIES")
+    # Beams of the first copy, the second reply and the late copy. The copies of the first reply are in one
+    # slicer and on beams whose pass delays in the timing variants keep the first copy ahead, so that every
+    # variant sends the same copy.
+    arrangements = ((1, 3, 0), (5, 2, 4))
+    time = 100.0
+    for beams in arrangements:
+        first = s.reply("DF11")
+        address = model.field_of(first[0], first[1], 8, 24)
+        index = model.merge_index(address, model.content_hash(*first))
+        second = colliding(s, "DF11", index)
+        second_address = model.field_of(second[0], second[1], 8, 24)
+        addresses = (f"address {address:06X}", f"address {second_address:06X}")
+
+        # The second reply ends between the first reply's two copies, so that it reaches the merge between them
+        for offset, reply, beam, label in ((0.0, first, beams[0], "first copy"),
+                                           (1.5, second, beams[1], "second reply on the index"),
+                                           (3.0, first, beams[2], "late copy")):
+            transmission = s.add(reply, time + offset, (beam,), direction=SEPARATED_DIRECTIONS[beam],
+                                 weights=SEPARATED_WEIGHTS, intent=None if reply is first else Intent(),
+                                 label=f"{label}, index {index:02X}")
+        time = transmission.last_sample() + 120.0
+        s.checks.append((f"index {index:02X} is reached step by step",
+                         lambda expected, index=index, addresses=addresses:
+                         sent_way_steps(expected.results[0], index, addresses)))
+    s.air_count = int(time) + TAIL
+
+    s.allowed_hazards = ("arrives after its reply was sent",)
+    s.checks.append(("one copy a pair is late",
+                     lambda expected: expected.counters[late] == (True, len(arrangements))))
+    s.checks.append(("no reply is optional", lambda expected: not any(optional for _, optional in expected.replies)))
+    for name in ("REPLIES_SENT", "MERGED", "UNMERGED"):
+        position = model.COUNTER_NAMES.index(name)
+        s.checks.append((f"{name} is compared", lambda expected, position=position: expected.counters[position][0]))
+
+
 # Lines of the stall case during which the testbench holds the reply stream, as fractions of the case
 STALL_WINDOWS = ((1 / 10, 2 / 5), (3 / 5, 9 / 10))
 STALL_LINES = 5800
@@ -1207,6 +1267,21 @@ CASE_BUILDERS = {
 }
 CASE_NAMES = tuple(CASE_BUILDERS)
 
+# Release 1.5's cases, in folders named after the testbench runs that read them. The merge run plays its
+# merge folder and then its collide folder, which here holds the standard collide case.
+LP_ECO_BUILDERS = {
+    "merge": case_sent_way,
+    "collide": case_collide,
+}
+
+# Each builder seeds its random streams with a number of its own
+BUILDER_NUMBERS = {builder: number for number, builder in enumerate((*CASE_BUILDERS.values(), case_sent_way))}
+
+CASE_SETS = {
+    "standard": (CASE_BUILDERS, CASES),
+    "lp-eco": (LP_ECO_BUILDERS, LP_ECO_CASES),
+}
+
 MAX_ATTEMPTS = 12
 
 
@@ -1244,12 +1319,13 @@ def write_case(folder, scenario, snapshots, accesses, expected):
     return expect_words
 
 
-def generate(name, seed):
+def generate(name, seed, builders=CASE_BUILDERS):
     """Build a case, retrying with the next attempt number until its plan and the model agree."""
+    builder = builders[name]
     for attempt in range(MAX_ATTEMPTS):
-        scenario = Scenario(name, seed, attempt)
+        scenario = Scenario(name, seed, attempt, BUILDER_NUMBERS[builder])
         try:
-            CASE_BUILDERS[name](scenario)
+            builder(scenario)
         except RuntimeError as error:
             print(f"{name} attempt {attempt}: {error}")
             continue
@@ -1535,21 +1611,72 @@ def readme(seed, summaries):
     return text
 
 
+LP_ECO_PURPOSES = {
+    "merge": "Review finding FR-2, twice on fresh merge indexes with a zero deadline: a reply sent at once in "
+             "its index's own way, a second reply on the index that must take the unused other way, and the "
+             "first reply's copy from another direction three samples later, which must be late.",
+    "collide": CASE_PURPOSES["collide"],
+}
+
+LP_ECO_README_HEAD = """\
+Release 1.5 cases
+=================
+
+These folders are scenarios for the testbench ``msr_tb`` in the same format as the standard scenario cases.
+They check the fixes of release 1.5. The folders and this file are generated by
+``python3 model/gen_cases.py --set lp-eco`` (seed {seed}). We change the generator or the model and
+regenerate, and never edit the files.
+
+The testbench reads them with ``+cases=eco/msr_top_lp/cases``. A run reads the folders of its own cases, so
+the merge run plays the merge folder and then the collide folder, which is the standard collide case.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Lines
+     - Expected (optional)
+     - ``LATE_COPIES``
+     - ``MERGED``
+     - ``REPLIES_SENT``
+     - Contents
+"""
+
+
+def lp_eco_readme(seed, summaries):
+    text = LP_ECO_README_HEAD.format(seed=seed)
+    for summary in summaries:
+        text += (f"   * - {summary['name']}\n"
+                 f"     - {summary['lines']}\n"
+                 f"     - {summary['expected']} ({summary['optional']})\n")
+        for name in ("LATE_COPIES", "MERGED", "REPLIES_SENT"):
+            compare, value = summary["counters"][model.COUNTER_NAMES.index(name)]
+            text += f"     - {value}{'' if compare else ' (not compared)'}\n"
+        text += f"     - {LP_ECO_PURPOSES[summary['name']]}\n"
+    return text
+
+
 def main():
     parser = argparse.ArgumentParser(description="Write the testbench scenarios to tests/cases/.")
     parser.add_argument("--seed", type=int, default=DEFAULT_SEED, help="generator seed")
-    parser.add_argument("--out", default=str(CASES), help="folder for the cases")
-    parser.add_argument("cases", nargs="*", choices=[[]] + list(CASE_NAMES), default=[],
+    parser.add_argument("--set", choices=list(CASE_SETS), default="standard",
+                        help="standard cases, or release 1.5's in eco/msr_top_lp/cases/")
+    parser.add_argument("--out", help="folder for the cases, instead of the set's own")
+    parser.add_argument("cases", nargs="*", default=[],
                         help="cases to write (all when none is given, which also rewrites README.rst)")
     arguments = parser.parse_args()
-    names = arguments.cases or list(CASE_NAMES)
-    out = pathlib.Path(arguments.out)
+    builders, folder = CASE_SETS[arguments.set]
+    unknown = [name for name in arguments.cases if name not in builders]
+    if unknown:
+        parser.error(f"set {arguments.set} has no case {', '.join(unknown)}")
+    names = arguments.cases or list(builders)
+    out = pathlib.Path(arguments.out or folder)
 
     started = time.time()
     summaries = []
     for name in names:
         case_started = time.time()
-        scenario, snapshots, accesses, expected = generate(name, arguments.seed)
+        scenario, snapshots, accesses, expected = generate(name, arguments.seed, builders)
         words = write_case(out / name, scenario, snapshots, accesses, expected)
         summary = {
             "name": name,
@@ -1568,7 +1695,8 @@ def main():
               f"{time.time() - case_started:5.1f} s")
 
     if not arguments.cases:
-        (out / "README.rst").write_text(readme(arguments.seed, summaries))
+        write_readme = lp_eco_readme if arguments.set == "lp-eco" else readme
+        (out / "README.rst").write_text(write_readme(arguments.seed, summaries))
     print(f"total {time.time() - started:.1f} s")
     return 0
 

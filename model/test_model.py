@@ -55,6 +55,34 @@ def test_df17_is_accepted_with_its_address():
     assert decision.address == 0x4840D6
 
 
+def error_syndromes(generator, length=model.LONG_BITS):
+    """Syndromes of every one-bit error, then of every two-bit error, under this generator."""
+    singles = []
+    for index in range(length):
+        remainder = 1 << (length - 1 - index)
+        for position in range(length - 1, 23, -1):
+            if remainder >> position & 1:
+                remainder ^= generator << (position - 24)
+        singles.append(remainder)
+    pairs = [singles[first] ^ singles[second] for first in range(length) for second in range(first + 1, length)]
+    return singles + pairs
+
+
+def own_syndromes(generator):
+    syndromes = error_syndromes(generator)
+    return 0 not in syndromes and len(set(syndromes)) == len(syndromes)
+
+
+def test_each_one_and_two_bit_error_has_its_own_syndrome():
+    # So at most one of the fifteen correction trials can reach a zero syndrome
+    syndromes = error_syndromes(model.CRC_GENERATOR)
+    assert len(syndromes) == 112 + 6216
+    assert own_syndromes(model.CRC_GENERATOR)
+    assert syndromes[:112] == model.BIT_SYNDROME[112]
+    # Without its x^17 term the generator gives two of these patterns one syndrome, and the check must say so
+    assert not own_syndromes(0x1FDF409)
+
+
 # Beam forming
 
 def test_magnitude_at_full_saturation():

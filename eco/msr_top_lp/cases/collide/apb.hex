@@ -1,0 +1,61 @@
+0000002000004D535201
+0000001001000000F844
+00000010010400002FA8
+00000010010800009B01
+00000010010C00004B4E
+0000001001100000FE94
+0000001001140000B846
+0000001001180000601D
+00000010011C0000CAD6
+0000001001200000F839
+00000010012400005C01
+0000001001280000299E
+00000010012C00009AC6
+0000001001300000BF62
+00000010013400005145
+000000100138000052D5
+00000010013C0000DFD1
+0000001001400000FD34
+00000010014400002D4F
+00000010014800005D4C
+00000010014C00006D08
+00000010015000006BE7
+00000010015400004FA6
+000000100158000020AB
+00000010015C0000F5CD
+00000010016000000334
+0000001001640000D34F
+0000001001680000A34C
+00000010016C00009308
+000000100170000095E7
+0000001001740000B1A6
+0000001001780000E0AB
+00000010017C00000BCD
+00000010018000000839
+0000001001840000A401
+0000001001880000D79E
+00000010018C000066C6
+00000010019000004162
+0000001001940000AF45
+0000001001980000AED5
+00000010019C000021D1
+0000001001A000000844
+0000001001A40000D1A8
+0000001001A800006501
+0000001001AC0000B54E
+0000001001B000000294
+0000001001B400004846
+0000001001B80000A01D
+0000001001BC000036D6
+00000010000C00000001
+00000020000800000003
+000000100020000003E8
+000000100024000003E8
+000000100028000003E8
+00000010002C000003E8
+000000100030000003E8
+000000100034000003E8
+00000010000400000001
+00000020000400000001
+00058410001800000000
+00085810001800000048

@@ -1,0 +1,4 @@
+000002635D9C1F0CB08879000000000000001188000000A49C1F0C0B
+000002645DAD28552D3F55000000000000003178000000A5AD28550B
+000004DD5D6629ECC2B32C0000000000000051880000031E6629EC0B
+000004DF5D06206E744C0C00000000000000216E0000032006206E0B
