@@ -91,7 +91,7 @@ lp-eco-views-update: lp-eco
 # The ECO's netlist against release 1.5's RTL: only a proof passes
 lp-eco-equiv: RTL_FILES = $(LPECO_FILES)
 lp-eco-equiv: lp-eco-synth $(LPECO_DIR)/final.stamp
-	@$(call equiv_layout,$(LPECO_DIR)/final/$(DESIGN).final.v,$(LPECO_DIR)/synth/stages,$(LPECO_DIR)/equiv) || \
+	@$(call equiv_layout,$(LPECO_DIR)/final/$(DESIGN).final.v,$(LPECO_BASE)/synth/stages,$(LPECO_DIR)/equiv) || \
 	    { tail -n 2 $(LPECO_DIR)/equiv/run.log; echo "lp-eco-equiv: FAIL, the ECO's netlist is not proved equal to release 1.5's RTL"; exit 1; }
 	@echo "lp-eco-equiv: the ECO's netlist is proved equal to release 1.5's RTL"
 
