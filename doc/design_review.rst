@@ -6,10 +6,13 @@ The architecture plan was reviewed against the requirements alone by reviewers w
 worked concrete cases through the plan and reported only faults they could show. A second review of the plan
 added the cases R2-1 to R2-4, and the review of the plan for release 1.3, the low-power base with spare cells,
 the cases PR-1 to PR-5, and the review of the plan for release 1.4, the 125 MHz grade of that base, the
-cases GR-1 to GR-5. Each row gives the failing case, its severity, the fix now in the specification,
-and the test or run that covers it. Tests are runs of the testbench ``msr_tb`` (``+test=NAME``). A fault
-named beside a test is a patch in ``tests/faults/`` that undoes the fix, and the sign-off faults check
-requires that test to fail with the patch applied.
+cases GR-1 to GR-5. A functional review of release 1.3's RTL, which releases 1.0 to 1.4 share, then found
+the faults FR-1 and FR-2, where the RTL departs from the specification and the model, and the review of the
+plan for release 1.5, the metal-only ECO that mends them, added the cases EC-1 to EC-3. Each row gives the
+failing case, its severity, the fix now in the specification (for FR-1 and FR-2, in release 1.5's RTL), and
+the test or run that covers it. Tests are runs of the testbench ``msr_tb`` (``+test=NAME``) or make targets.
+A fault named beside a test is a patch in ``tests/faults/`` that undoes the fix, and the sign-off faults
+check requires that test to fail with the patch applied.
 
 .. list-table::
    :header-rows: 1
@@ -224,3 +227,53 @@ requires that test to fail with the patch applied.
      - Survivors go into the run record with the case that would catch them, and a row is added only for a
        missed bar.
      - sign-off's mutants check of the closing run with ``tb/pending`` empty
+   * - FR-1
+     - The merge frees the slot of a candidate whose entry, ready to leave without freeing a slot, leaves in
+       that cycle. The free only marks the entry, which is gone on the same edge, so the slot stays busy
+       until the next core reset. Case: the reply stream held until the 16 pending places fill, a candidate
+       with a weak bit 0 whose 56-bit job is accepted during a chunk pass, its entry leaving in the cycle
+       after the pass ends, and its copy sent, merged away or late in that cycle. After about 84 losses
+       (128 - 45 + 1) detections are dropped and counted in ``DROPPED_NO_SLOT``, which cannot count.
+     - serious
+     - Release 1.5: an entry that a free hits does not leave in that cycle, and leaves one cycle later
+       through the path that frees its slot. Each of the 24 entries' valid register takes its old next state
+       ORed with the entry's free hit.
+     - ``make lp-eco-fr1-test``, a unit testbench of the candidate manager that places the coincidence once in
+       each slicer (fault ``fr1_fix_undone``), failing on release 1.3 (run ``lp-eco-findings``); equivalence
+       of the ECO's netlist with release 1.5's RTL (run ``lp-eco-1``)
+   * - FR-2
+     - For a copy that matches nothing, the merge takes way 0 when it is invalid or sent before it looks at
+       way 1. After a core reset R1 takes way i and is sent, R2 on the same index overwrites it while way i^1
+       is empty, and a late copy of R1 takes way i^1 and is sent again: ``REPLIES_SENT`` one high,
+       ``LATE_COPIES`` one low, interrupt bit 4 not set. Possible until both ways of an index have been used
+       after a reset.
+     - serious
+     - Release 1.5: both ways are tested for invalid before either is tested for sent, as the specification
+       states. One spare NAND in the netlist.
+     - ``merge`` on the release 1.5 cases, FR-2 twice on fresh indexes (``make lp-eco-fr2-test``, fault
+       ``fr2_fix_undone``), failing on release 1.3 (run ``lp-eco-findings``)
+   * - EC-1
+     - Four of release 1.3's faults (``dr3`` and ``r2_4`` on ``merge_out.sv``, ``dr5`` and ``r2_3`` on
+       ``cand_mgr.sv``) patch files that release 1.5 compiles from a patched copy, so they would go where the
+       bench does not read them and the faults check would fail. ``cap_snap_not_reset`` would run 1.3's
+       four-state run and pass whatever 1.5 holds, and ``r2_4`` overlaps the FR-2 edit.
+     - serious
+     - Those faults are cut again against release 1.5's RTL (``tests/faults/lp-eco``), each with a build step
+       that writes the patched copy again with the fault, ``r2_4`` against the mended ``M_DECIDE``.
+       ``cap_snap_not_reset`` runs 1.5's four-state reset (``make lp-eco-bench4-reset``).
+     - sign-off's faults check of ``msr_top_lp-eco``, in a whole run and with ``--release`` (runs
+       ``lp-eco-signoff-1`` and ``full-signoff-15``)
+   * - EC-2
+     - The locked testbench takes only its twelve test names and sign-off allows no more runs, so a
+       thirteenth run for FR-2 fails the design check, and an extra bench does not count at the release bars.
+     - minor
+     - Release 1.5's sign-off bench stays the locked testbench's twelve runs. The FR-2 case runs through the
+       locked testbench with ``+cases=`` on the ECO's case folder, and FR-1's unit test beside it, each as an
+       own check of 1.5 with a command fault that undoes its fix.
+     - the design and faults checks of ``msr_top_lp-eco`` (faults ``fr1_fix_undone`` and ``fr2_fix_undone``)
+   * - EC-3
+     - A finding parked in ``tb/pending`` cannot be released: a row under a sign-off key with nothing failing
+       under it must be removed, and a row under an own key leaves the run open, which ``--release`` refuses.
+     - minor
+     - The release is cut only with both findings mended, and ``tb/pending`` stays empty.
+     - sign-off of ``msr_top_lp-eco`` with ``--release`` and ``tb/pending`` empty (run ``full-signoff-15``)
