@@ -14,7 +14,7 @@ include eco/lp_eco_tests.mk
 picture: $(BLOCK_DIR)/final.stamp
 	DEF=$(BLOCK_DIR)/final/$(DESIGN).final.def IMAGE=$(abspath $(BLOCK_DIR))/layout.png \
 	    QT_QPA_PLATFORM=offscreen openroad -no_init -exit scripts/layout_picture.tcl > $(BLOCK_DIR)/picture.log 2>&1
-	cp $(BLOCK_DIR)/layout.png doc/images/layout$(if $(GRADE),_$(GRADE)).png
+	cp $(BLOCK_DIR)/layout.png $(or $(LAYOUT_PICTURE),doc/images/layout$(if $(GRADE),_$(GRADE)).png)
 
 # Figures of the documents, from the synthesized netlist and the routed layout. The tables name the
 # run that built them, given as RUN=NAME.
@@ -27,7 +27,8 @@ unit-picture: $(BLOCK_DIR)/final.stamp
 
 # The spare cells of release 1.3 marked over its placement
 spare-picture: $(BLOCK_DIR)/final.stamp
-	$(PYTHON_EXE) scripts/spare_picture.py $(BLOCK_DIR)/final/$(DESIGN).final.def doc/images/spares$(if $(GRADE),_$(GRADE)).png $(GDS_LEFS)
+	$(PYTHON_EXE) scripts/spare_picture.py $(BLOCK_DIR)/final/$(DESIGN).final.def $(or $(SPARE_PICTURE),doc/images/spares$(if $(GRADE),_$(GRADE)).png) \
+	    $(GDS_LEFS) $(if $(SPARES_USED),--used $(SPARES_USED))
 
 unit-table: $(BLOCK_DIR)/final.stamp
 	$(need_run)
@@ -54,7 +55,8 @@ timing-classes: $(BLOCK_DIR)/$(CLASS_STAGE).stamp
 	@python3 scripts/timing_classes.py $(CLASS_DIR)/$(CLASS_STAGE).csv --title "$(BLOCK_DIR), stage $(CLASS_STAGE), at 8.0 ns"
 
 # Continuous integration: the model's self-tests, the bench with coverage and mutants on release 1.0's RTL
-# and on release 1.3's, the bench at the 125 MHz grade's period on the RTL of releases 1.2 and 1.4, for
+# and on release 1.3's, the bench at the 125 MHz grade's period on the RTL of releases 1.2 and 1.4, the bench
+# and the tests of findings FR-1 and FR-2 on release 1.5's patched RTL, for
 # release 1.0 and release 1.3 the layout through global placement with its equivalence proof, the early
 # constraint check and the floorplan check, and the floorplan check of release 1.4's placement
 SIGNOFF_CONFIG := signoff/$(DESIGN).toml
@@ -81,6 +83,9 @@ ci-function:
 	signoff run $(G125_SIGNOFF_CONFIG) --only design,bench -j $(SIGNOFF_CORES) --out build/signoff/ci-g125
 	signoff run $(LP_SIGNOFF_CONFIG) --only design,bench,coverage,mutants -j $(SIGNOFF_CORES) --out build/signoff/ci-lp
 	signoff run $(G125LP_SIGNOFF_CONFIG) --only design,bench -j $(SIGNOFF_CORES) --out build/signoff/ci-g125-lp
+	@$(MAKE) --no-print-directory lp-eco-rtl
+	signoff run $(LPECO_SIGNOFF_CONFIG) --only design,bench -j $(SIGNOFF_CORES) --out build/signoff/ci-lp-eco
+	@$(MAKE) --no-print-directory lp-eco-fr1-test lp-eco-fr2-test
 
 ci-early: layout-ci
 	signoff run $(SIGNOFF_CONFIG) --early $(BLOCK_DIR)/stitch/$(DESIGN).stitch.def -j $(SIGNOFF_CORES) --out build/signoff/ci-early

@@ -116,3 +116,10 @@ lp-eco-equiv-base-test: $(LPECO_DIR)/final.stamp
 	@grep -q '^FAIL cannot read ' $(LPECO_DIR)/equiv-test/missing.log || { echo "equiv_points failed for another reason"; exit 1; }
 	@grep -h '^FAIL' $(LPECO_DIR)/equiv-test/short.log $(LPECO_DIR)/equiv-test/missing.log
 	@echo "equiv_points fails on a list that leaves out a changed register and on a missing report, as it must"
+
+.PHONY: lp-eco-pictures
+
+# The routed layout of release 1.5, and its spare cells with those that the ECO used marked apart
+lp-eco-pictures: lp-eco
+	@$(LPECO_MAKE) picture LAYOUT_PICTURE=doc/images/layout_lp-eco.png
+	@$(LPECO_MAKE) spare-picture SPARE_PICTURE=doc/images/spares_lp-eco.png SPARES_USED=eco/$(DESIGN)_lp/spares_used.txt
