@@ -320,14 +320,14 @@ G125LP_OWN_CHECKS := $(LP_OWN_CHECKS)
 
 # Release 1.5, the functional ECO on release 1.3's routed database (eco/lp_eco.mk), in its own folder. Its own
 # checks are release 1.3's on the ECO's layout, the spare check with the spares that the ECO used, the
-# tests of both findings, and the equivalence of its netlist with the patched RTL and with release 1.3's
-# netlist.
+# tests of both findings, the equivalence of its netlist and of sign-off's reference netlist with the
+# patched RTL, and the comparison of its netlist with release 1.3's.
 LPECO_SIGNOFF_CONFIG := signoff/$(DESIGN)_lp-eco.toml
 LPECO_SIGNOFF_OUT ?= build/signoff/lp-eco
 LPECO_SIGNOFF_FLAGS ?= $(SIGNOFF_FLAGS)
 LPECO_SPARES := eco/$(DESIGN)_lp/spares_used.txt
 LPECO_OWN_CHECKS := $(LP_OWN_CHECKS)
-LPECO_TESTS := lp-eco-fr1-test lp-eco-fr2-test lp-eco-equiv lp-eco-equiv-base
+LPECO_TESTS := lp-eco-fr1-test lp-eco-fr2-test lp-eco-equiv lp-eco-equiv-synth lp-eco-equiv-base
 
 # Two sign-off runs side by side need about 20 GB of memory and 40 GB of disk; with less free, they run
 # one after the other.
@@ -355,12 +355,13 @@ lp-extra-drc:
 g125-lp-layout:
 	@$(G125LP_MAKE) gds views
 
-# Release 1.5: release 1.3's layout, the ECO on it, and the ECO's GDS and views
-lp-eco-layout: lp-layout lp-eco-views
+# Release 1.5: release 1.3's layout, sign-off's reference netlist (1.3's synthesized netlist with the fixes),
+# the ECO, and its GDS and views
+lp-eco-layout: lp-layout lp-eco-synth-patch lp-eco-views
 
 # The kit's extra DRC rules on release 1.5's GDS, whose base layers are release 1.3's (about five hours on one core)
 LPECO_EXTRA_DRC_OUT ?= build/signoff/extra-drc-lp-eco
-lp-eco-extra-drc: lp-eco-gds
+lp-eco-extra-drc: lp-eco-synth lp-eco-gds
 	@$(LPECO_MAKE) signoff-extra-drc EXTRA_DRC_OUT=$(LPECO_EXTRA_DRC_OUT)
 
 # The kit's extra DRC rules on release 1.4's GDS (about five hours on one core)
@@ -395,13 +396,13 @@ signoff: lp-eco-layout g125-lp-layout
 	for check in $(LPECO_TESTS); do \
 	    $(MAKE) --no-print-directory $$check || lpeco_failed=$$((lpeco_failed + 1)); \
 	done; \
-	echo "signoff of release 1.5: $$lpeco_failed of 15 parts failed"; \
+	echo "signoff of release 1.5: $$lpeco_failed of 16 parts failed"; \
 	tail -n 1 $(G125LP_SIGNOFF_OUT).log; \
 	for check in $(G125LP_OWN_CHECKS); do \
 	    $(G125LP_MAKE) $$check || g125lp_failed=$$((g125lp_failed + 1)); \
 	done; \
 	echo "signoff of release 1.4: $$g125lp_failed of 11 parts failed"; \
-	echo "signoff: $$((lpeco_failed + g125lp_failed)) of 26 parts failed"; test $$((lpeco_failed + g125lp_failed)) -eq 0
+	echo "signoff: $$((lpeco_failed + g125lp_failed)) of 27 parts failed"; test $$((lpeco_failed + g125lp_failed)) -eq 0
 
 # Release 1.3, the low-power base, built and signed off alone
 signoff-1.3: lp-layout

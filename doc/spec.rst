@@ -1105,7 +1105,11 @@ Checks and tests
 ----------------
 
 Release 1.5 has its own sign-off configuration (``msr_top_lp-eco``) with the block's limits and power
-target. Its ``[frozen]`` table holds the layout to release 1.3's final DEF in ports, pins and their order,
+target. Its reference netlist for the equivalence of the layout is release 1.3's synthesized netlist with
+the same two edits made from plain OR and NAND cells (``eco/msr_top_lp/synth_patch.tcl``, ``make
+lp-eco-synth-patch``), which ``make lp-eco-equiv-synth`` proves equal to the patched RTL. A fresh synthesis
+of the patched RTL builds the products of beam lanes 4 and 5 in another form than release 1.3's, and
+sign-off could not decide those bits of the layout against it. Its ``[frozen]`` table holds the layout to release 1.3's final DEF in ports, pins and their order,
 outline, clock tree, placement and base layers, and freezes TopVia1 to TopMetal2, so that only Metal1 to
 Metal5 and their vias can change. The table does not keep the netlist or the logic, since the fixes change
 both. The configuration's goals are no cell added, removed, moved or resized, the count of rerouted nets,
@@ -1128,6 +1132,8 @@ and at most 18.6 mW on the workload, as for release 1.3.
        ``lp-eco-findings``)
    * - ``make lp-eco-equiv``
      - the proof that the ECO's netlist equals release 1.5's RTL
+   * - ``make lp-eco-equiv-synth``
+     - the proof that sign-off's reference netlist equals release 1.5's RTL
    * - ``make lp-eco-equiv-base``
      - the ECO's netlist against release 1.3's, register by register, which must differ at the 25 registers
        of ``eco/msr_top_lp/changed_registers.txt`` (the entries' valid bits and ``action_index[0]``) and

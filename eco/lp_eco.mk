@@ -16,7 +16,8 @@ LPECO_START   := $(LPECO_BASE)/final/$(DESIGN).final.odb
 LPECO_STAGE   := eco/$(DESIGN)_lp/fixes.tcl
 LPECO_SETUP   := flow/$(DESIGN)_$(LPECO_BASE_GRADE)/setup.tcl
 inputs_lpeco   = flow/lib.tcl flow/$(DESIGN)/setup.tcl $(LPECO_SETUP) constraints/$(DESIGN).func.sdc \
-	constraints/$(DESIGN).shift.sdc $(PORT_TIMING) tools/layout_hooks.tcl $(LPECO_STAGE) $(LPECO_PATCH) $(LPECO_BASE)/final.stamp
+	constraints/$(DESIGN).shift.sdc $(PORT_TIMING) tools/layout_hooks.tcl $(LPECO_STAGE) eco/$(DESIGN)_lp/nets.tcl $(LPECO_PATCH) \
+	$(LPECO_BASE)/final.stamp
 
 # make in release 1.5's folder, with release 1.3's settings and constraints, the routed database taken as
 # built and the views committed under views/lp-eco
@@ -123,3 +124,36 @@ lp-eco-equiv-base-test: $(LPECO_DIR)/final.stamp
 lp-eco-pictures: lp-eco
 	@$(LPECO_MAKE) picture LAYOUT_PICTURE=doc/images/layout_lp-eco.png
 	@$(LPECO_MAKE) spare-picture SPARE_PICTURE=doc/images/spares_lp-eco.png SPARES_USED=eco/$(DESIGN)_lp/spares_used.txt
+
+.PHONY: lp-eco-synth-patch lp-eco-equiv-synth
+
+# Sign-off's reference netlist: the base's synthesized netlist with the same two edits from plain cells
+LPECO_SYNTH   := $(LPECO_DIR)/eco_synth/$(DESIGN).synth.v
+LPECO_SYNTH_STAGE := eco/$(DESIGN)_lp/synth_patch.tcl
+inputs_lpeco_synth = flow/lib.tcl flow/$(DESIGN)/setup.tcl $(LPECO_SETUP) tools/layout_hooks.tcl $(LPECO_SYNTH_STAGE) \
+	eco/$(DESIGN)_lp/nets.tcl $(LPECO_PATCH) $(LPECO_BASE)/synth/$(DESIGN).synth.v
+
+lp-eco-synth-patch:
+	@$(MAKE) --no-print-directory GRADE=$(LPECO_BASE_GRADE) BLOCK_DIR=$(LPECO_BASE) BENCH_DIR=$(LPECO_BASE)/tb synth
+	@$(MAKE) --no-print-directory $(LPECO_DIR)/eco_synth.stamp
+
+$(LPECO_DIR)/eco_synth.inputs: FORCE
+	@test -f $(LPECO_SYNTH).done || rm -f $(LPECO_DIR)/eco_synth.stamp
+	@sh flow/stage_hash.sh $@ $(inputs_lpeco_synth)
+
+$(LPECO_DIR)/eco_synth.stamp: $(LPECO_DIR)/eco_synth.inputs
+	@rm -rf $(LPECO_DIR)/eco_synth
+	@mkdir -p $(LPECO_DIR)/eco_synth
+	@echo "fixes FR-1 and FR-2 on $(LPECO_BASE)/synth/$(DESIGN).synth.v, log in $(LPECO_DIR)/eco_synth/synth_patch.log"
+	@BLOCK_DIR=$(LPECO_DIR) GRADE_SETUP=$(LPECO_SETUP) SYNTH_START=$(LPECO_BASE)/synth/$(DESIGN).synth.v SYNTH_OUT=$(LPECO_SYNTH) \
+	    $(call pnr_run,$(LPECO_SYNTH_STAGE),$(LPECO_DIR)/eco_synth/synth_patch.log); \
+	    test -f $(LPECO_SYNTH).done || { tail -30 $(LPECO_DIR)/eco_synth/synth_patch.log; echo "the patch of the synthesized netlist failed"; exit 1; }
+	@grep -E '^synth patch:' $(LPECO_DIR)/eco_synth/synth_patch.log
+	@cp $< $@
+
+# That reference against release 1.5's RTL: only a proof passes
+lp-eco-equiv-synth: RTL_FILES = $(LPECO_FILES)
+lp-eco-equiv-synth: lp-eco-rtl lp-eco-synth-patch
+	@$(call equiv_layout,$(LPECO_SYNTH),$(LPECO_BASE)/synth/stages,$(LPECO_DIR)/equiv-synth) || \
+	    { tail -n 2 $(LPECO_DIR)/equiv-synth/run.log; echo "lp-eco-equiv-synth: FAIL, the patched synthesized netlist is not proved equal to release 1.5's RTL"; exit 1; }
+	@echo "lp-eco-equiv-synth: the patched synthesized netlist is proved equal to release 1.5's RTL"

@@ -8,9 +8,13 @@ design = "design_lp-eco.json"
 base = "build/msr_top_lp"
 block = "build/msr_top_lp-eco"
 
-# The fixes change the function, so equivalence is proved against the patched RTL's own netlist
+# The fixes change the function, so equivalence is proved against a netlist of the patched RTL: release
+# 1.3's synthesized netlist with the same two edits (eco/msr_top_lp/synth_patch.tcl), which make
+# lp-eco-equiv-synth proves equal to the patched RTL. A synthesis of the patched RTL builds the products of
+# beam lanes 4 and 5 in another form, and against it this check left 56 of their bits undecided (52 with
+# four times the time), although the layout keeps those lanes as release 1.3 built them.
 [files]
-synth = "$block/synth/msr_top.synth.v"
+synth = "$block/eco_synth/msr_top.synth.v"
 def = "$block/final/msr_top.final.def"
 gds = "$block/gds/msr_top.gds"
 
