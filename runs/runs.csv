@@ -58,3 +58,8 @@ rebuild-14,2026-12-22,5b7abeb,final,,,,,,,
 full-signoff-14,2026-12-22,5b7abeb,signoff,0.118,0.000,0.078,0,0,1523637,79496
 signoff-1.2-14,2026-12-22,5b7abeb,signoff,0.095,0.000,0.081,0,0,1498417,77798
 extra-drc-g125-lp,2026-12-22,aac3f49,drc,,,,,0,,
+lp-eco-findings,2026-12-23,d953744,bench,,,,,,,
+lp-eco-1,2026-12-23,9a89d32,final,1.895,0.000,0.095,0,0,1536129,79521
+lp-eco-signoff-1,2026-12-23,b11f756,signoff,1.880,0.000,0.076,0,0,1536129,79521
+lp-eco-equiv-probe,2026-12-23,b11f756,signoff,,,,,,,
+lp-eco-equiv-2,2026-12-23,3db9ee1,signoff,,,,,,,

@@ -84,3 +84,20 @@ msr_top_lp,setup_slack_ns,1.87976
 msr_top_lp,synth_cells,62492
 msr_top_lp,timed_endpoints,60624
 msr_top_lp,wire_length_um,4.6636e+06
+msr_top_lp-eco,bench_cycles,129932
+msr_top_lp-eco,bench_decode_latency_cycles,921
+msr_top_lp-eco,bench_late_copies,0
+msr_top_lp-eco,bench_lost_snapshots,0
+msr_top_lp-eco,cell_area_um2,1.53613e+06
+msr_top_lp-eco,core_area_um2,4.10307e+06
+msr_top_lp-eco,die_area_um2,4.19311e+06
+msr_top_lp-eco,excepted_endpoints,296
+msr_top_lp-eco,exceptions,16
+msr_top_lp-eco,hold_slack_ns,0.075898
+msr_top_lp-eco,max_delays_ns,10
+msr_top_lp-eco,period_ns,10
+msr_top_lp-eco,power_mw,17.4209
+msr_top_lp-eco,setup_slack_ns,1.87976
+msr_top_lp-eco,synth_cells,62350
+msr_top_lp-eco,timed_endpoints,60624
+msr_top_lp-eco,wire_length_um,4.67296e+06
