@@ -239,7 +239,9 @@ Sign-off and our own checks do not cover these:
   GDS, `make g125-extra-drc` found no marker either (run `extra-drc-g125`, `runs/extra-drc-g125.rst`, 284
   minutes on one core), and on release 1.3's GDS `make lp-extra-drc` found none (run `extra-drc-lp`,
   `runs/extra-drc-lp.rst`, 217 minutes on one core, commit d469e73). On release 1.4's GDS `make g125-lp-extra-drc` found none either
-  (run `extra-drc-g125-lp`, `runs/extra-drc-g125-lp.rst`, 109 minutes on one core, layout of commit aac3f49).
+  (run `extra-drc-g125-lp`, `runs/extra-drc-g125-lp.rst`, 109 minutes on one core, layout of commit aac3f49), and
+  on release 1.5's GDS `make lp-eco-extra-drc` found none (run `extra-drc-lp-eco`, `runs/extra-drc-lp-eco.rst`,
+  114 minutes on one core, DEF 451a7590).
   The density rules are left to the top.
 - The kit's density rules were not run. The block holds filler cells only and leaves density fill to the top.
 - Glitch power is left out of the power figure (activity from a run without cell delays), and the inside of
