@@ -19,25 +19,37 @@ latter coloured by unit.*
 
 ## Status
 
-**Release 1.5, the functional ECO of release 1.3, is built and signed off whole on its layout except for
-the closing run, which follows at the release bars (run `full-signoff-15`, below).** It mends the two faults
-that a functional review found in the RTL of releases 1.0 to 1.4 (integration notes, section Errata):
-FR-1, a candidate slot lost for good when its entry leaves in the cycle that the merge frees the slot, and
-FR-2, a sent merge entry overwritten while the other way is empty, so that a late copy goes out again. The
-fixes are a patch in `eco/msr_top_lp/fixes.patch` on a copy of release 1.3's RTL, and a metal-only ECO on
-release 1.3's routed database (DEF c11e633c, rebuilt unchanged) that wires 39 of its spare cells from 11
-groups: an OR into each of the 24 entries' valid registers and one NAND in the merge's choice of way. No
-cell is added, removed, moved or resized, 111 nets are routed again with no router violation, and the
-netlist is proved equal to the patched RTL and different from release 1.3's at exactly the 25 changed
-registers (run `lp-eco-1`, `runs/lp-eco-1.rst`; specification section Release 1.5, the functional ECO of
-release 1.3). Both findings' tests fail on release 1.3 and pass on 1.5 (run `lp-eco-findings`,
-`runs/lp-eco-findings.rst`). The whole run of `signoff/msr_top_lp-eco.toml --record` (run
-`lp-eco-signoff-1`, `runs/lp-eco-signoff-1.rst`, layout DEF 451a7590) passed 31 checks and failed `equiv`,
-whose reference, a fresh synthesis of the patched RTL, builds two lanes' multipliers unlike release 1.3's;
-with release 1.3's synthesized netlist and the same fixes as reference (proved equal to the patched RTL)
-`equiv` passed (run `lp-eco-equiv-2`, commit 3db9ee1). Release 1.5 draws 17.42 mW on the workload as 1.3
-does, with worst setup slack +1.880 ns and worst hold slack +0.076 ns. Release 1.4 still carries both
-faults.
+**Release 1.5, the functional ECO of release 1.3, is commit 9064ed3, signed off: at the release bars by
+`make signoff` in a clean clone of commit 9064ed3 (run `full-signoff-15`).** It mends the two faults that a
+functional review found in the RTL of releases 1.0 to 1.4 (integration notes, section Errata): FR-1, a
+candidate slot lost for good when its entry leaves in the cycle that the merge frees the slot, and FR-2, a
+sent merge entry overwritten while the other way is empty, so that a late copy goes out again. The fixes
+are a patch in `eco/msr_top_lp/fixes.patch` on a copy of release 1.3's RTL, and a metal-only ECO on release
+1.3's routed database (DEF c11e633c, rebuilt unchanged) that wires 39 of its spare cells from 11 groups: an
+OR into each of the 24 entries' valid registers and one NAND in the merge's choice of way. No cell is added,
+removed, moved or resized, 111 nets are routed again with no router violation, and the netlist is proved
+equal to the patched RTL and different from release 1.3's at exactly the 25 changed registers (run
+`lp-eco-1`, `runs/lp-eco-1.rst`; specification section Release 1.5, the functional ECO of release 1.3). Both
+findings' tests fail on release 1.3 and pass on 1.5 (run `lp-eco-findings`, `runs/lp-eco-findings.rst`).
+The first whole run of `signoff/msr_top_lp-eco.toml --record` (run `lp-eco-signoff-1`,
+`runs/lp-eco-signoff-1.rst`, layout DEF 451a7590) passed 31 checks and failed `equiv`, whose reference, a
+fresh synthesis of the patched RTL, built two lanes' multipliers unlike release 1.3's; the reference is now
+release 1.3's synthesized netlist with the same fixes, proved equal to the patched RTL. In a clean clone of
+commit 9064ed3 with an empty HOME, `make signoff SIGNOFF_CORES=7 LPECO_SIGNOFF_FLAGS=--release` rebuilt
+release 1.3 (c11e633c), the ECO (451a7590) and release 1.4 (f8b2e207), ran release 1.5's sign-off at the
+release bars beside release 1.4's whole run, then every own check of each, and ended in 81 minutes (run
+`full-signoff-15`, `runs/full-signoff-15.rst`):
+
+    SIGNOFF PASS msr_top_lp-eco: 33 passed; not applicable: levels
+    signoff of release 1.5: 0 of 16 parts failed
+    SIGNOFF PASS msr_top_g125-lp: 32 passed; not applicable: frozen, levels
+    signoff of release 1.4: 0 of 11 parts failed
+    signoff: 0 of 27 parts failed
+
+Release 1.5's run caught all 13 faults and met the record of `lp-eco-signoff-1` (19 of 19). It draws 17.42
+mW on the workload as 1.3 does, with worst setup slack +1.880 ns and worst hold slack +0.076 ns. The kit's
+extra DRC rules found no marker on its GDS (run `extra-drc-lp-eco`). Release 1.4 still carries both faults.
+Still open for release 1.5: see Left out, and still open.
 
 **Release 1.4, the 125 MHz grade of the low-power base, is commit 5b7abeb, signed off: whole on its layout
 (run `g125-lp-signoff-1`, layout of commit aac3f49) and at the release bars by `make signoff` in a clean clone
@@ -179,9 +191,10 @@ starts from, and their commits rebuild them as they were.
   timing views failing on the `smp_valid` hold (runs `full-signoff-7` and `release-1.0`), so by the
   requirements' definition it was not signed off.
 
-The tags `v1.0`, `v1.0.1`, `v1.1`, `v1.2`, `v1.3` and `v1.4` name these commits in the checkout where they were made; a
+The tags `v1.0`, `v1.0.1`, `v1.1`, `v1.2`, `v1.3`, `v1.4` and `v1.5` name these commits in the checkout where they were made; a
 clone of the branch alone does not carry them. The figures
-below are from run `g125-lp-signoff-1` for release 1.4 (layout of commit aac3f49, own checks on the same
+below are from runs `lp-eco-signoff-1` and `full-signoff-15` for release 1.5 (own checks in the clean clone of
+`full-signoff-15`), from run `g125-lp-signoff-1` for release 1.4 (layout of commit aac3f49, own checks on the same
 layout), from run `lp-signoff-1` for release 1.3 (commit 11daf10, own checks in the same clone; the same
 in `release-1.3`, commit db3b8d2, and in `full-signoff-13`, commit d469e73), from run
 `full-signoff-12` for release 1.2 (the same in `release-1.2`, commit b64d4e9), from run
@@ -210,7 +223,7 @@ releases 1.0 and 1.0.1, which rebuilds unchanged at both release commits and in 
 | About 32,000 placed cells (architecture estimate); corrected plan 62,000 cells after synthesis and about 76,000 placed | 62,462 standard cells and 13,866 flops after synthesis, 76,259 placed | same | 62,667 standard cells and 13,866 flops after synthesis, 77,798 placed | 62,492 standard cells and 13,866 flops after synthesis, 79,521 placed with 1,490 spare-group cells | 62,475 standard cells and 13,866 flops after synthesis, 79,496 placed with the spare groups | 1.3's placed cells, 39 spares now in use; the reference netlist is 1.3's 62,492 cells and 25 for the fixes | estimate missed 2.4 times, plan corrected in the specification |
 | Bench, coverage, mutants, faults | 12 runs pass; 98.6% of lines, 97.7% of branches; mutants 27 of 30 and 20 of 20; the review's 10 faults and the cap_snap fault all caught | same | 12 runs pass at 8.0 ns; 98.6% of lines, 97.7% of branches; mutants 27 of 30 and 20 of 20; the 11 faults caught | 12 runs pass; 98.6% of lines, 95.6% of branches; mutants 28 of 30 and 20 of 20; the 11 faults caught, 7 of them with patches of their own | 12 runs pass at 8.0 ns; 98.6% of lines, 95.6% of branches; mutants 28 of 30 and 20 of 20; the 11 faults caught | 12 runs pass; 98.4% of lines, 95.4% of branches; mutants 28 of 30 and 20 of 20; 13 faults caught, 6 re-cut for 1.5; both findings' tests pass and fail on 1.3 | met |
 | Hand-off views agree with the routed block | 1.0.1: LEF and Liberty rebuilt equal (rebuilt 4 of 4); all 550 figures a corner within 1.4 ps (1.0 missed on the `smp_valid` hold by 38 ps) | the same for the 1.1 views; LEF unchanged from 1.0 | LEF equal to 1.1's in outline, pins and straps (`make check-drop-in`); LEF and Liberty rebuilt equal; all 550 figures a corner within 2.2 ps | LEF and Liberty rebuilt equal (rebuilt 4 of 4); all 550 figures a corner within 2.1 ps | LEF and Liberty rebuilt equal (rebuilt 4 of 4); all 550 figures a corner within 2.9 ps | LEF equal to 1.3's; LEF and Liberty rebuilt equal (rebuilt 4 of 4); views check 0 of 3 corners failed | met |
-| Sign-off (`signoff run`), whole and at the release bars | SIGNOFF PASS: 32 passed, none open (`full-signoff-8`) | SIGNOFF PASS: 32 passed (`full-signoff-9`); SIGNOFF PASS at the release bars, 33 passed (`release-1.1`) | SIGNOFF PASS: 31 passed, record written (`full-signoff-12`); SIGNOFF PASS at the release bars, 32 passed (`release-1.2`) | SIGNOFF PASS: 31 passed, record written (`lp-signoff-1`); SIGNOFF PASS at the release bars, 32 passed (`release-1.3`) | SIGNOFF PASS: 31 passed, record written (`g125-lp-signoff-1`); SIGNOFF PASS at the release bars, 32 passed (`full-signoff-14`) | 31 passed and equiv failed on its first reference (`lp-eco-signoff-1`); equiv passes on the present reference (`lp-eco-equiv-2`); release bars in `full-signoff-15` | signed off |
+| Sign-off (`signoff run`), whole and at the release bars | SIGNOFF PASS: 32 passed, none open (`full-signoff-8`) | SIGNOFF PASS: 32 passed (`full-signoff-9`); SIGNOFF PASS at the release bars, 33 passed (`release-1.1`) | SIGNOFF PASS: 31 passed, record written (`full-signoff-12`); SIGNOFF PASS at the release bars, 32 passed (`release-1.2`) | SIGNOFF PASS: 31 passed, record written (`lp-signoff-1`); SIGNOFF PASS at the release bars, 32 passed (`release-1.3`) | SIGNOFF PASS: 31 passed, record written (`g125-lp-signoff-1`); SIGNOFF PASS at the release bars, 32 passed (`full-signoff-14`) | 31 passed and equiv failed on its first reference (`lp-eco-signoff-1`); SIGNOFF PASS at the release bars, 33 passed (`full-signoff-15`) | signed off |
 | Drop-in for release 1.1: outline, pins, layers and TopMetal1 straps of its LEF (grade and 1.3) | | | `make check-drop-in`: 310 pins and 65 supply shapes equal; fails on a moved pin (`check-drop-in-test`) | `make check-drop-in`: 310 pins and 65 supply shapes equal | `make check-drop-in`: 310 pins and 65 supply shapes equal | `make check-drop-in`: 310 pins and 65 supply shapes equal | met |
 | Power on the workload by class (clock network, sequential, combinational, macros, leakage): the grade at 125 MHz beside release 1.1's 23.31 mW; release 1.3 at most 18.6 mW; release 1.4 at most 22.5 mW | | 23.31 mW | 29.15 mW at 125 MHz (typical corner): 9.82, 14.14, 4.86, 0.33, leakage within these | 17.42 mW at 100 MHz: 6.68, 6.59, 3.89, 0.27, 0.02; goal at most 18.6 mW (sign-off's goals check) | 20.74 mW at 125 MHz: 7.56, 8.17, 4.67, 0.33, 0.02; goal at most 22.5 mW (sign-off's goals check) | 17.42 mW at 100 MHz: 6.68, 6.59, 3.89, 0.27, 0.02; goal at most 18.6 mW (sign-off's goals check) | met for 1.3 and 1.4; reported for the grade |
 
@@ -261,20 +274,24 @@ Sign-off and our own checks do not cover these:
   682 points. The synthesized netlist itself is not compared with the RTL by a check of its own.
   (Figures of run `full-signoff-7`.)
 
-Releases 1.3 and 1.4: how long their runs take, and what is still open:
+Releases 1.3 to 1.5: how long their runs take, and what is still open:
 
-- `make signoff` builds and signs off release 1.3 and release 1.4 together. From a clean clone it took 58
-  minutes on this machine with seven cores for each sign-off run (run `full-signoff-14`): layouts and views
-  about 12 minutes, the two sign-off runs side by side about 36 minutes, and own checks about 10.
+- `make signoff` builds and signs off release 1.5 (with release 1.3's layout under it) and release 1.4
+  together. From a clean clone it took 81 minutes on this machine with seven cores for each sign-off run
+  (run `full-signoff-15`): layouts, reference netlist, ECO and views about 17 minutes, the two sign-off runs
+  side by side about 45 minutes, and own checks about 18. Release 1.3 and release 1.4 alone took 58 minutes
+  the same way (run `full-signoff-14`).
+- `make signoff-1.3` builds and signs off release 1.3 alone (`LP_SIGNOFF_FLAGS=--release` for the release
+  bars); see run `signoff-1.3-15` under Status.
 - Release 1.2 stays buildable as `make g125-layout`, and `make signoff-1.2` builds and signs it off alone.
-  In a fresh clone of commit 5b7abeb its layout and views took 6 minutes (run `rebuild-14`, DEF sha256
-  c02f4ddb unchanged), and `make signoff-1.2 SIGNOFF_CORES=8` then took 36 minutes, 30 of them the sign-off
+  In a fresh clone of commit 9064ed3 its layout and views took 6 minutes (run `rebuild-15`, DEF sha256
+  c02f4ddb unchanged, as in run `rebuild-14` at commit 5b7abeb); at commit 5b7abeb and `make signoff-1.2 SIGNOFF_CORES=8` then took 36 minutes, 30 of them the sign-off
   run (run `signoff-1.2-14`): `SIGNOFF PASS msr_top_g125: 32 passed; not applicable: frozen, levels` and
   `signoff-1.2: 0 of 10 parts failed`. Add `G125_SIGNOFF_FLAGS=--release` for the release bars.
 - Release 1.1 stays buildable as `make eco`, and `make signoff-1.1` signs off releases 1.0.1 and 1.1 as
   `make signoff` did before release 1.3 (two runs side by side, about 100 minutes, and 30 minutes of own
-  checks). At commit 5b7abeb `make gds eco-gds` rebuilt both layouts with their DEFs unchanged (sha256
-  40cbd610 and a38b239d, run `rebuild-14`); `make signoff-1.1` itself has not run since release 1.2. To sign
+  checks). At commit 9064ed3 `make gds eco-gds` rebuilt both layouts with their DEFs unchanged (sha256
+  40cbd610 and a38b239d, run `rebuild-15`, as in `rebuild-14`); `make signoff-1.1` itself has not run since release 1.2. To sign
   off release 1.1 again: `make signoff-1.1` (add `SIGNOFF_FLAGS=--release` and `ECO_SIGNOFF_FLAGS=--release`
   for the release bars).
 
