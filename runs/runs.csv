@@ -66,3 +66,5 @@ lp-eco-equiv-2,2026-12-23,3db9ee1,signoff,,,,,,,
 extra-drc-lp-eco,2026-12-23,9a89d32,drc,,,,,0,,
 rebuild-15,2026-12-23,9064ed3,final,,,,,,,
 full-signoff-15,2026-12-23,9064ed3,signoff,1.880,0.000,0.076,0,0,1536129,79521
+signoff-1.3-15,2026-12-23,ca9c243,signoff,1.880,0.000,0.076,18,0,1536129,79521
+ci-26,2026-12-23,ca9c243,ci,,,,,,,

@@ -116,6 +116,8 @@ ended in 126 minutes (run `full-signoff-13`, `runs/full-signoff-13.rst`):
     signoff: 0 of 21 parts failed
 
 The kit's extra DRC rules found no marker on the 1.3 GDS (run `extra-drc-lp`, `runs/extra-drc-lp.rst`).
+At release 1.5's head, `make signoff-1.3` signed it off again alone (run `signoff-1.3-15`: `SIGNOFF PASS
+msr_top_lp: 32 passed`, `signoff-1.3: 0 of 11 parts failed`, DEF c11e633c).
 The tag `v1.3` names commit d469e73 in the checkout where it was made. Still open for release 1.3: see
 Left out, and still open.
 
@@ -282,7 +284,9 @@ Releases 1.3 to 1.5: how long their runs take, and what is still open:
   side by side about 45 minutes, and own checks about 18. Release 1.3 and release 1.4 alone took 58 minutes
   the same way (run `full-signoff-14`).
 - `make signoff-1.3` builds and signs off release 1.3 alone (`LP_SIGNOFF_FLAGS=--release` for the release
-  bars); see run `signoff-1.3-15` under Status.
+  bars). In a fresh clone of commit ca9c243 it took 48 minutes and ended `SIGNOFF PASS msr_top_lp: 32
+  passed; not applicable: frozen, levels` and `signoff-1.3: 0 of 11 parts failed`, DEF c11e633c unchanged
+  (run `signoff-1.3-15`, `runs/signoff-1.3-15.rst`).
 - Release 1.2 stays buildable as `make g125-layout`, and `make signoff-1.2` builds and signs it off alone.
   In a fresh clone of commit 9064ed3 its layout and views took 6 minutes (run `rebuild-15`, DEF sha256
   c02f4ddb unchanged, as in run `rebuild-14` at commit 5b7abeb); at commit 5b7abeb and `make signoff-1.2 SIGNOFF_CORES=8` then took 36 minutes, 30 of them the sign-off
@@ -415,9 +419,10 @@ two jobs side by side: `signoff run --only lock,design,bench,coverage,mutants` f
 release 1.3 (`msr_top_lp`) `--only design,bench` of release 1.4 (`msr_top_g125-lp`), and `--only design,bench` of release 1.5 (`msr_top_lp-eco`) on its patched copy with the tests of FR-1 and FR-2, and, for release 1.0 and for release 1.3, synthesis with the layout through
 placement, its checks in both modes, an equivalence proof of the stitched netlist against the RTL,
 `signoff run --early` on the stitched layout and the floorplan and scan check (also shown to fail on a
-flipped macro), and the floorplan and scan check of release 1.4's placement. In clean clones of commits
-0ab534a and 9f03919, with an empty HOME as CI has it, `.ci/run` passed in 14.3 minutes each (`ci: 6 passed, 0
-failed`) on this machine, the first with the extra DRC deck of run `extra-drc-g125-lp` beside it on one core.
+flipped macro), and the floorplan and scan check of release 1.4's placement. In a clean clone of commit
+ca9c243, with an empty HOME as CI has it, `.ci/run` passed in 20.6 minutes (`ci: 6 passed, 0 failed`) on this
+machine, with release 1.3's sign-off run `signoff-1.3-15` beside it on seven cores; at release 1.4 it took 14.3
+minutes alone (clean clones of 0ab534a and 9f03919).
 Other targets:
 
 | Target | Does |
