@@ -9,7 +9,7 @@ in IHP SG13G2 at 100 MHz at the slow corner (1.08 V, 125 C), with six SRAM macro
 
 ![Routed msr_top, release 1.5](doc/images/layout_lp-eco.png)
 
-*Routed layout of release 1.5, release 1.3's layout with the functional ECO (run `lp-eco-1`, `make
+*Routed layout of release 1.5, release 1.3's layout with the functional ECO (run `lp-eco-1`, commit 9a89d32, `make
 lp-eco-pictures`): history macros along the north edge, candidate macros on the south edge, the merge
 table on the east side with the reply pins below it, TopMetal1 power straps north-south. The 39 spare cells
 that the ECO wired in are marked green among the 162 spare groups in `doc/images/spares_lp-eco.png`. The
@@ -29,10 +29,11 @@ are a patch in `eco/msr_top_lp/fixes.patch` on a copy of release 1.3's RTL, and 
 OR into each of the 24 entries' valid registers and one NAND in the merge's choice of way. No cell is added,
 removed, moved or resized, 111 nets are routed again with no router violation, and the netlist is proved
 equal to the patched RTL and different from release 1.3's at exactly the 25 changed registers (run
-`lp-eco-1`, `runs/lp-eco-1.rst`; specification section Release 1.5, the functional ECO of release 1.3). Both
-findings' tests fail on release 1.3 and pass on 1.5 (run `lp-eco-findings`, `runs/lp-eco-findings.rst`).
+`lp-eco-1` at commit 9a89d32, `runs/lp-eco-1.rst`; specification section Release 1.5, the functional ECO of release 1.3). Both
+findings' tests fail on release 1.3 and pass on 1.5 (run `lp-eco-findings`, tests of commit f282497 run at d953744,
+`runs/lp-eco-findings.rst`).
 The first whole run of `signoff/msr_top_lp-eco.toml --record` (run `lp-eco-signoff-1`,
-`runs/lp-eco-signoff-1.rst`, layout DEF 451a7590) passed 31 checks and failed `equiv`, whose reference, a
+configuration of commit b11f756, `runs/lp-eco-signoff-1.rst`, layout DEF 451a7590) passed 31 checks and failed `equiv`, whose reference, a
 fresh synthesis of the patched RTL, built two lanes' multipliers unlike release 1.3's; the reference is now
 release 1.3's synthesized netlist with the same fixes, proved equal to the patched RTL. In a clean clone of
 commit 9064ed3 with an empty HOME, `make signoff SIGNOFF_CORES=7 LPECO_SIGNOFF_FLAGS=--release` rebuilt
@@ -48,7 +49,7 @@ release bars beside release 1.4's whole run, then every own check of each, and e
 
 Release 1.5's run caught all 13 faults and met the record of `lp-eco-signoff-1` (19 of 19). It draws 17.42
 mW on the workload as 1.3 does, with worst setup slack +1.880 ns and worst hold slack +0.076 ns. The kit's
-extra DRC rules found no marker on its GDS (run `extra-drc-lp-eco`). Release 1.4 still carries both faults.
+extra DRC rules found no marker on its GDS (run `extra-drc-lp-eco`, layout of commit 9a89d32). Release 1.4 still carries both faults.
 Still open for release 1.5: see Left out, and still open.
 
 **Release 1.4, the 125 MHz grade of the low-power base, is commit 5b7abeb, signed off: whole on its layout
@@ -195,8 +196,9 @@ starts from, and their commits rebuild them as they were.
 
 The tags `v1.0`, `v1.0.1`, `v1.1`, `v1.2`, `v1.3`, `v1.4` and `v1.5` name these commits in the checkout where they were made; a
 clone of the branch alone does not carry them. The figures
-below are from runs `lp-eco-signoff-1` and `full-signoff-15` for release 1.5 (own checks in the clean clone of
-`full-signoff-15`), from run `g125-lp-signoff-1` for release 1.4 (layout of commit aac3f49, own checks on the same
+below are from runs `lp-eco-signoff-1` (commit b11f756) and `full-signoff-15` (commit 9064ed3) for release 1.5, with
+its own checks in the clean clone of `full-signoff-15` and the ECO's figures (spares, rerouted nets, slack
+through the spares) from run `lp-eco-1` (commit 9a89d32), from run `g125-lp-signoff-1` for release 1.4 (layout of commit aac3f49, own checks on the same
 layout), from run `lp-signoff-1` for release 1.3 (commit 11daf10, own checks in the same clone; the same
 in `release-1.3`, commit db3b8d2, and in `full-signoff-13`, commit d469e73), from run
 `full-signoff-12` for release 1.2 (the same in `release-1.2`, commit b64d4e9), from run
@@ -256,7 +258,7 @@ Sign-off and our own checks do not cover these:
   `runs/extra-drc-lp.rst`, 217 minutes on one core, commit d469e73). On release 1.4's GDS `make g125-lp-extra-drc` found none either
   (run `extra-drc-g125-lp`, `runs/extra-drc-g125-lp.rst`, 109 minutes on one core, layout of commit aac3f49), and
   on release 1.5's GDS `make lp-eco-extra-drc` found none (run `extra-drc-lp-eco`, `runs/extra-drc-lp-eco.rst`,
-  114 minutes on one core, DEF 451a7590).
+  114 minutes on one core, layout of commit 9a89d32, DEF 451a7590).
   The density rules are left to the top.
 - The kit's density rules were not run. The block holds filler cells only and leaves density fill to the top.
 - Glitch power is left out of the power figure (activity from a run without cell delays), and the inside of
@@ -305,7 +307,9 @@ Release 1.5: what is still open, and its weaknesses:
   its base database as a setting (`LPECO_BASE_GRADE`), but it has not been laid on release 1.4.
 - Sign-off's reference netlist for release 1.5 is release 1.3's synthesized netlist with the two fixes
   from plain cells, not a fresh synthesis of the patched RTL: against that synthesis sign-off's `equiv`
-  left 56 product bits of lanes 4 and 5 undecided, 52 with four times the time (`runs/lp-eco-signoff-1.rst`).
+  left 56 product bits of lanes 4 and 5 undecided, 52 with four times the time (runs `lp-eco-signoff-1` and
+  `lp-eco-equiv-probe`, commit b11f756; `runs/lp-eco-signoff-1.rst`); against the present reference it passes
+  (run `lp-eco-equiv-2`, commit 3db9ee1, and in `full-signoff-15`).
   The equivalence checker proves both the reference and the ECO's netlist equal to the patched RTL.
 - FR-1 is shown by a unit testbench of the candidate manager, which reads three of its internal signals to
   count the coincidence; no block-level case through the ports reaches it. FR-2's case relies on the order
