@@ -26,6 +26,8 @@ DEFAULT_SEED = 1090
 REPOSITORY = pathlib.Path(__file__).resolve().parent.parent
 CASES = REPOSITORY / "tests" / "cases"
 LP_ECO_CASES = REPOSITORY / "eco" / "msr_top_lp" / "cases"
+LATE_COPY_CASES = CASES / "late-copy"
+REPEAT_CASES = CASES / "repeat"
 
 # Panel and beams
 ELEMENT_SPACING = 0.5
@@ -275,12 +277,12 @@ def shared_weights(first_side, second_side, common):
 
 # Register accesses
 
-def setup_accesses(weights):
+def setup_accesses(weights, threshold=THRESHOLD):
     accesses = [(model.OP_READ_COMPARE, model.REG_ID, 0)]
     accesses += weight_writes(weights)
     accesses.append((model.OP_WRITE, model.REG_COMMIT, 1))
     accesses.append((model.OP_READ_COMPARE, model.REG_STATUS, 0))
-    accesses += [(model.OP_WRITE, model.THRESH_BASE + 4 * beam, THRESHOLD) for beam in range(NUM_BEAMS)]
+    accesses += [(model.OP_WRITE, model.THRESH_BASE + 4 * beam, threshold) for beam in range(NUM_BEAMS)]
     accesses.append((model.OP_WRITE, model.REG_CTRL, 1))
     accesses.append((model.OP_READ_COMPARE, model.REG_CTRL, 0))
     return accesses
@@ -329,6 +331,7 @@ class Scenario:
         self.noise_rng = np.random.default_rng([seed, number, attempt, 1])
         self.timing_rng = np.random.default_rng([seed, number, attempt, 2])
         self.air_count = 0
+        self.threshold = THRESHOLD
         self.transmissions = []
         self.intents = {}
         self.lost = {}
@@ -384,7 +387,7 @@ class Scenario:
         shifted = Transmission(**{**transmission.__dict__, "start": transmission.start - offset})
         add_transmission(signal, shifted)
         sample_i, sample_q = quantise(signal, self.rng)
-        found = preamble_detections(beam_magnitudes(sample_i, sample_q, weights), THRESHOLD)
+        found = preamble_detections(beam_magnitudes(sample_i, sample_q, weights), self.threshold)
         expected_first = shifted.first_sample()
         if any(abs(first - expected_first) > 2 for _, first in found):
             return None
@@ -1033,6 +1036,74 @@ def case_sent_way(s):
         s.checks.append((f"{name} is compared", lambda expected, position=position: expected.counters[position][0]))
 
 
+def compared_counters(s, values):
+    for name, value in values.items():
+        position = model.COUNTER_NAMES.index(name)
+        s.checks.append((f"{name} is compared and {value}",
+                         lambda expected, position=position, value=value:
+                         expected.counters[position] == (True, value)))
+    s.checks.append(("no reply is optional",
+                     lambda expected: not any(optional for _, optional in expected.replies)))
+
+
+def sent_last_chips(expected, wanted):
+    return sorted(reply.last for reply, _ in expected.replies) == sorted(wanted)
+
+
+# First preamble samples of one unchanged reply. Its last chips, 611 to 17,000, are 4,092 to 4,101 snapshots
+# apart, so an entry that kept bits 11:0 of the last chip took the second to the fourth for late copies.
+REPEAT_FIRSTS = (100, 4196, 8296, 12388, 16489)
+REPEAT_THRESHOLD = 350
+
+# A clean reply's preamble must clear the low threshold after the gap samples' noise takes 40 to 60 off its
+# score, and its own data, which can score about 0.8 of the preamble, must stay under it.
+REPEAT_LEVELS = (420, 435)
+
+
+def case_repeat(s):
+    """One DF11, clean and alone on the air, sent five times in one beam, and every time it must leave."""
+    s.threshold = REPEAT_THRESHOLD
+    s.apb(None, setup_accesses(STANDARD_WEIGHTS, REPEAT_THRESHOLD))
+    reply = df11(s.address())
+    beam = int(s.rng.integers(NUM_BEAMS))
+    lasts = []
+    for first in REPEAT_FIRSTS:
+        transmission = s.add(reply, float(first), (beam,), target=s.rng.uniform(*REPEAT_LEVELS),
+                             label=f"repeat from {first}")
+        lasts.append(transmission.last_sample())
+    s.air_count = lasts[-1] + TAIL
+
+    compared_counters(s, {"DETECTIONS": len(REPEAT_FIRSTS), "LATE_COPIES": 0, "MERGED": 0, "CRC_FAILED": 0,
+                          "REPLIES_SENT": len(REPEAT_FIRSTS)})
+    s.checks.append(("every repeat leaves at its own last chip", lambda expected: sent_last_chips(expected, lasts)))
+
+
+def case_late_and_repeat(s):
+    """A copy that arrives after its reply was sent is late, and the reply itself, 8,192 snapshots on, is not.
+
+    With a zero deadline the reply from beam 1's direction is sent as soon as it reaches the merge, and its
+    copy from beam 0's direction three samples later finds the sent entry. The copies are in one slicer, on
+    the beams that keep the first copy ahead in every timing variant. The deadline then returns to its reset
+    value, and after a quiet stretch the reply comes back from beam 1's direction with its last chip 2 x 4096
+    snapshots after the first copy's, which an entry that kept bits 11:0 of the last chip would catch.
+    """
+    s.apb(None, setup_accesses(SEPARATED_WEIGHTS) + [(model.OP_WRITE, model.REG_DEADLINE, 0)])
+    reply = s.reply("DF11")
+    first = s.add(reply, 100.0, (1,), direction=SEPARATED_DIRECTIONS[1], weights=SEPARATED_WEIGHTS, intent=None,
+                  label="first copy")
+    late = s.add(reply, 103.0, (0,), direction=SEPARATED_DIRECTIONS[0], weights=SEPARATED_WEIGHTS, intent=None,
+                 label="late copy")
+    s.apb(late.last_sample() + 40, [(model.OP_WRITE, model.REG_DEADLINE, model.DEADLINE_RESET)])
+    repeat = s.add(reply, first.start + 2 * 4096, (1,), direction=SEPARATED_DIRECTIONS[1],
+                   weights=SEPARATED_WEIGHTS, label="repeat of the first copy")
+    s.air_count = repeat.last_sample() + TAIL
+
+    s.allowed_hazards = ("arrives after its reply was sent",)
+    compared_counters(s, {"DETECTIONS": 3, "LATE_COPIES": 1, "MERGED": 0, "CRC_FAILED": 0, "REPLIES_SENT": 2})
+    lasts = [first.last_sample(), repeat.last_sample()]
+    s.checks.append(("the first copy and the repeat leave", lambda expected: sent_last_chips(expected, lasts)))
+
+
 # Lines of the stall case during which the testbench holds the reply stream, as fractions of the case
 STALL_WINDOWS = ((1 / 10, 2 / 5), (3 / 5, 9 / 10))
 STALL_LINES = 5800
@@ -1274,12 +1345,22 @@ LP_ECO_BUILDERS = {
     "collide": case_collide,
 }
 
-# Each builder seeds its random streams with a number of its own
-BUILDER_NUMBERS = {builder: number for number, builder in enumerate((*CASE_BUILDERS.values(), case_sent_way))}
+# The repeat set, in the same two folders
+REPEAT_BUILDERS = {
+    "merge": case_repeat,
+    "collide": case_late_and_repeat,
+}
 
+# Each builder seeds its random streams with a number of its own
+BUILDER_NUMBERS = {builder: number for number, builder
+                   in enumerate((*CASE_BUILDERS.values(), case_sent_way, case_repeat, case_late_and_repeat))}
+
+# The late-copy set is release 1.5's, in a folder of its own
 CASE_SETS = {
     "standard": (CASE_BUILDERS, CASES),
     "lp-eco": (LP_ECO_BUILDERS, LP_ECO_CASES),
+    "late-copy": (LP_ECO_BUILDERS, LATE_COPY_CASES),
+    "repeat": (REPEAT_BUILDERS, REPEAT_CASES),
 }
 
 MAX_ATTEMPTS = 12
@@ -1643,8 +1724,8 @@ the merge run plays the merge folder and then the collide folder, which is the s
 """
 
 
-def lp_eco_readme(seed, summaries):
-    text = LP_ECO_README_HEAD.format(seed=seed)
+def merge_run_readme(head, purposes, seed, summaries):
+    text = head.format(seed=seed)
     for summary in summaries:
         text += (f"   * - {summary['name']}\n"
                  f"     - {summary['lines']}\n"
@@ -1652,15 +1733,94 @@ def lp_eco_readme(seed, summaries):
         for name in ("LATE_COPIES", "MERGED", "REPLIES_SENT"):
             compare, value = summary["counters"][model.COUNTER_NAMES.index(name)]
             text += f"     - {value}{'' if compare else ' (not compared)'}\n"
-        text += f"     - {LP_ECO_PURPOSES[summary['name']]}\n"
+        text += f"     - {purposes[summary['name']]}\n"
     return text
+
+
+LATE_COPY_PURPOSES = {
+    "merge": "Twice on fresh merge indexes with a zero deadline: a reply sent at once in its index's own way, a "
+             "second reply on the index that must take the empty other way, and the first reply's copy from "
+             "another direction three samples later, which must be late.",
+    "collide": CASE_PURPOSES["collide"],
+}
+
+LATE_COPY_README_HEAD = """\
+Late copy cases
+===============
+
+These folders are scenarios for the testbench ``msr_tb`` in the same format as the standard scenario cases.
+They check how the merge chooses a way for a reply that matches no entry. When one way of its index holds a
+sent entry and the other way is empty, the reply must take the empty way, because the sent entry still has to
+catch the late copies of its own reply. The folders and this file are generated by
+``python3 model/gen_cases.py --set late-copy`` (seed {seed}). We change the generator or the model and
+regenerate, and never edit the files.
+
+The testbench reads them with ``+cases=tests/cases/late-copy``. The merge run plays the merge folder and then,
+after a core reset, the collide folder, which is the standard collide case.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Lines
+     - Expected (optional)
+     - ``LATE_COPIES``
+     - ``MERGED``
+     - ``REPLIES_SENT``
+     - Contents
+"""
+
+REPEAT_PURPOSES = {
+    "merge": "One DF11 with interrogator code 0, clean and alone on the air at a pulse magnitude of 420 to 435 in "
+             "one beam, with a threshold of 350 in every beam. Its first preamble samples are at snapshots 100, "
+             "4196, 8296, 12388 and 16489, so its last chips (611, 4707, 8807, 12899 and 17000) are 4,096, "
+             "4,100, 4,092 and 4,101 snapshots apart. All five are sent, each with its own time tag.",
+    "collide": "With a zero deadline a DF11 from beam 1's direction is sent at once, and its copy from beam 0's "
+               "direction three samples later is late. The deadline then returns to 72, and after 7,677 quiet "
+               "snapshots the reply comes back from beam 1's direction with its last chip 8,192 snapshots after "
+               "the first, and is sent.",
+}
+
+REPEAT_README_HEAD = """\
+Repeated reply cases
+====================
+
+These folders are scenarios for the testbench ``msr_tb`` in the same format as the standard scenario cases.
+They check that the merge sends an unchanged reply again when it comes back about 4,096 snapshots (512 us) or
+a multiple of that later, and that a copy which arrives after its reply was sent is still late. An entry that
+kept only bits 11:0 of the last chip dropped such repeats as late copies. The folders and this file are
+generated by ``python3 model/gen_cases.py --set repeat`` (seed {seed}). We change the generator or the model
+and regenerate, and never edit the files.
+
+The testbench reads them with ``+cases=tests/cases/repeat``. The merge run plays the merge folder and then,
+after a core reset, the collide folder.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Lines
+     - Expected (optional)
+     - ``LATE_COPIES``
+     - ``MERGED``
+     - ``REPLIES_SENT``
+     - Contents
+"""
+
+SET_READMES = {
+    "standard": readme,
+    "lp-eco": functools.partial(merge_run_readme, LP_ECO_README_HEAD, LP_ECO_PURPOSES),
+    "late-copy": functools.partial(merge_run_readme, LATE_COPY_README_HEAD, LATE_COPY_PURPOSES),
+    "repeat": functools.partial(merge_run_readme, REPEAT_README_HEAD, REPEAT_PURPOSES),
+}
 
 
 def main():
     parser = argparse.ArgumentParser(description="Write the testbench scenarios to tests/cases/.")
     parser.add_argument("--seed", type=int, default=DEFAULT_SEED, help="generator seed")
     parser.add_argument("--set", choices=list(CASE_SETS), default="standard",
-                        help="standard cases, or release 1.5's in eco/msr_top_lp/cases/")
+                        help="standard cases, release 1.5's in eco/msr_top_lp/cases/, or the late-copy or repeat "
+                             "cases in tests/cases/NAME/")
     parser.add_argument("--out", help="folder for the cases, instead of the set's own")
     parser.add_argument("cases", nargs="*", default=[],
                         help="cases to write (all when none is given, which also rewrites README.rst)")
@@ -1695,8 +1855,7 @@ def main():
               f"{time.time() - case_started:5.1f} s")
 
     if not arguments.cases:
-        write_readme = lp_eco_readme if arguments.set == "lp-eco" else readme
-        (out / "README.rst").write_text(write_readme(arguments.seed, summaries))
+        (out / "README.rst").write_text(SET_READMES[arguments.set](arguments.seed, summaries))
     print(f"total {time.time() - started:.1f} s")
     return 0
 

@@ -24,6 +24,7 @@ LOAD_BOUND = 8
 NUM_SLOTS = 128
 MERGE_ENTRIES = 256
 MERGE_WINDOW = 4
+ENTRY_LIFE = 1 << 14
 PENDING_ENTRIES = 16
 DEADLINE_RESET = 72
 SHORT_BITS = 56
@@ -341,9 +342,10 @@ def merge_index(address, hash_value):
     return (address ^ hash_value ^ (hash_value >> 8)) & 0xFF
 
 
+# Last chips are plain snapshot counts here. The design keeps 16 bits and compares them modulo 2^16, which comes
+# to the same for every copy that reaches the merge less than 16,380 snapshots after its own last chip.
 def within_window(first_chip, second_chip):
-    distance = (first_chip - second_chip) & 0xFFF
-    return distance <= MERGE_WINDOW or distance >= 0x1000 - MERGE_WINDOW
+    return abs(first_chip - second_chip) <= MERGE_WINDOW
 
 
 # Scenario records
@@ -737,13 +739,18 @@ class ReplyProcessor:
             if copy is not None:
                 heapq.heappush(self.arrivals, (self.server_free, sequence, copy))
         while self.arrivals and self.arrivals[0][0] <= number:
-            self.merge(heapq.heappop(self.arrivals)[-1])
+            self.merge(heapq.heappop(self.arrivals)[-1], self.number - 1)
 
-    def merge(self, copy):
+    def merge(self, copy, number):
         index = merge_index(copy.address, copy.hash_value)
         ways = (index, index ^ 1)
+
+        # A stale entry matches nothing, and a stale sent one is as good as empty. The design's sweep clears
+        # stale sent entries, which changes nothing at the ports, so the model leaves the sweep out.
+        stale = {way: self.merge_table[way] is not None and number - self.merge_table[way].last >= ENTRY_LIFE
+                 for way in ways}
         matches = [way for way in ways
-                   if self.merge_table[way] is not None
+                   if self.merge_table[way] is not None and not stale[way]
                    and self.merge_table[way].address == copy.address
                    and self.merge_table[way].hash_value == copy.hash_value
                    and within_window(self.merge_table[way].last, copy.last)]
@@ -763,7 +770,7 @@ class ReplyProcessor:
                 copy.way = kept.way
                 copy.deadline_base = copy.last if self.readings.entry_follows_kept_copy else kept.deadline_base
                 if self.readings.entry_follows_kept_copy:
-                    entry.last = copy.last & 0xFFF
+                    entry.last = copy.last
                 entry.reply = copy
                 self.pending[self.pending.index(kept)] = copy
                 self.note(text + f" replaces the copy of beam {kept.beam}")
@@ -776,12 +783,12 @@ class ReplyProcessor:
         if len(self.pending) >= PENDING_ENTRIES:
             self.hazard(text + " finds every pending position taken")
         copy.deadline_base = copy.last
-        free = [way for way in ways if self.merge_table[way] is None]
+        free = [way for way in ways
+                if self.merge_table[way] is None or (self.merge_table[way].sent and stale[way])]
         sent = [way for way in ways if self.merge_table[way] is not None and self.merge_table[way].sent]
         if free or sent:
             copy.way = (free + sent)[0]
-            self.merge_table[copy.way] = MergeEntry(copy.address, copy.hash_value, copy.last & 0xFFF,
-                                                    reply=copy)
+            self.merge_table[copy.way] = MergeEntry(copy.address, copy.hash_value, copy.last, reply=copy)
             self.note(text + f" pending in way {copy.way:02X}")
         else:
             copy.unmerged = True

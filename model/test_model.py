@@ -189,6 +189,67 @@ def test_three_errors_are_rejected():
     assert not decision.accepted
 
 
+# Merge
+
+def df11_value(address):
+    value = (11 << 27 | 5 << 24 | address) << 24
+    return value | model.crc_syndrome(value, model.SHORT_BITS)
+
+
+def copy_of(value, last, beam):
+    decision = model.judge_short(value)
+    first = last - model.last_chip(0, model.SHORT_BITS)
+    candidate = model.Candidate(0, beam, first, 80, first + model.LINE_LENGTH, first + model.LINE_LENGTH)
+    return model.Reply(candidate, decision, 7 * model.SHORT_BITS, model.content_hash(value, model.SHORT_BITS),
+                       last, last)
+
+
+def play_merge(arrivals):
+    """Copies reach the merge at the given snapshot numbers, and due replies leave after every snapshot."""
+    processor = model.ReplyProcessor()
+    arrivals = sorted(arrivals, key=lambda arrival: arrival[0])
+    position = 0
+    for number in range(arrivals[-1][0] + 2 * model.DEADLINE_RESET):
+        processor.number = number + 1
+        while position < len(arrivals) and arrivals[position][0] == number:
+            processor.busy_slots += 1
+            processor.merge(arrivals[position][1], number)
+            position += 1
+        processor.send_due(number)
+    return processor
+
+
+def test_repeated_reply_is_sent_again():
+    # A reply and its copy 3 snapshots later, late after the send, then the same reply again with a copy that
+    # merges while it is pending. An entry that kept bits 11:0 of the last chip took repeats near multiples of
+    # 4096 snapshots for late copies.
+    value = df11_value(0x3C4DD2)
+    first = 611
+    for gap in (4092, 4096, 4100, 65536):
+        processor = play_merge([(first + 1, copy_of(value, first, 0)),
+                                (first + 80, copy_of(value, first + 3, 3)),
+                                (first + gap + 1, copy_of(value, first + gap, 0)),
+                                (first + gap + 4, copy_of(value, first + gap + 3, 3))])
+        sent = [(reply.last, reply.candidate.time_tag) for reply in processor.replies]
+        assert sent == [(first, first - 447), (first + gap, first + gap - 447)], gap
+        assert processor.counters["LATE_COPIES"] == 1 and processor.counters["MERGED"] == 1, gap
+        assert processor.counters["REPLIES_SENT"] == 2, gap
+
+
+def test_copy_of_a_stale_entry():
+    # A copy is late until its entry is 16,384 snapshots old. Then it is sent, and it takes the stale sent way
+    # although the other way is free.
+    value = df11_value(0x4243D0)
+    first = 611
+    index = model.merge_index(0x4243D0, model.content_hash(value, model.SHORT_BITS))
+    for age, late in ((16383, True), (16384, False)):
+        processor = play_merge([(first + 1, copy_of(value, first, 0)),
+                                (first + age, copy_of(value, first + 3, 3))])
+        assert processor.counters["LATE_COPIES"] == int(late), age
+        assert processor.counters["REPLIES_SENT"] == 2 - int(late), age
+        assert [reply.way for reply in processor.replies] == [index] * (2 - int(late)), age
+
+
 def main():
     tests = [(name, function) for name, function in globals().items() if name.startswith("test_")]
     failed = 0
