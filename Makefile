@@ -4,9 +4,8 @@ include tools/tools.mk
 include flow/flow.mk
 include flow/views.mk
 include tb/bench.mk
+include tb/findings.mk
 include eco/eco.mk
-include eco/lp_eco.mk
-include eco/lp_eco_tests.mk
 
 .DEFAULT_GOAL := place
 
@@ -55,10 +54,9 @@ timing-classes: $(BLOCK_DIR)/$(CLASS_STAGE).stamp
 	@python3 scripts/timing_classes.py $(CLASS_DIR)/$(CLASS_STAGE).csv --title "$(BLOCK_DIR), stage $(CLASS_STAGE), at 8.0 ns"
 
 # Continuous integration: the model's self-tests, the bench with coverage and mutants on release 1.0's RTL
-# and on release 1.3's, the bench at the 125 MHz grade's period on the RTL of releases 1.2 and 1.4, the bench
-# and the tests of findings FR-1 and FR-2 on release 1.5's patched RTL, for
-# release 1.0 and release 1.3 the layout through global placement with its equivalence proof, the early
-# constraint check and the floorplan check, and the floorplan check of release 1.4's placement
+# and on release 1.6's, the bench at the 125 MHz grade's period on the RTL of release 1.2, the tests of the
+# merge and candidate findings on release 1.6's RTL, and for releases 1.0 and 1.6 the layout through
+# global placement with its equivalence proof, the early constraint check and the floorplan check
 SIGNOFF_CONFIG := signoff/$(DESIGN).toml
 SIGNOFF_CORES ?= 8
 
@@ -73,7 +71,6 @@ ci: ci-model ci-beams
 ci-layout: layout-ci ci-early ci-floorplan
 	@$(LP_MAKE) layout-ci check-floorplan check-floorplan-test
 	signoff run $(LP_SIGNOFF_CONFIG) --early $(LP_DIR)/stitch/$(DESIGN).stitch.def -j $(SIGNOFF_CORES) --out build/signoff/ci-early-lp
-	@$(G125LP_MAKE) check-floorplan check-floorplan-test
 
 ci-model:
 	python3 model/test_model.py
@@ -82,10 +79,7 @@ ci-function:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j $(SIGNOFF_CORES) --out build/signoff/ci-function
 	signoff run $(G125_SIGNOFF_CONFIG) --only design,bench -j $(SIGNOFF_CORES) --out build/signoff/ci-g125
 	signoff run $(LP_SIGNOFF_CONFIG) --only design,bench,coverage,mutants -j $(SIGNOFF_CORES) --out build/signoff/ci-lp
-	signoff run $(G125LP_SIGNOFF_CONFIG) --only design,bench -j $(SIGNOFF_CORES) --out build/signoff/ci-g125-lp
-	@$(MAKE) --no-print-directory lp-eco-rtl
-	signoff run $(LPECO_SIGNOFF_CONFIG) --only design,bench -j $(SIGNOFF_CORES) --out build/signoff/ci-lp-eco
-	@$(MAKE) --no-print-directory lp-eco-fr1-test lp-eco-fr2-test
+	@$(MAKE) --no-print-directory findings-tests
 
 ci-early: layout-ci
 	signoff run $(SIGNOFF_CONFIG) --early $(BLOCK_DIR)/stitch/$(DESIGN).stitch.def -j $(SIGNOFF_CORES) --out build/signoff/ci-early
@@ -281,11 +275,11 @@ check-drop-in-test: views
 	@grep -h '^FAIL' $(VIEWS)/moved_pin.log $(VIEWS)/missing_lef.log
 	@echo "check_drop_in fails on a moved pin and on a missing LEF, as it must"
 
-# Sign-off from a clean checkout: the flow to GDS and the views of release 1.5 (release 1.3's layout with its
-# functional ECO) and of release 1.4 (the 125 MHz grade of the low-power base), the feed points of the
-# supply, both sign-off runs and our own checks of each layout, among them the four-state reset run, in
-# which no control output may stay unknown once reset has acted. Every part runs, and any failure fails
-# the target. make signoff-1.3, signoff-1.2 and signoff-1.1 do the same for the earlier releases.
+# Sign-off from a clean checkout: the flow to GDS and the views of release 1.6, the feed points of the
+# supply, its sign-off run, our own checks of the layout, among them the four-state reset run, in which no
+# control output may stay unknown once reset has acted, and the tests of the merge and candidate findings.
+# Every part runs, and any failure fails the target. make signoff-1.2 and signoff-1.1 do the same for
+# releases 1.2 and 1.1, whose RTL is unchanged.
 SIGNOFF_OUT ?= build/signoff/full
 SIGNOFF_FLAGS ?=
 ECO_SIGNOFF_CONFIG := signoff/$(DESIGN).eco.toml
@@ -302,40 +296,26 @@ G125_SIGNOFF_OUT ?= build/signoff/g125
 G125_SIGNOFF_FLAGS ?= $(SIGNOFF_FLAGS)
 G125_OWN_CHECKS := $(OWN_CHECKS) check-rail-gaps check-drop-in
 
-# Release 1.3, the low-power base with spare cells, made in its own folder from its own file list
+# Release 1.6, the low-power base with spare cells, made in its own folder from its own file list
 LP_DIR := build/$(DESIGN)_lp
 LP_MAKE = $(MAKE) --no-print-directory GRADE=lp BLOCK_DIR=$(LP_DIR) BENCH_DIR=$(LP_DIR)/tb
 LP_SIGNOFF_CONFIG := signoff/$(DESIGN)_lp.toml
 LP_SIGNOFF_OUT ?= build/signoff/lp
 LP_SIGNOFF_FLAGS ?= $(SIGNOFF_FLAGS)
 LP_OWN_CHECKS := $(OWN_CHECKS) check-rail-gaps check-drop-in check-spares
+FINDINGS_TESTS := fr1-test fr2-test merge-age-test repeat-test
 
-# Release 1.4, release 1.3's base at the 125 MHz grade's clock, made in its own folder from its own file list
+# The 125 MHz grade of the low-power RTL (release 1.4 at its own commit), made in its own folder from the
+# same file list; not part of make signoff
 G125LP_DIR := build/$(DESIGN)_g125-lp
 G125LP_MAKE = $(MAKE) --no-print-directory GRADE=g125-lp BLOCK_DIR=$(G125LP_DIR) BENCH_PERIOD_NS=8 BENCH_DIR=$(G125LP_DIR)/tb
-G125LP_SIGNOFF_CONFIG := signoff/$(DESIGN)_g125-lp.toml
-G125LP_SIGNOFF_OUT ?= build/signoff/g125-lp
-G125LP_SIGNOFF_FLAGS ?= $(SIGNOFF_FLAGS)
-G125LP_OWN_CHECKS := $(LP_OWN_CHECKS)
-
-# Release 1.5, the functional ECO on release 1.3's routed database (eco/lp_eco.mk), in its own folder. Its own
-# checks are release 1.3's on the ECO's layout, the spare check with the spares that the ECO used, the
-# tests of both findings, the equivalence of its netlist and of sign-off's reference netlist with the
-# patched RTL, and the comparison of its netlist with release 1.3's.
-LPECO_SIGNOFF_CONFIG := signoff/$(DESIGN)_lp-eco.toml
-LPECO_SIGNOFF_OUT ?= build/signoff/lp-eco
-LPECO_SIGNOFF_FLAGS ?= $(SIGNOFF_FLAGS)
-LPECO_SPARES := eco/$(DESIGN)_lp/spares_used.txt
-LPECO_OWN_CHECKS := $(LP_OWN_CHECKS)
-LPECO_TESTS := lp-eco-fr1-test lp-eco-fr2-test lp-eco-equiv lp-eco-equiv-synth lp-eco-equiv-base
 
 # Two sign-off runs side by side need about 20 GB of memory and 40 GB of disk; with less free, they run
 # one after the other.
 SIGNOFF_MEMORY_GB := 20
 SIGNOFF_DISK_GB := 40
 
-.PHONY: g125-layout g125-extra-drc lp-layout lp-extra-drc g125-lp-layout g125-lp-extra-drc lp-eco-layout lp-eco-extra-drc \
-	signoff-1.1 signoff-1.2 signoff-1.3
+.PHONY: g125-layout g125-extra-drc lp-layout lp-extra-drc g125-lp-layout g125-lp-extra-drc signoff-1.1 signoff-1.2
 g125-layout:
 	@$(G125_MAKE) gds views
 
@@ -347,7 +327,7 @@ g125-extra-drc:
 lp-layout:
 	@$(LP_MAKE) gds views
 
-# The kit's extra DRC rules on release 1.3's GDS (about five hours on one core)
+# The kit's extra DRC rules on release 1.6's GDS (about two hours on one core)
 LP_EXTRA_DRC_OUT ?= build/signoff/extra-drc-lp
 lp-extra-drc:
 	@$(LP_MAKE) signoff-extra-drc EXTRA_DRC_OUT=$(LP_EXTRA_DRC_OUT)
@@ -355,16 +335,7 @@ lp-extra-drc:
 g125-lp-layout:
 	@$(G125LP_MAKE) gds views
 
-# Release 1.5: release 1.3's layout, sign-off's reference netlist (1.3's synthesized netlist with the fixes),
-# the ECO, and its GDS and views
-lp-eco-layout: lp-layout lp-eco-synth-patch lp-eco-views
-
-# The kit's extra DRC rules on release 1.5's GDS, whose base layers are release 1.3's (about five hours on one core)
-LPECO_EXTRA_DRC_OUT ?= build/signoff/extra-drc-lp-eco
-lp-eco-extra-drc: lp-eco-synth lp-eco-gds
-	@$(LPECO_MAKE) signoff-extra-drc EXTRA_DRC_OUT=$(LPECO_EXTRA_DRC_OUT)
-
-# The kit's extra DRC rules on release 1.4's GDS (about five hours on one core)
+# The kit's extra DRC rules on the GDS of the 125 MHz grade of the low-power RTL (about five hours on one core)
 G125LP_EXTRA_DRC_OUT ?= build/signoff/extra-drc-g125-lp
 g125-lp-extra-drc:
 	@$(G125LP_MAKE) signoff-extra-drc EXTRA_DRC_OUT=$(G125LP_EXTRA_DRC_OUT)
@@ -382,32 +353,12 @@ define signoff_pair
 	test -n "$$first_status" || { wait $$first; first_status=$$?; }
 endef
 
-signoff: lp-eco-layout g125-lp-layout
-	@python3 scripts/power_sources.py $(LPECO_DIR)/final/$(DESIGN).final.def signoff/$(DESIGN).power.toml
-	@mkdir -p $(dir $(LPECO_SIGNOFF_OUT)) $(dir $(G125LP_SIGNOFF_OUT))
-	@lpeco_failed=0; g125lp_failed=0; first_status=; \
-	$(call signoff_pair,$(LPECO_SIGNOFF_CONFIG),$(LPECO_SIGNOFF_OUT),-D base=$(LP_DIR) -D block=$(LPECO_DIR) $(LPECO_SIGNOFF_FLAGS),$\
-	    $(G125LP_SIGNOFF_CONFIG),$(G125LP_SIGNOFF_OUT),-D block=$(G125LP_DIR) $(G125LP_SIGNOFF_FLAGS)); \
-	test $$first_status -eq 0 || lpeco_failed=1; test $$second_status -eq 0 || g125lp_failed=1; \
-	tail -n 1 $(LPECO_SIGNOFF_OUT).log; \
-	for check in $(LPECO_OWN_CHECKS); do \
-	    $(LPECO_MAKE) SPARES_USED=$(LPECO_SPARES) $$check || lpeco_failed=$$((lpeco_failed + 1)); \
-	done; \
-	for check in $(LPECO_TESTS); do \
-	    $(MAKE) --no-print-directory $$check || lpeco_failed=$$((lpeco_failed + 1)); \
-	done; \
-	echo "signoff of release 1.5: $$lpeco_failed of 16 parts failed"; \
-	tail -n 1 $(G125LP_SIGNOFF_OUT).log; \
-	for check in $(G125LP_OWN_CHECKS); do \
-	    $(G125LP_MAKE) $$check || g125lp_failed=$$((g125lp_failed + 1)); \
-	done; \
-	echo "signoff of release 1.4: $$g125lp_failed of 11 parts failed"; \
-	echo "signoff: $$((lpeco_failed + g125lp_failed)) of 27 parts failed"; test $$((lpeco_failed + g125lp_failed)) -eq 0
-
-# Release 1.3, the low-power base, built and signed off alone
-signoff-1.3: lp-layout
+signoff: lp-layout
 	@python3 scripts/power_sources.py $(LP_DIR)/final/$(DESIGN).final.def signoff/$(DESIGN).power.toml
 	@mkdir -p $(dir $(LP_SIGNOFF_OUT))
+	@memory=$$(awk '/^MemAvailable/ { print int($$2 / 1048576) }' /proc/meminfo); \
+	disk=$$(df -BG --output=avail $(dir $(LP_SIGNOFF_OUT)) | tail -n 1 | tr -dc 0-9); \
+	echo "signoff: $$memory GB of memory and $$disk GB of disk free"
 	@failed=0; \
 	signoff run $(LP_SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --out $(LP_SIGNOFF_OUT) -D block=$(LP_DIR) $(LP_SIGNOFF_FLAGS) \
 	    > $(LP_SIGNOFF_OUT).log 2>&1 || failed=1; \
@@ -415,7 +366,10 @@ signoff-1.3: lp-layout
 	for check in $(LP_OWN_CHECKS); do \
 	    $(LP_MAKE) $$check || failed=$$((failed + 1)); \
 	done; \
-	echo "signoff-1.3: $$failed of 11 parts failed"; test $$failed -eq 0
+	for check in $(FINDINGS_TESTS); do \
+	    $(MAKE) --no-print-directory $$check || failed=$$((failed + 1)); \
+	done; \
+	echo "signoff of release 1.6: $$failed of 15 parts failed"; test $$failed -eq 0
 
 # Release 1.2, the 125 MHz grade of release 1.1's RTL, built and signed off alone
 signoff-1.2: g125-layout

@@ -1,4 +1,4 @@
-# Release 1.3 of msr_top: the low-power base at 100 MHz, with spare cells, in the outline, pins and grid of
+# Release 1.6 of msr_top: the low-power base at 100 MHz, with spare cells, in the outline, pins and grid of
 # release 1.1
 include = ["signoff/msr_top.limits.toml", "signoff/msr_top.power.toml"]
 name = "msr_top_lp"
@@ -99,7 +99,7 @@ committed = "views/lp/msr_top_fast_1p32V_m40C.lib"
 built = "$block/views/msr_top_fast_1p32V_m40C.lib"
 
 # Serious review findings whose fix lies in the RTL, each undone by a patch that the bench must catch.
-# Modules that release 1.3 changes have their own patches under tests/faults/lp.
+# Modules of the low-power RTL have their own patches under tests/faults/lp.
 [[fault]]
 patch = "tests/faults/dr1_bridge_ignores_core_reset.patch"
 fails = "bench:run/test=reset"
@@ -147,6 +147,32 @@ name = "cap_snap_not_reset"
 patch = "tests/faults/lp/cap_snap_not_reset.patch"
 command = "make GRADE=lp bench4-reset"
 says = "BENCH FAIL"
+
+# The candidate and merge findings, each caught by its own test: a unit testbench of the candidate manager,
+# a unit testbench of the merge over 65,536 snapshots, and the bench's merge run on case folders of their own
+[[fault]]
+name = "fr1_fix_undone"
+patch = "tests/faults/lp/fr1_fix_undone.patch"
+command = "make fr1-test"
+says = "never released"
+
+[[fault]]
+name = "fr2_fix_undone"
+patch = "tests/faults/lp/fr2_fix_undone.patch"
+command = "make fr2-test"
+says = "a reply that case merge does not expect"
+
+[[fault]]
+name = "entry_last_12_bits"
+patch = "tests/faults/lp/entry_last_12_bits.patch"
+command = "make repeat-test"
+says = "BENCH FAIL"
+
+[[fault]]
+name = "entry_never_stale"
+patch = "tests/faults/lp/entry_never_stale.patch"
+command = "make merge-age-test"
+says = "MERGE AGE FAIL"
 
 # Targets of release 1.3: at most 18.6 mW on the testbench's workload (20% under release 1.1's
 # 23.32 mW in run full-signoff-9), and the workload's energy recorded beside it

@@ -917,7 +917,8 @@ module cand_mgr
             job_due_q[e] <= 1'b0;
             frees_slot_q[e] <= 1'b0;
           end else begin
-            if (release_now[e]) begin
+            // An entry that a free hits stays one cycle more, so that its slot is released on the way out
+            if (release_now[e] && !free_hit[m][e]) begin
               valid_q[e] <= 1'b0;
             end
 

@@ -4,7 +4,8 @@
 // same reply, is dropped as late, or becomes pending itself, with or without an entry. Pending
 // replies wait in a 16-place list until their deadline or the pending limit. The sender marks the
 // entry sent, fills each beat from the candidate record while the previous one is on the stream,
-// and frees the slot after the last beat. The table is cleared after reset.
+// and frees the slot after the last beat. The table is cleared after reset, and a sweep clears each
+// sent entry once its reply is too old for a copy to follow, before its 16-bit last chip can wrap.
 module merge_out
   import msr_pkg::*;
 (
@@ -55,18 +56,25 @@ module merge_out
 
   localparam int PLACE_W = $clog2(PENDING_ENTRIES);
   localparam int LAST_W = 12;
+  localparam int ENTRY_LAST_W = SNAP_W;
   localparam int AGE_W = $clog2(PENDING_TIMEOUT) + 1;
 
   // sram_merge returns read data in the third cycle after the request and holds it
   localparam int TABLE_LATENCY = 3;
 
+  // An entry is stale once 2^ENTRY_LIFE_W snapshots have passed since its last chip. The sweep visits
+  // one entry every 2^SWEEP_BIT snapshots, so a stale sent entry is cleared within 8,192 snapshots,
+  // long before its 16-bit last chip wraps.
+  localparam int ENTRY_LIFE_W = 14;
+  localparam int SWEEP_BIT = 5;
+
   typedef struct packed {
-    logic              valid;
-    logic              sent;
-    logic [23:0]       address;
-    logic [15:0]       hash;
-    logic [LAST_W-1:0] last;
-    logic [9:0]        zero;
+    logic                    valid;
+    logic                    sent;
+    logic [23:0]             address;
+    logic [15:0]             hash;
+    logic [ENTRY_LAST_W-1:0] last;
+    logic [5:0]              zero;
   } entry_t;
 
   typedef enum logic [3:0] {
@@ -80,7 +88,10 @@ module merge_out
     M_APPLY,
     M_MARK_READ,
     M_MARK_WAIT,
-    M_MARK_WRITE
+    M_MARK_WRITE,
+    M_SWEEP_READ,
+    M_SWEEP_WAIT,
+    M_SWEEP_WRITE
   } main_state_t;
 
   typedef enum logic [1:0] {
@@ -153,7 +164,13 @@ module merge_out
     end
   end
 
-  assign send_now = (main_state == M_IDLE) && (send_state == T_IDLE) && |due_ready;
+  // Sweep requests, one every 2^SWEEP_BIT snapshots, ahead of replies and copies
+  logic sweep_bit_q;
+  logic sweep_request;
+  logic sweep_start;
+
+  assign sweep_start = (main_state == M_IDLE) && sweep_request;
+  assign send_now = (main_state == M_IDLE) && (send_state == T_IDLE) && |due_ready && !sweep_request;
 
   // Free place for a new pending reply
   logic               list_full;
@@ -183,7 +200,7 @@ module merge_out
   logic                     read_done;
 
   assign read_issue = (main_state == M_PROBE_FIRST) || (main_state == M_PROBE_SECOND)
-                      || (main_state == M_MARK_READ);
+                      || (main_state == M_MARK_READ) || (main_state == M_SWEEP_READ);
   assign read_done = read_pending[TABLE_LATENCY-1] && !(|read_pending[TABLE_LATENCY-2:0]);
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -198,23 +215,29 @@ module merge_out
     read_way <= {read_way[TABLE_LATENCY-2:0], main_state == M_PROBE_SECOND};
   end
 
-  // Match flags of both ways, taken as each entry returns
-  entry_t            table_entry;
-  logic [LAST_W-1:0] distance;
-  logic              entry_match;
-  logic [1:0]        way_valid;
-  logic [1:0]        way_sent;
-  logic [1:0]        way_match;
+  // Match flags of both ways, taken as each entry returns. A stale entry matches nothing, and a stale
+  // sent one counts as invalid.
+  entry_t                  table_entry;
+  logic [ENTRY_LAST_W-1:0] distance;
+  logic [ENTRY_LAST_W-1:0] entry_age;
+  logic                    entry_stale;
+  logic                    entry_match;
+  logic [1:0]              way_valid;
+  logic [1:0]              way_sent;
+  logic [1:0]              way_match;
 
   assign table_entry = mg_rdata;
-  assign distance = reply.last_snap[LAST_W-1:0] - table_entry.last;
-  assign entry_match = table_entry.valid && table_entry.address == reply.address
+  assign distance = reply.last_snap - table_entry.last;
+  assign entry_age = snap_count - table_entry.last;
+  assign entry_stale = |entry_age[ENTRY_LAST_W-1:ENTRY_LIFE_W];
+  assign entry_match = table_entry.valid && !entry_stale && table_entry.address == reply.address
                        && table_entry.hash == reply.hash
-                       && (distance <= LAST_W'(MERGE_WINDOW) || distance >= LAST_W'(-MERGE_WINDOW));
+                       && (distance <= ENTRY_LAST_W'(MERGE_WINDOW)
+                           || distance >= ENTRY_LAST_W'(-MERGE_WINDOW));
 
   always_ff @(posedge clk) begin
     if (read_pending[TABLE_LATENCY-1]) begin
-      way_valid[read_way[TABLE_LATENCY-1]] <= table_entry.valid;
+      way_valid[read_way[TABLE_LATENCY-1]] <= table_entry.valid && !(table_entry.sent && entry_stale);
       way_sent[read_way[TABLE_LATENCY-1]] <= table_entry.sent;
       way_match[read_way[TABLE_LATENCY-1]] <= entry_match;
     end
@@ -264,6 +287,8 @@ module merge_out
 
   // Main sequence
   logic [MERGE_AW-1:0] clear_index;
+  logic [MERGE_AW-1:0] sweep_index;
+  logic                sweep_hits_sender;
   logic [PLACE_W-1:0]  send_place;
   logic                apply_free;
   logic [SLOT_W-1:0]   apply_free_slot;
@@ -276,11 +301,18 @@ module merge_out
   assign send_start = (send_now && !pend_has_entry[due_place]) || (main_state == M_MARK_WRITE);
   assign insert = (main_state == M_APPLY) && (action == A_ENTRY || action == A_UNMERGED);
 
+  // The reply on its way out keeps its place until its last beat, so the sweep leaves its entry alone
+  assign sweep_hits_sender = (send_state != T_IDLE) && pend_has_entry[send_place]
+                             && pend_entry[send_place] == sweep_index;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       main_state <= M_CLEAR;
       merge_ready <= 1'b0;
       clear_index <= '0;
+      sweep_index <= '0;
+      sweep_bit_q <= 1'b0;
+      sweep_request <= 1'b0;
       send_place <= '0;
       action <= A_MERGE;
       action_index <= '0;
@@ -292,6 +324,13 @@ module merge_out
       ev_late_copy <= 1'b0;
       ev_unmerged <= 1'b0;
 
+      sweep_bit_q <= snap_count[SWEEP_BIT];
+      if (snap_count[SWEEP_BIT] != sweep_bit_q) begin
+        sweep_request <= 1'b1;
+      end else if (sweep_start) begin
+        sweep_request <= 1'b0;
+      end
+
       case (main_state)
         M_CLEAR: begin
           clear_index <= clear_index + 1'b1;
@@ -302,7 +341,9 @@ module merge_out
         end
 
         M_IDLE: begin
-          if (send_now) begin
+          if (sweep_start) begin
+            main_state <= M_SWEEP_READ;
+          end else if (send_now) begin
             send_place <= due_place;
             if (pend_has_entry[due_place]) begin
               main_state <= M_MARK_READ;
@@ -336,9 +377,14 @@ module merge_out
             action_index <= copy_index ^ 8'd1;
           end else if (|way_match) begin
             action <= A_LATE;
-          end else if (!way_valid[0] || way_sent[0]) begin
+          end else if (!way_valid[0]) begin
             action <= A_ENTRY;
-          end else if (!way_valid[1] || way_sent[1]) begin
+          end else if (!way_valid[1]) begin
+            action <= A_ENTRY;
+            action_index <= copy_index ^ 8'd1;
+          end else if (way_sent[0]) begin
+            action <= A_ENTRY;
+          end else if (way_sent[1]) begin
             action <= A_ENTRY;
             action_index <= copy_index ^ 8'd1;
           end else begin
@@ -372,6 +418,21 @@ module merge_out
           main_state <= M_IDLE;
         end
 
+        M_SWEEP_READ: begin
+          main_state <= M_SWEEP_WAIT;
+        end
+
+        M_SWEEP_WAIT: begin
+          if (read_done) begin
+            main_state <= M_SWEEP_WRITE;
+          end
+        end
+
+        M_SWEEP_WRITE: begin
+          sweep_index <= sweep_index + 1'b1;
+          main_state <= M_IDLE;
+        end
+
         default: begin
           main_state <= M_IDLE;
         end
@@ -386,7 +447,7 @@ module merge_out
     written.valid = 1'b1;
     written.address = reply.address;
     written.hash = reply.hash;
-    written.last = reply.last_snap[LAST_W-1:0];
+    written.last = reply.last_snap;
     mg_en = 1'b0;
     mg_we = 1'b0;
     mg_addr = copy_index;
@@ -420,6 +481,16 @@ module merge_out
         mg_addr = pend_entry[send_place];
         mg_wdata = mg_rdata;
         mg_wdata[62] = 1'b1;
+      end
+      M_SWEEP_READ: begin
+        mg_en = 1'b1;
+        mg_addr = sweep_index;
+      end
+      M_SWEEP_WRITE: begin
+        mg_en = table_entry.valid && table_entry.sent && entry_stale && !sweep_hits_sender;
+        mg_we = 1'b1;
+        mg_addr = sweep_index;
+        mg_wdata = '0;
       end
       default: begin
         mg_en = 1'b0;

@@ -1,0 +1,4 @@
+tb/cells/sg13g2_slgcp_1.v
+rtl/msr_pkg.sv
+rtl/clock_gate.sv
+tb/cand_mgr_free_tb.sv
