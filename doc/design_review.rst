@@ -8,9 +8,11 @@ added the cases R2-1 to R2-4, and the review of the plan for release 1.3, the lo
 the cases PR-1 to PR-5, and the review of the plan for release 1.4, the 125 MHz grade of that base, the
 cases GR-1 to GR-5. A functional review of release 1.3's RTL, which releases 1.0 to 1.4 share, then found
 the faults FR-1 and FR-2, where the RTL departs from the specification and the model, and the review of the
-plan for release 1.5, the metal-only ECO that mends them, added the cases EC-1 to EC-3. Each row gives the
-failing case, its severity, the fix now in the specification (for FR-1 and FR-2, in release 1.5's RTL), and
-the test or run that covers it. Tests are runs of the testbench ``msr_tb`` (``+test=NAME``) or make targets.
+plan for release 1.5, the metal-only ECO that mends them, added the cases EC-1 to EC-3. FR-3, a repeated
+reply taken for a late copy, was in the specification, the model and the RTL of releases 1.0 to 1.5, and
+the review of its fix in release 1.6 added the cases RV-1 to RV-3. Each row gives the failing case, its
+severity, the fix now in the specification and in release 1.6's RTL, or the reason for none, and the test
+or run that covers it. Tests are runs of the testbench ``msr_tb`` (``+test=NAME``) or make targets.
 A fault named beside a test is a patch in ``tests/faults/`` that undoes the fix, and the sign-off faults
 check requires that test to fail with the patch applied.
 
@@ -235,12 +237,10 @@ check requires that test to fail with the patch applied.
        after the pass ends, and its copy sent, merged away or late in that cycle. After about 84 losses
        (128 - 45 + 1) detections are dropped and counted in ``DROPPED_NO_SLOT``, which cannot count.
      - serious
-     - Release 1.5: an entry that a free hits does not leave in that cycle, and leaves one cycle later
-       through the path that frees its slot. Each of the 24 entries' valid register takes its old next state
-       ORed with the entry's free hit.
-     - ``make lp-eco-fr1-test``, a unit testbench of the candidate manager that places the coincidence once in
-       each slicer (fault ``fr1_fix_undone``), failing on release 1.3 (run ``lp-eco-findings``); equivalence
-       of the ECO's netlist with release 1.5's RTL (run ``lp-eco-1``)
+     - An entry that a free hits does not leave in that cycle, and leaves one cycle later through the path
+       that frees its slot (release 1.5 in metal, release 1.6 in the RTL).
+     - ``make fr1-test``, a unit testbench of the candidate manager that places the coincidence once in each
+       slicer (fault ``fr1_fix_undone``), which failed on release 1.3 (run ``lp-eco-findings``)
    * - FR-2
      - For a copy that matches nothing, the merge takes way 0 when it is invalid or sent before it looks at
        way 1. After a core reset R1 takes way i and is sent, R2 on the same index overwrites it while way i^1
@@ -248,10 +248,10 @@ check requires that test to fail with the patch applied.
        ``LATE_COPIES`` one low, interrupt bit 4 not set. Possible until both ways of an index have been used
        after a reset.
      - serious
-     - Release 1.5: both ways are tested for invalid before either is tested for sent, as the specification
-       states. One spare NAND in the netlist.
-     - ``merge`` on the release 1.5 cases, FR-2 twice on fresh indexes (``make lp-eco-fr2-test``, fault
-       ``fr2_fix_undone``), failing on release 1.3 (run ``lp-eco-findings``)
+     - Both ways are tested for invalid before either is tested for sent, as the specification states
+       (release 1.5 in metal, release 1.6 in the RTL).
+     - ``merge`` on the cases ``tests/cases/late-copy``, FR-2 twice on fresh indexes (``make fr2-test``, fault
+       ``fr2_fix_undone``), which failed on release 1.3 (run ``lp-eco-findings``)
    * - EC-1
      - Four of release 1.3's faults (``dr3`` and ``r2_4`` on ``merge_out.sv``, ``dr5`` and ``r2_3`` on
        ``cand_mgr.sv``) patch files that release 1.5 compiles from a patched copy, so they would go where the
@@ -277,3 +277,39 @@ check requires that test to fail with the patch applied.
      - minor
      - The release is cut only with both findings mended, and ``tb/pending`` stays empty.
      - sign-off of ``msr_top_lp-eco`` with ``--release`` and ``tb/pending`` empty (run ``full-signoff-15``)
+   * - FR-3
+     - A merge table entry kept bits 11:0 of its last chip and stayed valid once sent until another reply took
+       its way. An unchanged DF11 reply with last chips 611, 4,707, 8,807, 12,899 and 17,000 (4,096, 4,100,
+       4,092 and 4,101 apart) was sent twice: ``REPLIES_SENT`` 2, ``LATE_COPIES`` 3, interrupt bit 4 set.
+       With 16 bits alone, a repeat 65,536 snapshots later is still dropped.
+     - serious
+     - Entries hold the whole 16-bit last chip, go stale 16,384 snapshots after it, and match nothing once
+       stale, and a stale sent entry counts as invalid. A sweep clears one stale sent entry every 32
+       snapshots, so that no entry can look recent again after the snapshot number wraps.
+     - ``merge`` on the cases ``tests/cases/repeat`` (``make repeat-test``, fault ``entry_last_12_bits``);
+       ``make merge-age-test``, a unit testbench of the merge over 65,536 snapshots (fault
+       ``entry_never_stale``); a test of the model
+   * - RV-1
+     - Two pending places own one entry. Reply A is on its way out with ``rpl_tready`` low, so its place is
+       still valid when reply R takes A's sent way (the other way also sent). A higher-scoring copy R' of R
+       then matches both places: the freed slot is the OR of both slots, both places are overwritten, A's
+       last beats carry R''s fields, R' is sent twice and two slots are never freed. With the stream running
+       the same needs R and R' within a few cycles. Releases 1.0 to 1.6 share it.
+     - serious
+     - Not mended in release 1.6, whose change is limited to FR-1 to FR-3. The fix is one term, a place that
+       is being sent owns no entry (``!pend_sending`` in the owner match), and is listed as open.
+     - none yet: a directed case that holds the stream during A's send, as in the review's unit simulation
+   * - RV-2
+     - The sweep runs only while no reply is on its way out. A formatter that holds a reply for about 40,900
+       snapshots (5.1 ms) stops it, a sent entry's last chip can then look recent again after the snapshot
+       number wraps, and an unchanged repeat 65,536 snapshots after it is dropped as late.
+     - minor
+     - Stated as a limit in the specification (section Signatures). Sweeping during a send is safe only with
+       RV-1 mended.
+     - none: the stall is outside every test
+   * - RV-3
+     - A sweep step takes 6 cycles of the merge's main sequence (idle, read, three waits, write), ahead of
+       a due reply and of a new copy, at most once every 32 snapshots.
+     - note
+     - The specification gives 6 cycles and the bounds on a reply's first beat count them.
+     - the workload's latency figure (bound 1,200 cycles)

@@ -71,7 +71,7 @@ Ports
      - 1
      - 
      - south
-     - APB clock, 50 MHz, asynchronous to ``core_clk``
+     - APB clock, 50 MHz, asynchronous to ``core_clk`` and at most 5/6 of its frequency
    * - ``apb_rst_n``
      - in
      - 1
@@ -238,8 +238,8 @@ so ``apb_pwdata[31:16]`` is never used, and no register is protected, so ``apb_p
      - ``WEIGHT[b][e]``
      - RW
      - 0
-     - bits 7:0 I and 15:8 Q of the weight of beam b, element e, two's complement. Writes go to the inactive
-       table and reads return it
+     - bits 7:0 I and 15:8 Q of the weight of beam b, element e, two's complement, b below ``NUM_BEAMS``.
+       Writes go to the inactive table and reads return it
 
 Counters are 16 bits and stop at 0xFFFF. Interrupt ``irq`` is high while any bit is set in both
 ``IRQ_STATUS`` and ``IRQ_ENABLE``; it is registered, so it follows them by one core cycle.
@@ -280,10 +280,11 @@ Access timing
 -------------
 
 Every access crosses into the core domain. ``apb_pready`` rises after the request has passed two core
-synchroniser stages and the acknowledge two APB stages: five ``apb_clk`` cycles after ``apb_penable`` for
-an access alone, and up to nine for one that follows another at once, since the bridge first sees the
-previous acknowledge low for three cycles. A ``COMMIT`` write waits further for the flip, at most one
-broadcast (12 core cycles).
+synchroniser stages and the acknowledge two APB stages. With ``apb_clk`` at 50 MHz and ``core_clk`` at
+100 MHz, an access alone has four wait states, or five when a synchroniser takes an extra cycle. A
+``COMMIT`` write has one more, and up to ten when its flip waits for a broadcast in progress (at most 9 core
+cycles). An access that follows another at once has five more, since the bridge first sees the previous
+acknowledge low for three cycles.
 
 Conflicts
 =========
@@ -334,13 +335,21 @@ While the core domain is in reset:
   ``apb_pslverr`` and data 0. One set up on the sixth edge or later is taken, and on the fifth either
   outcome is allowed, since a synchroniser may take an extra cycle.
 
+A snapshot on one of the first two ``core_clk`` rising edges after ``core_rst_n`` rises is ignored and not
+counted, because the core's reset synchroniser releases on the second. One on the fourth edge or later is
+taken, and on the third either outcome is allowed, since the synchroniser may take an extra cycle.
+
 After a core reset the registers hold their reset values, both weight tables are zero and table 0 is
 active, all candidates and pending replies are gone, and the merge table is cleared before the first reply
 is taken.
 
 While the APB domain is in reset, the core ignores the request line and keeps running on its last settings.
 A request that had reached the core completes once, as written. After the release the core accepts a new
-request once it has seen the request line low for three cycles. The held address, data, strobe and
+request once it has seen the request line low for three cycles. The bridge raises its first request on
+the sixth ``apb_clk`` rising edge after ``apb_rst_n`` rises at the earliest, and the core counts those three
+cycles up to its sixth ``core_clk`` rising edge. With ``apb_clk`` at most 5/6 of the frequency of
+``core_clk``, as the port table requires, the request always comes later. A request raised sooner is never
+taken, and its access never completes. The held address, data, strobe and
 direction registers and the core's read data register have no reset, so a reset of one side never changes
 a value that the other side is sampling.
 

@@ -313,7 +313,8 @@ Signatures
 
 Two copies are the same reply when their addresses and hashes are equal and their last chips are at most 4
 snapshots apart. The merge table has 256 entries. A reply's index is ``address[7:0] ^ hash[7:0] ^
-hash[15:8]``, and it may sit at that index or at the index with bit 0 inverted.
+hash[15:8]``, and it may sit at that index or at the index with bit 0 inverted. An entry holds the whole
+snapshot number of its first copy's last chip.
 
 .. list-table:: Merge table entry
    :header-rows: 1
@@ -328,12 +329,27 @@ hash[15:8]``, and it may sit at that index or at the index with bit 0 inverted.
      - address
    * - 37:22
      - hash
-   * - 21:10
-     - last chip, snapshot number bits 11:0
-   * - 9:0
+   * - 21:6
+     - last chip, snapshot number
+   * - 5:0
      - zero
 
 The table is cleared after the core reset, before the first reply is taken.
+
+An entry goes stale once 16,384 snapshots (2.05 ms at 8 MS/s) have passed since its last chip, counted when
+the entry is read. A stale entry matches no copy, and a stale entry whose reply was sent counts as invalid
+when a new reply takes an entry. A copy's chunks are sliced while they are at most about 1,015 snapshots old
+(see Slicer passes), and after that only ``crc_fix`` and a full pending list can hold it, so while the
+stream flows every copy reaches the merge long before its entry goes stale. A copy that the formatter holds
+back for longer, by keeping ``rpl_tready`` low for about 2 ms, is taken as a new reply and sent again.
+
+Snapshot numbers wrap at 65,536, so a stale entry must be cleared before its last chip can look recent
+again. The merge sweeps the table for this: when bit 5 of the snapshot number changes, once every 32
+snapshots, it reads the next entry in index order and clears it if it is valid, sent and stale. Each entry
+is visited once every 8,192 snapshots, so a sent entry is cleared by an age of about 24,600 snapshots. A
+sweep step takes 6 cycles of the merge's main sequence, which runs it ahead of a due reply and of a new
+copy, but only while no reply is on its way out. While the formatter holds a reply, the sweep waits, and an
+entry could look recent again only after a stall of about 40,000 snapshots (5 ms).
 
 Rules
 -----
@@ -345,14 +361,21 @@ A copy that arrives from ``crc_fix``:
   deadline does not move. A pending match wins over a sent match in the other way.
 * matches a sent entry: the copy is late. ``LATE_COPIES`` counts it and its slot is freed.
 * matches nothing: it takes the first of its two entries that is invalid, else the first that is sent, and
-  becomes pending. If both entries hold pending replies, it becomes pending without an entry, and
+  becomes pending. A stale sent entry counts as invalid here. If both entries hold pending replies, it becomes pending without an entry, and
   ``UNMERGED`` counts it.
 
-A pending reply is sent when 72 snapshots (the ``DEADLINE`` register) have passed since its last chip, or
-when it has been pending for 1,024 cycles, which covers a stopped sample stream. A first copy that arrives
-after its deadline is therefore sent at once, and its entry still catches the copies that follow. At most 16
-replies are pending. When all 16 are taken the merge takes no new copy until one is sent. Due replies are
-sent lowest pending position first.
+A pending reply becomes due when 72 snapshots (the ``DEADLINE`` register) have passed since its last chip,
+on the ``core_clk`` edge that accepts that snapshot, or when it has been pending for 1,024 cycles, which
+covers a stopped sample stream. A first copy that arrives after its deadline is therefore due at once, and
+its entry still catches the copies that follow. At most 16 replies are pending. When all 16 are taken the
+merge takes no new copy until one is sent. Due replies are sent lowest pending position first.
+
+While ``rpl_tready`` is high, a due reply's first beat is on the stream within 50 cycles of its becoming
+due, unless another due reply goes first, and between the last beat of one due reply and the first beat of
+the next ``rpl_tvalid`` is low for at most 50 cycles. Without other work in the merge both figures are 16
+cycles, or 11 for a reply without a merge entry. The rest covers a copy that the merge has already begun (8
+cycles), a step of the table sweep (6) and the five other clients of the candidate memory, which can delay
+each of the four reads of the first beat by up to 5 cycles.
 
 Reply format
 ------------
@@ -1003,166 +1026,79 @@ macro's height, and in 1.3's floorplan they filled the 20 um channel east of it 
 ``g125-lp-channel``). Release 1.4 stands the merge macro 40 um off the core's east edge and takes the rows
 out of the whole channel, so global routing ends without overflow and the block's limit of none holds.
 
-Release 1.5, the functional ECO of release 1.3
-==============================================
+Release 1.6, the merge and candidate fixes
+==========================================
 
-Release 1.5 is release 1.3 with two faults of its RTL mended, findings FR-1 and FR-2 of the design review.
-Releases 1.0 to 1.4 share both. The sections Candidates and Merge and output already give the intended
-behaviour, and the model follows them, so only the RTL departed, in cases that the locked testbench does not
-reach. The fixes are made in metal alone on release 1.3's routed database, from the spare cells that 1.3
-carries, and the rest of the layout stays as it is.
+Release 1.6 is release 1.3's design with three faults of its RTL mended and laid out again by release
+1.3's flow and settings, in the same outline, pins and grid (``GRADE=lp``, ``rtl/lp/files.f``,
+``signoff/msr_top_lp.toml``). The faults are FR-1 to FR-3 of the design review, and the integration notes
+(section Errata) say what each does at the ports of earlier releases.
 
-Lost slots (FR-1)
------------------
+* FR-1, in ``cand_mgr``: an entry that a slot free hits does not leave in that cycle. It leaves one cycle
+  later, through the path that releases its slot, so every free reaches the slot table once.
+* FR-2, in ``merge_out``: a copy that matches nothing tests both of its ways for invalid before either for
+  sent, as the section Rules states.
+* FR-3, in ``merge_out``: an entry holds the whole 16-bit last chip, goes stale 16,384 snapshots after it,
+  and is cleared by the sweep (section Signatures). Before, the entry held bits 11:0 and a sent entry
+  stayed valid until another reply took its way, so an unchanged reply that came again a multiple of 4,096
+  snapshots later was dropped as a late copy.
 
-A free from the merge names a slot. When no candidate entry holds that slot, the slot table releases it at
-once. When a live entry still holds it, as for a candidate with a weak bit 0 whose 56-bit reply is accepted
-while it slices on toward bit 111, the free only marks the entry (``frees_slot``). The slot is then released
-when the entry leaves, and ``free_release`` is held off because the free hit an entry. Up to release 1.4, an
-entry that is ready to leave without freeing a slot (``release_ready`` with ``frees_slot`` still 0) leaves in
-the same cycle as such a free. Its valid bit clears on the edge that sets ``frees_slot``, and the slot is
-never released.
+The sweep adds an 8-bit index, a request flag and three states to the merge's main sequence. The merge
+table entry keeps its 64 bits, since the four new bits of the last chip come out of the zero field.
 
-The failing case holds the reply stream until the 16 pending places fill, and has a candidate with a weak
-bit 0 whose 56-bit job is accepted while one of its chunk passes is in flight. Its entry leaves in the cycle
-after the pass ends, and in that cycle the merge frees its slot, because the copy is sent, merged away or
-late. The slot stays busy until the next core reset. At most 45 slots are otherwise busy at once (see Slot
-occupancy), so after about 84 such losses (128 - 45 + 1) detections are dropped and ``DROPPED_NO_SLOT``
-counts.
+Release 1.5 mended FR-1 and FR-2 in metal alone, with 39 spare cells on release 1.3's routed database. Its
+patch, ECO stage, netlist patch, lists and make rules stay in ``eco/msr_top_lp``, ``eco/lp_eco.mk`` and
+``eco/lp_eco_tests.mk``, outside the build, and run at commit 9064ed3 (tag ``v1.5``). Release 1.6 needs none
+of them, and FR-3's sweep would not fit in the spares.
 
-In release 1.5 an entry that a free hits does not leave in that cycle. It leaves one cycle later, through
-the path that frees its slot, so each free reaches the slot table once, either at once or with its entry.
-In the netlist the valid register of each of the 24 entries (8 in each slicer) takes its old next state
-ORed with the entry's free hit. The hit already implies that the entry is valid.
+Tests of the findings
+---------------------
 
-Sent entries overwritten (FR-2)
--------------------------------
-
-A copy that matches nothing must take the first of its two entries that is invalid, else the first that is
-sent (see Rules). Up to release 1.4, ``merge_out`` took way 0 when it was invalid or sent before it looked at
-way 1, so a sent entry in way 0 was overwritten while way 1 was still empty. For example, after a core
-reset reply R1 takes way i and is sent, and way i^1 stays unused. Reply R2 with the same index overwrites
-R1's entry, and a late copy of R1 then matches nothing, takes way i^1 and goes out on the stream a second
-time. ``REPLIES_SENT`` ends one high, ``LATE_COPIES`` one low, and interrupt bit 4 is not set. Once both ways
-of an index have been used after a reset they stay valid, and the two rules agree from then on.
-
-In release 1.5 both ways are tested for invalid before either is tested for sent. The netlist forms the
-test of way 0 as nand(``way_valid[0]``, !``way_sent[0]``). The ECO replaces its second input with
-nand(``way_valid[1]``, ``way_sent[0]``) from one spare NAND, so way 0 is taken when it is invalid, or sent
-while way 1 is valid. The test for a new entry, an OR with way 1 free, is unchanged, and only bit 0 of the
-chosen index (``action_index[0]``) sees the change.
-
-Building the ECO
-----------------
-
-Release 1.3's RTL and scripts stay as they are, so make still rebuilds its database. The fixes are a patch
-(``eco/msr_top_lp/fixes.patch``) that ``make lp-eco-rtl`` applies to copies of ``cand_mgr.sv`` and
-``merge_out.sv`` in release 1.5's build folder (``build/msr_top_lp-eco``), with a copy of 1.3's file list
-that reads them. Synthesis, the equivalence proof, the testbench, the four-state runs and sign-off
-(``design_lp-eco.json``) read that list.
-
-The ECO stage (``eco/msr_top_lp/fixes.tcl``, run by ``make lp-eco``) opens 1.3's routed database and finds
-the nets of each fix by query from their registers:
-
-* FR-1's free hit for an entry is the net in the next-state logic of the entry's ``frees_slot`` register
-  whose only inputs are the free's valid and slot, the entry's valid bit and its seven slot bits.
-* Each OR of FR-1 comes from the nearest spare group that still has one, as a multiplexer with the group's
-  tie-high on one input, as a NOR and an inverter, or as an AND-OR-invert and a NAND.
-* FR-2's gate is the NAND of ``way_valid[0]`` and the inverter of ``way_sent[0]``, and its new NAND comes
-  from the group nearest to it.
-
-No cell is added, removed, moved or resized. The changed nets lose their wires and are routed again.
-Release 1.3's global route was accepted with overflow. The incremental global route of the changed nets
-runs without that allowance, and the stage counts the congestion markers that name a changed net (none in
-run ``lp-eco-1``). Detailed routing must end without a violation. The stage
-then extracts parasitics, times both corners and writes the spares used, the slack through each spare and
-the length of each rerouted net.
-
-The stage takes its base as a setting (``LPECO_BASE_GRADE``, ``lp`` by default, with ``LPECO_BASE``) and
-reads that base's settings and routed database, so that release 1.4 can take the same change later on its
-own layout.
-
-.. list-table:: The ECO on release 1.3's routed database (run ``lp-eco-1``, timing on the flow's extraction)
-   :header-rows: 1
-
-   * - Figure
-     - FR-1
-     - FR-2
-   * - spare cells used
-     - 38 in 10 groups: 10 multiplexers, 7 NORs with an inverter, 7 AND-OR-inverts with a NAND
-     - 1 NAND
-   * - setup slack through the spares, slow corner
-     - +3.043 to +3.977 ns
-     - +7.683 ns
-   * - hold slack through the spares, fast corner
-     - +0.370 to +0.591 ns
-     - +0.436 ns
-
-The change routes 111 nets again, 39 of them new and 72 existing nets that gained or lost a pin, with
-12,884.9 um of wire in all and 300.5 um on the longest. The router reports no violation.
-
-Checks and tests
-----------------
-
-Release 1.5 has its own sign-off configuration (``msr_top_lp-eco``) with the block's limits and power
-target. Its reference netlist for the equivalence of the layout is release 1.3's synthesized netlist with
-the same two edits made from plain OR and NAND cells (``eco/msr_top_lp/synth_patch.tcl``, ``make
-lp-eco-synth-patch``), which ``make lp-eco-equiv-synth`` proves equal to the patched RTL. A fresh synthesis
-of the patched RTL builds the products of beam lanes 4 and 5 in another form than release 1.3's, and
-sign-off could not decide those bits of the layout against it. Its ``[frozen]`` table holds the layout to release 1.3's final DEF in ports, pins and their order,
-outline, clock tree, placement and base layers, and freezes TopVia1 to TopMetal2, so that only Metal1 to
-Metal5 and their vias can change. The table does not keep the netlist or the logic, since the fixes change
-both. The configuration's goals are no cell added, removed, moved or resized, the count of rerouted nets,
-and at most 18.6 mW on the workload, as for release 1.3.
-
-.. list-table:: Tests of release 1.5
+.. list-table::
    :header-rows: 1
 
    * - Target
      - What it runs
-   * - ``make lp-eco-fr1-test``
-     - a unit testbench of the candidate manager (``eco/msr_top_lp/tb``) that places the FR-1 coincidence
-       once in each slicer and checks that each slot is released and taken again
-   * - ``make lp-eco-fr2-test``
-     - the locked testbench's merge run on the ECO's case folder (``+cases=eco/msr_top_lp/cases``, written by
-       ``python3 model/gen_cases.py --set lp-eco``), which plays FR-2 twice on fresh indexes at a zero
-       deadline and expects two late copies and four replies sent
-   * - ``make lp-eco-findings-on-1.3``
-     - both tests on release 1.3's RTL, passing only when each fails at its fault and at nothing else (run
-       ``lp-eco-findings``)
-   * - ``make lp-eco-equiv``
-     - the proof that the ECO's netlist equals release 1.5's RTL
-   * - ``make lp-eco-equiv-synth``
-     - the proof that sign-off's reference netlist equals release 1.5's RTL
-   * - ``make lp-eco-equiv-base``
-     - the ECO's netlist against release 1.3's, register by register, which must differ at the 25 registers
-       of ``eco/msr_top_lp/changed_registers.txt`` (the entries' valid bits and ``action_index[0]``) and
-       nowhere else, with ``make lp-eco-equiv-base-test`` failing it on a list that leaves one out
+     - Fault that it catches
+   * - ``make fr1-test``
+     - a unit testbench of the candidate manager (``tb/cand_mgr_free_tb.sv``) that places the FR-1
+       coincidence once in each slicer and checks that each slot is released and taken again
+     - ``fr1_fix_undone``
+   * - ``make fr2-test``
+     - the locked testbench's merge run on ``tests/cases/late-copy`` (``python3 model/gen_cases.py --set
+       late-copy``), FR-2 twice on fresh indexes at a zero deadline, two late copies and four replies sent
+     - ``fr2_fix_undone``
+   * - ``make repeat-test``
+     - the same run on ``tests/cases/repeat`` (``--set repeat``): one DF11 reply five times with last chips
+       611, 4,707, 8,807, 12,899 and 17,000, all sent and none late, then a late copy that is caught and the
+       reply again 8,192 snapshots later, sent
+     - ``entry_last_12_bits``
+   * - ``make merge-age-test``
+     - a unit testbench of the merge with the real table (``tb/merge_age_tb.sv``) over 78,000 snapshots
+       from snapshot 57,344 on, across the wrap: a merged copy, a late copy, repeats 4,092, 4,096 and 4,100
+       snapshots apart, a repeat exactly 65,536 snapshots after a sent reply and its late copy, among about
+       130 other replies, with one slot freed for every copy
+     - ``entry_never_stale``
 
-The sign-off bench stays the locked testbench's twelve runs, because the testbench accepts only its own test
-names and sign-off allows no more runs. The FR-1 and FR-2 tests run as own checks of release 1.5 in ``make
-signoff``, beside 1.3's own checks on the ECO's layout, where the spare check takes the list of spares used
-(``eco/msr_top_lp/spares_used.txt``). Each test has a fault with the test as its command (``fr1_fix_undone``,
-``fr2_fix_undone``) that undoes its fix on the patched copy. Release 1.3's faults on the two patched files
-(``dr3`` and ``r2_4`` on ``merge_out.sv``, ``dr5`` and ``r2_3`` on ``cand_mgr.sv``) are cut again against
-release 1.5's RTL in ``tests/faults/lp-eco``, each with a build step that writes the patched copy again with
-the fault, and ``r2_4`` against the mended ``M_DECIDE``. ``cap_snap_not_reset`` runs 1.5's own four-state
-reset (``make lp-eco-bench4-reset``). The release is cut only with both findings mended and ``tb/pending``
-empty, so that sign-off with ``--release`` can pass.
+The locked testbench takes only its twelve test names and sign-off runs no more, so these four run as own
+parts of ``make signoff`` and in CI (``make findings-tests``), and each has a fault in sign-off whose
+command is the test. On release 1.5's RTL the merge unit test fails at the repeat 4,092 snapshots after the
+previous one, and with the last chip widened to 16 bits alone it fails at the repeat 65,536 snapshots
+later. A test of the model (``make ci-model``) checks the same repeats and a copy on either side of the
+stale age.
+
+Left as in release 1.3
+----------------------
+
+The outline, the pins, the power grid with its TopMetal1 straps, the spare cell groups, the clock gates,
+the constraints and the port budgets are those of release 1.3, and the flow's settings are the same.
+Placement, clock tree and routing are new, since the netlist changed.
 
 The functional review also checked the CRC unit, which keeps the first trial that reaches a zero syndrome
 without comparing the confidences of later ones (see CRC check and correction). That gives the same result,
 because each of the 6,328 one- and two-bit error patterns of the 112-bit code (112 single and 6,216 pairs) has
 its own non-zero syndrome, so at most one of the fifteen trials can reach zero. A test of the model checks
 this (``make ci-model``) and fails for the generator without its x^17 term.
-
-Left as in release 1.3
-----------------------
-
-The outline, the pins, the power grid with its TopMetal1 straps, the clock tree and its gates, the
-placement and size of every cell, the scan chains, the constraints and the port budgets are those of release
-1.3. The 1,095 spares that the ECO did not use, the 162 spare flops among them, and the eight spare clock
-gates stay as placed. Release 1.4 reads release 1.3's file list and still carries both faults.
 
 Verification
 ============
