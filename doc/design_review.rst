@@ -300,13 +300,15 @@ check requires that test to fail with the patch applied.
        is being sent owns no entry (``!pend_sending`` in the owner match), and is listed as open.
      - none yet: a directed case that holds the stream during A's send, as in the review's unit simulation
    * - RV-2
-     - The sweep runs only while no reply is on its way out. A formatter that holds a reply for about 40,900
-       snapshots (5.1 ms) stops it, a sent entry's last chip can then look recent again after the snapshot
-       number wraps, and an unchanged repeat 65,536 snapshots after it is dropped as late.
-     - minor
-     - Stated as a limit in the specification (section Signatures). Sweeping during a send is safe only with
-       RV-1 mended.
-     - none: the stall is outside every test
+     - In the first version the sweep ran only while no reply was on its way out, and requests that came
+       meanwhile merged into one. With the stream held 40,000 of every 40,500 cycles it made about 150 steps
+       in 77,000 snapshots instead of 2,400, a sent entry's last chip looked recent again after the wrap,
+       and a repeat 65,536 snapshots after it was dropped as late.
+     - serious
+     - The sweep runs whenever the merge's main sequence is idle and skips only the entry of the reply on
+       its way out. The entries of a reply held on the stream, and of those pending behind it, stay a limit
+       after about 65,000 snapshots (8 ms) of holding (specification, section Signatures).
+     - a held-stream variant of ``make merge-age-test`` (run ``lp16-findings``, not committed)
    * - RV-3
      - A sweep step takes 6 cycles of the merge's main sequence (idle, read, three waits, write), ahead of
        a due reply and of a new copy, at most once every 32 snapshots.

@@ -348,8 +348,9 @@ again. The merge sweeps the table for this: when bit 5 of the snapshot number ch
 snapshots, it reads the next entry in index order and clears it if it is valid, sent and stale. Each entry
 is visited once every 8,192 snapshots, so a sent entry is cleared by an age of about 24,600 snapshots. A
 sweep step takes 6 cycles of the merge's main sequence, which runs it ahead of a due reply and of a new
-copy, but only while no reply is on its way out. While the formatter holds a reply, the sweep waits, and an
-entry could look recent again only after a stall of about 40,000 snapshots (5 ms).
+copy. It leaves alone the entry of the reply on its way out, whose pending place still names it. While the
+formatter holds one reply on the stream, that reply's entry and those of the replies pending behind it are
+not cleared, and they could look recent again only after about 65,000 snapshots (8 ms) of holding.
 
 Rules
 -----
