@@ -72,3 +72,4 @@ lp16-layout-1,2026-12-23,ae34b17,final,1.664,0.000,0.101,1,0,1522637,
 lp16-signoff-1,2026-12-23,405254f,signoff,1.275,0.000,0.073,4,0,1538950,80037
 full-signoff-16,2026-12-23,3037d83,signoff,1.275,0.000,0.073,4,0,1538950,80037
 ci-30,2026-12-23,3037d83,ci,,,,,,,
+ci-31,2026-12-23,35690cb,ci,,,,,,,

@@ -453,8 +453,9 @@ findings-tests`), and, for release 1.0 and for release 1.6, synthesis with the l
 checks in both modes, an equivalence proof of the stitched netlist against the RTL, `signoff run --early` on
 the stitched layout and the floorplan and scan check (also shown to fail on a flipped macro). In a clean clone of commit
 3037d83 with an empty HOME, `.ci/run` passed (`ci: 6 passed, 0 failed`) in 61 minutes beside run
-`full-signoff-16` and the extra DRC rules, with `SIGNOFF_CORES=4` (run `ci-30`); alone, at release 1.5, it
-took 19 to 21 minutes.
+`full-signoff-16` and the extra DRC rules, with `SIGNOFF_CORES=4` (run `ci-30`), and in a clean clone of commit 35690cb in 35 minutes with only the
+extra DRC rules beside it on one core (run `ci-31`). The four findings' tests add about 7 minutes to the
+bench job, which now sets the time; at release 1.5 CI took 19 to 21 minutes.
 Other targets:
 
 | Target | Does |
