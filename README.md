@@ -334,6 +334,8 @@ Release 1.6: how long its runs take, and what is still open:
 - The repeat 65,536 snapshots later is tested on the merge unit alone, since a case folder holds at most
   65,536 snapshots. FR-1 is shown by a unit testbench that reads three internal signals of the candidate
   manager.
+- CI took 35 minutes in run `ci-31`, over the aim of 20: the findings' tests build the bench a second time
+  after the mutation run. Building that bench beside the mutation run was not tried.
 - At this commit `make GRADE=g125-lp` builds release 1.6's RTL at 8.0 ns, which has not been laid out or
   signed off; release 1.4 is built at its own commit.
 
