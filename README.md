@@ -43,7 +43,7 @@ and every own part, and ended in 114 minutes, beside CI and the extra DRC rules 
 
 with all 15 faults caught and the record of `lp16-signoff-1` met (19 of 19). Later commits add documents,
 run records and the tools' README only.
-The kit's extra DRC rules on its GDS have not finished at this commit: run `extra-drc-lp16`, on the layout of commit 405254f, was still running after three hours on one core beside the other runs. Still open for release 1.6: see Left out, and still
+The kit's extra DRC rules on its GDS have not finished at this commit: run `extra-drc-lp16`, on the layout of commit 405254f, was still running after four hours on one core, beside the other runs for most of that time, when this work landed; its result is not known here. Still open for release 1.6: see Left out, and still
 open; the review of the change found a fault that releases 1.0 to 1.6 share (RV-1), which 1.6 does not mend.
 
 The ECO of release 1.5 and its tests stay in `eco/`, outside the build and CI; they run at commit 9064ed3
@@ -290,7 +290,8 @@ Sign-off and our own checks do not cover these:
   `runs/extra-drc-lp.rst`, 217 minutes on one core, commit d469e73). On release 1.4's GDS `make g125-lp-extra-drc` found none either
   (run `extra-drc-g125-lp`, `runs/extra-drc-g125-lp.rst`, 109 minutes on one core, layout of commit aac3f49), and
   on release 1.5's GDS `make lp-eco-extra-drc` found none (run `extra-drc-lp-eco`, `runs/extra-drc-lp-eco.rst`,
-  114 minutes on one core, layout of commit 9a89d32, DEF 451a7590).
+  114 minutes on one core, layout of commit 9a89d32, DEF 451a7590). On release 1.6's GDS (run `extra-drc-lp16`, layout
+  of commit 405254f) the rules had not finished after four hours, so they are not run for release 1.6 here.
   The density rules are left to the top.
 - The kit's density rules were not run. The block holds filler cells only and leaves density fill to the top.
 - Glitch power is left out of the power figure (activity from a run without cell delays), and the inside of
