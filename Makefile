@@ -54,8 +54,8 @@ timing-classes: $(BLOCK_DIR)/$(CLASS_STAGE).stamp
 	@python3 scripts/timing_classes.py $(CLASS_DIR)/$(CLASS_STAGE).csv --title "$(BLOCK_DIR), stage $(CLASS_STAGE), at 8.0 ns"
 
 # Continuous integration: the model's self-tests, the bench with coverage and mutants on release 1.0's RTL
-# and on release 1.6's, the bench at the 125 MHz grade's period on the RTL of release 1.2, the tests of the
-# merge and candidate findings on release 1.6's RTL, and for releases 1.0 and 1.6 the layout through
+# and on release 1.7's, the bench at the 125 MHz grade's period on the RTL of release 1.2, the tests of the
+# merge and candidate findings on release 1.7's RTL, and for releases 1.0 and 1.7 the layout through
 # global placement with its equivalence proof, the early constraint check and the floorplan check
 SIGNOFF_CONFIG := signoff/$(DESIGN).toml
 SIGNOFF_CORES ?= 8
@@ -275,7 +275,7 @@ check-drop-in-test: views
 	@grep -h '^FAIL' $(VIEWS)/moved_pin.log $(VIEWS)/missing_lef.log
 	@echo "check_drop_in fails on a moved pin and on a missing LEF, as it must"
 
-# Sign-off from a clean checkout: the flow to GDS and the views of release 1.6, the feed points of the
+# Sign-off from a clean checkout: the flow to GDS and the views of release 1.7, the feed points of the
 # supply, its sign-off run, our own checks of the layout, among them the four-state reset run, in which no
 # control output may stay unknown once reset has acted, and the tests of the merge and candidate findings.
 # Every part runs, and any failure fails the target. make signoff-1.2 and signoff-1.1 do the same for
@@ -296,14 +296,14 @@ G125_SIGNOFF_OUT ?= build/signoff/g125
 G125_SIGNOFF_FLAGS ?= $(SIGNOFF_FLAGS)
 G125_OWN_CHECKS := $(OWN_CHECKS) check-rail-gaps check-drop-in
 
-# Release 1.6, the low-power base with spare cells, made in its own folder from its own file list
+# Release 1.7, the low-power base with spare cells, made in its own folder from its own file list
 LP_DIR := build/$(DESIGN)_lp
 LP_MAKE = $(MAKE) --no-print-directory GRADE=lp BLOCK_DIR=$(LP_DIR) BENCH_DIR=$(LP_DIR)/tb
 LP_SIGNOFF_CONFIG := signoff/$(DESIGN)_lp.toml
 LP_SIGNOFF_OUT ?= build/signoff/lp
 LP_SIGNOFF_FLAGS ?= $(SIGNOFF_FLAGS)
 LP_OWN_CHECKS := $(OWN_CHECKS) check-rail-gaps check-drop-in check-spares
-FINDINGS_TESTS := fr1-test fr2-test merge-age-test repeat-test
+FINDINGS_TESTS := fr1-test fr2-test merge-age-test repeat-test epoch-test held-copy-test sender-entry-test
 
 # The 125 MHz grade of the low-power RTL (release 1.4 at its own commit), made in its own folder from the
 # same file list; not part of make signoff
@@ -327,7 +327,7 @@ g125-extra-drc:
 lp-layout:
 	@$(LP_MAKE) gds views
 
-# The kit's extra DRC rules on release 1.6's GDS (about two hours on one core)
+# The kit's extra DRC rules on release 1.7's GDS (about two hours on one core)
 LP_EXTRA_DRC_OUT ?= build/signoff/extra-drc-lp
 lp-extra-drc:
 	@$(LP_MAKE) signoff-extra-drc EXTRA_DRC_OUT=$(LP_EXTRA_DRC_OUT)
@@ -369,7 +369,7 @@ signoff: lp-layout
 	for check in $(FINDINGS_TESTS); do \
 	    $(MAKE) --no-print-directory $$check || failed=$$((failed + 1)); \
 	done; \
-	echo "signoff of release 1.6: $$failed of 15 parts failed"; test $$failed -eq 0
+	echo "signoff of release 1.7: $$failed of 18 parts failed"; test $$failed -eq 0
 
 # Release 1.2, the 125 MHz grade of release 1.1's RTL, built and signed off alone
 signoff-1.2: g125-layout

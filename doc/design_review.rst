@@ -10,9 +10,10 @@ cases GR-1 to GR-5. A functional review of release 1.3's RTL, which releases 1.0
 the faults FR-1 and FR-2, where the RTL departs from the specification and the model, and the review of the
 plan for release 1.5, the metal-only ECO that mends them, added the cases EC-1 to EC-3. FR-3, a repeated
 reply taken for a late copy, was in the specification, the model and the RTL of releases 1.0 to 1.5, and
-the review of its fix in release 1.6 added the cases RV-1 to RV-3. Each row gives the failing case, its
-severity, the fix now in the specification and in release 1.6's RTL, or the reason for none, and the test
-or run that covers it. Tests are runs of the testbench ``msr_tb`` (``+test=NAME``) or make targets.
+the review of its fix in release 1.6 added the cases RV-1 to RV-3. Release 1.6 still failed FR-3 with the
+reply stream held, and release 1.7 mends that and RV-1. Each row gives the failing case, its severity, the
+fix now in the specification and in release 1.7's RTL, or the reason for none, and the test or run that
+covers it. Tests are runs of the testbench ``msr_tb`` (``+test=NAME``) or make targets.
 A fault named beside a test is a patch in ``tests/faults/`` that undoes the fix, and the sign-off faults
 check requires that test to fail with the patch applied.
 
@@ -281,14 +282,23 @@ check requires that test to fail with the patch applied.
      - A merge table entry kept bits 11:0 of its last chip and stayed valid once sent until another reply took
        its way. An unchanged DF11 reply with last chips 611, 4,707, 8,807, 12,899 and 17,000 (4,096, 4,100,
        4,092 and 4,101 apart) was sent twice: ``REPLIES_SENT`` 2, ``LATE_COPIES`` 3, interrupt bit 4 set.
-       With 16 bits alone, a repeat 65,536 snapshots later is still dropped.
+       Release 1.6's entries held 16 bits, went stale 16,384 snapshots after their last chip, and a sweep
+       cleared stale sent entries, except the entry of the reply on its way out. That failed with the stream
+       held. A copy kept out of a full pending list for 16,384 snapshots or more no longer matched its pending
+       entry and was sent again, and the entries of a held reply and of those pending behind it matched a
+       transmission 65,536 snapshots later, which was dropped or merged away.
      - serious
-     - Entries hold the whole 16-bit last chip, go stale 16,384 snapshots after it, and match nothing once
-       stale, and a stale sent entry counts as invalid. A sweep clears one stale sent entry every 32
-       snapshots, so that no entry can look recent again after the snapshot number wraps.
-     - ``merge`` on the cases ``tests/cases/repeat`` (``make repeat-test``, fault ``entry_last_12_bits``);
-       ``make merge-age-test``, a unit testbench of the merge over 65,536 snapshots (fault
-       ``entry_never_stale``); a test of the model
+     - Last chips travel from the candidate manager to the merge as whole 32-bit snapshot numbers. A pending
+       entry is compared with the whole last chip that its pending place holds, with no age limit. A sent
+       entry holds 29 bits, matches only copies younger than 2\ :sup:`28` snapshots, and is cleared by the
+       sweep 2\ :sup:`28` snapshots after its last chip, the entry of the reply on its way out too
+       (specification, section Signatures). A late copy older than that is sent again, a stated limit of
+       over half a minute of holding.
+     - ``merge`` on ``tests/cases/repeat`` (``make repeat-test``, fault ``entry_last_12_bits``);
+       ``backpressure`` on ``tests/cases/held-copy`` (``make held-copy-test``), which release 1.6 fails;
+       ``make merge-age-test``, a unit testbench of the merge with held-stream cases and jumps of the epoch
+       (faults ``entry_never_stale``, ``pending_entry_ages``, ``sweep_spares_sender``); ``make epoch-test``,
+       a unit testbench of the candidate manager (fault ``copy_last_16_bits``); tests of the model
    * - RV-1
      - Two pending places own one entry. Reply A is on its way out with ``rpl_tready`` low, so its place is
        still valid when reply R takes A's sent way (the other way also sent). A higher-scoring copy R' of R
@@ -296,19 +306,17 @@ check requires that test to fail with the patch applied.
        last beats carry R''s fields, R' is sent twice and two slots are never freed. With the stream running
        the same needs R and R' within a few cycles. Releases 1.0 to 1.6 share it.
      - serious
-     - Not mended in release 1.6, whose change is limited to FR-1 to FR-3. The fix is one term, a place that
-       is being sent owns no entry (``!pend_sending`` in the owner match), and is listed as open.
-     - none yet: a directed case that holds the stream during A's send, as in the review's unit simulation
+     - A place that is being sent owns no entry, in the owner match of a merge and in the probe's.
+     - ``backpressure`` on ``tests/cases/sender-entry`` (``make sender-entry-test``), which release 1.6
+       fails, and two runs of ``make merge-age-test`` (fault ``sender_owns_entry``)
    * - RV-2
-     - In the first version the sweep ran only while no reply was on its way out, and requests that came
-       meanwhile merged into one. With the stream held 40,000 of every 40,500 cycles it made about 150 steps
-       in 77,000 snapshots instead of 2,400, a sent entry's last chip looked recent again after the wrap,
-       and a repeat 65,536 snapshots after it was dropped as late.
+     - In the first version of release 1.6's sweep it ran only while no reply was on its way out, and
+       requests that came meanwhile merged into one. With the stream held 40,000 of every 40,500 cycles it
+       made about 150 steps in 77,000 snapshots instead of 2,400.
      - serious
-     - The sweep runs whenever the merge's main sequence is idle and skips only the entry of the reply on
-       its way out. The entries of a reply held on the stream, and of those pending behind it, stay a limit
-       after about 65,000 snapshots (8 ms) of holding (specification, section Signatures).
-     - a held-stream variant of ``make merge-age-test`` (run ``lp16-findings``, not committed)
+     - The sweep runs whenever the merge's main sequence is idle. With a sent entry's life of
+       2\ :sup:`28` snapshots and 29 bits, a missed visit costs nothing.
+     - ``make merge-age-test``
    * - RV-3
      - A sweep step takes 6 cycles of the merge's main sequence (idle, read, three waits, write), ahead of
        a due reply and of a new copy, at most once every 32 snapshots.

@@ -42,7 +42,8 @@ Sizes
 
 Time is counted in snapshots wherever the function depends on it. The snapshot number is the count of
 accepted snapshots since the core reset, modulo 2\ :sup:`16`. The history address of a snapshot is its
-number modulo 1024.
+number modulo 1024. The merge compares last chips as whole snapshot numbers, the same count modulo
+2\ :sup:`32`, which the capture keeps as the snapshot number and an epoch that counts its wraps.
 
 Capture and beam forming
 ========================
@@ -53,7 +54,8 @@ Capture
 ``smp_capture`` registers ``smp_data`` when ``smp_valid`` is high. A snapshot that arrives fewer than 12
 cycles after the last accepted one is lost: it is not registered and the ``LOST_SNAPSHOTS`` counter counts
 it. Element e sits in ``smp_data[16e+15:16e]``, with I in the low byte. Every accepted snapshot gets the
-next snapshot number and a time base value.
+next snapshot number and a time base value. A 16-bit epoch counts the wraps of the snapshot number and
+reads 0 from the first snapshot after a core reset.
 
 The time base is a 32-bit count of accepted snapshots that only stamps replies. A cycle with ``smp_tsync``
 high clears it, so that the next accepted snapshot is stamped 0 (this includes a snapshot accepted in the
@@ -134,8 +136,8 @@ Detections from all beams in one snapshot are taken in beam order, one per cycle
 ``DROPPED_NO_SLOT`` when no slot is free. When both hold, it counts as a load drop. Otherwise it takes the
 lowest free slot, and its header goes to record word 7.
 
-Each slicer keeps its open candidates in 8 entries of the candidate manager (slot, beam, first snapshot,
-next chunk, level and mode), so a slicer with all 8 entries taken is at the load bound. A candidate leaves
+Each slicer keeps its open candidates in 8 entries of the candidate manager (slot, beam, first snapshot
+and its epoch, next chunk, level and mode), so a slicer with all 8 entries taken is at the load bound. A candidate leaves
 its entry when its last job enters the job queue to ``crc_fix`` (4 jobs deep), normally in the cycle after
 its last chunk. The slot stays taken, with only a busy bit, until the job is rejected, the reply is sent,
 or its copy loses in the merge.
@@ -301,7 +303,7 @@ A 56-bit job is judged by the table alone, with no correction. The syndrome of o
 constant table. ``crc_fix`` writes corrected hard bits back into the record.
 
 An accepted reply goes to the merge with its address, a content hash, its score, the number of flips and
-the snapshot number of its last chip (``f + 64 + 8n - 1`` for n bits). The score is the sum of the
+the whole snapshot number of its last chip (``f + 64 + 8n - 1`` for n bits). The score is the sum of the
 confidences of all n bits. The content hash is the XOR of the seven 16-bit groups of the corrected reply
 padded with zeros to 112 bits, each group with its first bit as the most significant.
 
@@ -312,9 +314,9 @@ Signatures
 ----------
 
 Two copies are the same reply when their addresses and hashes are equal and their last chips are at most 4
-snapshots apart. The merge table has 256 entries. A reply's index is ``address[7:0] ^ hash[7:0] ^
-hash[15:8]``, and it may sit at that index or at the index with bit 0 inverted. An entry holds the whole
-snapshot number of its first copy's last chip.
+snapshots apart, as whole snapshot numbers. The merge table has 256 entries. A reply's index is
+``address[7:0] ^ hash[7:0] ^ hash[15:8]``, and it may sit at that index or at the index with bit 0
+inverted.
 
 .. list-table:: Merge table entry
    :header-rows: 1
@@ -325,32 +327,36 @@ snapshot number of its first copy's last chip.
      - valid
    * - 62
      - sent
-   * - 61:38
-     - address
-   * - 37:22
+   * - 61:46
+     - address bits 23:8
+   * - 45:30
      - hash
-   * - 21:6
-     - last chip, snapshot number
-   * - 5:0
-     - zero
+   * - 29
+     - way, 1 when the entry sits at the reply's index with bit 0 inverted
+   * - 28:0
+     - bits 28:0 of the first copy's last chip
 
-The table is cleared after the core reset, before the first reply is taken.
+Address bits 7:0 follow from the entry's index, its way and its hash. The table is cleared after the core
+reset, before the first reply is taken.
 
-An entry goes stale once 16,384 snapshots (2.05 ms at 8 MS/s) have passed since its last chip, counted when
-the entry is read. A stale entry matches no copy, and a stale entry whose reply was sent counts as invalid
-when a new reply takes an entry. A copy's chunks are sliced while they are at most about 1,015 snapshots old
-(see Slicer passes), and after that only ``crc_fix`` and a full pending list can hold it, so while the
-stream flows every copy reaches the merge long before its entry goes stale. A copy that the formatter holds
-back for longer, by keeping ``rpl_tready`` low for about 2 ms, is taken as a new reply and sent again.
+An entry is pending from the time a reply takes it until that reply starts to leave, and sent from then
+on. A pending entry is compared with the whole last chip of the reply's first copy, which the reply's
+pending place holds. A reply on its way out owns no entry, so a copy never merges into it. A sent entry is
+compared with its 29 bits, and only with a copy whose last chip is less than 2\ :sup:`28` snapshots (33.5 s
+at 8 MS/s) old. A copy that meets its pending reply therefore merges after any wait, up to the 2\ :sup:`32`
+snapshots (8.9 minutes) after which whole snapshot numbers wrap, and a new transmission matches no entry of
+an older reply.
 
-Snapshot numbers wrap at 65,536, so a stale entry must be cleared before its last chip can look recent
-again. The merge sweeps the table for this: when bit 5 of the snapshot number changes, once every 32
-snapshots, it reads the next entry in index order and clears it if it is valid, sent and stale. Each entry
-is visited once every 8,192 snapshots, so a sent entry is cleared by an age of about 24,600 snapshots. A
-sweep step takes 6 cycles of the merge's main sequence, which runs it ahead of a due reply and of a new
-copy. It leaves alone the entry of the reply on its way out, whose pending place still names it. While the
-formatter holds one reply on the stream, that reply's entry and those of the replies pending behind it are
-not cleared, and they could look recent again only after about 65,000 snapshots (8 ms) of holding.
+A sent entry is cleared 2\ :sup:`28` snapshots after its last chip, long before its 29 bits could wrap.
+When bit 5 of the snapshot number changes, once every 32 snapshots, the merge reads the next entry in index
+order and clears it if it is sent and that old. Each entry is visited once every 8,192 snapshots. A reply
+that starts to leave 2\ :sup:`28` snapshots or more after its last chip clears its entry instead of marking
+it sent. A sweep step takes 6 cycles of the merge's main sequence, which runs it ahead of a due reply and of
+a new copy.
+
+A copy that reaches the merge 2\ :sup:`28` snapshots or more after its last chip, once its reply has been
+sent, is sent again. Only a formatter that holds the stream for over half a minute can cause it. The 64-bit
+entry has no room for more bits of the last chip.
 
 Rules
 -----
@@ -362,7 +368,7 @@ A copy that arrives from ``crc_fix``:
   deadline does not move. A pending match wins over a sent match in the other way.
 * matches a sent entry: the copy is late. ``LATE_COPIES`` counts it and its slot is freed.
 * matches nothing: it takes the first of its two entries that is invalid, else the first that is sent, and
-  becomes pending. A stale sent entry counts as invalid here. If both entries hold pending replies, it becomes pending without an entry, and
+  becomes pending. If both entries hold pending replies, it becomes pending without an entry, and
   ``UNMERGED`` counts it.
 
 A pending reply becomes due when 72 snapshots (the ``DEADLINE`` register) have passed since its last chip,
@@ -1027,30 +1033,33 @@ macro's height, and in 1.3's floorplan they filled the 20 um channel east of it 
 ``g125-lp-channel``). Release 1.4 stands the merge macro 40 um off the core's east edge and takes the rows
 out of the whole channel, so global routing ends without overflow and the block's limit of none holds.
 
-Release 1.6, the merge and candidate fixes
+Release 1.7, the merge and candidate fixes
 ==========================================
 
-Release 1.6 is release 1.3's design with three faults of its RTL mended and laid out again by release
+Release 1.7 is release 1.3's design with four faults of its RTL mended and laid out again by release
 1.3's flow and settings, in the same outline, pins and grid (``GRADE=lp``, ``rtl/lp/files.f``,
-``signoff/msr_top_lp.toml``). The faults are FR-1 to FR-3 of the design review, and the integration notes
-(section Errata) say what each does at the ports of earlier releases.
+``signoff/msr_top_lp.toml``). The faults are FR-1 to FR-3 and RV-1 of the design review, and the integration
+notes (section Errata) say what each does at the ports of earlier releases.
 
 * FR-1, in ``cand_mgr``: an entry that a slot free hits does not leave in that cycle. It leaves one cycle
   later, through the path that releases its slot, so every free reaches the slot table once.
 * FR-2, in ``merge_out``: a copy that matches nothing tests both of its ways for invalid before either for
   sent, as the section Rules states.
-* FR-3, in ``merge_out``: an entry holds the whole 16-bit last chip, goes stale 16,384 snapshots after it,
-  and is cleared by the sweep (section Signatures). Before, the entry held bits 11:0 and a sent entry
-  stayed valid until another reply took its way, so an unchanged reply that came again a multiple of 4,096
-  snapshots later was dropped as a late copy.
+* FR-3, in ``smp_capture``, ``cand_mgr``, ``crc_fix`` and ``merge_out``: last chips reach the merge as whole
+  32-bit snapshot numbers, pending entries are compared with the last chip that their pending place holds,
+  and sent entries keep 29 bits of it and are cleared by the sweep 2\ :sup:`28` snapshots after it (section
+  Signatures).
+* RV-1, in ``merge_out``: a reply on its way out owns no entry, so a copy never merges into it.
 
-The sweep adds an 8-bit index, a request flag and three states to the merge's main sequence. The merge
-table entry keeps its 64 bits, since the four new bits of the last chip come out of the zero field.
+Each of the 24 candidate entries keeps the epoch of its first sample, 16 bits, taken when the detection is
+admitted, a few snapshots after its first sample. The job queue, ``crc_fix`` and the 16 pending places carry
+the whole last chip. The merge table entry keeps its 64 bits: address bits 7:0 give way to the way bit and
+13 more bits of the last chip.
 
-Release 1.5 mended FR-1 and FR-2 in metal alone, with 39 spare cells on release 1.3's routed database. Its
-patch, ECO stage, netlist patch, lists and make rules stay in ``eco/msr_top_lp``, ``eco/lp_eco.mk`` and
-``eco/lp_eco_tests.mk``, outside the build, and run at commit 9064ed3 (tag ``v1.5``). Release 1.6 needs none
-of them, and FR-3's sweep would not fit in the spares.
+Release 1.6 mended FR-1 and FR-2 and, while the stream flowed, FR-3. Release 1.5 mended FR-1 and FR-2 in
+metal alone, with 39 spare cells on release 1.3's routed database. Its patch, ECO stage, netlist patch,
+lists and make rules stay in ``eco/msr_top_lp``, ``eco/lp_eco.mk`` and ``eco/lp_eco_tests.mk``, outside the
+build, and run at commit 9064ed3 (tag ``v1.5``). Releases 1.6 and 1.7 need none of them.
 
 Tests of the findings
 ---------------------
@@ -1065,6 +1074,11 @@ Tests of the findings
      - a unit testbench of the candidate manager (``tb/cand_mgr_free_tb.sv``) that places the FR-1
        coincidence once in each slicer and checks that each slot is released and taken again
      - ``fr1_fix_undone``
+   * - ``make epoch-test``
+     - a unit testbench of the candidate manager (``tb/cand_mgr_epoch_tb.sv``): every job's last chip is the
+       whole snapshot number, for detections on either side of the 16-bit wrap and for jobs that wait
+       70,000 snapshots before they leave
+     - ``copy_last_16_bits``
    * - ``make fr2-test``
      - the locked testbench's merge run on ``tests/cases/late-copy`` (``python3 model/gen_cases.py --set
        late-copy``), FR-2 twice on fresh indexes at a zero deadline, two late copies and four replies sent
@@ -1074,19 +1088,32 @@ Tests of the findings
        611, 4,707, 8,807, 12,899 and 17,000, all sent and none late, then a late copy that is caught and the
        reply again 8,192 snapshots later, sent
      - ``entry_last_12_bits``
+   * - ``make held-copy-test``
+     - the locked testbench's backpressure run on ``tests/cases/held-copy`` (``--set held-copy``): in each of
+       the two holds of the stream, fifteen pending replies and a reply X on two beams, whose second copy
+       waits for a pending place and reaches the merge about 17,700 snapshots after X's last chip; 32
+       replies, ``MERGED`` 2, ``LATE_COPIES`` 0
+     - none in sign-off; release 1.6 fails it
+   * - ``make sender-entry-test``
+     - the same run on ``tests/cases/sender-entry`` (``--set sender-entry``): twice, a reply A held on the
+       stream while reply R takes A's sent entry and a stronger copy R' of R follows from another slicer; 6
+       replies, each with its own fields, ``MERGED`` 2
+     - none in sign-off; release 1.6 fails it
    * - ``make merge-age-test``
-     - a unit testbench of the merge with the real table (``tb/merge_age_tb.sv``) over 78,000 snapshots
-       from snapshot 57,344 on, across the wrap: a merged copy, a late copy, repeats 4,092, 4,096 and 4,100
-       snapshots apart, a repeat exactly 65,536 snapshots after a sent reply and its late copy, among about
-       130 other replies, with one slot freed for every copy
-     - ``entry_never_stale``
+     - a unit testbench of the merge with the real table (``tb/merge_age_tb.sv``) in eight runs, each from a
+       core reset, with every reply checked beat by beat against the copy that should win and every slot
+       free against the slots in use: the repeats and late copies with the stream flowing over 78,000
+       snapshots across the wrap; a reply held on the stream while the same replies come again 65,535 to
+       65,538 snapshots later; a copy held back 17,500 snapshots while its reply is pending or leaving; a
+       copy merging into a reply whose entry the reply on its way out had; and, with jumps of the epoch,
+       copies 2\ :sup:`27` to 2\ :sup:`31` snapshots apart and replies held across the 32-bit wrap
+     - ``entry_never_stale``, ``pending_entry_ages``, ``sweep_spares_sender``, ``sender_owns_entry``
 
-The locked testbench takes only its twelve test names and sign-off runs no more, so these four run as own
-parts of ``make signoff`` and in CI (``make findings-tests``), and each has a fault in sign-off whose
-command is the test. On release 1.5's RTL the merge unit test fails at the repeat 4,092 snapshots after the
-previous one, and with the last chip widened to 16 bits alone it fails at the repeat 65,536 snapshots
-later. A test of the model (``make ci-model``) checks the same repeats and a copy on either side of the
-stale age.
+The locked testbench takes only its twelve test names and sign-off runs no more, so these seven run as own
+parts of ``make signoff`` and in CI (``make findings-tests``). Each fault above is in sign-off with the
+test as its command. On release 1.6's RTL the held-copy and sender-entry tests fail (a reply that the case
+does not expect), and so do the held-stream runs of the merge unit test. Tests of the model (``make
+ci-model``) check the three held-stream cases and a late copy on either side of a sent entry's life.
 
 Left as in release 1.3
 ----------------------

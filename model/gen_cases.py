@@ -28,6 +28,8 @@ CASES = REPOSITORY / "tests" / "cases"
 LP_ECO_CASES = REPOSITORY / "eco" / "msr_top_lp" / "cases"
 LATE_COPY_CASES = CASES / "late-copy"
 REPEAT_CASES = CASES / "repeat"
+HELD_COPY_CASES = CASES / "held-copy"
+SENDER_ENTRY_CASES = CASES / "sender-entry"
 
 # Panel and beams
 ELEMENT_SPACING = 0.5
@@ -1321,6 +1323,175 @@ def case_entries(s):
                      lambda expected: detected_as_planned(s, expected, planned)))
 
 
+# Backpressure runs of their own
+
+def held_lines(lines):
+    """The lines during which the backpressure run holds the reply stream, in the testbench's integer arithmetic."""
+    return ((lines // 10, lines * 2 // 5), (lines * 3 // 5, lines * 9 // 10))
+
+
+def separated(s, reply, start, beam, weak=(), intent=Intent(), label=""):
+    return s.add(reply, start, (beam,), direction=SEPARATED_DIRECTIONS[beam], weights=SEPARATED_WEIGHTS,
+                 interference=s.interference(weak=weak), intent=intent, label=label)
+
+
+def case_short_traffic(s):
+    """Three clean replies, two of them on the air together, for the cut and the run under random stalls."""
+    s.apb(None, setup_accesses(SEPARATED_WEIGHTS))
+    separated(s, s.reply("DF17"), 100.0, 1, label="DF17 in beam 1")
+    separated(s, s.reply("DF11"), 400.0, 4, label="DF11 in beam 4, inside the DF17")
+    last = separated(s, s.reply("DF5"), 1200.0, 2, label="DF5 in beam 2")
+    s.air_count = last.last_sample() + TAIL
+
+
+HELD_COPY_LINES = 65000
+HELD_COPY_KINDS = ("DF0", "DF4", "DF5")
+HELD_COPY_ROUND = 560
+HELD_COPY_WEAK_BITS = (12, 29, 44)
+
+# Least wait from X's last chip to the release, well past 2^14 snapshots
+HELD_COPY_WAIT = 17384
+
+
+def case_held_copy(s):
+    """Fifteen pending replies and one copy of a two-copy reply fill the pending list while the stream is held.
+
+    Each hold gets three rounds of replies, one per beam and each on a merge pair of its own, that take fifteen
+    pending places. The first of them becomes due and its first beat stays on the stream. Then reply X comes
+    from the directions of beams 3 and 5, 2 snapshots apart, with three weak bits in one copy. The first copy
+    to reach the merge takes the last place, and the other waits in crc_fix until the stream is released more
+    than HELD_COPY_WAIT snapshots after X's last chip. In the first hold the waiting copy is the weak one and
+    it merges without winning, in the second it is the clean one and it wins the merge.
+    """
+    s.apb(None, setup_accesses(SEPARATED_WEIGHTS))
+    pairs = set()
+
+    def fresh_reply():
+        while True:
+            address = s.address()
+            reply = s.reply(str(s.rng.choice(HELD_COPY_KINDS)), address)
+            pair = model.merge_index(address, model.content_hash(*reply)) >> 1
+            if pair not in pairs:
+                pairs.add(pair)
+                return reply
+
+    copies = []
+    for hold, (low, high) in enumerate(held_lines(HELD_COPY_LINES)):
+        start = low + 40.0
+        for count in (NUM_BEAMS, NUM_BEAMS, 3):
+            for beam in range(count):
+                separated(s, fresh_reply(), start + 4.0 * beam, beam, label=f"hold {hold}, beam {beam} at {start:.0f}")
+            start += HELD_COPY_ROUND
+        start += 150.0 - HELD_COPY_ROUND
+        reply = fresh_reply()
+        weak_first = hold == 1
+        first = separated(s, reply, start, 3, HELD_COPY_WEAK_BITS if weak_first else (),
+                          None if weak_first else Intent(), f"X of hold {hold}, first copy")
+        second = separated(s, reply, start + 2.0, 5, () if weak_first else HELD_COPY_WEAK_BITS,
+                           Intent() if weak_first else None, f"X of hold {hold}, second copy")
+        copies.append((low, high, first, second))
+    s.air_count = HELD_COPY_LINES
+
+    def held_replies(expected):
+        ends = [reply.last_line for reply, _ in expected.replies]
+        return [sum(1 for end in ends if low <= end < high) for low, high in held_lines(HELD_COPY_LINES)] == [16, 16]
+
+    def waits(expected):
+        return all(high - second.last_sample() >= HELD_COPY_WAIT for _, high, _, second in copies)
+
+    def sent_once(expected):
+        for _, _, first, second in copies:
+            strong = second if first.interference else first
+            seen = [reply for reply, _ in expected.replies if reply.decision.value == first.value]
+            beam = 3 if strong is first else 5
+            if len(seen) != 1 or seen[0].last_line != strong.last_sample() or seen[0].beam != beam:
+                return False
+        return True
+
+    compared_counters(s, {"DETECTIONS": 34, "CRC_FAILED": 0, "MERGED": 2, "LATE_COPIES": 0, "UNMERGED": 0,
+                          "REPLIES_SENT": 32})
+    s.checks.append(("16 replies end in each hold", held_replies))
+    s.checks.append(("the waiting copy reaches the merge 17,384 or more snapshots after X's last chip", waits))
+    s.checks.append(("X leaves once each time, with its clean copy's fields", sent_once))
+    s.checks.append(("the case has the length that the holds are placed for",
+                     lambda expected: len(s.lines) == HELD_COPY_LINES))
+
+
+SENDER_ENTRY_LINES = 12500
+
+# Weak bits of A and of R in each hold. In the first, two in each keep both scores in 768 to 783, under the
+# clean copy's, so that it wins even against the two scores ORed together, as a merge that also met the
+# place on its way out would take them.
+SENDER_ENTRY_WEAK_BITS = (((30, 77), (45, 90)), ((), (9, 23, 37, 51, 70, 95)))
+
+
+def merge_scores(expected, address):
+    """Scores of the copies of the address in the order they reach the merge, in the model's own timing."""
+    tag = f"address {address:06X} "
+    return [int(text.split(" score ")[1].split()[0]) for text in expected.results[0].trace
+            if text.startswith("merge ") and tag in text]
+
+
+def case_sender_entry(s):
+    """A copy takes the entry of a reply that is on its way out, and then loses the merge to a clean copy.
+
+    In each hold, with a zero deadline, DF17 C on merge index i ^ 1 leaves before the hold, and DF17 A on index
+    i becomes due at once in the hold, so that its first beat stays on the stream and its entry is sent. The
+    deadline returns to 72 while the stream is held. DF17 R on index i, with weak bits, then finds both
+    entries sent and takes entry i, and its clean copy R' from another slicer's beam 2 snapshots later wins
+    the merge. The stream is released 250 snapshots after R's last chip, and A must leave with its own fields.
+    """
+    s.apb(None, setup_accesses(SEPARATED_WEIGHTS) + [(model.OP_WRITE, model.REG_DEADLINE, 0)])
+    weak_beam = 2
+    for hold, ((low, high), (leaving_weak, weak_bits)) in enumerate(zip(held_lines(SENDER_ENTRY_LINES),
+                                                                         SENDER_ENTRY_WEAK_BITS)):
+        index = int(s.rng.integers(0, model.MERGE_ENTRIES))
+        start = 100.0 if hold == 0 else low - 1300.0
+        if hold > 0:
+            s.apb(int(start) - 400, [(model.OP_WRITE, model.REG_DEADLINE, 0)])
+        sent = separated(s, colliding(s, "DF17", index ^ 1), start, 0, label=f"C on index {index ^ 1:02X}")
+        leaving = separated(s, colliding(s, "DF17", index), start + 1100.0, 1, leaving_weak,
+                            label=f"A on index {index:02X}")
+        s.apb(leaving.last_sample() + 40, [(model.OP_WRITE, model.REG_DEADLINE, model.DEADLINE_RESET)])
+        reply = colliding(s, "DF17", index)
+        start = high - 250.0 - (PREAMBLE_SAMPLES + 8 * reply[1] - 1)
+        weak = separated(s, reply, start, weak_beam, weak_bits, None, f"R on index {index:02X}")
+        clean = separated(s, reply, start + 2.0, 4, label="R' from another slicer")
+
+        # C leaves within the decode bound and its three beats, and A reaches the merge in the hold
+        s.checks.append((f"C leaves before hold {hold} and A reaches the merge in it",
+                         lambda expected, low=low, sent=sent, leaving=leaving:
+                         sent.last_sample() + 100 < low < leaving.last_sample()))
+        s.checks.append((f"R and R' end in hold {hold}",
+                         lambda expected, low=low, high=high, weak=weak, clean=clean:
+                         low < weak.last_sample() < clean.last_sample() < high))
+
+        def steps(expected, reply=reply, index=index):
+            address = f"address {model.field_of(reply[0], reply[1], 8, 24):06X}"
+            found = [text for text in expected.results[0].trace if text.startswith("merge ") and address in text]
+            return (len(found) == 2 and found[0].endswith(f"pending in way {index:02X}")
+                    and found[1].endswith(f"replaces the copy of beam {weak_beam}"))
+
+        s.checks.append((f"R takes entry i and R' wins the merge in hold {hold}", steps))
+        if leaving_weak:
+            def scores(expected, leaving=leaving, reply=reply):
+                leaving_score, = merge_scores(expected, model.field_of(leaving.value, leaving.length, 8, 24))
+                weak_score, clean_score = merge_scores(expected, model.field_of(reply[0], reply[1], 8, 24))
+                return 768 <= min(leaving_score, weak_score) and leaving_score | weak_score < clean_score
+
+            s.checks.append((f"R' outscores A and R together in hold {hold}", scores))
+    s.air_count = SENDER_ENTRY_LINES
+
+    s.checks.append(("C, A and R' leave in each hold",
+                     lambda expected: len(expected.replies) == 6
+                     and sorted(set(reply.decision.value for reply, _ in expected.replies))
+                     == sorted(set(transmission.value for transmission in s.transmissions))))
+    compared_counters(s, {"DETECTIONS": 8, "CRC_FAILED": 0, "MERGED": 2, "LATE_COPIES": 0, "UNMERGED": 0,
+                          "REPLIES_SENT": 6})
+    s.checks.append(("the case has the length that the holds are placed for",
+                     lambda expected: len(s.lines) == SENDER_ENTRY_LINES))
+
+
 CASE_BUILDERS = {
     "workload": case_workload,
     "overlap": case_overlap,
@@ -1351,9 +1522,20 @@ REPEAT_BUILDERS = {
     "collide": case_late_and_repeat,
 }
 
+# The held-copy and sender-entry sets, in the folders that the backpressure run reads
+HELD_COPY_BUILDERS = {
+    "overlap": case_short_traffic,
+    "stall": case_held_copy,
+}
+SENDER_ENTRY_BUILDERS = {
+    "overlap": case_short_traffic,
+    "stall": case_sender_entry,
+}
+
 # Each builder seeds its random streams with a number of its own
 BUILDER_NUMBERS = {builder: number for number, builder
-                   in enumerate((*CASE_BUILDERS.values(), case_sent_way, case_repeat, case_late_and_repeat))}
+                   in enumerate((*CASE_BUILDERS.values(), case_sent_way, case_repeat, case_late_and_repeat,
+                                 case_short_traffic, case_held_copy, case_sender_entry))}
 
 # The late-copy set is release 1.5's, in a folder of its own
 CASE_SETS = {
@@ -1361,6 +1543,8 @@ CASE_SETS = {
     "lp-eco": (LP_ECO_BUILDERS, LP_ECO_CASES),
     "late-copy": (LP_ECO_BUILDERS, LATE_COPY_CASES),
     "repeat": (REPEAT_BUILDERS, REPEAT_CASES),
+    "held-copy": (HELD_COPY_BUILDERS, HELD_COPY_CASES),
+    "sender-entry": (SENDER_ENTRY_BUILDERS, SENDER_ENTRY_CASES),
 }
 
 MAX_ATTEMPTS = 12
@@ -1807,11 +1991,91 @@ after a core reset, the collide folder.
      - Contents
 """
 
+SHORT_TRAFFIC_PURPOSE = ("Three clean replies in separate beams, two of them on the air together. The backpressure run "
+                         "cuts the first reply that leaves with a core reset and then plays the case whole under "
+                         "random stalls.")
+
+HELD_COPY_PURPOSES = {
+    "overlap": SHORT_TRAFFIC_PURPOSE,
+    "stall": "The stream is held twice for 19,500 lines. In each hold fifteen short replies (DF0, DF4 and DF5), "
+             "one per beam in rounds 560 snapshots apart, take fifteen pending places, and the first of them "
+             "waits on the stream. A reply X then comes from the directions of beams 3 and 5, 2 snapshots apart, "
+             "with three weak bits in one copy. Its first copy takes the last pending place, so the other waits "
+             "for the release, about 17,680 snapshots after X's last chip, and must merge. The weak copy waits in the "
+             "first hold and the clean one, which wins the merge, in the second. X leaves once each time.",
+}
+
+HELD_COPY_README_HEAD = """\
+Held copy cases
+===============
+
+These folders are scenarios for the testbench ``msr_tb`` in the same format as the standard scenario cases.
+They check that the two copies of a reply stay one reply when the held reply stream keeps one copy out of the
+merge for much longer than the pending limit. The folders and this file are generated by
+``python3 model/gen_cases.py --set held-copy`` (seed {seed}). We change the generator or the model and
+regenerate, and never edit the files.
+
+The testbench reads them with ``+cases=tests/cases/held-copy``. The backpressure run plays the overlap folder
+and then, after a core reset, the stall folder, with the reply stream held while lines ``N / 10`` to ``2N / 5``
+and ``3N / 5`` to ``9N / 10`` of its ``N`` lines are driven.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Lines
+     - Expected (optional)
+     - ``LATE_COPIES``
+     - ``MERGED``
+     - ``REPLIES_SENT``
+     - Contents
+"""
+
+SENDER_ENTRY_PURPOSES = {
+    "overlap": SHORT_TRAFFIC_PURPOSE,
+    "stall": "The stream is held twice for 3,750 lines. Before each hold, with a zero deadline, DF17 C on merge "
+             "index i ^ 1 leaves. DF17 A on index i, 1,100 snapshots after C, becomes due in the hold, so that "
+             "its first beat waits on the stream and its entry is sent, and the deadline returns to 72. DF17 R "
+             "on index i, with weak bits, ends 250 snapshots before the release, finds both entries sent and "
+             "takes entry i while A is still on its way out. Its clean copy from another slicer's beam 2 "
+             "snapshots later wins the merge. In the first hold A and R have two weak bits each, and scores in "
+             "768 to 783 whose OR is still under the clean copy's, and in the second A is clean and R has six "
+             "weak bits. C, A with its own fields and the clean copy of R leave each time.",
+}
+
+SENDER_ENTRY_README_HEAD = """\
+Sender entry cases
+==================
+
+These folders are scenarios for the testbench ``msr_tb`` in the same format as the standard scenario cases.
+They check that a reply on its way out keeps its own fields when a new reply takes over its sent entry and a
+later copy of the new reply wins the merge. The folders and this file are generated by
+``python3 model/gen_cases.py --set sender-entry`` (seed {seed}). We change the generator or the model and
+regenerate, and never edit the files.
+
+The testbench reads them with ``+cases=tests/cases/sender-entry``. The backpressure run plays the overlap
+folder and then, after a core reset, the stall folder, with the reply stream held while lines ``N / 10`` to
+``2N / 5`` and ``3N / 5`` to ``9N / 10`` of its ``N`` lines are driven.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Lines
+     - Expected (optional)
+     - ``LATE_COPIES``
+     - ``MERGED``
+     - ``REPLIES_SENT``
+     - Contents
+"""
+
 SET_READMES = {
     "standard": readme,
     "lp-eco": functools.partial(merge_run_readme, LP_ECO_README_HEAD, LP_ECO_PURPOSES),
     "late-copy": functools.partial(merge_run_readme, LATE_COPY_README_HEAD, LATE_COPY_PURPOSES),
     "repeat": functools.partial(merge_run_readme, REPEAT_README_HEAD, REPEAT_PURPOSES),
+    "held-copy": functools.partial(merge_run_readme, HELD_COPY_README_HEAD, HELD_COPY_PURPOSES),
+    "sender-entry": functools.partial(merge_run_readme, SENDER_ENTRY_README_HEAD, SENDER_ENTRY_PURPOSES),
 }
 
 
@@ -1819,8 +2083,8 @@ def main():
     parser = argparse.ArgumentParser(description="Write the testbench scenarios to tests/cases/.")
     parser.add_argument("--seed", type=int, default=DEFAULT_SEED, help="generator seed")
     parser.add_argument("--set", choices=list(CASE_SETS), default="standard",
-                        help="standard cases, release 1.5's in eco/msr_top_lp/cases/, or the late-copy or repeat "
-                             "cases in tests/cases/NAME/")
+                        help="standard cases, release 1.5's in eco/msr_top_lp/cases/, or the late-copy, repeat, "
+                             "held-copy or sender-entry cases in tests/cases/NAME/")
     parser.add_argument("--out", help="folder for the cases, instead of the set's own")
     parser.add_argument("cases", nargs="*", default=[],
                         help="cases to write (all when none is given, which also rewrites README.rst)")

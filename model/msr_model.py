@@ -24,7 +24,7 @@ LOAD_BOUND = 8
 NUM_SLOTS = 128
 MERGE_ENTRIES = 256
 MERGE_WINDOW = 4
-ENTRY_LIFE = 1 << 14
+SENT_LIFE = 1 << 28
 PENDING_ENTRIES = 16
 DEADLINE_RESET = 72
 SHORT_BITS = 56
@@ -342,8 +342,8 @@ def merge_index(address, hash_value):
     return (address ^ hash_value ^ (hash_value >> 8)) & 0xFF
 
 
-# Last chips are plain snapshot counts here. The design keeps 16 bits and compares them modulo 2^16, which comes
-# to the same for every copy that reaches the merge less than 16,380 snapshots after its own last chip.
+# Last chips are plain snapshot counts here, as they are 32-bit snapshot numbers in the design. A sent entry there
+# keeps 29 bits of its last chip, which comes to the same because it is cleared before they can wrap.
 def within_window(first_chip, second_chip):
     return abs(first_chip - second_chip) <= MERGE_WINDOW
 
@@ -745,12 +745,15 @@ class ReplyProcessor:
         index = merge_index(copy.address, copy.hash_value)
         ways = (index, index ^ 1)
 
-        # A stale entry matches nothing, and a stale sent one is as good as empty. The design's sweep clears
-        # stale sent entries, which changes nothing at the ports, so the model leaves the sweep out.
-        stale = {way: self.merge_table[way] is not None and number - self.merge_table[way].last >= ENTRY_LIFE
-                 for way in ways}
+        # A sent entry is as good as empty SENT_LIFE snapshots after its last chip, and a copy that old matches no
+        # sent entry. The design's sweep clears such entries within 8,192 snapshots, which changes nothing at the
+        # ports, so the model leaves the sweep out. A pending entry is compared however long its reply waits.
+        live = {way: self.merge_table[way] is not None
+                and not (self.merge_table[way].sent and number - self.merge_table[way].last >= SENT_LIFE)
+                for way in ways}
+        young = number - copy.last < SENT_LIFE
         matches = [way for way in ways
-                   if self.merge_table[way] is not None and not stale[way]
+                   if live[way] and (young or not self.merge_table[way].sent)
                    and self.merge_table[way].address == copy.address
                    and self.merge_table[way].hash_value == copy.hash_value
                    and within_window(self.merge_table[way].last, copy.last)]
@@ -783,9 +786,8 @@ class ReplyProcessor:
         if len(self.pending) >= PENDING_ENTRIES:
             self.hazard(text + " finds every pending position taken")
         copy.deadline_base = copy.last
-        free = [way for way in ways
-                if self.merge_table[way] is None or (self.merge_table[way].sent and stale[way])]
-        sent = [way for way in ways if self.merge_table[way] is not None and self.merge_table[way].sent]
+        free = [way for way in ways if not live[way]]
+        sent = [way for way in ways if live[way] and self.merge_table[way].sent]
         if free or sent:
             copy.way = (free + sent)[0]
             self.merge_table[copy.way] = MergeEntry(copy.address, copy.hash_value, copy.last, reply=copy)
@@ -798,6 +800,8 @@ class ReplyProcessor:
 
     def send(self, reply):
         self.pending.remove(reply)
+        # The entry is no pending reply's from here on, even when another reply takes it over while this one is
+        # still on the stream
         if reply.way is not None:
             self.merge_table[reply.way].sent = True
             self.merge_table[reply.way].reply = None

@@ -196,27 +196,38 @@ def df11_value(address):
     return value | model.crc_syndrome(value, model.SHORT_BITS)
 
 
-def copy_of(value, last, beam):
+def copy_of(value, last, beam, score=7 * model.SHORT_BITS):
     decision = model.judge_short(value)
     first = last - model.last_chip(0, model.SHORT_BITS)
     candidate = model.Candidate(0, beam, first, 80, first + model.LINE_LENGTH, first + model.LINE_LENGTH)
-    return model.Reply(candidate, decision, 7 * model.SHORT_BITS, model.content_hash(value, model.SHORT_BITS),
-                       last, last)
+    return model.Reply(candidate, decision, score, model.content_hash(value, model.SHORT_BITS), last, last)
 
 
-def play_merge(arrivals):
-    """Copies reach the merge at the given snapshot numbers, and due replies leave after every snapshot."""
+def play_merge(arrivals, held=range(0), deadline=model.DEADLINE_RESET):
+    """Copies reach the merge at the given snapshot numbers, and due replies leave after every snapshot that is
+    not in the held range."""
     processor = model.ReplyProcessor()
+    processor.deadline = deadline
     arrivals = sorted(arrivals, key=lambda arrival: arrival[0])
     position = 0
-    for number in range(arrivals[-1][0] + 2 * model.DEADLINE_RESET):
+    for number in range(max(arrivals[-1][0], held.stop) + 2 * model.DEADLINE_RESET):
         processor.number = number + 1
         while position < len(arrivals) and arrivals[position][0] == number:
             processor.busy_slots += 1
             processor.merge(arrivals[position][1], number)
             position += 1
-        processor.send_due(number)
+        if number not in held:
+            processor.send_due(number)
     return processor
+
+
+def df11_on_index(index, used=()):
+    """A DF11 whose merge index is the given one, from the lowest address that gives it."""
+    for address in range(1, 1 << 24):
+        value = df11_value(address)
+        if address not in used and model.merge_index(address, model.content_hash(value, model.SHORT_BITS)) == index:
+            return address, value
+    raise ValueError(index)
 
 
 def test_repeated_reply_is_sent_again():
@@ -236,18 +247,81 @@ def test_repeated_reply_is_sent_again():
         assert processor.counters["REPLIES_SENT"] == 2, gap
 
 
-def test_copy_of_a_stale_entry():
-    # A copy is late until its entry is 16,384 snapshots old. Then it is sent, and it takes the stale sent way
-    # although the other way is free.
+def test_copy_of_a_sent_reply_is_late_until_its_life_ends():
+    # A copy that reaches the merge less than 2^28 snapshots after its own last chip is late. At 2^28 the
+    # entry has lived its life and the copy is taken as a new reply, in the way of its own index.
     value = df11_value(0x4243D0)
     first = 611
     index = model.merge_index(0x4243D0, model.content_hash(value, model.SHORT_BITS))
-    for age, late in ((16383, True), (16384, False)):
-        processor = play_merge([(first + 1, copy_of(value, first, 0)),
-                                (first + age, copy_of(value, first + 3, 3))])
+    for age, late in ((16383, True), (16384, True), (model.SENT_LIFE - 4, True), (model.SENT_LIFE, False)):
+        processor = model.ReplyProcessor()
+        processor.busy_slots = 2
+        processor.merge(copy_of(value, first, 0), first + 1)
+        processor.send_due(first + 1 + model.DEADLINE_RESET)
+        processor.merge(copy_of(value, first + 3, 3), first + 3 + age)
+        processor.drain()
         assert processor.counters["LATE_COPIES"] == int(late), age
         assert processor.counters["REPLIES_SENT"] == 2 - int(late), age
         assert [reply.way for reply in processor.replies] == [index] * (2 - int(late)), age
+
+
+def test_copy_held_behind_a_full_list():
+    # The second copy of X, weaker, reaches the merge 16,384 or more snapshots after X's last chip because the
+    # held stream keeps every pending place taken. It merges while X waits, and is late once X was sent.
+    value = df11_value(0x3C4DD2)
+    first = 8251
+    for gap in (16384, 17384, 20383):
+        for held in (range(first + gap + 10), range(0)):
+            processor = play_merge([(first + 1, copy_of(value, first, 0)),
+                                    (first + gap, copy_of(value, first + 2, 3, score=7 * model.SHORT_BITS - 9))],
+                                   held=held)
+            merged = len(held) > 0
+            sent = [(reply.last, reply.beam) for reply in processor.replies]
+            assert sent == [(first, 0)], (gap, held)
+            assert processor.counters["MERGED"] == int(merged), (gap, held)
+            assert processor.counters["LATE_COPIES"] == int(not merged), (gap, held)
+            assert processor.counters["REPLIES_SENT"] == 1, (gap, held)
+
+
+def test_repeat_while_the_first_waits():
+    # A and B wait behind the held stream. A again, unchanged, 65,535 to 65,538 snapshots later, and B again
+    # 200 after that, are new replies, since their last chips are that far apart.
+    first_value = df11_value(0x4840D6)
+    second_value = df11_value(0x400940)
+    first = 611
+    for gap in (65535, 65536, 65537, 65538):
+        processor = play_merge([(first + 1, copy_of(first_value, first, 0)),
+                                (first + 201, copy_of(second_value, first + 200, 2)),
+                                (first + gap + 1, copy_of(first_value, first + gap, 0)),
+                                (first + gap + 201, copy_of(second_value, first + gap + 200, 2))],
+                               held=range(first, first + gap + 1400))
+        sent = sorted(reply.last for reply in processor.replies)
+        assert sent == [first, first + 200, first + gap, first + gap + 200], gap
+        assert processor.counters["LATE_COPIES"] == 0 and processor.counters["MERGED"] == 0, gap
+        assert processor.counters["REPLIES_SENT"] == 4, gap
+
+
+def test_copy_takes_the_entry_of_a_reply_on_its_way_out():
+    # With a zero deadline C leaves from entry i ^ 1, then A from entry i, and the stream is held under A. R,
+    # weak, finds both entries sent and takes entry i, and R' from another slicer 2 snapshots later wins the
+    # merge. A leaves with its own fields, and R' once.
+    index = 0x5A
+    c_address, c_value = df11_on_index(index ^ 1)
+    a_address, a_value = df11_on_index(index, (c_address,))
+    r_address, r_value = df11_on_index(index, (c_address, a_address))
+    c_last = 1059
+    a_last = c_last + 1100
+    r_last = a_last + 1050
+    full = 7 * model.SHORT_BITS
+    processor = play_merge([(c_last + 1, copy_of(c_value, c_last, 0)),
+                            (a_last + 1, copy_of(a_value, a_last, 1)),
+                            (r_last + 1, copy_of(r_value, r_last, 0, score=full - 12)),
+                            (r_last + 3, copy_of(r_value, r_last + 2, 4))],
+                           held=range(a_last + 2, r_last + 250), deadline=0)
+    sent = [(reply.address, reply.last, reply.beam, reply.score) for reply in processor.replies]
+    assert sent == [(c_address, c_last, 0, full), (a_address, a_last, 1, full), (r_address, r_last + 2, 4, full)]
+    assert [reply.way for reply in processor.replies] == [index ^ 1, index, index]
+    assert processor.counters["MERGED"] == 1 and processor.counters["LATE_COPIES"] == 0
 
 
 def main():

@@ -148,8 +148,8 @@ patch = "tests/faults/lp/cap_snap_not_reset.patch"
 command = "make GRADE=lp bench4-reset"
 says = "BENCH FAIL"
 
-# The candidate and merge findings, each caught by its own test: a unit testbench of the candidate manager,
-# a unit testbench of the merge over 65,536 snapshots, and the bench's merge run on case folders of their own
+# The candidate and merge findings, each caught by its own test: unit testbenches of the candidate manager and
+# of the merge, and the bench's merge run on case folders of their own
 [[fault]]
 name = "fr1_fix_undone"
 patch = "tests/faults/lp/fr1_fix_undone.patch"
@@ -173,6 +173,30 @@ name = "entry_never_stale"
 patch = "tests/faults/lp/entry_never_stale.patch"
 command = "make merge-age-test"
 says = "MERGE AGE FAIL"
+
+[[fault]]
+name = "pending_entry_ages"
+patch = "tests/faults/lp/pending_entry_ages.patch"
+command = "make merge-age-test"
+says = "MERGE AGE FAIL: held copy of a pending reply"
+
+[[fault]]
+name = "sweep_spares_sender"
+patch = "tests/faults/lp/sweep_spares_sender.patch"
+command = "make merge-age-test"
+says = "MERGE AGE FAIL: long holds"
+
+[[fault]]
+name = "sender_owns_entry"
+patch = "tests/faults/lp/sender_owns_entry.patch"
+command = "make merge-age-test"
+says = "MERGE AGE FAIL: shared entry"
+
+[[fault]]
+name = "copy_last_16_bits"
+patch = "tests/faults/lp/copy_last_16_bits.patch"
+command = "make epoch-test"
+says = "whose job waits"
 
 # Targets of release 1.3: at most 18.6 mW on the testbench's workload (20% under release 1.1's
 # 23.32 mW in run full-signoff-9), and the workload's energy recorded beside it

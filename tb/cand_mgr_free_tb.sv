@@ -1,6 +1,7 @@
 // Unit testbench of cand_mgr for review finding FR-1: an entry leaves in the cycle in which the merge frees its slot
 module cand_mgr_free_tb;
   import msr_pkg::*;
+  import msr_lp_pkg::*;
 
   localparam int NUM_BEAMS = 6;
   localparam int PASS_CYCLES = 8;
@@ -21,6 +22,7 @@ module cand_mgr_free_tb;
   logic [NUM_BEAMS-1:0][SNAP_W-1:0]               det_first;
   logic [SNAP_W-1:0]                              written_snap;
   logic                                           written_valid;
+  logic [SNAP_FULL_W-1:0]                         snap_full;
   logic [NUM_SLICERS-1:0]                         pass_valid;
   pass_cmd_t [NUM_SLICERS-1:0]                    pass_cmd;
   logic [NUM_SLICERS-1:0]                         pass_ready;
@@ -31,7 +33,7 @@ module cand_mgr_free_tb;
   logic [63:0]                                    hw_data;
   logic [63:0]                                    hw_mask;
   logic                                           job_valid;
-  crc_job_t                                       job;
+  crc_job_lp_t                                    job;
   logic                                           result_valid;
   crc_result_t                                    result;
   logic                                           free_valid;
@@ -54,6 +56,7 @@ module cand_mgr_free_tb;
     .det_first          (det_first),
     .written_snap       (written_snap),
     .written_valid      (written_valid),
+    .snap_full          (snap_full),
     .pass_valid         (pass_valid),
     .pass_cmd           (pass_cmd),
     .pass_ready         (pass_ready),
@@ -233,6 +236,7 @@ module cand_mgr_free_tb;
     det_level = '0;
     det_first = '0;
     written_snap = WRITTEN_SNAP;
+    snap_full = SNAP_FULL_W'(WRITTEN_SNAP);
     written_valid = 1'b1;
     result_valid = 1'b0;
     result = '0;

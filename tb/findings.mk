@@ -1,5 +1,5 @@
-# Tests of the candidate and merge findings on the low-power RTL: two unit testbenches, and the bench's merge
-# run on case folders of their own
+# Tests of the candidate and merge findings on the low-power RTL: three unit testbenches, and the bench's
+# merge and backpressure runs on case folders of their own
 
 FINDINGS_DIR ?= build/findings
 
@@ -18,6 +18,11 @@ MERGE_AGE_FILES  := tb/merge_age_files.f
 MERGE_AGE_DIR    := $(FINDINGS_DIR)/merge_age
 MERGE_AGE_EXE    := $(MERGE_AGE_DIR)/verilator/Vmerge_age_tb
 MERGE_AGE_SRAMS  := $(filter %/RM_IHPSG13_1P_core_behavioral_bm_bist.v %/RM_IHPSG13_1P_256x64_c2_bm_bist.v,$(BENCH_SRAMS))
+
+EPOCH_SOURCE ?= rtl/lp/cand_mgr.sv
+EPOCH_FILES  := tb/cand_mgr_epoch_files.f
+EPOCH_DIR    := $(FINDINGS_DIR)/epoch
+EPOCH_EXE    := $(EPOCH_DIR)/verilator/Vcand_mgr_epoch_tb
 
 # unit_build: top module, build folder, file list, further sources
 define unit_build
@@ -40,7 +45,14 @@ $(MERGE_AGE_DIR)/sources.digest: FORCE
 $(MERGE_AGE_EXE): $(MERGE_AGE_DIR)/sources.digest
 	$(call unit_build,merge_age_tb,$(MERGE_AGE_DIR),$(MERGE_AGE_FILES),$(MERGE_AGE_SOURCE) $(MERGE_AGE_SRAMS))
 
-.PHONY: fr1-test merge-age-test fr2-test repeat-test findings-bench findings-tests
+$(EPOCH_DIR)/sources.digest: FORCE
+	@sh flow/stage_hash.sh $@ $(EPOCH_SOURCE) $(EPOCH_FILES) $(shell cat $(EPOCH_FILES) 2>/dev/null)
+
+$(EPOCH_EXE): $(EPOCH_DIR)/sources.digest
+	$(call unit_build,cand_mgr_epoch_tb,$(EPOCH_DIR),$(EPOCH_FILES),$(EPOCH_SOURCE))
+
+.PHONY: fr1-test merge-age-test epoch-test fr2-test repeat-test held-copy-test sender-entry-test findings-bench \
+	findings-tests
 
 # unit_test: target, executable, build folder, verdict prefix
 define unit_test
@@ -56,6 +68,9 @@ fr1-test:
 merge-age-test:
 	$(call unit_test,merge-age-test,$(MERGE_AGE_EXE),$(MERGE_AGE_DIR),MERGE AGE)
 
+epoch-test:
+	$(call unit_test,epoch-test,$(EPOCH_EXE),$(EPOCH_DIR),EPOCH)
+
 # The bench of the low-power grade, built where its own runs build it. bench-build goes by file dates, so when
 # the sources differ from those it was last built from here (a fault run in a copy that shares the build
 # folder, or another file list), the executable is removed first.
@@ -67,9 +82,10 @@ FINDINGS_BENCH_EXE  := $(FINDINGS_BLOCK_DIR)/tb/verilator/Vmsr_tb
 FINDINGS_DIGEST     := $(FINDINGS_DIR)/bench/sources.digest
 FINDINGS_BUILT      := $(FINDINGS_DIR)/bench/built.digest
 FINDINGS_PERIOD_NS  := 10
-FINDINGS_BENCH_TEST := merge
 FR2_CASES           ?= tests/cases/late-copy
 REPEAT_CASES        ?= tests/cases/repeat
+HELD_COPY_CASES     ?= tests/cases/held-copy
+SENDER_ENTRY_CASES  ?= tests/cases/sender-entry
 
 findings-bench:
 	@sh flow/stage_hash.sh $(FINDINGS_DIGEST) $(FINDINGS_RTL_FILES) tb/files.f \
@@ -79,27 +95,34 @@ findings-bench:
 	    { echo "findings-bench: BENCH FAIL: the bench does not build, see $(FINDINGS_BLOCK_DIR)/tb/verilator.log"; exit 1; }
 	@cp $(FINDINGS_DIGEST) $(FINDINGS_BUILT)
 
-# findings_bench_run: target, case folder
+# findings_bench_run: target, case folder, bench run
 define findings_bench_run
 @test -d $(2) || { echo "$(1): BENCH FAIL: no case folder $(2)"; exit 1; }
 @mkdir -p $(FINDINGS_DIR)/$(1)
-@log=$(FINDINGS_DIR)/$(1)/$(FINDINGS_BENCH_TEST).log; \
-$(FINDINGS_BENCH_EXE) +test=$(FINDINGS_BENCH_TEST) +cases=$(2) +period_ns=$(FINDINGS_PERIOD_NS) > $$log 2>&1; \
-if $(call bench_passed,$$log); then echo "$(1): BENCH PASS, run $(FINDINGS_BENCH_TEST) on $(2)"; \
+@log=$(FINDINGS_DIR)/$(1)/$(3).log; \
+$(FINDINGS_BENCH_EXE) +test=$(3) +cases=$(2) +period_ns=$(FINDINGS_PERIOD_NS) > $$log 2>&1; \
+if $(call bench_passed,$$log); then echo "$(1): BENCH PASS, run $(3) on $(2)"; \
 else echo "$(1): $$(grep -m 1 -e 'BENCH FAIL' -e '%Error' $$log || echo 'BENCH FAIL: no verdict'), see $$log"; exit 1; fi
 endef
 
 fr2-test: findings-bench
-	$(call findings_bench_run,fr2-test,$(FR2_CASES))
+	$(call findings_bench_run,fr2-test,$(FR2_CASES),merge)
 
 repeat-test: findings-bench
-	$(call findings_bench_run,repeat-test,$(REPEAT_CASES))
+	$(call findings_bench_run,repeat-test,$(REPEAT_CASES),merge)
+
+# The backpressure run holds the stream over fixed fractions of the stall folder, which its cases are built around
+held-copy-test: findings-bench
+	$(call findings_bench_run,held-copy-test,$(HELD_COPY_CASES),backpressure)
+
+sender-entry-test: findings-bench
+	$(call findings_bench_run,sender-entry-test,$(SENDER_ENTRY_CASES),backpressure)
 
 # Every test runs, and any failure fails the target
 findings-tests:
 	@failed=0; \
-	for test in fr1-test merge-age-test fr2-test repeat-test; do \
+	for test in fr1-test merge-age-test epoch-test fr2-test repeat-test held-copy-test sender-entry-test; do \
 	    $(MAKE) --no-print-directory -s $$test || failed=$$((failed + 1)); \
 	done; \
-	echo "findings-tests: $$((4 - failed)) passed, $$failed failed"; \
+	echo "findings-tests: $$((7 - failed)) passed, $$failed failed"; \
 	test $$failed -eq 0

@@ -1,5 +1,6 @@
 tb/cells/sg13g2_slgcp_1.v
 rtl/msr_pkg.sv
+rtl/lp/msr_lp_pkg.sv
 rtl/clock_gate.sv
 rtl/sram_merge.sv
 tb/merge_age_tb.sv

@@ -2,7 +2,7 @@
 //
 // A detection takes the lowest free of the 128 record slots and one of the eight candidate entries of its
 // slicer, so a slicer with all eight entries taken is at the load bound. An entry holds what slicing needs
-// (slot, beam, first snapshot, next chunk, level, mode) until the candidate's last job has left, while the
+// (slot, beam, first snapshot and its epoch, next chunk, level, mode) until the candidate's last job has left, while the
 // slot stays busy until its record is no longer read. Pass results step each entry through its chunks and
 // decide after chunk 0 whether the reply stops at bit 55, goes on to bit 111, or does both.
 //
@@ -13,6 +13,7 @@
 // candidate whose weak bit 0 read as 0 holds chunk 13 back until its 56-bit job has been judged.
 module cand_mgr
   import msr_pkg::*;
+  import msr_lp_pkg::*;
 #(
   parameter int NUM_BEAMS = 6
 ) (
@@ -26,6 +27,7 @@ module cand_mgr
   input  logic [NUM_BEAMS-1:0][LEVEL_W-1:0]             det_level,
   input  logic [NUM_BEAMS-1:0][SNAP_W-1:0]              det_first,
   input  logic [SNAP_W-1:0]                             written_snap,
+  input  logic [SNAP_FULL_W-1:0]                        snap_full,
   input  logic                                          written_valid,
 
   output logic [NUM_SLICERS-1:0]                        pass_valid,
@@ -41,7 +43,7 @@ module cand_mgr
   input  logic                                          hw_gnt,
 
   output logic                                          job_valid,
-  output crc_job_t                                      job,
+  output crc_job_lp_t                                   job,
   input  logic                                          job_ready,
   input  logic                                          result_valid,
   input  crc_result_t                                   result,
@@ -94,6 +96,7 @@ module cand_mgr
   logic [NUM_SLICERS-1:0][ENTRIES-1:0]                  entry_beam_sel;
   logic [NUM_SLICERS-1:0][ENTRIES-1:0][SLOT_W-1:0]      entry_slot;
   logic [NUM_SLICERS-1:0][ENTRIES-1:0][SNAP_W-1:0]      entry_first;
+  logic [NUM_SLICERS-1:0][ENTRIES-1:0][SNAP_W-1:0]      entry_epoch;
   logic [NUM_SLICERS-1:0][ENTRIES-1:0][3:0]             entry_chunk;
   logic [NUM_SLICERS-1:0][ENTRIES-1:0][LEVEL_W-1:0]     entry_level;
   logic [NUM_SLICERS-1:0][ENTRIES-1:0][1:0]             entry_mode;
@@ -191,6 +194,12 @@ module cand_mgr
       end
     end
   end
+
+  // Epoch of the detection's first sample: a detection is taken within a few snapshots of its first
+  // sample, so its distance from the current snapshot number fits in 16 bits
+  logic [SNAP_FULL_W-1:0] take_first_full;
+
+  assign take_first_full = snap_full - SNAP_FULL_W'(SNAP_W'(snap_full[SNAP_W-1:0] - held_first[take_beam]));
 
   assign load_full = !entry_found;
   assign header_free = !hw_req || hw_gnt;
@@ -339,14 +348,15 @@ module cand_mgr
   logic [SLOT_W-1:0]                    push_slot;
   logic                                 push_beam_sel;
   logic [SNAP_W-1:0]                    push_first;
+  logic [SNAP_W-1:0]                    push_epoch;
   logic [1:0]                           push_mode;
   logic                                 push_found;
   logic [SLICER_W-1:0]                  push_slicer;
   logic [ENTRY_W-1:0]                   push_entry;
   logic                                 job_push;
   logic                                 job_pop;
-  crc_job_t                             push_job;
-  crc_job_t [JOB_FIFO_DEPTH-1:0]        job_queue;
+  crc_job_lp_t                          push_job;
+  crc_job_lp_t [JOB_FIFO_DEPTH-1:0]     job_queue;
   localparam int JOB_COUNT_W = $clog2(JOB_FIFO_DEPTH + 1);
 
   logic [JOB_COUNT_W-1:0]               job_count;
@@ -379,6 +389,7 @@ module cand_mgr
     push_slot = '0;
     push_beam_sel = 1'b0;
     push_first = '0;
+    push_epoch = '0;
     push_mode = '0;
     for (int m = 0; m < NUM_SLICERS; m++) begin
       for (int e = 0; e < ENTRIES; e++) begin
@@ -386,27 +397,29 @@ module cand_mgr
           push_slot = entry_slot[m][e];
           push_beam_sel = entry_beam_sel[m][e];
           push_first = entry_first[m][e];
+          push_epoch = entry_epoch[m][e];
           push_mode = entry_mode[m][e];
         end
       end
     end
   end
 
+  // The job's last chip is the whole snapshot number, the entry's first sample extended by its epoch
   always_comb begin
     push_job.slot = push_slot;
     push_job.beam = {push_slicer, push_beam_sel};
     case (push_mode)
       MODE_LONG: begin
         push_job.kind = JOB_LONG;
-        push_job.last_snap = push_first + LONG_LAST_CHIP;
+        push_job.last_snap = {push_epoch, push_first} + SNAP_FULL_W'(LONG_LAST_CHIP);
       end
       MODE_EXTENDED: begin
         push_job.kind = JOB_EXTENDED;
-        push_job.last_snap = push_first + LONG_LAST_CHIP;
+        push_job.last_snap = {push_epoch, push_first} + SNAP_FULL_W'(LONG_LAST_CHIP);
       end
       default: begin
         push_job.kind = JOB_SHORT;
-        push_job.last_snap = push_first + SHORT_LAST_CHIP;
+        push_job.last_snap = {push_epoch, push_first} + SNAP_FULL_W'(SHORT_LAST_CHIP);
       end
     endcase
   end
@@ -969,18 +982,21 @@ module cand_mgr
       logic [SLOT_W-1:0]  slot_q;
       logic               beam_sel_q;
       logic [SNAP_W-1:0]  first_q;
+      logic [SNAP_W-1:0]  epoch_q;
       logic [LEVEL_W-1:0] level_q;
 
       always_ff @(posedge entry_clk) begin
         slot_q <= free_index;
         beam_sel_q <= take_beam[0];
         first_q <= held_first[take_beam];
+        epoch_q <= take_first_full[SNAP_FULL_W-1:SNAP_W];
         level_q <= held_level[take_beam];
       end
 
       assign entry_slot[m][e] = slot_q;
       assign entry_beam_sel[m][e] = beam_sel_q;
       assign entry_first[m][e] = first_q;
+      assign entry_epoch[m][e] = epoch_q;
       assign entry_level[m][e] = level_q;
 
       // Chunk and mode

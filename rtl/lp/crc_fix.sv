@@ -7,6 +7,7 @@
 // to the record before the reply goes to the merge.
 module crc_fix
   import msr_pkg::*;
+  import msr_lp_pkg::*;
 (
   input  logic               clk,
   input  logic               rst_n,
@@ -14,7 +15,7 @@ module crc_fix
 
   // Jobs from the candidate manager
   input  logic               job_valid,
-  input  crc_job_t           job,
+  input  crc_job_lp_t        job,
   output logic               job_ready,
 
   // Candidate memory client
@@ -31,7 +32,7 @@ module crc_fix
   output logic               result_valid,
   output crc_result_t        result,
   output logic               reply_valid,
-  output reply_t             reply,
+  output reply_lp_t          reply,
   input  logic               reply_ready,
 
   // Events
@@ -111,7 +112,7 @@ module crc_fix
   logic              job_start;
   logic [SLOT_W-1:0] job_slot;
   job_kind_t         job_kind;
-  logic [SNAP_W-1:0] job_last_snap;
+  logic [SNAP_FULL_W-1:0] job_last_snap;
   logic [2:0]        job_beam;
   logic              job_short;
   logic [2:0]        last_word;

@@ -1,4 +1,5 @@
 rtl/msr_pkg.sv
+rtl/lp/msr_lp_pkg.sv
 rtl/clock_gate.sv
 rtl/sync_2ff.sv
 rtl/reset_sync.sv

@@ -1,6 +1,7 @@
 // Multibeam Mode S reply processor
 module msr_top
   import msr_pkg::*;
+  import msr_lp_pkg::*;
 #(
   parameter int NUM_BEAMS = 6
 ) (
@@ -88,6 +89,7 @@ module msr_top
   logic                 cap_valid;
   logic [127:0]         cap_data;
   logic [SNAP_W-1:0]    cap_snap;
+  logic [SNAP_W-1:0]    cap_epoch;
   logic [31:0]          cap_tb;
   logic                 ev_snapshot;
   logic                 ev_lost_snapshot;
@@ -102,6 +104,7 @@ module msr_top
     .cap_valid        (cap_valid),
     .cap_data         (cap_data),
     .cap_snap         (cap_snap),
+    .cap_epoch        (cap_epoch),
     .cap_tb           (cap_tb),
     .ev_snapshot      (ev_snapshot),
     .ev_lost_snapshot (ev_lost_snapshot)
@@ -319,7 +322,7 @@ module msr_top
 
   // Candidate manager
   logic        job_valid;
-  crc_job_t    job;
+  crc_job_lp_t job;
   logic        job_ready;
   logic        result_valid;
   crc_result_t result;
@@ -343,6 +346,7 @@ module msr_top
     .det_first          (det_first),
     .written_snap       (written_snap),
     .written_valid      (written_valid),
+    .snap_full          ({cap_epoch, cap_snap}),
     .pass_valid         (pass_valid),
     .pass_cmd           (pass_cmd),
     .pass_ready         (pass_ready),
@@ -370,7 +374,7 @@ module msr_top
 
   // CRC check and correction
   logic        reply_valid;
-  reply_t      reply;
+  reply_lp_t   reply;
   logic        reply_ready;
   logic        ev_crc_failed;
   logic        ev_corrected;
@@ -420,6 +424,7 @@ module msr_top
     .reply         (reply),
     .reply_ready   (reply_ready),
     .snap_count    (cap_snap),
+    .snap_epoch    (cap_epoch),
     .deadline      (deadline),
     .cm_req        (cm_req[5]),
     .cm_addr       (cm_addr[5]),

@@ -4,7 +4,8 @@
 // the capture register then holds it from the next cycle, flagged by cap_valid for that one cycle.
 // Every accepted snapshot takes the next snapshot number and the current time base, which counts
 // accepted snapshots and is cleared by smp_tsync. A snapshot that breaks the spacing is dropped and
-// counted as lost.
+// counted as lost. The epoch counts the wraps of the snapshot number since the core reset, so that
+// {cap_epoch, cap_snap} is the 32-bit snapshot number that the merge compares last chips in.
 module smp_capture
   import msr_pkg::*;
 (
@@ -17,6 +18,7 @@ module smp_capture
   output logic              cap_valid,
   output logic [127:0]      cap_data,
   output logic [SNAP_W-1:0] cap_snap,
+  output logic [SNAP_W-1:0] cap_epoch,
   output logic [31:0]       cap_tb,
   output logic              ev_snapshot,
   output logic              ev_lost_snapshot
@@ -29,6 +31,7 @@ module smp_capture
   logic [31:0] stamp;
   logic        capture_clk;
   logic        count_clk;
+  logic        epoch_clk;
 
   // Spacing rule
   assign spacing_met = spacing_count == 4'd0;
@@ -81,6 +84,22 @@ module smp_capture
       end else if (smp_tsync) begin
         time_base <= 32'd0;
       end
+    end
+  end
+
+  // Epoch, which steps as the snapshot number wraps to 0, and so reads 0 from the first snapshot on
+  clock_gate u_epoch_gate (
+    .clk     (clk),
+    .enable  (accept && cap_snap == '1),
+    .scan_en (scan_en),
+    .gclk    (epoch_clk)
+  );
+
+  always_ff @(posedge epoch_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      cap_epoch <= '1;
+    end else if (accept && cap_snap == '1) begin
+      cap_epoch <= cap_epoch + 1'b1;
     end
   end
 
