@@ -288,16 +288,17 @@ check requires that test to fail with the patch applied.
        entry and was sent again, and the entries of a held reply and of those pending behind it matched a
        transmission 65,536 snapshots later, which was dropped or merged away.
      - serious
-     - Last chips travel from the candidate manager to the merge as whole 32-bit snapshot numbers. A pending
-       entry is compared with the whole last chip that its pending place holds, with no age limit. A sent
-       entry holds 29 bits, matches only copies younger than 2\ :sup:`28` snapshots, and is cleared by the
-       sweep 2\ :sup:`28` snapshots after its last chip, the entry of the reply on its way out too
-       (specification, section Signatures). A late copy older than that is sent again, a stated limit of
-       over half a minute of holding.
+     - Last chips travel from the candidate manager to the merge as 29-bit snapshot numbers, which the entry
+       holds whole. No entry goes stale while its reply is pending. A sent entry matches only copies younger
+       than 2\ :sup:`28` snapshots and is cleared by the sweep 2\ :sup:`28` snapshots after its last chip,
+       the entry of the reply on its way out too (specification, section Signatures). A late copy older than
+       that is sent again, and last chips 2\ :sup:`29` snapshots apart look alike: stated limits of over half
+       a minute of holding.
      - ``merge`` on ``tests/cases/repeat`` (``make repeat-test``, fault ``entry_last_12_bits``);
        ``backpressure`` on ``tests/cases/held-copy`` (``make held-copy-test``), which release 1.6 fails;
        ``make merge-age-test``, a unit testbench of the merge with held-stream cases and jumps of the epoch
-       (faults ``entry_never_stale``, ``pending_entry_ages``, ``sweep_spares_sender``); ``make epoch-test``,
+       (faults ``entry_never_stale``, ``pending_entry_ages``, ``sweep_spares_sender``,
+       ``mark_keeps_old_entry``); ``make epoch-test``,
        a unit testbench of the candidate manager (fault ``copy_last_16_bits``); tests of the model
    * - RV-1
      - Two pending places own one entry. Reply A is on its way out with ``rpl_tready`` low, so its place is
@@ -314,8 +315,8 @@ check requires that test to fail with the patch applied.
        requests that came meanwhile merged into one. With the stream held 40,000 of every 40,500 cycles it
        made about 150 steps in 77,000 snapshots instead of 2,400.
      - serious
-     - The sweep runs whenever the merge's main sequence is idle. With a sent entry's life of
-       2\ :sup:`28` snapshots and 29 bits, a missed visit costs nothing.
+     - The sweep runs whenever the merge's main sequence is idle. A sent entry lives 2\ :sup:`28` snapshots
+       in 29 bits, so a late or missed visit costs nothing.
      - ``make merge-age-test``
    * - RV-3
      - A sweep step takes 6 cycles of the merge's main sequence (idle, read, three waits, write), ahead of

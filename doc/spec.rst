@@ -42,8 +42,8 @@ Sizes
 
 Time is counted in snapshots wherever the function depends on it. The snapshot number is the count of
 accepted snapshots since the core reset, modulo 2\ :sup:`16`. The history address of a snapshot is its
-number modulo 1024. The merge compares last chips as whole snapshot numbers, the same count modulo
-2\ :sup:`32`, which the capture keeps as the snapshot number and an epoch that counts its wraps.
+number modulo 1024. The merge compares last chips as 29-bit snapshot numbers, the same count modulo
+2\ :sup:`29`, which the capture keeps as the snapshot number and a 13-bit epoch that counts its wraps.
 
 Capture and beam forming
 ========================
@@ -54,7 +54,7 @@ Capture
 ``smp_capture`` registers ``smp_data`` when ``smp_valid`` is high. A snapshot that arrives fewer than 12
 cycles after the last accepted one is lost: it is not registered and the ``LOST_SNAPSHOTS`` counter counts
 it. Element e sits in ``smp_data[16e+15:16e]``, with I in the low byte. Every accepted snapshot gets the
-next snapshot number and a time base value. A 16-bit epoch counts the wraps of the snapshot number and
+next snapshot number and a time base value. A 13-bit epoch counts the wraps of the snapshot number and
 reads 0 from the first snapshot after a core reset.
 
 The time base is a 32-bit count of accepted snapshots that only stamps replies. A cycle with ``smp_tsync``
@@ -303,7 +303,7 @@ A 56-bit job is judged by the table alone, with no correction. The syndrome of o
 constant table. ``crc_fix`` writes corrected hard bits back into the record.
 
 An accepted reply goes to the merge with its address, a content hash, its score, the number of flips and
-the whole snapshot number of its last chip (``f + 64 + 8n - 1`` for n bits). The score is the sum of the
+the 29-bit snapshot number of its last chip (``f + 64 + 8n - 1`` for n bits). The score is the sum of the
 confidences of all n bits. The content hash is the XOR of the seven 16-bit groups of the corrected reply
 padded with zeros to 112 bits, each group with its first bit as the most significant.
 
@@ -314,7 +314,7 @@ Signatures
 ----------
 
 Two copies are the same reply when their addresses and hashes are equal and their last chips are at most 4
-snapshots apart, as whole snapshot numbers. The merge table has 256 entries. A reply's index is
+snapshots apart, as 29-bit snapshot numbers. The merge table has 256 entries. A reply's index is
 ``address[7:0] ^ hash[7:0] ^ hash[15:8]``, and it may sit at that index or at the index with bit 0
 inverted.
 
@@ -334,29 +334,27 @@ inverted.
    * - 29
      - way, 1 when the entry sits at the reply's index with bit 0 inverted
    * - 28:0
-     - bits 28:0 of the first copy's last chip
+     - the first copy's last chip, 29-bit snapshot number
 
 Address bits 7:0 follow from the entry's index, its way and its hash. The table is cleared after the core
 reset, before the first reply is taken.
 
 An entry is pending from the time a reply takes it until that reply starts to leave, and sent from then
-on. A pending entry is compared with the whole last chip of the reply's first copy, which the reply's
-pending place holds. A reply on its way out owns no entry, so a copy never merges into it. A sent entry is
-compared with its 29 bits, and only with a copy whose last chip is less than 2\ :sup:`28` snapshots (33.5 s
-at 8 MS/s) old. A copy that meets its pending reply therefore merges after any wait, up to the 2\ :sup:`32`
-snapshots (8.9 minutes) after which whole snapshot numbers wrap, and a new transmission matches no entry of
-an older reply.
+on. A reply on its way out owns no entry, so a copy never merges into it. A sent entry matches only a copy
+whose last chip is less than 2\ :sup:`28` snapshots (33.5 s at 8 MS/s) old, and it is cleared
+2\ :sup:`28` snapshots after its own last chip. When bit 5 of the snapshot number changes, once every 32
+snapshots, the merge reads the next entry in index order and clears it if it is sent and that old, so each
+entry is visited once every 8,192 snapshots. A reply that starts to leave 2\ :sup:`28` snapshots or more
+after its last chip clears its entry instead of marking it sent. A sweep step takes 6 cycles of the merge's
+main sequence, which runs it ahead of a due reply and of a new copy.
 
-A sent entry is cleared 2\ :sup:`28` snapshots after its last chip, long before its 29 bits could wrap.
-When bit 5 of the snapshot number changes, once every 32 snapshots, the merge reads the next entry in index
-order and clears it if it is sent and that old. Each entry is visited once every 8,192 snapshots. A reply
-that starts to leave 2\ :sup:`28` snapshots or more after its last chip clears its entry instead of marking
-it sent. A sweep step takes 6 cycles of the merge's main sequence, which runs it ahead of a due reply and of
-a new copy.
+Copies of one reply therefore stay one reply however long the formatter holds the stream, and a new
+transmission matches no entry of an older reply, within two limits that the 64-bit entry sets:
 
-A copy that reaches the merge 2\ :sup:`28` snapshots or more after its last chip, once its reply has been
-sent, is sent again. Only a formatter that holds the stream for over half a minute can cause it. The 64-bit
-entry has no room for more bits of the last chip.
+* A copy that reaches the merge 2\ :sup:`28` snapshots or more after its last chip, once its reply has left,
+  is sent again.
+* Last chips 2\ :sup:`29` snapshots (67 s) apart look alike. A reply held pending that long can take a new
+  transmission of the same bits for a copy, and a copy held that long can merge into a newer reply.
 
 Rules
 -----
@@ -1045,16 +1043,17 @@ notes (section Errata) say what each does at the ports of earlier releases.
   later, through the path that releases its slot, so every free reaches the slot table once.
 * FR-2, in ``merge_out``: a copy that matches nothing tests both of its ways for invalid before either for
   sent, as the section Rules states.
-* FR-3, in ``smp_capture``, ``cand_mgr``, ``crc_fix`` and ``merge_out``: last chips reach the merge as whole
-  32-bit snapshot numbers, pending entries are compared with the last chip that their pending place holds,
-  and sent entries keep 29 bits of it and are cleared by the sweep 2\ :sup:`28` snapshots after it (section
-  Signatures).
+* FR-3, in ``smp_capture``, ``cand_mgr``, ``crc_fix`` and ``merge_out``: last chips reach the merge as
+  29-bit snapshot numbers, which the entry holds whole, no entry goes stale while its reply is pending, and
+  sent entries are cleared by the sweep 2\ :sup:`28` snapshots after their last chip (section Signatures).
 * RV-1, in ``merge_out``: a reply on its way out owns no entry, so a copy never merges into it.
 
-Each of the 24 candidate entries keeps the epoch of its first sample, 16 bits, taken when the detection is
-admitted, a few snapshots after its first sample. The job queue, ``crc_fix`` and the 16 pending places carry
-the whole last chip. The merge table entry keeps its 64 bits: address bits 7:0 give way to the way bit and
-13 more bits of the last chip.
+Each of the 24 candidate entries keeps the 13-bit epoch of its first sample, taken when the detection is
+admitted, a few snapshots after its first sample, and the job queue and ``crc_fix`` carry the 29-bit last
+chip. The merge table entry keeps its 64 bits: address bits 7:0 give way to the way bit and 13 more bits of
+the last chip. The width is what the entry holds. With 32 bits carried to the pending places the cells grew
+by 6% and the starting utilization in the frozen outline reached 55.0%, over the 53% target (section
+Floorplan), and the entry would still have held 29.
 
 Release 1.6 mended FR-1 and FR-2 and, while the stream flowed, FR-3. Release 1.5 mended FR-1 and FR-2 in
 metal alone, with 39 spare cells on release 1.3's routed database. Its patch, ECO stage, netlist patch,
@@ -1076,8 +1075,8 @@ Tests of the findings
      - ``fr1_fix_undone``
    * - ``make epoch-test``
      - a unit testbench of the candidate manager (``tb/cand_mgr_epoch_tb.sv``): every job's last chip is the
-       whole snapshot number, for detections on either side of the 16-bit wrap and for jobs that wait
-       70,000 snapshots before they leave
+       29-bit snapshot number, for detections on either side of the 16-bit and the 29-bit wrap and for jobs
+       that wait 70,000 snapshots before they leave
      - ``copy_last_16_bits``
    * - ``make fr2-test``
      - the locked testbench's merge run on ``tests/cases/late-copy`` (``python3 model/gen_cases.py --set
@@ -1106,8 +1105,11 @@ Tests of the findings
        snapshots across the wrap; a reply held on the stream while the same replies come again 65,535 to
        65,538 snapshots later; a copy held back 17,500 snapshots while its reply is pending or leaving; a
        copy merging into a reply whose entry the reply on its way out had; and, with jumps of the epoch,
-       copies 2\ :sup:`27` to 2\ :sup:`31` snapshots apart and replies held across the 32-bit wrap
-     - ``entry_never_stale``, ``pending_entry_ages``, ``sweep_spares_sender``, ``sender_owns_entry``
+       late copies up to a sent entry's life and past it, replies held pending or on the stream for
+       2\ :sup:`28` to 2\ :sup:`29` snapshots, and the 29-bit wrap, with the two limits of section
+       Signatures asserted as designed
+     - ``entry_never_stale``, ``pending_entry_ages``, ``sweep_spares_sender``, ``mark_keeps_old_entry``,
+       ``sender_owns_entry``
 
 The locked testbench takes only its twelve test names and sign-off runs no more, so these seven run as own
 parts of ``make signoff`` and in CI (``make findings-tests``). Each fault above is in sign-off with the

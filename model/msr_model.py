@@ -25,6 +25,7 @@ NUM_SLOTS = 128
 MERGE_ENTRIES = 256
 MERGE_WINDOW = 4
 SENT_LIFE = 1 << 28
+SNAPSHOT_NUMBERS = 1 << 29
 PENDING_ENTRIES = 16
 DEADLINE_RESET = 72
 SHORT_BITS = 56
@@ -342,10 +343,13 @@ def merge_index(address, hash_value):
     return (address ^ hash_value ^ (hash_value >> 8)) & 0xFF
 
 
-# Last chips are plain snapshot counts here, as they are 32-bit snapshot numbers in the design. A sent entry there
-# keeps 29 bits of its last chip, which comes to the same because it is cleared before they can wrap.
+# Last chips are plain snapshot counts here. The merge compares them modulo 2^29, as the design does.
+def snapshots_between(earlier, later):
+    return (later - earlier) % SNAPSHOT_NUMBERS
+
+
 def within_window(first_chip, second_chip):
-    return abs(first_chip - second_chip) <= MERGE_WINDOW
+    return min(snapshots_between(first_chip, second_chip), snapshots_between(second_chip, first_chip)) <= MERGE_WINDOW
 
 
 # Scenario records
@@ -749,9 +753,10 @@ class ReplyProcessor:
         # sent entry. The design's sweep clears such entries within 8,192 snapshots, which changes nothing at the
         # ports, so the model leaves the sweep out. A pending entry is compared however long its reply waits.
         live = {way: self.merge_table[way] is not None
-                and not (self.merge_table[way].sent and number - self.merge_table[way].last >= SENT_LIFE)
+                and not (self.merge_table[way].sent
+                         and snapshots_between(self.merge_table[way].last, number) >= SENT_LIFE)
                 for way in ways}
-        young = number - copy.last < SENT_LIFE
+        young = snapshots_between(copy.last, number) < SENT_LIFE
         matches = [way for way in ways
                    if live[way] and (young or not self.merge_table[way].sent)
                    and self.merge_table[way].address == copy.address

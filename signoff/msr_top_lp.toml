@@ -187,6 +187,12 @@ command = "make merge-age-test"
 says = "MERGE AGE FAIL: long holds"
 
 [[fault]]
+name = "mark_keeps_old_entry"
+patch = "tests/faults/lp/mark_keeps_old_entry.patch"
+command = "make merge-age-test"
+says = "MERGE AGE FAIL: long holds of the stream: P again"
+
+[[fault]]
 name = "sender_owns_entry"
 patch = "tests/faults/lp/sender_owns_entry.patch"
 command = "make merge-age-test"

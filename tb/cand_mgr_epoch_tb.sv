@@ -258,8 +258,9 @@ module cand_mgr_epoch_tb;
     single(2, 'h0007_FD00, 1'b1, "a long reply detected before the wrap, its job after it");
     single(3, 'h0007_FFC0, 1'b1, "a long reply whose first sample comes just before the wrap");
     single(4, 'h1234_0010, 1'b0, "a short reply just after the wrap");
-    single(5, 'hFFFF_FF80, 1'b0, "a short reply across the 32-bit wrap");
-    single(0, 'hFFFF_FC80, 1'b1, "a long reply across the 32-bit wrap");
+    single(5, 'h1FFF_FF80, 1'b0, "a short reply across the 29-bit wrap");
+    single(0, 'h1FFF_FC80, 1'b1, "a long reply across the 29-bit wrap");
+    single(1, 'h1FFF_FFF0, 1'b0, "a short reply detected after the 29-bit wrap, its first sample before it");
 
     // Six jobs while crc_fix takes none, so that two wait in their entries behind the four queued, and all
     // leave LONG_WAIT snapshots later
@@ -276,7 +277,7 @@ module cand_mgr_epoch_tb;
     set_time(first + NUM_BEAMS + READY_SNAPSHOTS);
     set_stage("the jobs that wait");
     repeat (4000) @(negedge clk);
-    if (!job_valid || jobs_checked != 7)
+    if (!job_valid || jobs_checked != 8)
       fail("the jobs that wait never reached the queue");
     if ($countones(dut.entry_job_due) != NUM_BEAMS - 4)
       fail($sformatf("%0d jobs wait in their entries behind the queue, expected %0d", $countones(dut.entry_job_due),
@@ -284,10 +285,10 @@ module cand_mgr_epoch_tb;
     set_time(first + LONG_WAIT);
     repeat (20) @(negedge clk);
     job_ready = 1'b1;
-    wait_jobs(7 + NUM_BEAMS, "the jobs that waited");
+    wait_jobs(8 + NUM_BEAMS, "the jobs that waited");
 
     repeat (20) @(negedge clk);
-    if (detections != 7 + NUM_BEAMS || jobs_checked != detections)
+    if (detections != 8 + NUM_BEAMS || jobs_checked != detections)
       fail($sformatf("%0d jobs checked for %0d detections", jobs_checked, detections));
     $display("EPOCH PASS: %0d jobs with the whole snapshot number of their last chip, %0d after waiting %0d snapshots",
              jobs_checked, NUM_BEAMS, LONG_WAIT);

@@ -20,8 +20,13 @@ module merge_age_tb;
   // Held streams and long waits
   localparam int HELD_COPY_SNAPSHOTS = 17_500;
   localparam longint SENT_LIFE = longint'(1) << 28;
+  localparam longint SNAP_SPAN = longint'(1) << SNAP_FULL_W;
   localparam int SWEEP_SNAPSHOTS = 8192 + 256;
   localparam int MAX_COPIES = 2048;
+
+  // The sweep steps every 32 snapshots, and the long-hold run puts P's last chip this far past a step
+  localparam int SWEEP_PERIOD = 32;
+  localparam int P_PHASE = 20;
 
   logic clk = 1'b0;
   logic rst_n = 1'b0;
@@ -32,7 +37,7 @@ module merge_age_tb;
   reply_lp_t             reply = '0;
   logic                  reply_ready;
   logic [SNAP_W-1:0]     snap_count;
-  logic [SNAP_W-1:0]     snap_epoch;
+  logic [EPOCH_W-1:0]    snap_epoch;
   logic [DEADLINE_W-1:0] deadline = DEADLINE_W'(DEADLINE_RESET);
   logic                  cm_req;
   logic [CAND_AW-1:0]    cm_addr;
@@ -101,15 +106,15 @@ module merge_age_tb;
 
   // Snapshot number, one step every 12 or 13 cycles. A run may jump it ahead, which the merge cannot tell
   // from a long wait as long as no entry crosses an age that the sweep acts on during the jump.
-  longint      snap_steps = 0;
-  longint      snap_offset = 0;
-  int          snap_cycles = 0;
-  int          snap_period = 12;
-  logic [31:0] snap_full;
+  longint                 snap_steps = 0;
+  longint                 snap_offset = 0;
+  int                     snap_cycles = 0;
+  int                     snap_period = 12;
+  logic [SNAP_FULL_W-1:0] snap_full;
 
-  assign snap_full = 32'(snap_steps + snap_offset);
-  assign snap_count = snap_full[15:0];
-  assign snap_epoch = snap_full[31:16];
+  assign snap_full = SNAP_FULL_W'(snap_steps + snap_offset);
+  assign snap_count = snap_full[SNAP_W-1:0];
+  assign snap_epoch = snap_full[SNAP_FULL_W-1:SNAP_W];
 
   always @(posedge clk) begin
     if (rst_n) begin
@@ -250,7 +255,7 @@ module merge_age_tb;
     copy.hash = hash;
     copy.score = SCORE_W'(score);
     copy.flips = 2'($urandom_range(0, 2));
-    copy.last_snap = 32'(last);
+    copy.last_snap = SNAP_FULL_W'(last);
     copy.beam = beam;
     return copy;
   endfunction
@@ -885,15 +890,16 @@ module merge_age_tb;
     close_scenario(3, 2, 0);
   endtask
 
-  // Sent entries over long waits: a late copy after 2^27 snapshots, copies whose last chips differ from a
-  // sent entry's by multiples of 2^29, and the sweep clearing an entry once it is 2^28 snapshots old
+  // Sent entries over long waits, across the wrap of the 29-bit snapshot number: late copies up to the life
+  // of a sent entry, copies that alias by a multiple of 2^29 snapshots, and the sweep clearing each entry
+  // once it is 2^28 snapshots old. A jump that lands just past 2^28 stands for a sweep that has not reached
+  // the entry yet.
   task automatic run_long_sent();
     int          x_id;
     int          y_id;
     int          id;
     longint      x_last;
     longint      y_last;
-    longint      alias_gaps [3];
     logic [23:0] x_address;
     logic [15:0] x_hash;
     logic [23:0] y_address;
@@ -914,39 +920,56 @@ module merge_age_tb;
     offer(reply_fields(x_address, x_hash, 1'b1, x_last + 2, 3'd3, 330), "a copy of X 2^27 snapshots old", x_id,
           EXPECT_LATE, id);
 
+    // Copies held 2^29 snapshots look as recent as Y
     set_stage("reply Y");
     y_last = snap_now() - 2;
     offer(reply_fields(y_address, y_hash, 1'b0, y_last, 3'd4, 300), "Y", -1, EXPECT_NEW, y_id);
     wait_sent(y_id);
-    alias_gaps = '{-(longint'(1) << 29), longint'(1) << 29, longint'(1) << 31};
-    foreach (alias_gaps[g]) begin
-      offer(reply_fields(y_address, y_hash, 1'b0, y_last + alias_gaps[g], 3'd4, 300),
-            $sformatf("Y with a last chip %0d snapshots from Y's", alias_gaps[g]), -1, EXPECT_NEW, id);
-      wait_sent(id);
-    end
+    offer(reply_fields(y_address, y_hash, 1'b0, y_last - SNAP_SPAN, 3'd1, 310),
+          "a copy of Y held 2^29 snapshots, at the limit where copies alias", y_id, EXPECT_LATE, id);
+    offer(reply_fields(y_address, y_hash, 1'b0, y_last - SNAP_SPAN - 5, 3'd2, 300),
+          "a copy with a last chip 2^29 + 5 snapshots before Y's", -1, EXPECT_NEW, id);
+    wait_sent(id);
 
+    // X's entry goes, and a copy as old as that is sent again
     jump_to(x_last + SENT_LIFE - 64);
     pass_quietly(SWEEP_SNAPSHOTS, "a round of the sweep past X's 2^28th snapshot");
     offer(reply_fields(x_address, x_hash, 1'b1, x_last, 3'd1, 310),
-          "a copy of X with X's last chip, 2^28 snapshots old after the sweep", -1, EXPECT_NEW, id);
+          "a copy of X 2^28 snapshots old after the sweep, sent again at the limit of a sent entry's life", -1,
+          EXPECT_NEW, id);
     wait_sent(id);
     offer(reply_fields(y_address, y_hash, 1'b0, y_last + 1, 3'd5, 280), "a copy of Y 2^27 snapshots old", y_id,
           EXPECT_LATE, id);
 
-    jump_to(x_last + 2 * SENT_LIFE + 10);
-    offer(reply_fields(x_address, x_hash, 1'b1, x_last + 2 * SENT_LIFE, 3'd2, 300),
-          "X again 2^29 snapshots on", -1, EXPECT_NEW, id);
+    // Either side of the life of Y's entry, before the sweep reaches it
+    jump_to(y_last + SENT_LIFE - 20);
+    offer(reply_fields(y_address, y_hash, 1'b0, y_last + 4, 3'd3, 290), "a copy of Y 2^28 - 24 snapshots old",
+          y_id, EXPECT_LATE, id);
+    wait_snapshot(y_last - 4 + SENT_LIFE);
+    offer(reply_fields(y_address, y_hash, 1'b0, y_last - 4, 3'd0, 320),
+          "a copy of Y 2^28 snapshots old, sent again at the limit of a sent entry's life", -1, EXPECT_NEW, id);
+    wait_sent(id);
+    jump_to(y_last + SENT_LIFE + 102);
+    offer(reply_fields(y_address, y_hash, 1'b0, y_last + SENT_LIFE + 100, 3'd4, 300),
+          "Y again 2^28 + 100 snapshots on", -1, EXPECT_NEW, id);
     wait_sent(id);
 
-    close_scenario(7, 0, 2);
+    pass_quietly(SWEEP_SNAPSHOTS, "a round of the sweep past Y's 2^28th snapshot");
+    jump_to(x_last + SNAP_SPAN + 10);
+    offer(reply_fields(x_address, x_hash, 1'b1, x_last + SNAP_SPAN, 3'd2, 300), "X again 2^29 snapshots on", -1,
+          EXPECT_NEW, id);
+    wait_sent(id);
+
+    close_scenario(7, 0, 4);
   endtask
 
-  // Pending and leaving replies over long holds: A on its way out and P and Q pending, across 2^31
-  // snapshots and the 32-bit wrap
+  // Pending and leaving replies over long holds, across the wrap of the 29-bit snapshot number: A on its
+  // way out for 2^29 snapshots, and P and Q pending for nearly as long
   task automatic run_long_held();
     int          a_id;
     int          p_id;
     int          q_id;
+    int          again_id;
     int          id;
     longint      a_last;
     longint      p_last;
@@ -958,7 +981,7 @@ module merge_age_tb;
     logic [23:0] q_address;
     logic [15:0] q_hash;
 
-    restart("long holds of the stream", 'hBFFF_F000);
+    restart("long holds of the stream", 'h1FFF_F000);
     a_address = 24'h1A1A1A;
     a_hash = hash_at(a_address, 8'h30);
     p_address = 24'h2B2B2B;
@@ -972,30 +995,42 @@ module merge_age_tb;
     offer(reply_fields(a_address, a_hash, 1'b1, a_last, 3'd0, 300), "A", -1, EXPECT_NEW, a_id);
     set_stage("A's first beat");
     wait (rpl_tvalid);
-    p_last = a_last + 100;
+    p_last = a_last + 1000;
+    p_last += (P_PHASE - p_last) & (SWEEP_PERIOD - 1);
     wait_snapshot(p_last + 2);
     offer(reply_fields(p_address, p_hash, 1'b0, p_last, 3'd1, 300), "P", -1, EXPECT_NEW, p_id);
-    q_last = a_last + 150;
+    q_last = a_last + 1100;
     wait_snapshot(q_last + 2);
     offer(reply_fields(q_address, q_hash, 1'b1, q_last, 3'd2, 220), "Q", -1, EXPECT_NEW, q_id);
 
-    // The sweep meets A's entry past its 2^28th snapshot while A is still on its way out
-    jump_to(a_last + SENT_LIFE - 64);
-    pass_quietly(SWEEP_SNAPSHOTS, "a round of the sweep past A's 2^28th snapshot");
-    jump_to(p_last + 8 * SENT_LIFE + 100);
-    offer(reply_fields(q_address, q_hash, 1'b1, q_last + 1, 3'd3, 380), "a copy of Q held 2^31 snapshots", q_id,
+    // The sweep meets A's entry past its 2^28th snapshot while A is still on its way out, and leaves the
+    // pending entries alone
+    jump_to(q_last + SENT_LIFE);
+    pass_quietly(SWEEP_SNAPSHOTS, "a round of the sweep past the 2^28th snapshot of A and Q");
+    offer(reply_fields(q_address, q_hash, 1'b1, q_last + 1, 3'd3, 380), "a copy of Q held 2^28 snapshots", q_id,
           EXPECT_MERGED, id);
-    offer(reply_fields(a_address, a_hash, 1'b1, a_last + 8 * SENT_LIFE + 2, 3'd0, 300),
-          "A again 2^31 snapshots on while A is on its way out", -1, EXPECT_NEW, id);
+    jump_to(p_last + SNAP_SPAN - 200);
+    offer(reply_fields(p_address, p_hash, 1'b0, p_last + 2, 3'd4, 290), "a copy of P held 2^29 - 200 snapshots",
+          p_id, EXPECT_MERGED, id);
+    jump_to(a_last + SNAP_SPAN + 4);
+    offer(reply_fields(a_address, a_hash, 1'b1, a_last + SNAP_SPAN + 2, 3'd0, 300),
+          "A again 2^29 snapshots on while A is on its way out", -1, EXPECT_NEW, id);
 
+    // P leaves less than 2^29 snapshots after its last chip and empties its entry, so that a new
+    // transmission 2^29 snapshots after P is new. No sweep falls between P's departure and that
+    // transmission, which would clear an entry marked sent in error.
+    wait_snapshot(p_last + SNAP_SPAN - P_PHASE + 1);
     rpl_tready = 1'b1;
     wait_sent(p_id);
-    offer(reply_fields(p_address, p_hash, 1'b0, p_last + 8 * SENT_LIFE + 2, 3'd1, 300),
-          "P again 2^31 snapshots on after P left", -1, EXPECT_NEW, id);
-    offer(reply_fields(p_address, p_hash, 1'b0, p_last + 3, 3'd4, 290), "a copy of P held 2^31 snapshots after P left",
-          -1, EXPECT_NEW, id);
+    if (snap_now() >= p_last + SNAP_SPAN)
+      fail("P left 2^29 snapshots after its last chip or later");
+    wait_snapshot(p_last + SNAP_SPAN + 2);
+    offer(reply_fields(p_address, p_hash, 1'b0, p_last + SNAP_SPAN, 3'd1, 300), "P again 2^29 snapshots on", -1,
+          EXPECT_NEW, again_id);
+    offer(reply_fields(p_address, p_hash, 1'b0, p_last + 3, 3'd5, 250),
+          "a copy of P held 2^29 snapshots, at the limit where copies alias", again_id, EXPECT_MERGED, id);
 
-    close_scenario(6, 1, 0);
+    close_scenario(5, 3, 0);
   endtask
 
   // Runs, all of them or the one named by +scenario

@@ -96,7 +96,7 @@ module cand_mgr
   logic [NUM_SLICERS-1:0][ENTRIES-1:0]                  entry_beam_sel;
   logic [NUM_SLICERS-1:0][ENTRIES-1:0][SLOT_W-1:0]      entry_slot;
   logic [NUM_SLICERS-1:0][ENTRIES-1:0][SNAP_W-1:0]      entry_first;
-  logic [NUM_SLICERS-1:0][ENTRIES-1:0][SNAP_W-1:0]      entry_epoch;
+  logic [NUM_SLICERS-1:0][ENTRIES-1:0][EPOCH_W-1:0]     entry_epoch;
   logic [NUM_SLICERS-1:0][ENTRIES-1:0][3:0]             entry_chunk;
   logic [NUM_SLICERS-1:0][ENTRIES-1:0][LEVEL_W-1:0]     entry_level;
   logic [NUM_SLICERS-1:0][ENTRIES-1:0][1:0]             entry_mode;
@@ -348,7 +348,7 @@ module cand_mgr
   logic [SLOT_W-1:0]                    push_slot;
   logic                                 push_beam_sel;
   logic [SNAP_W-1:0]                    push_first;
-  logic [SNAP_W-1:0]                    push_epoch;
+  logic [EPOCH_W-1:0]                   push_epoch;
   logic [1:0]                           push_mode;
   logic                                 push_found;
   logic [SLICER_W-1:0]                  push_slicer;
@@ -982,7 +982,7 @@ module cand_mgr
       logic [SLOT_W-1:0]  slot_q;
       logic               beam_sel_q;
       logic [SNAP_W-1:0]  first_q;
-      logic [SNAP_W-1:0]  epoch_q;
+      logic [EPOCH_W-1:0] epoch_q;
       logic [LEVEL_W-1:0] level_q;
 
       always_ff @(posedge entry_clk) begin

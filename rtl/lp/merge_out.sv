@@ -2,12 +2,11 @@
 //
 // Each accepted copy probes its two merge table entries, then merges into a pending copy of the
 // same reply, is dropped as late, or becomes pending itself, with or without an entry. Last chips are
-// 32-bit snapshot numbers: a pending entry is compared with the last chip that its pending place
-// holds, and a sent entry with the 29 bits of it that the entry holds. Pending replies wait in a
-// 16-place list until their deadline or the pending limit. The sender marks the entry sent, fills
-// each beat from the candidate record while the previous one is on the stream, and frees the slot
-// after the last beat. The table is cleared after reset, and a sweep clears each sent entry once
-// 2^28 snapshots have passed since its last chip, before its 29 bits can wrap.
+// 29-bit snapshot numbers, which the entry holds whole. Pending replies wait in a 16-place list until
+// their deadline or the pending limit. The sender marks the entry sent, fills each beat from the
+// candidate record while the previous one is on the stream, and frees the slot after the last beat.
+// The table is cleared after reset, and a sweep clears each sent entry once 2^28 snapshots have passed
+// since its last chip, before its last chip can look recent again.
 module merge_out
   import msr_pkg::*;
   import msr_lp_pkg::*;
@@ -23,7 +22,7 @@ module merge_out
 
   // Time and settings
   input  logic [SNAP_W-1:0]     snap_count,
-  input  logic [SNAP_W-1:0]     snap_epoch,
+  input  logic [EPOCH_W-1:0]    snap_epoch,
   input  logic [DEADLINE_W-1:0] deadline,
 
   // Candidate memory client, reads only
@@ -60,7 +59,6 @@ module merge_out
 
   localparam int PLACE_W = $clog2(PENDING_ENTRIES);
   localparam int LAST_W = 12;
-  localparam int ENTRY_LAST_W = 29;
   localparam int AGE_W = $clog2(PENDING_TIMEOUT) + 1;
 
   // sram_merge returns read data in the third cycle after the request and holds it
@@ -68,7 +66,8 @@ module merge_out
 
   // A sent entry lives 2^SENT_LIFE_W snapshots after its last chip. The sweep visits one entry every
   // 2^SWEEP_BIT snapshots, so it clears a sent entry within 8,192 snapshots of that, long before its
-  // 29-bit last chip wraps. A copy whose own last chip is that old matches no sent entry.
+  // 29-bit last chip wraps. A copy whose own last chip is that old matches no sent entry, and a reply
+  // that starts to leave that old leaves its entry empty.
   localparam int SENT_LIFE_W = 28;
   localparam int SWEEP_BIT = 5;
 
@@ -80,7 +79,7 @@ module merge_out
     logic [15:0]             address_high;
     logic [15:0]             hash;
     logic                    way;
-    logic [ENTRY_LAST_W-1:0] last;
+    logic [SNAP_FULL_W-1:0]  last;
   } entry_t;
 
   typedef enum logic [3:0] {
@@ -129,7 +128,7 @@ module merge_out
   logic [PENDING_ENTRIES-1:0][SCORE_W-1:0]  pend_score;
   logic [PENDING_ENTRIES-1:0][1:0]          pend_flips;
   logic [PENDING_ENTRIES-1:0][2:0]          pend_beam;
-  logic [PENDING_ENTRIES-1:0][SNAP_FULL_W-1:0] pend_last;
+  logic [PENDING_ENTRIES-1:0][LAST_W-1:0]   pend_last;
   logic [PENDING_ENTRIES-1:0][AGE_W-1:0]    pend_age;
 
   // Due replies, by deadline or by the pending limit
@@ -153,7 +152,7 @@ module merge_out
     end else begin
       for (int p = 0; p < PENDING_ENTRIES; p++) begin
         logic [LAST_W-1:0] elapsed;
-        elapsed = snap_count[LAST_W-1:0] - pend_last[p][LAST_W-1:0];
+        elapsed = snap_count[LAST_W-1:0] - pend_last[p];
         due[p] <= pend_valid[p] && (pend_age[p][AGE_W-1] || elapsed >= LAST_W'(deadline));
       end
     end
@@ -221,76 +220,37 @@ module merge_out
     read_way <= {read_way[TABLE_LATENCY-2:0], main_state == M_PROBE_SECOND};
   end
 
-  // Whole snapshot numbers
+  // Whole snapshot numbers and the copy's age
   logic [SNAP_FULL_W-1:0] snap_full;
   logic [SNAP_FULL_W-1:0] copy_age;
   logic                   copy_old;
 
   assign snap_full = {snap_epoch, snap_count};
   assign copy_age = snap_full - reply.last_snap;
-  assign copy_old = |copy_age[SNAP_FULL_W-1:SENT_LIFE_W];
+  assign copy_old = copy_age[SENT_LIFE_W];
 
-  // The pending place that owns the entry being read, if any, and its last chip. A place that is being
-  // sent owns no entry. The owners do not change while the main sequence reads the table.
-  logic [PENDING_ENTRIES-1:0] lookup_owner;
-  logic [SNAP_FULL_W-1:0]     lookup_last;
-  logic [SNAP_FULL_W-1:0]     lookup_distance;
-  logic [SNAP_FULL_W-1:0]     lookup_age;
-  logic                       lookup_near;
-  logic                       lookup_old;
-  logic [1:0]                 owner_near;
-  logic                       mark_old;
-
-  always_comb begin
-    lookup_last = '0;
-    for (int p = 0; p < PENDING_ENTRIES; p++) begin
-      lookup_owner[p] = pend_valid[p] && !pend_sending[p] && pend_has_entry[p] && pend_entry[p] == mg_addr;
-      if (lookup_owner[p]) begin
-        lookup_last = lookup_last | pend_last[p];
-      end
-    end
-  end
-
-  assign lookup_distance = reply.last_snap - lookup_last;
-  assign lookup_near = |lookup_owner && (lookup_distance <= SNAP_FULL_W'(MERGE_WINDOW)
-                                         || lookup_distance >= SNAP_FULL_W'(-MERGE_WINDOW));
-  assign lookup_age = snap_full - lookup_last;
-  assign lookup_old = |lookup_age[SNAP_FULL_W-1:SENT_LIFE_W];
-
-  always_ff @(posedge clk) begin
-    if (main_state == M_PROBE_FIRST) begin
-      owner_near[0] <= lookup_near;
-    end
-    if (main_state == M_PROBE_SECOND) begin
-      owner_near[1] <= lookup_near;
-    end
-    if (main_state == M_MARK_READ) begin
-      mark_old <= lookup_old;
-    end
-  end
-
-  // Match flags of both ways, taken as each entry returns. A pending entry is the same reply when its
-  // place's last chip lies within the window of the copy's, a sent entry when its 29 bits do and the
-  // copy is younger than a sent entry's life.
-  entry_t                  table_entry;
-  logic                    returned_way;
-  logic [ENTRY_LAST_W-1:0] sent_distance;
-  logic [ENTRY_LAST_W-1:0] sent_age;
-  logic                    sent_near;
-  logic                    entry_match;
-  logic [1:0]              way_valid;
-  logic [1:0]              way_sent;
-  logic [1:0]              way_match;
+  // Match flags of both ways, taken as each entry returns. A sent entry matches only a copy younger
+  // than its life.
+  entry_t                 table_entry;
+  logic                   returned_way;
+  logic [SNAP_FULL_W-1:0] distance;
+  logic [SNAP_FULL_W-1:0] entry_age;
+  logic                   entry_old;
+  logic                   entry_match;
+  logic [1:0]             way_valid;
+  logic [1:0]             way_sent;
+  logic [1:0]             way_match;
 
   assign table_entry = mg_rdata;
   assign returned_way = read_way[TABLE_LATENCY-1];
-  assign sent_distance = reply.last_snap[ENTRY_LAST_W-1:0] - table_entry.last;
-  assign sent_age = snap_full[ENTRY_LAST_W-1:0] - table_entry.last;
-  assign sent_near = !copy_old && (sent_distance <= ENTRY_LAST_W'(MERGE_WINDOW)
-                                   || sent_distance >= ENTRY_LAST_W'(-MERGE_WINDOW));
+  assign distance = reply.last_snap - table_entry.last;
+  assign entry_age = snap_full - table_entry.last;
+  assign entry_old = entry_age[SENT_LIFE_W];
   assign entry_match = table_entry.valid && table_entry.address_high == reply.address[23:8]
                        && table_entry.hash == reply.hash && table_entry.way == returned_way
-                       && (table_entry.sent ? sent_near : owner_near[returned_way]);
+                       && !(table_entry.sent && copy_old)
+                       && (distance <= SNAP_FULL_W'(MERGE_WINDOW)
+                           || distance >= SNAP_FULL_W'(-MERGE_WINDOW));
 
   always_ff @(posedge clk) begin
     if (read_pending[TABLE_LATENCY-1]) begin
@@ -500,7 +460,7 @@ module merge_out
     written.address_high = reply.address[23:8];
     written.hash = reply.hash;
     written.way = action_index[0] ^ copy_index[0];
-    written.last = reply.last_snap[ENTRY_LAST_W-1:0];
+    written.last = reply.last_snap;
     mg_en = 1'b0;
     mg_we = 1'b0;
     mg_addr = copy_index;
@@ -534,8 +494,7 @@ module merge_out
         mg_addr = pend_entry[send_place];
         mg_wdata = mg_rdata;
         mg_wdata[62] = 1'b1;
-        // A reply that leaves 2^28 snapshots or more after its last chip leaves its entry empty
-        if (mark_old) begin
+        if (entry_old) begin
           mg_wdata = '0;
         end
       end
@@ -544,7 +503,7 @@ module merge_out
         mg_addr = sweep_index;
       end
       M_SWEEP_WRITE: begin
-        mg_en = table_entry.valid && table_entry.sent && sent_age[SENT_LIFE_W];
+        mg_en = table_entry.valid && table_entry.sent && entry_old;
         mg_we = 1'b1;
         mg_addr = sweep_index;
         mg_wdata = '0;
@@ -592,7 +551,7 @@ module merge_out
     logic                place_clk;
     logic                has_entry_q;
     logic [MERGE_AW-1:0] entry_q;
-    logic [SNAP_FULL_W-1:0] last_q;
+    logic [LAST_W-1:0]   last_q;
     logic [SLOT_W-1:0]   slot_q;
     logic                long_q;
     logic [23:0]         address_q;
@@ -616,7 +575,7 @@ module merge_out
       if (place_insert) begin
         has_entry_q <= (action == A_ENTRY);
         entry_q <= action_index;
-        last_q <= reply.last_snap;
+        last_q <= reply.last_snap[LAST_W-1:0];
       end
       slot_q <= reply.slot;
       long_q <= reply.long_reply;

@@ -1,12 +1,13 @@
 // Message formats of the low-power RTL that differ from msr_pkg
 //
-// A copy's last chip travels from the candidate manager to the merge as a 32-bit snapshot number, the
-// 16-bit snapshot number extended by the count of its wraps since the core reset, so that the merge
-// tells copies apart however long they wait.
+// A copy's last chip travels from the candidate manager to the merge as a 29-bit snapshot number, the
+// 16-bit snapshot number extended by an epoch that counts its wraps since the core reset, so that the
+// merge tells copies apart however long they wait. 29 bits is what a merge table entry holds.
 package msr_lp_pkg;
   import msr_pkg::*;
 
-  localparam int SNAP_FULL_W = 32;
+  localparam int SNAP_FULL_W = 29;
+  localparam int EPOCH_W = SNAP_FULL_W - SNAP_W;
 
   // Decode job, from cand_mgr to crc_fix
   typedef struct packed {

@@ -89,7 +89,7 @@ module msr_top
   logic                 cap_valid;
   logic [127:0]         cap_data;
   logic [SNAP_W-1:0]    cap_snap;
-  logic [SNAP_W-1:0]    cap_epoch;
+  logic [EPOCH_W-1:0]   cap_epoch;
   logic [31:0]          cap_tb;
   logic                 ev_snapshot;
   logic                 ev_lost_snapshot;

@@ -5,9 +5,10 @@
 // Every accepted snapshot takes the next snapshot number and the current time base, which counts
 // accepted snapshots and is cleared by smp_tsync. A snapshot that breaks the spacing is dropped and
 // counted as lost. The epoch counts the wraps of the snapshot number since the core reset, so that
-// {cap_epoch, cap_snap} is the 32-bit snapshot number that the merge compares last chips in.
+// {cap_epoch, cap_snap} is the 29-bit snapshot number that the merge compares last chips in.
 module smp_capture
   import msr_pkg::*;
+  import msr_lp_pkg::*;
 (
   input  logic              clk,
   input  logic              rst_n,
@@ -18,7 +19,7 @@ module smp_capture
   output logic              cap_valid,
   output logic [127:0]      cap_data,
   output logic [SNAP_W-1:0] cap_snap,
-  output logic [SNAP_W-1:0] cap_epoch,
+  output logic [EPOCH_W-1:0] cap_epoch,
   output logic [31:0]       cap_tb,
   output logic              ev_snapshot,
   output logic              ev_lost_snapshot
