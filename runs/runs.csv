@@ -73,3 +73,6 @@ lp16-signoff-1,2026-12-23,405254f,signoff,1.275,0.000,0.073,4,0,1538950,80037
 full-signoff-16,2026-12-23,3037d83,signoff,1.275,0.000,0.073,4,0,1538950,80037
 ci-30,2026-12-23,3037d83,ci,,,,,,,
 ci-31,2026-12-23,35690cb,ci,,,,,,,
+lp17-layout-32bit,2026-12-24,01c1d16,final,1.422,0.000,0.094,4,0,1611944,
+lp17-signoff-1,2026-12-24,35a5837,signoff,1.236,0.000,0.065,1,0,1562601,80781
+lp17-findings,2026-12-24,35a5837,bench,,,,,,,

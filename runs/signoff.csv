@@ -71,19 +71,19 @@ msr_top_lp,bench_cycles,129932
 msr_top_lp,bench_decode_latency_cycles,921
 msr_top_lp,bench_late_copies,0
 msr_top_lp,bench_lost_snapshots,0
-msr_top_lp,cell_area_um2,1.53895e+06
+msr_top_lp,cell_area_um2,1.5626e+06
 msr_top_lp,core_area_um2,4.10307e+06
 msr_top_lp,die_area_um2,4.19311e+06
 msr_top_lp,excepted_endpoints,296
 msr_top_lp,exceptions,16
-msr_top_lp,hold_slack_ns,0.073013
+msr_top_lp,hold_slack_ns,0.064661
 msr_top_lp,max_delays_ns,10
 msr_top_lp,period_ns,10
-msr_top_lp,power_mw,17.2449
-msr_top_lp,setup_slack_ns,1.27469
-msr_top_lp,synth_cells,62533
-msr_top_lp,timed_endpoints,60754
-msr_top_lp,wire_length_um,4.7363e+06
+msr_top_lp,power_mw,16.8944
+msr_top_lp,setup_slack_ns,1.23571
+msr_top_lp,synth_cells,63877
+msr_top_lp,timed_endpoints,62315
+msr_top_lp,wire_length_um,4.7628e+06
 msr_top_lp-eco,bench_cycles,129932
 msr_top_lp-eco,bench_decode_latency_cycles,921
 msr_top_lp-eco,bench_late_copies,0

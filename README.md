@@ -7,9 +7,9 @@ removes copies seen in neighbouring beams, and sends each reply as three beats o
 APB4 port on its own clock sets weights and thresholds and reads counters. It is hardened as one flat block
 in IHP SG13G2 at 100 MHz at the slow corner (1.08 V, 125 C), with six SRAM macros, full scan and clock gating.
 
-![Routed msr_top, release 1.6](doc/images/layout_lp.png)
+![Routed msr_top, release 1.7](doc/images/layout_lp.png)
 
-*Routed layout of release 1.6 (run `lp16-signoff-1`, layout of commit 405254f, `make GRADE=lp picture`):
+*Routed layout of release 1.7 (run `lp17-signoff-1`, layout of commit 35a5837, `make GRADE=lp picture`):
 history macros along the north edge, candidate macros on the south edge, the merge table on the east side
 with the reply pins below it, TopMetal1 power straps north-south. The layouts of release 1.5, release 1.4
 and releases 1.0 to 1.1 are `doc/images/layout_lp-eco.png`, `doc/images/layout_g125-lp.png` and
@@ -17,38 +17,39 @@ and releases 1.0 to 1.1 are `doc/images/layout_lp-eco.png`, `doc/images/layout_g
 
 ## Status
 
-**Release 1.6, the merge and candidate fixes, is commit 3037d83, signed off: whole on its layout (run `lp16-signoff-1`) and at the release bars by `make signoff` in a clean clone of commit 3037d83 (run `full-signoff-16`).** It is release 1.3's design with three faults
-of its RTL mended (integration notes, section Errata), laid out again by release 1.3's flow in the same
-outline, pins and grid (`GRADE=lp`, `signoff/msr_top_lp.toml`, specification section Release 1.6). FR-1
-and FR-2 were mended in metal by release 1.5 and are now in the RTL. FR-3 was in every earlier release: a
-merge table entry kept bits 11:0 of its last chip and stayed valid once sent, so an unchanged reply that came
-again a multiple of 4,096 snapshots (512 us) after a sent one was dropped as a late copy. Entries now hold
-the whole 16-bit last chip, go stale 16,384 snapshots after it, and a sweep clears stale sent entries
-before the snapshot number can wrap onto them (specification, section Signatures). The repeat case fails
-on release 1.5's RTL (`LATE_COPIES` 3 where 0 is expected) and passes on 1.6, and a unit testbench of the
-merge covers a repeat exactly 65,536 snapshots later (run `lp16-findings`, `runs/lp16-findings.rst`). On
-the new layout (DEF 25ca72fa, commit 405254f), `signoff run signoff/msr_top_lp.toml --record` ended (run
-`lp16-signoff-1`, `runs/lp16-signoff-1.rst`):
+**Release 1.7, copies held by the stream, is the RTL of commit 35a5837. Every sign-off check passed on its layout, in two partial runs (`lp17-signoff-1` and `lp17-signoff-1-faults`), but it is not signed off at this commit: the whole run at the release bars in a clean clone has not run yet.** It is release 1.3's design
+with four faults of its RTL mended (integration notes, section Errata), laid out again by release 1.3's flow
+in the same outline, pins and grid (`GRADE=lp`, `signoff/msr_top_lp.toml`, specification section Release
+1.7). Release 1.6 mended FR-1, FR-2 and FR-3 while the reply stream flowed. With `rpl_tready` held low it
+still sent a copy twice when the copy waited behind a full pending list for 16,384 snapshots or more,
+dropped a transmission 65,536 snapshots after a reply that the stream still held, and let a copy merge into a
+reply on its way out, which then left with the copy's fields (RV-1). Release 1.7 carries each last chip to
+the merge as a 29-bit snapshot number, which the merge table entry holds whole, lets no entry go stale while
+its reply is pending, clears sent entries 2^28 snapshots after their last chip, and gives a reply on its
+way out no entry (specification, section Signatures). Two limits stand, both over half a minute of holding
+and set by the 64-bit entry: a copy that reaches the merge 2^28 snapshots (33.5 s) or more after its last
+chip, once its reply has left, is sent again, and last chips 2^29 snapshots (67 s) apart look alike. The
+held-stream cases fail on release 1.6's RTL and pass on 1.7 (run `lp17-findings`, `runs/lp17-findings.rst`).
+On the new layout (DEF 0ed4e13e, commit 35a5837), `signoff run signoff/msr_top_lp.toml --record` without
+its faults check and a second run of the faults check beside it ended (run `lp17-signoff-1`,
+`runs/lp17-signoff-1.rst`):
 
-    SIGNOFF PASS msr_top_lp: 31 passed; not applicable: frozen, levels, record
+    SIGNOFF PARTIAL msr_top_lp (not signed off): 30 passed; not applicable: frozen, levels, record; not run: faults
+    PASS  faults       20 of 20 items passed, 1794 s
 
-with all 15 faults caught, 17.24 mW on the workload, worst setup slack +1.275 ns and worst hold slack
-+0.073 ns, and our ten own checks of the layout and the four tests of the findings passing. In a clean clone of commit 3037d83 with an empty HOME, `make signoff SIGNOFF_CORES=8
-LP_SIGNOFF_FLAGS=--release` rebuilt the layout with its DEF unchanged, ran sign-off at the release bars
-and every own part, and ended in 114 minutes, beside CI and the extra DRC rules (run `full-signoff-16`,
-`runs/full-signoff-16.rst`):
+with 16.89 mW on the workload, worst setup slack +1.236 ns and worst hold slack +0.065 ns, our ten own
+checks of the layout and the seven tests of the findings passing. Still open for release 1.7: see Left out,
+and still open.
 
-    SIGNOFF PASS msr_top_lp: 32 passed; not applicable: frozen, levels
-    signoff of release 1.6: 0 of 15 parts failed
-
-with all 15 faults caught and the record of `lp16-signoff-1` met (19 of 19). Later commits add documents,
-run records and the tools' README only.
-The kit's extra DRC rules on its GDS have not finished at this commit: run `extra-drc-lp16`, on the layout of commit 405254f, was still running after four hours on one core, beside the other runs for most of that time, when this work landed; its result is not known here. Still open for release 1.6: see Left out, and still
-open; the review of the change found a fault that releases 1.0 to 1.6 share (RV-1), which 1.6 does not mend.
+Release 1.6 is commit 3037d83 (tag `v1.6`), signed off whole on its layout (run `lp16-signoff-1`) and at the
+release bars in a clean clone (run `full-signoff-16`: `SIGNOFF PASS msr_top_lp: 32 passed`, `signoff of
+release 1.6: 0 of 15 parts failed`). Release 1.7 takes its place. The extra DRC rules on its GDS did not
+finish (run `extra-drc-lp16`).
 
 The ECO of release 1.5 and its tests stay in `eco/`, outside the build and CI; they run at commit 9064ed3
 (tag `v1.5`), where `make signoff` also builds release 1.4. At later commits `make lp-layout` builds
-release 1.6, and releases 1.3, 1.4 and 1.5 are built at their own commits (d469e73, 5b7abeb and 9064ed3).
+the current release of the low-power RTL, and releases 1.3, 1.4, 1.5 and 1.6 are built at their own commits
+(d469e73, 5b7abeb, 9064ed3 and 3037d83).
 
 **Release 1.5, the functional ECO of release 1.3, is commit 9064ed3, signed off: at the release bars by
 `make signoff` in a clean clone of commit 9064ed3 (run `full-signoff-15`).** It mends the two faults that a
@@ -81,7 +82,7 @@ release bars beside release 1.4's whole run, then every own check of each, and e
 Release 1.5's run caught all 13 faults and met the record of `lp-eco-signoff-1` (19 of 19). It draws 17.42
 mW on the workload as 1.3 does, with worst setup slack +1.880 ns and worst hold slack +0.076 ns. The kit's
 extra DRC rules found no marker on its GDS (run `extra-drc-lp-eco`, layout of commit 9a89d32). Release 1.4 carries FR-1 and FR-2, and releases 1.0 to 1.5 carry FR-3.
-Release 1.6 takes the place of release 1.5.
+Releases 1.6 and 1.7 take the place of release 1.5.
 
 **Release 1.4, the 125 MHz grade of the low-power base, is commit 5b7abeb, signed off: whole on its layout
 (run `g125-lp-signoff-1`, layout of commit aac3f49) and at the release bars by `make signoff` in a clean clone
@@ -227,7 +228,8 @@ starts from, and their commits rebuild them as they were.
 
 The tags `v1.0`, `v1.0.1`, `v1.1`, `v1.2`, `v1.3`, `v1.4`, `v1.5` and `v1.6` name these commits in the checkout where they were made; a
 clone of the branch alone does not carry them. The figures
-below are from run `lp16-signoff-1` (layout of commit 405254f, DEF 25ca72fa, own checks on the same layout)
+below are from runs `lp17-signoff-1` and `lp17-signoff-1-faults` (layout of commit 35a5837, DEF 0ed4e13e,
+own checks and findings' tests on the same layout) for release 1.7, from run `lp16-signoff-1` (layout of commit 405254f, DEF 25ca72fa, own checks on the same layout)
 and `full-signoff-16` (clean clone of commit 3037d83) for release 1.6, from runs `lp-eco-signoff-1` (commit b11f756) and `full-signoff-15` (commit 9064ed3) for release 1.5, with
 its own checks in the clean clone of `full-signoff-15` and the ECO's figures (spares, rerouted nets, slack
 through the spares) from run `lp-eco-1` (commit 9a89d32), from run `g125-lp-signoff-1` for release 1.4 (layout of commit aac3f49, own checks on the same
@@ -238,30 +240,30 @@ in `release-1.3`, commit db3b8d2, and in `full-signoff-13`, commit d469e73), fro
 SIGNOFF_FLAGS=--record` in a clean clone of commit 3393662, `runs/full-signoff-5.rst`) for the layout of
 releases 1.0 and 1.0.1, which rebuilds unchanged at both release commits and in run `full-signoff-9`.
 
-| Target (requirements) | Release 1.0 and 1.0.1 | Release 1.1 | Release 1.2 (125 MHz grade) | Release 1.3 (low-power base) | Release 1.4 (125 MHz, low-power base) | Release 1.5 (functional ECO of 1.3) | Release 1.6 (merge and candidate fixes) | State |
-|---|---|---|---|---|---|---|---|---|
-| core_clk 100 MHz (the grade 125 MHz) at the slow corner, 0.3 ns setup uncertainty, 5% OCV | worst setup slack +1.680 ns | +1.573 ns | +0.095 ns at 125 MHz (`smp_valid` into `u_capture.cap_snap[15]`); history reads +0.165 ns | +1.880 ns (history read, `u_hist2.u_macro` into `u_hist2.rd_data[27]`) | +0.118 ns at 125 MHz (history read, `u_hist0.u_macro` into `u_hist0.rd_data[25]`); the sample port keeps over 0.5 ns | +1.880 ns (history read, as 1.3); the spares' paths keep at least +3.043 ns | +1.275 ns (`u_csr.access_addr[6]` into `u_csr.rdata[13]`) | met |
-| apb_clk 50 MHz, 0.6 ns setup uncertainty | within the slack above | same | within the slack above | within the slack above | within the slack above | within the slack above | within the slack above | met |
-| Hold 50 ps, also at the fast corner | worst hold slack +0.074 ns over every corner and mode (fast corner) | same | +0.081 ns (fast corner, `u_hist1.data_q[18]` into its macro) | +0.076 ns (fast corner, `u_cand_mgr.g_slicer[0].g_entry[3].level_q[0]` into `g_slicer[0].u_slicer.member_beam_sel[0]`) | +0.078 ns (fast corner, `spare_16_4_flop` into the scan input of `u_merge_out.g_place[3].score_q[8]`) | +0.076 ns (fast corner, the path of 1.3); the spares' paths keep at least +0.370 ns | +0.073 ns (fast corner, `scan_in[5]` into a scan input in `u_cand_mgr`) | met |
-| Modes func and shift | slack, sdc, constrained and exceptions pass in both | same | slack, sdc, constrained and exceptions pass in both | slack, sdc, constrained and exceptions pass in both | slack, sdc, constrained and exceptions pass in both | slack, sdc, constrained and exceptions pass in both | slack, sdc, constrained and exceptions pass in both | met |
-| Port budgets 4.0, 4.5 and 10 ns | sdc 23 of 23 | same | sdc 23 of 23; the block keeps 4.0 and 3.5 ns of the 8.0 ns period behind the sample bus and the reply stream | sdc 23 of 23 | sdc 23 of 23 | sdc 23 of 23 | sdc 23 of 23 | met |
-| core_clk insertion at most 2.7 ns, skew within 0.6 ns | sign-off 2.278 ns and 0.300 ns; own report at every sink, macros included, 2.206 and 0.421 ns at the slow corner | sign-off 2.276 and 0.309 ns; own report 2.209 and 0.425 ns at the slow corner | sign-off 2.430 and 0.315 ns; own report 2.436 and 0.568 ns at the slow corner (0.584 ns on the views' slow SPEF) | sign-off 2.337 and 0.217 ns; own report 2.275 and 0.361 ns at the slow corner, macros and spare flops included | sign-off 2.395 and 0.306 ns; own report 2.398 and 0.574 ns at the slow corner (0.584 ns on the views' slow SPEF), macros and spare flops included | sign-off 2.338 and 0.217 ns; own report 2.275 and 0.361 ns at the slow corner, as 1.3 | own report 2.265 and 0.366 ns at the slow corner over 13,992 sinks, macros and spare flops included | met |
-| Port registers within 0.2 ns of their mean (our aim; sign-off allows 0.5) | 0.143 ns at the slow corner | same | 0.100 ns at the slow corner (own report) | 0.071 ns at the slow corner (own report), with the capture and reply data registers now gated | 0.089 ns at the slow corner (own report); sign-off 0.150 ns | 0.071 ns at the slow corner (own report) | 0.093 ns at the slow corner (own report); sign-off 0.074 ns | met |
-| At least 75% of flops behind clock gates | 88.5% (12,271 of 13,866) | same | 88.5% (12,271 of 13,866) | 97.1% (13,629 of 14,036, the 170 spare and enable flops included) | 97.1% (13,629 of 14,036, spare and enable flops included) | 97.1%, as 1.3 | 97.0% (13,649 of 14,066, spare and enable flops included) | met |
-| Starting utilization 53% | 52.9%, frozen core 2,478.24 x 1,655.64 um, die 4,193,115 um2 (locked goal) | same | the same outline; the grade's netlist fills 53.0% of it | the same outline | the same outline | the same outline | the same outline | met |
-| Static IR drop at most 3% per rail | VDD 1.51% (18.2 mV), VSS 1.55% (18.6 mV), fed at the assumed TopMetal2 crossings | VDD 0.053% (0.63 mV), VSS 0.030% (0.37 mV) | VDD 0.058% (0.70 mV), VSS 0.043% (0.52 mV) | VDD and VSS at most 0.028% (0.34 mV) | VDD 0.038% (0.45 mV), VSS 0.030% (0.36 mV) | VDD 0.028% (0.34 mV), VSS 0.022% (0.27 mV) | VDD 0.028% (0.33 mV), VSS 0.024% (0.29 mV) | met |
-| Metal1 rail from a via to the grid at most one TopMetal1 pitch (75.6 um; target of the 1.1 ECO) | 1,239.1 um on the rails under the Metal5 straps | 75.6 um | 75.6 um, with the stacks in the grid from the start | 75.6 um, with the stacks in the grid from the start | 75.6 um, with the stacks in the grid from the start | 75.6 um | 75.6 um, with the stacks in the grid from the start | met in 1.1 |
-| Metal-only ECO: no cell added, removed, moved or resized | | 0, 0, 0 and 0; 2,081 nets rerouted (2,046 in the way, 33 neighbours moved by the routers, VDD and VSS) | not an ECO | not an ECO | not an ECO | 0, 0, 0 and 0; 115 nets rerouted by sign-off's count (the ECO's 111 and 4 neighbours that the router moved) | not an ECO | met |
-| Global route without overflow | 0 tracks | the incremental route of the 2,046 nets left 30 tracks of overflow after its first pass and cleared them by rerouting the nets around them; the global router accepts no overflow unless told to | 0 tracks | 18 tracks, one on each of 18 gcell edges beside the merge macro, with free tracks on each by the router's count; detailed routing starts from up to 20 and ends with no violation | 0 tracks, with a 40 um merge channel | the incremental route of the 111 changed nets leaves no congestion marker on them; the layout under them is 1.3's | 4 tracks beside the merge macro, as in 1.3; detailed routing ends with no violation | met in 1.0 to 1.2 and 1.4; 1.3 and 1.6 start detailed routing with overflow (listed below) |
-| Full scan | 8 chains, 7 on core_clk balanced within 0.1%, 1 on apb_clk (80 flops); all eight shifted in gate-level simulation | same chains, shifted again on the 1.1 netlist | the same 8 chains, shifted on the grade's netlist | the same 8 chains with the spare flops (1,993 and 1,994 flops on core_clk, 80 on apb_clk), all shifted | the same 8 chains with the spare flops, all shifted | the same 8 chains as 1.3, all shifted on the ECO's netlist | the same 8 chains with the spare flops (1,998 flops on each core_clk chain, 80 on apb_clk), all shifted | met |
-| Decode within 1,200 cycles of the last chip | 921 cycles, worst isolated reply | same | 921 cycles, with the bench at 8.0 ns | 921 cycles | 921 cycles, with the bench at 8.0 ns | 921 cycles | 921 cycles | met |
-| No lost snapshots, no late copies | 0 and 0 | same | 0 and 0 at 8.0 ns | 0 and 0 | 0 and 0 at 8.0 ns | 0 and 0 | 0 and 0 | met |
-| About 32,000 placed cells (architecture estimate); corrected plan 62,000 cells after synthesis and about 76,000 placed | 62,462 standard cells and 13,866 flops after synthesis, 76,259 placed | same | 62,667 standard cells and 13,866 flops after synthesis, 77,798 placed | 62,492 standard cells and 13,866 flops after synthesis, 79,521 placed with 1,490 spare-group cells | 62,475 standard cells and 13,866 flops after synthesis, 79,496 placed with the spare groups | 1.3's placed cells, 39 spares now in use; the reference netlist is 1.3's 62,492 cells and 25 for the fixes | 62,533 standard cells after synthesis, 80,037 placed without fill, tap and decap cells | estimate missed 2.4 times, plan corrected in the specification |
-| Bench, coverage, mutants, faults | 12 runs pass; 98.6% of lines, 97.7% of branches; mutants 27 of 30 and 20 of 20; the review's 10 faults and the cap_snap fault all caught | same | 12 runs pass at 8.0 ns; 98.6% of lines, 97.7% of branches; mutants 27 of 30 and 20 of 20; the 11 faults caught | 12 runs pass; 98.6% of lines, 95.6% of branches; mutants 28 of 30 and 20 of 20; the 11 faults caught, 7 of them with patches of their own | 12 runs pass at 8.0 ns; 98.6% of lines, 95.6% of branches; mutants 28 of 30 and 20 of 20; the 11 faults caught | 12 runs pass; 98.4% of lines, 95.4% of branches; mutants 28 of 30 and 20 of 20; 13 faults caught, 6 re-cut for 1.5; both findings' tests pass and fail on 1.3 | 12 runs pass; 98.4% of lines, 95.5% of branches; mutants 28 of 30 and 20 of 20; 15 faults caught, 4 of them by the findings' tests, which pass | met |
-| Hand-off views agree with the routed block | 1.0.1: LEF and Liberty rebuilt equal (rebuilt 4 of 4); all 550 figures a corner within 1.4 ps (1.0 missed on the `smp_valid` hold by 38 ps) | the same for the 1.1 views; LEF unchanged from 1.0 | LEF equal to 1.1's in outline, pins and straps (`make check-drop-in`); LEF and Liberty rebuilt equal; all 550 figures a corner within 2.2 ps | LEF and Liberty rebuilt equal (rebuilt 4 of 4); all 550 figures a corner within 2.1 ps | LEF and Liberty rebuilt equal (rebuilt 4 of 4); all 550 figures a corner within 2.9 ps | LEF equal to 1.3's; LEF and Liberty rebuilt equal (rebuilt 4 of 4); views check 0 of 3 corners failed | LEF and Liberty rebuilt equal (rebuilt 4 of 4); all 550 figures a corner within 2.8 ps | met |
-| Sign-off (`signoff run`), whole and at the release bars | SIGNOFF PASS: 32 passed, none open (`full-signoff-8`) | SIGNOFF PASS: 32 passed (`full-signoff-9`); SIGNOFF PASS at the release bars, 33 passed (`release-1.1`) | SIGNOFF PASS: 31 passed, record written (`full-signoff-12`); SIGNOFF PASS at the release bars, 32 passed (`release-1.2`) | SIGNOFF PASS: 31 passed, record written (`lp-signoff-1`); SIGNOFF PASS at the release bars, 32 passed (`release-1.3`) | SIGNOFF PASS: 31 passed, record written (`g125-lp-signoff-1`); SIGNOFF PASS at the release bars, 32 passed (`full-signoff-14`) | 31 passed and equiv failed on its first reference (`lp-eco-signoff-1`); SIGNOFF PASS at the release bars, 33 passed (`full-signoff-15`) | SIGNOFF PASS: 31 passed, record written (`lp16-signoff-1`); SIGNOFF PASS at the release bars, 32 passed (`full-signoff-16`) | signed off |
-| Drop-in for release 1.1: outline, pins, layers and TopMetal1 straps of its LEF (grade and 1.3) | | | `make check-drop-in`: 310 pins and 65 supply shapes equal; fails on a moved pin (`check-drop-in-test`) | `make check-drop-in`: 310 pins and 65 supply shapes equal | `make check-drop-in`: 310 pins and 65 supply shapes equal | `make check-drop-in`: 310 pins and 65 supply shapes equal | `make check-drop-in`: 310 pins and 65 supply shapes equal | met |
-| Power on the workload by class (clock network, sequential, combinational, macros, leakage): the grade at 125 MHz beside release 1.1's 23.31 mW; release 1.3 at most 18.6 mW; release 1.4 at most 22.5 mW | | 23.31 mW | 29.15 mW at 125 MHz (typical corner): 9.82, 14.14, 4.86, 0.33, leakage within these | 17.42 mW at 100 MHz: 6.68, 6.59, 3.89, 0.27, 0.02; goal at most 18.6 mW (sign-off's goals check) | 20.74 mW at 125 MHz: 7.56, 8.17, 4.67, 0.33, 0.02; goal at most 22.5 mW (sign-off's goals check) | 17.42 mW at 100 MHz: 6.68, 6.59, 3.89, 0.27, 0.02; goal at most 18.6 mW (sign-off's goals check) | 17.24 mW at 100 MHz: 6.46, 6.62, 3.90, 0.27, 0.02; goal at most 18.6 mW (sign-off's goals check) | met for 1.3 to 1.6; reported for the grade |
+| Target (requirements) | Release 1.0 and 1.0.1 | Release 1.1 | Release 1.2 (125 MHz grade) | Release 1.3 (low-power base) | Release 1.4 (125 MHz, low-power base) | Release 1.5 (functional ECO of 1.3) | Release 1.6 (merge and candidate fixes) | Release 1.7 (copies held by the stream) | State |
+|---|---|---|---|---|---|---|---|---|---|
+| core_clk 100 MHz (the grade 125 MHz) at the slow corner, 0.3 ns setup uncertainty, 5% OCV | worst setup slack +1.680 ns | +1.573 ns | +0.095 ns at 125 MHz (`smp_valid` into `u_capture.cap_snap[15]`); history reads +0.165 ns | +1.880 ns (history read, `u_hist2.u_macro` into `u_hist2.rd_data[27]`) | +0.118 ns at 125 MHz (history read, `u_hist0.u_macro` into `u_hist0.rd_data[25]`); the sample port keeps over 0.5 ns | +1.880 ns (history read, as 1.3); the spares' paths keep at least +3.043 ns | +1.275 ns (`u_csr.access_addr[6]` into `u_csr.rdata[13]`) | +1.236 ns (`u_merge_out.free_slot[6]` into `u_cand_mgr.slot_busy[94]`) | met |
+| apb_clk 50 MHz, 0.6 ns setup uncertainty | within the slack above | same | within the slack above | within the slack above | within the slack above | within the slack above | within the slack above | within the slack above | met |
+| Hold 50 ps, also at the fast corner | worst hold slack +0.074 ns over every corner and mode (fast corner) | same | +0.081 ns (fast corner, `u_hist1.data_q[18]` into its macro) | +0.076 ns (fast corner, `u_cand_mgr.g_slicer[0].g_entry[3].level_q[0]` into `g_slicer[0].u_slicer.member_beam_sel[0]`) | +0.078 ns (fast corner, `spare_16_4_flop` into the scan input of `u_merge_out.g_place[3].score_q[8]`) | +0.076 ns (fast corner, the path of 1.3); the spares' paths keep at least +0.370 ns | +0.073 ns (fast corner, `scan_in[5]` into a scan input in `u_cand_mgr`) | +0.065 ns (fast corner, shift mode, `u_cand0.data_q[22]` into its macro) | met |
+| Modes func and shift | slack, sdc, constrained and exceptions pass in both | same | slack, sdc, constrained and exceptions pass in both | slack, sdc, constrained and exceptions pass in both | slack, sdc, constrained and exceptions pass in both | slack, sdc, constrained and exceptions pass in both | slack, sdc, constrained and exceptions pass in both | slack, sdc, constrained and exceptions pass in both | met |
+| Port budgets 4.0, 4.5 and 10 ns | sdc 23 of 23 | same | sdc 23 of 23; the block keeps 4.0 and 3.5 ns of the 8.0 ns period behind the sample bus and the reply stream | sdc 23 of 23 | sdc 23 of 23 | sdc 23 of 23 | sdc 23 of 23 | sdc 23 of 23 | met |
+| core_clk insertion at most 2.7 ns, skew within 0.6 ns | sign-off 2.278 ns and 0.300 ns; own report at every sink, macros included, 2.206 and 0.421 ns at the slow corner | sign-off 2.276 and 0.309 ns; own report 2.209 and 0.425 ns at the slow corner | sign-off 2.430 and 0.315 ns; own report 2.436 and 0.568 ns at the slow corner (0.584 ns on the views' slow SPEF) | sign-off 2.337 and 0.217 ns; own report 2.275 and 0.361 ns at the slow corner, macros and spare flops included | sign-off 2.395 and 0.306 ns; own report 2.398 and 0.574 ns at the slow corner (0.584 ns on the views' slow SPEF), macros and spare flops included | sign-off 2.338 and 0.217 ns; own report 2.275 and 0.361 ns at the slow corner, as 1.3 | own report 2.265 and 0.366 ns at the slow corner over 13,992 sinks, macros and spare flops included | own report 2.145 and 0.360 ns at the slow corner over 14,382 sinks, macros and spare flops included; sign-off 2.204 and 0.216 ns | met |
+| Port registers within 0.2 ns of their mean (our aim; sign-off allows 0.5) | 0.143 ns at the slow corner | same | 0.100 ns at the slow corner (own report) | 0.071 ns at the slow corner (own report), with the capture and reply data registers now gated | 0.089 ns at the slow corner (own report); sign-off 0.150 ns | 0.071 ns at the slow corner (own report) | 0.093 ns at the slow corner (own report); sign-off 0.074 ns | 0.083 ns at the slow corner (own report); sign-off 0.084 ns | met |
+| At least 75% of flops behind clock gates | 88.5% (12,271 of 13,866) | same | 88.5% (12,271 of 13,866) | 97.1% (13,629 of 14,036, the 170 spare and enable flops included) | 97.1% (13,629 of 14,036, spare and enable flops included) | 97.1%, as 1.3 | 97.0% (13,649 of 14,066, spare and enable flops included) | 96.9% (14,006 of 14,456, spare and enable flops included) | met |
+| Starting utilization 53% | 52.9%, frozen core 2,478.24 x 1,655.64 um, die 4,193,115 um2 (locked goal) | same | the same outline; the grade's netlist fills 53.0% of it | the same outline | the same outline | the same outline | the same outline | the same outline; release 1.7's cells start at 53.8% (floorplan check) | met |
+| Static IR drop at most 3% per rail | VDD 1.51% (18.2 mV), VSS 1.55% (18.6 mV), fed at the assumed TopMetal2 crossings | VDD 0.053% (0.63 mV), VSS 0.030% (0.37 mV) | VDD 0.058% (0.70 mV), VSS 0.043% (0.52 mV) | VDD and VSS at most 0.028% (0.34 mV) | VDD 0.038% (0.45 mV), VSS 0.030% (0.36 mV) | VDD 0.028% (0.34 mV), VSS 0.022% (0.27 mV) | VDD 0.028% (0.33 mV), VSS 0.024% (0.29 mV) | VDD 0.028% (0.34 mV), VSS 0.029% (0.35 mV) | met |
+| Metal1 rail from a via to the grid at most one TopMetal1 pitch (75.6 um; target of the 1.1 ECO) | 1,239.1 um on the rails under the Metal5 straps | 75.6 um | 75.6 um, with the stacks in the grid from the start | 75.6 um, with the stacks in the grid from the start | 75.6 um, with the stacks in the grid from the start | 75.6 um | 75.6 um, with the stacks in the grid from the start | 75.6 um, with the stacks in the grid from the start | met in 1.1 |
+| Metal-only ECO: no cell added, removed, moved or resized |  | 0, 0, 0 and 0; 2,081 nets rerouted (2,046 in the way, 33 neighbours moved by the routers, VDD and VSS) | not an ECO | not an ECO | not an ECO | 0, 0, 0 and 0; 115 nets rerouted by sign-off's count (the ECO's 111 and 4 neighbours that the router moved) | not an ECO | not an ECO | met |
+| Global route without overflow | 0 tracks | the incremental route of the 2,046 nets left 30 tracks of overflow after its first pass and cleared them by rerouting the nets around them; the global router accepts no overflow unless told to | 0 tracks | 18 tracks, one on each of 18 gcell edges beside the merge macro, with free tracks on each by the router's count; detailed routing starts from up to 20 and ends with no violation | 0 tracks, with a 40 um merge channel | the incremental route of the 111 changed nets leaves no congestion marker on them; the layout under them is 1.3's | 4 tracks beside the merge macro, as in 1.3; detailed routing ends with no violation | 1 track beside the merge macro; detailed routing ends with no violation | met in 1.0 to 1.2 and 1.4; 1.3, 1.6 and 1.7 start detailed routing with overflow (listed below) |
+| Full scan | 8 chains, 7 on core_clk balanced within 0.1%, 1 on apb_clk (80 flops); all eight shifted in gate-level simulation | same chains, shifted again on the 1.1 netlist | the same 8 chains, shifted on the grade's netlist | the same 8 chains with the spare flops (1,993 and 1,994 flops on core_clk, 80 on apb_clk), all shifted | the same 8 chains with the spare flops, all shifted | the same 8 chains as 1.3, all shifted on the ECO's netlist | the same 8 chains with the spare flops (1,998 flops on each core_clk chain, 80 on apb_clk), all shifted | the same 8 chains with the spare flops (2,053 or 2,054 flops on each core_clk chain, 80 on apb_clk), all shifted | met |
+| Decode within 1,200 cycles of the last chip | 921 cycles, worst isolated reply | same | 921 cycles, with the bench at 8.0 ns | 921 cycles | 921 cycles, with the bench at 8.0 ns | 921 cycles | 921 cycles | 921 cycles | met |
+| No lost snapshots, no late copies | 0 and 0 | same | 0 and 0 at 8.0 ns | 0 and 0 | 0 and 0 at 8.0 ns | 0 and 0 | 0 and 0 | 0 and 0 | met |
+| About 32,000 placed cells (architecture estimate); corrected plan 62,000 cells after synthesis and about 76,000 placed | 62,462 standard cells and 13,866 flops after synthesis, 76,259 placed | same | 62,667 standard cells and 13,866 flops after synthesis, 77,798 placed | 62,492 standard cells and 13,866 flops after synthesis, 79,521 placed with 1,490 spare-group cells | 62,475 standard cells and 13,866 flops after synthesis, 79,496 placed with the spare groups | 1.3's placed cells, 39 spares now in use; the reference netlist is 1.3's 62,492 cells and 25 for the fixes | 62,533 standard cells after synthesis, 80,037 placed without fill, tap and decap cells | 63,877 standard cells and 14,286 flops after synthesis, 80,781 placed without fill, tap and decap cells | estimate missed 2.4 times, plan corrected in the specification |
+| Bench, coverage, mutants, faults | 12 runs pass; 98.6% of lines, 97.7% of branches; mutants 27 of 30 and 20 of 20; the review's 10 faults and the cap_snap fault all caught | same | 12 runs pass at 8.0 ns; 98.6% of lines, 97.7% of branches; mutants 27 of 30 and 20 of 20; the 11 faults caught | 12 runs pass; 98.6% of lines, 95.6% of branches; mutants 28 of 30 and 20 of 20; the 11 faults caught, 7 of them with patches of their own | 12 runs pass at 8.0 ns; 98.6% of lines, 95.6% of branches; mutants 28 of 30 and 20 of 20; the 11 faults caught | 12 runs pass; 98.4% of lines, 95.4% of branches; mutants 28 of 30 and 20 of 20; 13 faults caught, 6 re-cut for 1.5; both findings' tests pass and fail on 1.3 | 12 runs pass; 98.4% of lines, 95.5% of branches; mutants 28 of 30 and 20 of 20; 15 faults caught, 4 of them by the findings' tests, which pass | 12 runs pass; 98.3% of lines, 95.2% of branches; mutants 28 of 30 and 20 of 20; 20 faults caught, 9 of them by the findings' tests, which pass | met |
+| Hand-off views agree with the routed block | 1.0.1: LEF and Liberty rebuilt equal (rebuilt 4 of 4); all 550 figures a corner within 1.4 ps (1.0 missed on the `smp_valid` hold by 38 ps) | the same for the 1.1 views; LEF unchanged from 1.0 | LEF equal to 1.1's in outline, pins and straps (`make check-drop-in`); LEF and Liberty rebuilt equal; all 550 figures a corner within 2.2 ps | LEF and Liberty rebuilt equal (rebuilt 4 of 4); all 550 figures a corner within 2.1 ps | LEF and Liberty rebuilt equal (rebuilt 4 of 4); all 550 figures a corner within 2.9 ps | LEF equal to 1.3's; LEF and Liberty rebuilt equal (rebuilt 4 of 4); views check 0 of 3 corners failed | LEF and Liberty rebuilt equal (rebuilt 4 of 4); all 550 figures a corner within 2.8 ps | LEF and Liberty rebuilt equal (rebuilt 4 of 4); all 550 figures a corner within 1.2 ps | met |
+| Sign-off (`signoff run`), whole and at the release bars | SIGNOFF PASS: 32 passed, none open (`full-signoff-8`) | SIGNOFF PASS: 32 passed (`full-signoff-9`); SIGNOFF PASS at the release bars, 33 passed (`release-1.1`) | SIGNOFF PASS: 31 passed, record written (`full-signoff-12`); SIGNOFF PASS at the release bars, 32 passed (`release-1.2`) | SIGNOFF PASS: 31 passed, record written (`lp-signoff-1`); SIGNOFF PASS at the release bars, 32 passed (`release-1.3`) | SIGNOFF PASS: 31 passed, record written (`g125-lp-signoff-1`); SIGNOFF PASS at the release bars, 32 passed (`full-signoff-14`) | 31 passed and equiv failed on its first reference (`lp-eco-signoff-1`); SIGNOFF PASS at the release bars, 33 passed (`full-signoff-15`) | SIGNOFF PASS: 31 passed, record written (`lp16-signoff-1`); SIGNOFF PASS at the release bars, 32 passed (`full-signoff-16`) | SIGNOFF PARTIAL: 30 passed, record written, faults not run (`lp17-signoff-1`); faults 20 of 20 (`lp17-signoff-1-faults`); not yet at the release bars | signed off to 1.6; 1.7 open at the release bars |
+| Drop-in for release 1.1: outline, pins, layers and TopMetal1 straps of its LEF (grade and 1.3) |  |  | `make check-drop-in`: 310 pins and 65 supply shapes equal; fails on a moved pin (`check-drop-in-test`) | `make check-drop-in`: 310 pins and 65 supply shapes equal | `make check-drop-in`: 310 pins and 65 supply shapes equal | `make check-drop-in`: 310 pins and 65 supply shapes equal | `make check-drop-in`: 310 pins and 65 supply shapes equal | `make check-drop-in`: 310 pins and 65 supply shapes equal | met |
+| Power on the workload by class (clock network, sequential, combinational, macros, leakage): the grade at 125 MHz beside release 1.1's 23.31 mW; release 1.3 at most 18.6 mW; release 1.4 at most 22.5 mW |  | 23.31 mW | 29.15 mW at 125 MHz (typical corner): 9.82, 14.14, 4.86, 0.33, leakage within these | 17.42 mW at 100 MHz: 6.68, 6.59, 3.89, 0.27, 0.02; goal at most 18.6 mW (sign-off's goals check) | 20.74 mW at 125 MHz: 7.56, 8.17, 4.67, 0.33, 0.02; goal at most 22.5 mW (sign-off's goals check) | 17.42 mW at 100 MHz: 6.68, 6.59, 3.89, 0.27, 0.02; goal at most 18.6 mW (sign-off's goals check) | 17.24 mW at 100 MHz: 6.46, 6.62, 3.90, 0.27, 0.02; goal at most 18.6 mW (sign-off's goals check) | 16.89 mW at 100 MHz: 6.07, 6.68, 3.88, 0.27, 0.02; goal at most 18.6 mW (sign-off's goals check) | met for 1.3 to 1.7; reported for the grade |
 
 The plan's cell estimate left out the candidate manager's entries, the merge's pending list and the CRC
 unit's record buffer, and those three units hold 40% of the cells. The specification's Size section gives
@@ -291,7 +293,7 @@ Sign-off and our own checks do not cover these:
   (run `extra-drc-g125-lp`, `runs/extra-drc-g125-lp.rst`, 109 minutes on one core, layout of commit aac3f49), and
   on release 1.5's GDS `make lp-eco-extra-drc` found none (run `extra-drc-lp-eco`, `runs/extra-drc-lp-eco.rst`,
   114 minutes on one core, layout of commit 9a89d32, DEF 451a7590). On release 1.6's GDS (run `extra-drc-lp16`, layout
-  of commit 405254f) the rules had not finished after four hours, so they are not run for release 1.6 here.
+  of commit 405254f) the rules had not finished after four hours. On release 1.7's GDS (run `extra-drc-lp17`, layout of commit 35a5837) they have not finished at this commit.
   The density rules are left to the top.
 - The kit's density rules were not run. The block holds filler cells only and leaves density fill to the top.
 - Glitch power is left out of the power figure (activity from a run without cell delays), and the inside of
@@ -311,33 +313,32 @@ Sign-off and our own checks do not cover these:
   682 points. The synthesized netlist itself is not compared with the RTL by a check of its own.
   (Figures of run `full-signoff-7`.)
 
-Release 1.6: how long its runs take, and what is still open:
+Release 1.7: how long its runs take, and what is still open:
 
-- `make signoff` builds and signs off release 1.6 alone: 114 minutes in run `full-signoff-16`, with CI and the extra DRC rules beside it. The layout and its views take about
-  13 minutes, the sign-off run about 60 to 100 minutes on eight cores with its 15 faults, and the own checks
-  and the findings' tests about 15.
-- Release 1.6 starts detailed routing from a global route with 4 tracks of overflow beside the merge macro,
+- `make signoff` builds and signs off release 1.7 alone: not yet run at this commit (release 1.6 took 114 minutes in run `full-signoff-16`, with CI and the extra DRC rules beside it). The layout and its views take about
+  13 minutes, the sign-off run about 60 to 100 minutes on eight cores with its 20 faults, and the own checks
+  and the findings' tests about 20.
+- Release 1.7 starts detailed routing from a global route with 1 track of overflow beside the merge macro,
   where the block accepts none, for the cause that release 1.3 has (below); its detailed route ends with no
   violation.
-- RV-1 (design review): a copy that merges into a pending reply while another reply whose entry sat in the
-  same way is still on its way out matches both places, so slots are freed wrongly and a reply goes out
-  with another's fields. It needs an index clash with the reply being sent and a held stream or two copies a
-  few cycles apart. Releases 1.0 to 1.6 share it and 1.6 does not mend it; no test covers it yet.
-- The sweep skips the entry of a reply that the formatter holds on the stream. If one reply is held for
-  about 65,000 snapshots (8 ms), its entry, and the entries of replies that stay pending behind it, could
-  look recent again after the snapshot number wraps. A copy that reaches the merge 16,380 or more snapshots
-  after its entry's last chip, which needs the stream held for about 2 ms, is taken as a new reply
-  (specification, section Signatures). No test holds the stream that long.
+- Two limits of the merge stand, set by the 64-bit merge table entry (specification, section Signatures): a
+  copy that reaches the merge 2^28 snapshots (33.5 s at 8 MS/s) or more after its last chip, once its reply
+  has left, is sent again, and last chips 2^29 snapshots (67 s) apart look alike, so a reply held pending
+  that long can take a new transmission of the same bits for a copy. Issue 36 allows a limit only beyond
+  2^32 snapshots; this is short of it. A 32-bit version met it for pending replies but not for sent ones,
+  and grew the cells by 6%, over the floorplan's utilization target (`runs/lp17-findings.rst`).
+- The held-stream cases beyond 65,536 snapshots are tested on the merge and candidate-manager units alone,
+  since a case folder holds at most 65,536 snapshots, and those unit tests jump the epoch to reach 2^27 to
+  2^29 snapshots. `held-copy-test` compares `MERGED` 2, which follows from the merge's send order; another
+  order would move the count to `LATE_COPIES` with the ports still right. FR-1 is shown by a unit testbench
+  that reads three internal signals of the candidate manager.
 - An APB reset pulse shorter than one `apb_clk` cycle while a `COMMIT` waits for its flip made the next
   write complete without error and without effect in 3 of 41 release times in a scratch simulation; wider
   pulses lost nothing in 615 tries each. The interface specification gives no minimum width for
   `apb_rst_n`, and no project test covers such a pulse.
-- The repeat 65,536 snapshots later is tested on the merge unit alone, since a case folder holds at most
-  65,536 snapshots. FR-1 is shown by a unit testbench that reads three internal signals of the candidate
-  manager.
-- CI took 35 minutes in run `ci-31`, over the aim of 20: the findings' tests build the bench a second time
-  after the mutation run. Building that bench beside the mutation run was not tried.
-- At this commit `make GRADE=g125-lp` builds release 1.6's RTL at 8.0 ns, which has not been laid out or
+- CI took 35 minutes for release 1.6 in run `ci-31`, over the aim of 20: the findings' tests build the bench a
+  second time after the mutation run, and release 1.7's three new tests add about two minutes.
+- At this commit `make GRADE=g125-lp` builds release 1.7's RTL at 8.0 ns, which has not been laid out or
   signed off; release 1.4 is built at its own commit.
 
 - Release 1.2 stays buildable as `make g125-layout`, and `make signoff-1.2` builds and signs it off alone.
@@ -363,9 +364,9 @@ Open weaknesses, each with its reason:
 - In two-state simulation a gated register with an asynchronous reset takes its reset value only at its
   first gated edge when the reset is already low at time zero. In release 1.3 this leaves `cap_snap` at 0
   instead of all ones in the testbench's first reset, which no output shows because snapshot numbers are
-  relative. Release 1.6 is the same. The four-state runs and the silicon apply the reset, and the fault `cap_snap_not_reset` is
+  relative. Releases 1.6 and 1.7 are the same. The four-state runs and the silicon apply the reset, and the fault `cap_snap_not_reset` is
   caught by the four-state reset run as before.
-- The spare clock gates of releases 1.3 to 1.6 take their enable from a flop behind the same gate whose data input is
+- The spare clock gates of releases 1.3 to 1.7 take their enable from a flop behind the same gate whose data input is
   tied low, not from a tie cell: with the gate tied shut the timer reads the spare flops as unclocked, and
   the checks of the first placement fail on them. The gate shuts at the first clock edge at the latest.
 
@@ -405,9 +406,9 @@ Open weaknesses, each with its reason:
 
 ## Hand-off
 
-The views of release 1.6 come from `make lp-layout` into `build/msr_top_lp/views/`, and its LEF and
+The views of release 1.7 come from `make lp-layout` into `build/msr_top_lp/views/`, and its LEF and
 Liberty are committed in `views/lp/`. Those of releases 1.3, 1.4 and 1.5 come from the same targets at
-their own commits (`make lp-layout`, `make g125-lp-layout` and `make lp-eco-views`), and the LEF and Liberty
+their own commits (`make lp-layout`, `make g125-lp-layout` and `make lp-eco-views`), as do those of 1.6, and the LEF and Liberty
 of 1.4 and 1.5 stay committed in `views/g125-lp/` and `views/lp-eco/`. The views of release 1.1 come from `make eco-views` into `build/msr_top-eco/views/`, and its LEF and Liberty
 are committed in `views/eco/`; those of releases 1.0 and 1.0.1 from `make views`, as below, committed in
 `views/`. Either target writes the merged GDS, a LEF abstract with antenna figures on every pin, Liberty for the slow, typical and fast corners (each
@@ -426,13 +427,13 @@ budgets, supply feed points, layer use, antenna figures, resets and scan chains.
 | `doc/` | specification (`spec.rst`), interface and registers (`interface.rst`), integration notes, design review; generated tables in `doc/tables/` |
 | `rtl/` | SystemVerilog, one module per file; `rtl/files.f` lists them; release 1.3's changed modules and its list in `rtl/lp/` |
 | `model/` | bit-accurate reference model, its self-tests and the scenario generator |
-| `tests/cases/` | generated scenarios that the testbench replays; the findings' case folders in `tests/cases/repeat/` and `tests/cases/late-copy/` |
+| `tests/cases/` | generated scenarios that the testbench replays; the findings' case folders in `tests/cases/repeat/`, `tests/cases/late-copy/`, `tests/cases/held-copy/` and `tests/cases/sender-entry/` |
 | `tests/faults/` | the design review's faults, each a patch that undoes a fix and that the bench must catch; the low-power RTL's own patches, those of the findings among them, in `tests/faults/lp/`, and release 1.5's, cut against its patched copy, in `tests/faults/lp-eco/` |
-| `tb/` | self-checking testbench `msr_tb` (12 runs), the list of open items `tb/pending`, and the unit testbenches of the candidate manager and the merge with the findings' make rules (`tb/findings.mk`) |
+| `tb/` | self-checking testbench `msr_tb` (12 runs), the list of open items `tb/pending`, and the unit testbenches of the candidate manager (two) and the merge with the findings' make rules (`tb/findings.mk`) |
 | `constraints/` | SDC of the functional and scan shift modes, for msr_top and for the 125 MHz grade |
 | `flow/` | layout flow: Tcl library, the block's stage scripts and the hand-off views; the grade's settings in `flow/msr_top_g125/`, release 1.3's settings, global placement stage and spare cells in `flow/msr_top_lp/`, release 1.4's settings, floorplan and global placement stages in `flow/msr_top_g125-lp/` |
 | `eco/` | the ECO of release 1.1 on the routed database, and its make rules; release 1.5's patch of release 1.3's RTL, its ECO stage, the patch of the synthesized netlist, the lists of used spares and changed registers, the FR-1 unit testbench and the FR-2 case in `eco/msr_top_lp/`, with `eco/lp_eco.mk` and `eco/lp_eco_tests.mk`, which the Makefile no longer includes and which run at commit 9064ed3 |
-| `views/` | committed LEF and Liberty views of release 1.0.1 (written by `make views`), of release 1.1 in `views/eco/` of the 125 MHz grade in `views/g125/`, of release 1.6 in `views/lp/` (release 1.3's at its commit), of release 1.4 in `views/g125-lp/` and of release 1.5 in `views/lp-eco/` |
+| `views/` | committed LEF and Liberty views of release 1.0.1 (written by `make views`), of release 1.1 in `views/eco/` of the 125 MHz grade in `views/g125/`, of release 1.7 in `views/lp/` (releases 1.3's and 1.6's at their commits), of release 1.4 in `views/g125-lp/` and of release 1.5 in `views/lp-eco/` |
 | `tools/` | everything that names the synthesis, layout, simulation and equivalence tools (see `tools/README.rst`) |
 | `scripts/` | own checks (floorplan, clock report, gated share, scan shift, timing views, targets), pictures and the documents' tables |
 | `signoff/` | sign-off configurations (`msr_top`, `msr_top-eco`, `msr_top_g125`, `msr_top_lp`, `msr_top_g125-lp`, `msr_top_lp-eco`, and the extra DRC rules) and locked limits |
@@ -451,8 +452,8 @@ The test command, which CI runs through `.ci/run`:
 It runs the model's self-tests and an elaboration check of the beam count (5 and 6 pass, 4 and 7 stop), then
 two jobs side by side: `signoff run --only lock,design,bench,coverage,mutants` of release 1.0 followed by the
 bench at the 125 MHz grade's period (`--only design,bench` of `msr_top_g125`), `--only
-design,bench,coverage,mutants` of release 1.6 (`msr_top_lp`) and the four tests of the findings (`make
-findings-tests`), and, for release 1.0 and for release 1.6, synthesis with the layout through placement, its
+design,bench,coverage,mutants` of release 1.7 (`msr_top_lp`) and the seven tests of the findings (`make
+findings-tests`), and, for release 1.0 and for release 1.7, synthesis with the layout through placement, its
 checks in both modes, an equivalence proof of the stitched netlist against the RTL, `signoff run --early` on
 the stitched layout and the floorplan and scan check (also shown to fail on a flipped macro). In a clean clone of commit
 3037d83 with an empty HOME, `.ci/run` passed (`ci: 6 passed, 0 failed`) in 61 minutes beside run
@@ -469,20 +470,20 @@ Other targets:
 | `make gds` | the layout to the merged GDS |
 | `make views` | the hand-off views (`make views-update` copies the LEF and Liberty into `views/`) |
 | `make check-views` | the timing views against flat timing of the routed block (`check-views-test` shows it failing on an altered view) |
-| `make signoff` | the flow to GDS and the views of release 1.6, its sign-off run, our own checks of the layout (clock report, gated share, scan shift through all eight chains, floorplan, the other targets, the four-state reset run, the timing views, the rail gaps, the drop-in check and the spare cells) and the four tests of the findings; `LP_SIGNOFF_FLAGS` passes flags such as `--record` or `--release` |
-| `make fr1-test`, `make fr2-test`, `make repeat-test`, `make merge-age-test`, `make findings-tests` | the tests of findings FR-1 to FR-3 on release 1.6's RTL (specification, section Tests of the findings), and all four |
+| `make signoff` | the flow to GDS and the views of release 1.7, its sign-off run, our own checks of the layout (clock report, gated share, scan shift through all eight chains, floorplan, the other targets, the four-state reset run, the timing views, the rail gaps, the drop-in check and the spare cells) and the seven tests of the findings; `LP_SIGNOFF_FLAGS` passes flags such as `--record` or `--release` |
+| `make fr1-test`, `make epoch-test`, `make fr2-test`, `make repeat-test`, `make held-copy-test`, `make sender-entry-test`, `make merge-age-test`, `make findings-tests` | the tests of findings FR-1 to FR-3 and RV-1 on release 1.7's RTL (specification, section Tests of the findings), and all seven |
 | `make signoff-1.2` | the same for the 125 MHz grade of release 1.2 alone (`G125_SIGNOFF_FLAGS`) |
 | `make signoff-1.1` | the same for release 1.0.1 and its 1.1 ECO (`SIGNOFF_FLAGS`, `ECO_SIGNOFF_FLAGS`), as `make signoff` did before release 1.3 |
 | `make eco`, `make eco-views` | the ECO of release 1.1 on the routed 1.0 database, and its GDS and views (`make eco-views-update` copies its LEF and Liberty into `views/eco/`) |
 | `make GRADE=g125 ...` | any layout target for the 125 MHz grade, in `build/msr_top_g125/` (`make g125-layout` builds its GDS and views, `make GRADE=g125 views-update` copies its LEF and Liberty into `views/g125/`) |
-| `make GRADE=g125-lp ...` | any layout target for the 125 MHz grade of the low-power RTL, in `build/msr_top_g125-lp/` from `rtl/lp/files.f`; at commit 5b7abeb this is release 1.4, and at later commits it builds release 1.6's RTL at 8.0 ns, which has not been laid out or signed off |
-| `make GRADE=lp ...` | any layout target for release 1.6, in `build/msr_top_lp/` from `rtl/lp/files.f` (`make lp-layout` builds its GDS and views, `make GRADE=lp views-update` copies its LEF and Liberty into `views/lp/`, `make GRADE=lp check-spares` lists its spare cells and `check-spares-test` shows that check failing) |
+| `make GRADE=g125-lp ...` | any layout target for the 125 MHz grade of the low-power RTL, in `build/msr_top_g125-lp/` from `rtl/lp/files.f`; at commit 5b7abeb this is release 1.4, and at later commits it builds the current low-power RTL (release 1.7's) at 8.0 ns, which has not been laid out or signed off |
+| `make GRADE=lp ...` | any layout target for release 1.7, in `build/msr_top_lp/` from `rtl/lp/files.f` (`make lp-layout` builds its GDS and views, `make GRADE=lp views-update` copies its LEF and Liberty into `views/lp/`, `make GRADE=lp check-spares` lists its spare cells and `check-spares-test` shows that check failing) |
 | `make power-breakdown RUN=NAME` | the power of a sign-off run's layout by class, unit, clock gate and register (`SIGNOFF_RUN`, `BREAKDOWN_DEF`; `power-breakdown-test` shows it failing on spoiled inputs) |
 | `make check-drop-in` | a layout's LEF against release 1.1's: outline, pins, layers and TopMetal1 straps (`check-drop-in-test` shows it failing on a moved pin) |
 | `make timing-classes` | the endpoints of a stage within 0.5 ns of failing at 8.0 ns, by path class (`CLASS_STAGE=place` with ideal clocks, `clock` or `groute` with the built tree, or `final`) |
-| `make signoff-extra-drc`, `make eco-extra-drc`, `make g125-extra-drc`, `make lp-extra-drc` | the kit's extra DRC rules on the routed GDS of release 1.0, of the 1.1 ECO, of the 125 MHz grade and of release 1.6 (on one core: about three hours for 1.0, four and a half to five for 1.1 and the grade, about two for 1.6) |
+| `make signoff-extra-drc`, `make eco-extra-drc`, `make g125-extra-drc`, `make lp-extra-drc` | the kit's extra DRC rules on the routed GDS of release 1.0, of the 1.1 ECO, of the 125 MHz grade and of release 1.7 (on one core: about three hours for 1.0, four and a half to five for 1.1 and the grade, two to four for the low-power layouts) |
 | `make picture`, `make unit-picture` | the layout picture above, and the specification's picture by unit |
 | `make unit-table RUN=NAME`, `make pin-table RUN=NAME` | the specification's table of cells by unit and the integration notes' pin tables, from run NAME's layout |
-| `python3 model/gen_cases.py` | regenerates `tests/cases/` (`--set repeat` and `--set late-copy` the case folders of the findings' tests in `tests/cases/repeat/` and `tests/cases/late-copy/`, `--set lp-eco` release 1.5's FR-2 case in `eco/msr_top_lp/cases/`) |
+| `python3 model/gen_cases.py` | regenerates `tests/cases/` (`--set repeat`, `--set late-copy`, `--set held-copy` and `--set sender-entry` the case folders of the findings' tests in `tests/cases/`, `--set lp-eco` release 1.5's FR-2 case in `eco/msr_top_lp/cases/`) |
 
 Build results go to `build/`, which is best a link to a cache folder outside the checkout.
