@@ -110,7 +110,11 @@ Reply stream
 ============
 
 Each reply is three beats, as the specification's reply format gives, with ``rpl_tlast`` on the third.
-``rpl_tvalid`` and ``rpl_tdata`` stay stable until ``rpl_tready`` takes the beat. The stream is reset by
+``rpl_tvalid`` and ``rpl_tdata`` stay stable until ``rpl_tready`` takes the beat. The sink may hold
+``rpl_tready`` low for any time. Copies of one reply still leave as one reply, except that a copy reaching
+the merge 2\ :sup:`28` snapshots (33.5 s at 8 MS/s) or more after its last chip, once its reply has left, is
+sent again, and that last chips 2\ :sup:`29` snapshots apart look alike (specification, section
+Signatures). The stream is reset by
 ``core_rst_n``: a reply cut by a core reset is not completed, and the sink must reset its side with the
 same signal and discard the beats it holds.
 

@@ -76,3 +76,5 @@ ci-31,2026-12-23,35690cb,ci,,,,,,,
 lp17-layout-32bit,2026-12-24,01c1d16,final,1.422,0.000,0.094,4,0,1611944,
 lp17-signoff-1,2026-12-24,35a5837,signoff,1.236,0.000,0.065,1,0,1562601,80781
 lp17-findings,2026-12-24,35a5837,bench,,,,,,,
+ci-32,2026-12-24,d7bb4bb,ci,,,,,,,
+full-signoff-17,2026-12-24,d7bb4bb,signoff,1.236,0.000,0.065,1,0,1562601,80781

@@ -17,7 +17,7 @@ and releases 1.0 to 1.1 are `doc/images/layout_lp-eco.png`, `doc/images/layout_g
 
 ## Status
 
-**Release 1.7, copies held by the stream, is the RTL of commit 35a5837. Every sign-off check passed on its layout, in two partial runs (`lp17-signoff-1` and `lp17-signoff-1-faults`), but it is not signed off at this commit: the whole run at the release bars in a clean clone has not run yet.** It is release 1.3's design
+**Release 1.7, copies held by the stream, is commit d7bb4bb, signed off at the release bars by `make signoff` in a clean clone of commit d7bb4bb (run `full-signoff-17`).** It is release 1.3's design
 with four faults of its RTL mended (integration notes, section Errata), laid out again by release 1.3's flow
 in the same outline, pins and grid (`GRADE=lp`, `signoff/msr_top_lp.toml`, specification section Release
 1.7). Release 1.6 mended FR-1, FR-2 and FR-3 while the reply stream flowed. With `rpl_tready` held low it
@@ -38,8 +38,18 @@ its faults check and a second run of the faults check beside it ended (run `lp17
     PASS  faults       20 of 20 items passed, 1794 s
 
 with 16.89 mW on the workload, worst setup slack +1.236 ns and worst hold slack +0.065 ns, our ten own
-checks of the layout and the seven tests of the findings passing. Still open for release 1.7: see Left out,
-and still open.
+checks of the layout and the seven tests of the findings passing. In a clean clone of commit d7bb4bb with an
+empty HOME, `make signoff SIGNOFF_CORES=8 LP_SIGNOFF_FLAGS=--release` rebuilt the layout with its DEF
+unchanged, ran sign-off at the release bars and every own part, and ended in 123 minutes, beside CI and the
+extra DRC rules (run `full-signoff-17`, `runs/full-signoff-17.rst`):
+
+    SIGNOFF PASS msr_top_lp: 31 passed; not applicable: lock, frozen, levels
+    signoff of release 1.7: 0 of 18 parts failed
+
+with all 20 faults caught and the record of `lp17-signoff-1` met (19 of 19); `lock` had nothing to compare
+in the clone's folder, and `signoff lock` passes in the working checkout. Later commits add documents and run
+records only. Still open for release 1.7: see Left out, and still open; the two limits of holding stated
+there fall short of what issue 36 asks.
 
 Release 1.6 is commit 3037d83 (tag `v1.6`), signed off whole on its layout (run `lp16-signoff-1`) and at the
 release bars in a clean clone (run `full-signoff-16`: `SIGNOFF PASS msr_top_lp: 32 passed`, `signoff of
@@ -226,10 +236,10 @@ starts from, and their commits rebuild them as they were.
   timing views failing on the `smp_valid` hold (runs `full-signoff-7` and `release-1.0`), so by the
   requirements' definition it was not signed off.
 
-The tags `v1.0`, `v1.0.1`, `v1.1`, `v1.2`, `v1.3`, `v1.4`, `v1.5` and `v1.6` name these commits in the checkout where they were made; a
+The tags `v1.0`, `v1.0.1`, `v1.1`, `v1.2`, `v1.3`, `v1.4`, `v1.5`, `v1.6` and `v1.7` name these commits in the checkout where they were made; a
 clone of the branch alone does not carry them. The figures
 below are from runs `lp17-signoff-1` and `lp17-signoff-1-faults` (layout of commit 35a5837, DEF 0ed4e13e,
-own checks and findings' tests on the same layout) for release 1.7, from run `lp16-signoff-1` (layout of commit 405254f, DEF 25ca72fa, own checks on the same layout)
+own checks and findings' tests on the same layout) and `full-signoff-17` (clean clone of commit d7bb4bb) for release 1.7, from run `lp16-signoff-1` (layout of commit 405254f, DEF 25ca72fa, own checks on the same layout)
 and `full-signoff-16` (clean clone of commit 3037d83) for release 1.6, from runs `lp-eco-signoff-1` (commit b11f756) and `full-signoff-15` (commit 9064ed3) for release 1.5, with
 its own checks in the clean clone of `full-signoff-15` and the ECO's figures (spares, rerouted nets, slack
 through the spares) from run `lp-eco-1` (commit 9a89d32), from run `g125-lp-signoff-1` for release 1.4 (layout of commit aac3f49, own checks on the same
@@ -261,7 +271,7 @@ releases 1.0 and 1.0.1, which rebuilds unchanged at both release commits and in 
 | About 32,000 placed cells (architecture estimate); corrected plan 62,000 cells after synthesis and about 76,000 placed | 62,462 standard cells and 13,866 flops after synthesis, 76,259 placed | same | 62,667 standard cells and 13,866 flops after synthesis, 77,798 placed | 62,492 standard cells and 13,866 flops after synthesis, 79,521 placed with 1,490 spare-group cells | 62,475 standard cells and 13,866 flops after synthesis, 79,496 placed with the spare groups | 1.3's placed cells, 39 spares now in use; the reference netlist is 1.3's 62,492 cells and 25 for the fixes | 62,533 standard cells after synthesis, 80,037 placed without fill, tap and decap cells | 63,877 standard cells and 14,286 flops after synthesis, 80,781 placed without fill, tap and decap cells | estimate missed 2.4 times, plan corrected in the specification |
 | Bench, coverage, mutants, faults | 12 runs pass; 98.6% of lines, 97.7% of branches; mutants 27 of 30 and 20 of 20; the review's 10 faults and the cap_snap fault all caught | same | 12 runs pass at 8.0 ns; 98.6% of lines, 97.7% of branches; mutants 27 of 30 and 20 of 20; the 11 faults caught | 12 runs pass; 98.6% of lines, 95.6% of branches; mutants 28 of 30 and 20 of 20; the 11 faults caught, 7 of them with patches of their own | 12 runs pass at 8.0 ns; 98.6% of lines, 95.6% of branches; mutants 28 of 30 and 20 of 20; the 11 faults caught | 12 runs pass; 98.4% of lines, 95.4% of branches; mutants 28 of 30 and 20 of 20; 13 faults caught, 6 re-cut for 1.5; both findings' tests pass and fail on 1.3 | 12 runs pass; 98.4% of lines, 95.5% of branches; mutants 28 of 30 and 20 of 20; 15 faults caught, 4 of them by the findings' tests, which pass | 12 runs pass; 98.3% of lines, 95.2% of branches; mutants 28 of 30 and 20 of 20; 20 faults caught, 9 of them by the findings' tests, which pass | met |
 | Hand-off views agree with the routed block | 1.0.1: LEF and Liberty rebuilt equal (rebuilt 4 of 4); all 550 figures a corner within 1.4 ps (1.0 missed on the `smp_valid` hold by 38 ps) | the same for the 1.1 views; LEF unchanged from 1.0 | LEF equal to 1.1's in outline, pins and straps (`make check-drop-in`); LEF and Liberty rebuilt equal; all 550 figures a corner within 2.2 ps | LEF and Liberty rebuilt equal (rebuilt 4 of 4); all 550 figures a corner within 2.1 ps | LEF and Liberty rebuilt equal (rebuilt 4 of 4); all 550 figures a corner within 2.9 ps | LEF equal to 1.3's; LEF and Liberty rebuilt equal (rebuilt 4 of 4); views check 0 of 3 corners failed | LEF and Liberty rebuilt equal (rebuilt 4 of 4); all 550 figures a corner within 2.8 ps | LEF and Liberty rebuilt equal (rebuilt 4 of 4); all 550 figures a corner within 1.2 ps | met |
-| Sign-off (`signoff run`), whole and at the release bars | SIGNOFF PASS: 32 passed, none open (`full-signoff-8`) | SIGNOFF PASS: 32 passed (`full-signoff-9`); SIGNOFF PASS at the release bars, 33 passed (`release-1.1`) | SIGNOFF PASS: 31 passed, record written (`full-signoff-12`); SIGNOFF PASS at the release bars, 32 passed (`release-1.2`) | SIGNOFF PASS: 31 passed, record written (`lp-signoff-1`); SIGNOFF PASS at the release bars, 32 passed (`release-1.3`) | SIGNOFF PASS: 31 passed, record written (`g125-lp-signoff-1`); SIGNOFF PASS at the release bars, 32 passed (`full-signoff-14`) | 31 passed and equiv failed on its first reference (`lp-eco-signoff-1`); SIGNOFF PASS at the release bars, 33 passed (`full-signoff-15`) | SIGNOFF PASS: 31 passed, record written (`lp16-signoff-1`); SIGNOFF PASS at the release bars, 32 passed (`full-signoff-16`) | SIGNOFF PARTIAL: 30 passed, record written, faults not run (`lp17-signoff-1`); faults 20 of 20 (`lp17-signoff-1-faults`); not yet at the release bars | signed off to 1.6; 1.7 open at the release bars |
+| Sign-off (`signoff run`), whole and at the release bars | SIGNOFF PASS: 32 passed, none open (`full-signoff-8`) | SIGNOFF PASS: 32 passed (`full-signoff-9`); SIGNOFF PASS at the release bars, 33 passed (`release-1.1`) | SIGNOFF PASS: 31 passed, record written (`full-signoff-12`); SIGNOFF PASS at the release bars, 32 passed (`release-1.2`) | SIGNOFF PASS: 31 passed, record written (`lp-signoff-1`); SIGNOFF PASS at the release bars, 32 passed (`release-1.3`) | SIGNOFF PASS: 31 passed, record written (`g125-lp-signoff-1`); SIGNOFF PASS at the release bars, 32 passed (`full-signoff-14`) | 31 passed and equiv failed on its first reference (`lp-eco-signoff-1`); SIGNOFF PASS at the release bars, 33 passed (`full-signoff-15`) | SIGNOFF PASS: 31 passed, record written (`lp16-signoff-1`); SIGNOFF PASS at the release bars, 32 passed (`full-signoff-16`) | SIGNOFF PARTIAL: 30 passed, record written, faults not run (`lp17-signoff-1`); faults 20 of 20 (`lp17-signoff-1-faults`); SIGNOFF PASS at the release bars, 31 passed, lock not applicable in the clone (`full-signoff-17`) | signed off |
 | Drop-in for release 1.1: outline, pins, layers and TopMetal1 straps of its LEF (grade and 1.3) |  |  | `make check-drop-in`: 310 pins and 65 supply shapes equal; fails on a moved pin (`check-drop-in-test`) | `make check-drop-in`: 310 pins and 65 supply shapes equal | `make check-drop-in`: 310 pins and 65 supply shapes equal | `make check-drop-in`: 310 pins and 65 supply shapes equal | `make check-drop-in`: 310 pins and 65 supply shapes equal | `make check-drop-in`: 310 pins and 65 supply shapes equal | met |
 | Power on the workload by class (clock network, sequential, combinational, macros, leakage): the grade at 125 MHz beside release 1.1's 23.31 mW; release 1.3 at most 18.6 mW; release 1.4 at most 22.5 mW |  | 23.31 mW | 29.15 mW at 125 MHz (typical corner): 9.82, 14.14, 4.86, 0.33, leakage within these | 17.42 mW at 100 MHz: 6.68, 6.59, 3.89, 0.27, 0.02; goal at most 18.6 mW (sign-off's goals check) | 20.74 mW at 125 MHz: 7.56, 8.17, 4.67, 0.33, 0.02; goal at most 22.5 mW (sign-off's goals check) | 17.42 mW at 100 MHz: 6.68, 6.59, 3.89, 0.27, 0.02; goal at most 18.6 mW (sign-off's goals check) | 17.24 mW at 100 MHz: 6.46, 6.62, 3.90, 0.27, 0.02; goal at most 18.6 mW (sign-off's goals check) | 16.89 mW at 100 MHz: 6.07, 6.68, 3.88, 0.27, 0.02; goal at most 18.6 mW (sign-off's goals check) | met for 1.3 to 1.7; reported for the grade |
 
@@ -293,7 +303,7 @@ Sign-off and our own checks do not cover these:
   (run `extra-drc-g125-lp`, `runs/extra-drc-g125-lp.rst`, 109 minutes on one core, layout of commit aac3f49), and
   on release 1.5's GDS `make lp-eco-extra-drc` found none (run `extra-drc-lp-eco`, `runs/extra-drc-lp-eco.rst`,
   114 minutes on one core, layout of commit 9a89d32, DEF 451a7590). On release 1.6's GDS (run `extra-drc-lp16`, layout
-  of commit 405254f) the rules had not finished after four hours. On release 1.7's GDS (run `extra-drc-lp17`, layout of commit 35a5837) they have not finished at this commit.
+  of commit 405254f) the rules had not finished after four hours. On release 1.7's GDS (run `extra-drc-lp17`, layout of commit 35a5837) they had not finished after three hours on one core, beside the other runs, when this work landed, so they are not run for release 1.7 here.
   The density rules are left to the top.
 - The kit's density rules were not run. The block holds filler cells only and leaves density fill to the top.
 - Glitch power is left out of the power figure (activity from a run without cell delays), and the inside of
@@ -315,7 +325,7 @@ Sign-off and our own checks do not cover these:
 
 Release 1.7: how long its runs take, and what is still open:
 
-- `make signoff` builds and signs off release 1.7 alone: not yet run at this commit (release 1.6 took 114 minutes in run `full-signoff-16`, with CI and the extra DRC rules beside it). The layout and its views take about
+- `make signoff` builds and signs off release 1.7 alone: 123 minutes in run `full-signoff-17`, with CI and the extra DRC rules beside it. The layout and its views take about
   13 minutes, the sign-off run about 60 to 100 minutes on eight cores with its 20 faults, and the own checks
   and the findings' tests about 20.
 - Release 1.7 starts detailed routing from a global route with 1 track of overflow beside the merge macro,
@@ -336,8 +346,9 @@ Release 1.7: how long its runs take, and what is still open:
   write complete without error and without effect in 3 of 41 release times in a scratch simulation; wider
   pulses lost nothing in 615 tries each. The interface specification gives no minimum width for
   `apb_rst_n`, and no project test covers such a pulse.
-- CI took 35 minutes for release 1.6 in run `ci-31`, over the aim of 20: the findings' tests build the bench a
-  second time after the mutation run, and release 1.7's three new tests add about two minutes.
+- CI took 63 minutes in run `ci-32` beside the whole sign-off (35 minutes for release 1.6 with less beside it,
+  `ci-31`), over the aim of 20: the findings' tests build the bench a second time after the mutation run.
+  Building that bench beside the mutation run was not tried.
 - At this commit `make GRADE=g125-lp` builds release 1.7's RTL at 8.0 ns, which has not been laid out or
   signed off; release 1.4 is built at its own commit.
 
@@ -456,10 +467,10 @@ design,bench,coverage,mutants` of release 1.7 (`msr_top_lp`) and the seven tests
 findings-tests`), and, for release 1.0 and for release 1.7, synthesis with the layout through placement, its
 checks in both modes, an equivalence proof of the stitched netlist against the RTL, `signoff run --early` on
 the stitched layout and the floorplan and scan check (also shown to fail on a flipped macro). In a clean clone of commit
-3037d83 with an empty HOME, `.ci/run` passed (`ci: 6 passed, 0 failed`) in 61 minutes beside run
-`full-signoff-16` and the extra DRC rules, with `SIGNOFF_CORES=4` (run `ci-30`), and in a clean clone of commit 35690cb in 35 minutes with only the
-extra DRC rules beside it on one core (run `ci-31`). The four findings' tests add about 7 minutes to the
-bench job, which now sets the time; at release 1.5 CI took 19 to 21 minutes.
+d7bb4bb with an empty HOME, `.ci/run` passed (`ci: 6 passed, 0 failed`) in 63 minutes with `SIGNOFF_CORES=4`,
+beside run `full-signoff-17` and the extra DRC rules (run `ci-32`). At release 1.6 it took 61 minutes beside
+the same kind of runs (`ci-30`) and 35 minutes with only the extra DRC rules beside it (`ci-31`); at release
+1.5, 19 to 21 minutes. The seven findings' tests, which build the bench a second time, set the time.
 Other targets:
 
 | Target | Does |
