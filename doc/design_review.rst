@@ -295,7 +295,7 @@ check requires that test to fail with the patch applied.
        that is sent again, and last chips 2\ :sup:`29` snapshots apart look alike: stated limits of over half
        a minute of holding.
      - ``merge`` on ``tests/cases/repeat`` (``make repeat-test``, fault ``entry_last_12_bits``);
-       ``backpressure`` on ``tests/cases/held-copy`` (``make held-copy-test``), which release 1.6 fails;
+       ``backpressure`` on the held-copy cases (``make held-copy-test``), which release 1.6 fails;
        ``make merge-age-test``, a unit testbench of the merge with held-stream cases and jumps of the epoch
        (faults ``entry_never_stale``, ``pending_entry_ages``, ``sweep_spares_sender``,
        ``mark_keeps_old_entry``); ``make epoch-test``,

@@ -1088,7 +1088,8 @@ Tests of the findings
        reply again 8,192 snapshots later, sent
      - ``entry_last_12_bits``
    * - ``make held-copy-test``
-     - the locked testbench's backpressure run on ``tests/cases/held-copy`` (``--set held-copy``): in each of
+     - the locked testbench's backpressure run on the held-copy cases, which the target generates into
+       ``build/findings/cases/held-copy`` (``--set held-copy``; 2.5 MB, so not committed): in each of
        the two holds of the stream, fifteen pending replies and a reply X on two beams, whose second copy
        waits for a pending place and reaches the merge about 17,700 snapshots after X's last chip; 32
        replies, ``MERGED`` 2, ``LATE_COPIES`` 0

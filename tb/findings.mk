@@ -84,7 +84,7 @@ FINDINGS_BUILT      := $(FINDINGS_DIR)/bench/built.digest
 FINDINGS_PERIOD_NS  := 10
 FR2_CASES           ?= tests/cases/late-copy
 REPEAT_CASES        ?= tests/cases/repeat
-HELD_COPY_CASES     ?= tests/cases/held-copy
+HELD_COPY_CASES     ?= $(FINDINGS_DIR)/cases/held-copy
 SENDER_ENTRY_CASES  ?= tests/cases/sender-entry
 
 findings-bench:
@@ -112,7 +112,15 @@ repeat-test: findings-bench
 	$(call findings_bench_run,repeat-test,$(REPEAT_CASES),merge)
 
 # The backpressure run holds the stream over fixed fractions of the stall folder, which its cases are built around
-held-copy-test: findings-bench
+# The held-copy folders (2.5 MB) are generated here, again whenever the generator or the model changes
+$(FINDINGS_DIR)/cases/held-copy.digest: FORCE
+	@sh flow/stage_hash.sh $@ model/gen_cases.py model/msr_model.py
+
+$(HELD_COPY_CASES)/stall/samples.hex: $(FINDINGS_DIR)/cases/held-copy.digest
+	@python3 model/gen_cases.py --set held-copy --out $(HELD_COPY_CASES) > $(FINDINGS_DIR)/cases/held-copy.log 2>&1 \
+	    || { tail -n 5 $(FINDINGS_DIR)/cases/held-copy.log; echo "held-copy-test: BENCH FAIL: the cases were not generated"; exit 1; }
+
+held-copy-test: findings-bench $(HELD_COPY_CASES)/stall/samples.hex
 	$(call findings_bench_run,held-copy-test,$(HELD_COPY_CASES),backpressure)
 
 sender-entry-test: findings-bench

@@ -48,7 +48,8 @@ extra DRC rules (run `full-signoff-17`, `runs/full-signoff-17.rst`):
 
 with all 20 faults caught and the record of `lp17-signoff-1` met (19 of 19); `lock` had nothing to compare
 in the clone's folder, and `signoff lock` passes in the working checkout. Later commits add documents and run
-records only. Still open for release 1.7: see Left out, and still open; the two limits of holding stated
+records, and move the held-copy case folder (2.5 MB) from `tests/cases/` into the build folder, where `make
+held-copy-test` now generates it byte-identical but for its README and passed again. Still open for release 1.7: see Left out, and still open; the two limits of holding stated
 there fall short of what issue 36 asks.
 
 Release 1.6 is commit 3037d83 (tag `v1.6`), signed off whole on its layout (run `lp16-signoff-1`) and at the
@@ -438,7 +439,7 @@ budgets, supply feed points, layer use, antenna figures, resets and scan chains.
 | `doc/` | specification (`spec.rst`), interface and registers (`interface.rst`), integration notes, design review; generated tables in `doc/tables/` |
 | `rtl/` | SystemVerilog, one module per file; `rtl/files.f` lists them; release 1.3's changed modules and its list in `rtl/lp/` |
 | `model/` | bit-accurate reference model, its self-tests and the scenario generator |
-| `tests/cases/` | generated scenarios that the testbench replays; the findings' case folders in `tests/cases/repeat/`, `tests/cases/late-copy/`, `tests/cases/held-copy/` and `tests/cases/sender-entry/` |
+| `tests/cases/` | generated scenarios that the testbench replays; the findings' case folders in `tests/cases/repeat/`, `tests/cases/late-copy/` and `tests/cases/sender-entry/`, while `make held-copy-test` generates its 2.5 MB folder into `build/findings/cases/held-copy/` |
 | `tests/faults/` | the design review's faults, each a patch that undoes a fix and that the bench must catch; the low-power RTL's own patches, those of the findings among them, in `tests/faults/lp/`, and release 1.5's, cut against its patched copy, in `tests/faults/lp-eco/` |
 | `tb/` | self-checking testbench `msr_tb` (12 runs), the list of open items `tb/pending`, and the unit testbenches of the candidate manager (two) and the merge with the findings' make rules (`tb/findings.mk`) |
 | `constraints/` | SDC of the functional and scan shift modes, for msr_top and for the 125 MHz grade |
@@ -495,6 +496,6 @@ Other targets:
 | `make signoff-extra-drc`, `make eco-extra-drc`, `make g125-extra-drc`, `make lp-extra-drc` | the kit's extra DRC rules on the routed GDS of release 1.0, of the 1.1 ECO, of the 125 MHz grade and of release 1.7 (on one core: about three hours for 1.0, four and a half to five for 1.1 and the grade, two to four for the low-power layouts) |
 | `make picture`, `make unit-picture` | the layout picture above, and the specification's picture by unit |
 | `make unit-table RUN=NAME`, `make pin-table RUN=NAME` | the specification's table of cells by unit and the integration notes' pin tables, from run NAME's layout |
-| `python3 model/gen_cases.py` | regenerates `tests/cases/` (`--set repeat`, `--set late-copy`, `--set held-copy` and `--set sender-entry` the case folders of the findings' tests in `tests/cases/`, `--set lp-eco` release 1.5's FR-2 case in `eco/msr_top_lp/cases/`) |
+| `python3 model/gen_cases.py` | regenerates `tests/cases/` (`--set repeat`, `--set late-copy` and `--set sender-entry` the case folders of the findings' tests in `tests/cases/`, `--set held-copy` the one that `make held-copy-test` writes into `build/findings/cases/`, `--set lp-eco` release 1.5's FR-2 case in `eco/msr_top_lp/cases/`) |
 
 Build results go to `build/`, which is best a link to a cache folder outside the checkout.
