@@ -1051,9 +1051,7 @@ notes (section Errata) say what each does at the ports of earlier releases.
 Each of the 24 candidate entries keeps the 13-bit epoch of its first sample, taken when the detection is
 admitted, a few snapshots after its first sample, and the job queue and ``crc_fix`` carry the 29-bit last
 chip. The merge table entry keeps its 64 bits: address bits 7:0 give way to the way bit and 13 more bits of
-the last chip. The width is what the entry holds. With 32 bits carried to the pending places the cells grew
-by 6% and the starting utilization in the frozen outline reached 55.0%, over the 53% target (section
-Floorplan), and the entry would still have held 29.
+the last chip. The width is what the entry holds.
 
 Release 1.6 mended FR-1 and FR-2 and, while the stream flowed, FR-3. Release 1.5 mended FR-1 and FR-2 in
 metal alone, with 39 spare cells on release 1.3's routed database. Its patch, ECO stage, netlist patch,

@@ -33,6 +33,7 @@ record gives the cause. It stays in ``make signoff`` as a listed miss.
 Left out by both runs: the kit's extra DRC rules (run on their own, see the README), its density rules,
 glitch power and the inside of the SRAM macros.
 
-The occupancy assertion that issue 7 asked for came after this pair of runs (commit 1cd47ff), so release
-1.0 was signed off again on the commit that holds it (``runs/release-1.0.rst``).
+The assertion that at most 45 candidate slots are busy (specification, section Slot occupancy) came after
+this pair of runs (commit 1cd47ff), so release 1.0 was signed off again on the commit that holds it
+(``runs/release-1.0.rst``).
 

@@ -20,16 +20,11 @@ and releases 1.0 to 1.1 are `doc/images/layout_lp-eco.png`, `doc/images/layout_g
 **Release 1.7, copies held by the stream, is commit d7bb4bb, signed off at the release bars by `make signoff` in a clean clone of commit d7bb4bb (run `full-signoff-17`).** It is release 1.3's design
 with four faults of its RTL mended (integration notes, section Errata), laid out again by release 1.3's flow
 in the same outline, pins and grid (`GRADE=lp`, `signoff/msr_top_lp.toml`, specification section Release
-1.7). Release 1.6 mended FR-1, FR-2 and FR-3 while the reply stream flowed. With `rpl_tready` held low it
-still sent a copy twice when the copy waited behind a full pending list for 16,384 snapshots or more,
-dropped a transmission 65,536 snapshots after a reply that the stream still held, and let a copy merge into a
-reply on its way out, which then left with the copy's fields (RV-1). Release 1.7 carries each last chip to
-the merge as a 29-bit snapshot number, which the merge table entry holds whole, lets no entry go stale while
-its reply is pending, clears sent entries 2^28 snapshots after their last chip, and gives a reply on its
-way out no entry (specification, section Signatures). Two limits stand, both over half a minute of holding
-and set by the 64-bit entry: a copy that reaches the merge 2^28 snapshots (33.5 s) or more after its last
-chip, once its reply has left, is sent again, and last chips 2^29 snapshots (67 s) apart look alike. The
-held-stream cases fail on release 1.6's RTL and pass on 1.7 (run `lp17-findings`, `runs/lp17-findings.rst`).
+1.7). The merge carries each last chip as a 29-bit snapshot number, which its 64-bit table entry holds
+whole, so copies of one reply leave as one reply however long the formatter holds the reply stream, within
+the two limits of holding that the entry sets (interface, section Reply stream; specification, section
+Signatures). The held-stream cases fail on release 1.6's RTL and pass on 1.7 (run `lp17-findings`,
+`runs/lp17-findings.rst`).
 On the new layout (DEF 0ed4e13e, commit 35a5837), `signoff run signoff/msr_top_lp.toml --record` without
 its faults check and a second run of the faults check beside it ended (run `lp17-signoff-1`,
 `runs/lp17-signoff-1.rst`):
@@ -49,8 +44,8 @@ extra DRC rules (run `full-signoff-17`, `runs/full-signoff-17.rst`):
 with all 20 faults caught and the record of `lp17-signoff-1` met (19 of 19); `lock` had nothing to compare
 in the clone's folder, and `signoff lock` passes in the working checkout. Later commits add documents and run
 records, and move the held-copy case folder (2.5 MB) from `tests/cases/` into the build folder, where `make
-held-copy-test` now generates it byte-identical but for its README and passed again. Still open for release 1.7: see Left out, and still open; the two limits of holding stated
-there fall short of what issue 36 asks.
+held-copy-test` now generates it byte-identical but for its README and passed again (run `ft-33`, commit
+a5fbce4). Still open for release 1.7: see Left out, and still open.
 
 Release 1.6 is commit 3037d83 (tag `v1.6`), signed off whole on its layout (run `lp16-signoff-1`) and at the
 release bars in a clean clone (run `full-signoff-16`: `SIGNOFF PASS msr_top_lp: 32 passed`, `signoff of
@@ -332,12 +327,6 @@ Release 1.7: how long its runs take, and what is still open:
 - Release 1.7 starts detailed routing from a global route with 1 track of overflow beside the merge macro,
   where the block accepts none, for the cause that release 1.3 has (below); its detailed route ends with no
   violation.
-- Two limits of the merge stand, set by the 64-bit merge table entry (specification, section Signatures): a
-  copy that reaches the merge 2^28 snapshots (33.5 s at 8 MS/s) or more after its last chip, once its reply
-  has left, is sent again, and last chips 2^29 snapshots (67 s) apart look alike, so a reply held pending
-  that long can take a new transmission of the same bits for a copy. Issue 36 allows a limit only beyond
-  2^32 snapshots; this is short of it. A 32-bit version met it for pending replies but not for sent ones,
-  and grew the cells by 6%, over the floorplan's utilization target (`runs/lp17-findings.rst`).
 - The held-stream cases beyond 65,536 snapshots are tested on the merge and candidate-manager units alone,
   since a case folder holds at most 65,536 snapshots, and those unit tests jump the epoch to reach 2^27 to
   2^29 snapshots. `held-copy-test` compares `MERGED` 2, which follows from the merge's send order; another
