@@ -60,12 +60,12 @@ timing-classes: $(BLOCK_DIR)/$(CLASS_STAGE).stamp
 SIGNOFF_CONFIG := signoff/$(DESIGN).toml
 SIGNOFF_CORES ?= 8
 
-.PHONY: ci ci-model ci-function ci-layout ci-early ci-floorplan ci-beams picture
+.PHONY: ci ci-model ci-function ci-function-lp ci-findings ci-layout ci-early ci-floorplan ci-beams picture
 
 # The bench with its mutants and the layout chain take about the same time and share nothing, so they run
 # side by side (8 and 6 threads).
 ci: ci-model ci-beams
-	@$(MAKE) --no-print-directory --output-sync=target -j 2 ci-function ci-layout
+	@$(MAKE) --no-print-directory --output-sync=target -j 4 ci-function ci-function-lp ci-findings ci-layout
 	@echo "ci: 6 passed, 0 failed"
 
 ci-layout: layout-ci ci-early ci-floorplan
@@ -78,7 +78,11 @@ ci-model:
 ci-function:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j $(SIGNOFF_CORES) --out build/signoff/ci-function
 	signoff run $(G125_SIGNOFF_CONFIG) --only design,bench -j $(SIGNOFF_CORES) --out build/signoff/ci-g125
+
+ci-function-lp:
 	signoff run $(LP_SIGNOFF_CONFIG) --only design,bench,coverage,mutants -j $(SIGNOFF_CORES) --out build/signoff/ci-lp
+
+ci-findings:
 	@$(MAKE) --no-print-directory findings-tests
 
 ci-early: layout-ci
