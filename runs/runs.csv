@@ -79,3 +79,5 @@ lp17-findings,2026-12-24,35a5837,bench,,,,,,,
 ci-32,2026-12-24,d7bb4bb,ci,,,,,,,
 full-signoff-17,2026-12-24,d7bb4bb,signoff,1.236,0.000,0.065,1,0,1562601,80781
 ft-33,2026-12-24,a5fbce4,bench,,,,,,,
+ci-34,2026-12-24,907e6e2,ci,,,,,,,
+ci-35,2026-12-24,ba3e0f3,ci,,,,,,,

@@ -336,9 +336,7 @@ Release 1.7: how long its runs take, and what is still open:
   write complete without error and without effect in 3 of 41 release times in a scratch simulation; wider
   pulses lost nothing in 615 tries each. The interface specification gives no minimum width for
   `apb_rst_n`, and no project test covers such a pulse.
-- CI took 63 minutes in run `ci-32` beside the whole sign-off (35 minutes for release 1.6 with less beside it,
-  `ci-31`), over the aim of 20: the findings' tests build the bench a second time after the mutation run.
-  Building that bench beside the mutation run was not tried.
+- CI took 20.5 minutes in run `ci-35`, half a minute over the aim of 20. The two mutation runs set the time.
 - At this commit `make GRADE=g125-lp` builds release 1.7's RTL at 8.0 ns, which has not been laid out or
   signed off; release 1.4 is built at its own commit.
 
@@ -451,16 +449,20 @@ The test command, which CI runs through `.ci/run`:
     make ci
 
 It runs the model's self-tests and an elaboration check of the beam count (5 and 6 pass, 4 and 7 stop), then
-two jobs side by side: `signoff run --only lock,design,bench,coverage,mutants` of release 1.0 followed by the
-bench at the 125 MHz grade's period (`--only design,bench` of `msr_top_g125`), `--only
-design,bench,coverage,mutants` of release 1.7 (`msr_top_lp`) and the seven tests of the findings (`make
-findings-tests`), and, for release 1.0 and for release 1.7, synthesis with the layout through placement, its
-checks in both modes, an equivalence proof of the stitched netlist against the RTL, `signoff run --early` on
-the stitched layout and the floorplan and scan check (also shown to fail on a flipped macro). In a clean clone of commit
-d7bb4bb with an empty HOME, `.ci/run` passed (`ci: 6 passed, 0 failed`) in 63 minutes with `SIGNOFF_CORES=4`,
-beside run `full-signoff-17` and the extra DRC rules (run `ci-32`). At release 1.6 it took 61 minutes beside
-the same kind of runs (`ci-30`) and 35 minutes with only the extra DRC rules beside it (`ci-31`); at release
-1.5, 19 to 21 minutes. The seven findings' tests, which build the bench a second time, set the time.
+four jobs side by side:
+
+- `signoff run --only lock,design,bench,coverage,mutants` of release 1.0, followed by the bench at the 125
+  MHz grade's period (`--only design,bench` of `msr_top_g125`)
+- `--only design,bench,coverage,mutants` of release 1.7 (`msr_top_lp`)
+- the seven tests of the findings (`make findings-tests`)
+- for release 1.0 and for release 1.7, synthesis with the layout through placement, its checks in both
+  modes, an equivalence proof of the stitched netlist against the RTL, `signoff run --early` on the stitched
+  layout and the floorplan and scan check (also shown to fail on a flipped macro)
+
+In a clean clone of commit ba3e0f3 with an empty HOME, `.ci/run` passed (`ci: 6 passed, 0 failed`) in 20.5
+minutes on 15 cores, with the extra DRC rules on one core beside it (run `ci-35`). The two mutation runs,
+about 18 minutes each side by side, set the time. With the jobs one after the other it took 40.6 minutes
+at commit 907e6e2 (run `ci-34`).
 Other targets:
 
 | Target | Does |
