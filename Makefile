@@ -331,7 +331,7 @@ g125-extra-drc:
 lp-layout:
 	@$(LP_MAKE) gds views
 
-# The kit's extra DRC rules on release 1.7's GDS (about two hours on one core)
+# The kit's extra DRC rules on release 1.7's GDS (about four and a half hours on one core)
 LP_EXTRA_DRC_OUT ?= build/signoff/extra-drc-lp
 lp-extra-drc:
 	@$(LP_MAKE) signoff-extra-drc EXTRA_DRC_OUT=$(LP_EXTRA_DRC_OUT)

@@ -81,3 +81,4 @@ full-signoff-17,2026-12-24,d7bb4bb,signoff,1.236,0.000,0.065,1,0,1562601,80781
 ft-33,2026-12-24,a5fbce4,bench,,,,,,,
 ci-34,2026-12-24,907e6e2,ci,,,,,,,
 ci-35,2026-12-24,ba3e0f3,ci,,,,,,,
+extra-drc-lp17-2,2026-12-24,35a5837,drc,,,,,0,,

@@ -45,7 +45,8 @@ with all 20 faults caught and the record of `lp17-signoff-1` met (19 of 19); `lo
 in the clone's folder, and `signoff lock` passes in the working checkout. Later commits add documents and run
 records, and move the held-copy case folder (2.5 MB) from `tests/cases/` into the build folder, where `make
 held-copy-test` now generates it byte-identical but for its README and passed again (run `ft-33`, commit
-a5fbce4). Still open for release 1.7: see Left out, and still open.
+a5fbce4). The kit's extra DRC rules found no marker on the 1.7 GDS (run `extra-drc-lp17-2`,
+`runs/extra-drc-lp17.rst`). Still open for release 1.7: see Left out, and still open.
 
 Release 1.6 is commit 3037d83 (tag `v1.6`), signed off whole on its layout (run `lp16-signoff-1`) and at the
 release bars in a clean clone (run `full-signoff-16`: `SIGNOFF PASS msr_top_lp: 32 passed`, `signoff of
@@ -299,7 +300,9 @@ Sign-off and our own checks do not cover these:
   (run `extra-drc-g125-lp`, `runs/extra-drc-g125-lp.rst`, 109 minutes on one core, layout of commit aac3f49), and
   on release 1.5's GDS `make lp-eco-extra-drc` found none (run `extra-drc-lp-eco`, `runs/extra-drc-lp-eco.rst`,
   114 minutes on one core, layout of commit 9a89d32, DEF 451a7590). On release 1.6's GDS (run `extra-drc-lp16`, layout
-  of commit 405254f) the rules had not finished after four hours. On release 1.7's GDS (run `extra-drc-lp17`, layout of commit 35a5837) they had not finished after three hours on one core, beside the other runs, when this work landed, so they are not run for release 1.7 here.
+  of commit 405254f) the rules had not finished after four hours. On release 1.7's GDS `make lp-extra-drc` found no marker
+  (run `extra-drc-lp17-2`, `runs/extra-drc-lp17.rst`, 261 minutes on one core, layout of commit 35a5837,
+  DEF 0ed4e13e).
   The density rules are left to the top.
 - The kit's density rules were not run. The block holds filler cells only and leaves density fill to the top.
 - Glitch power is left out of the power figure (activity from a run without cell delays), and the inside of
