@@ -40,6 +40,7 @@ extra DRC rules of run ``extra-drc-lp17-2`` on one core beside it::
      - 20.5 min
 
 Each mutation run takes about a quarter longer when the two share the cores, and they now set the time, half
-a minute over the aim of 20 minutes. On a machine with fewer cores the four jobs would compete more, and that
+a minute over the aim of 20 minutes. Run ``ci-36``, the same in a clean clone of commit ba0f925 with nothing
+beside it, passed in 19.4 minutes (``real 19m21.448s``). On a machine with fewer cores the four jobs would compete more, and that
 has not been run. In both runs the lock check of release 1.0 was not applicable, since it had nothing to
 compare in the clone's folder. ``signoff lock`` in the working checkout passes.

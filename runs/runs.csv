@@ -82,3 +82,4 @@ ft-33,2026-12-24,a5fbce4,bench,,,,,,,
 ci-34,2026-12-24,907e6e2,ci,,,,,,,
 ci-35,2026-12-24,ba3e0f3,ci,,,,,,,
 extra-drc-lp17-2,2026-12-24,35a5837,drc,,,,,0,,
+ci-36,2026-12-24,ba0f925,ci,,,,,,,
